@@ -1,0 +1,78 @@
+# top: limits from the lahn-mxu block specification
+
+kind = "block"
+kit  = "asap7"
+cells = 28000                          # ceiling: twice the estimate of 14,000 of the top's own
+
+[limits]
+ir_drop_pct = 2.5                      # the top's share of the 3% per rail
+
+[routing]
+top_layer = "M7"
+
+[power]
+macro_mw.fakeram_256x128 = 8.0
+
+# Clocks
+[[timing.clock]]
+name           = ["core_clk"]
+modes          = ["func"]
+period_ns      = 0.943                 # 1.06 GHz
+uncertainty_ns = [0.008, 0.028]
+
+[[timing.clock]]
+name           = ["apb_clk"]
+modes          = ["func"]
+period_ns      = 10.0
+uncertainty_ns = [0.008, 0.028]
+
+[[timing.clock]]
+name           = ["*"]
+modes          = ["shift"]
+period_ns      = 10.0                  # scan shift at 100 MHz
+uncertainty_ns = [0.008, 0.028]
+
+# Port budgets
+[[timing.port]]
+name      = ["op_t*"]                  # operand ingress
+modes     = ["func"]
+input_ns  = [0.0, 0.615]
+output_ns = [0.0, 0.615]
+
+[[timing.port]]
+name      = ["res_t*"]                 # result egress
+modes     = ["func"]
+input_ns  = [0.0, 0.425]
+output_ns = [0.0, 0.425]
+
+[[timing.port]]
+name      = ["desc_*"]                 # descriptors
+modes     = ["func"]
+input_ns  = [0.0, 0.380]
+output_ns = [0.0, 0.380]
+
+[[timing.port]]
+name      = ["apb_p*"]                 # APB, on apb_clk
+modes     = ["func"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name    = ["*"]
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+# Throughput of a streaming tile
+[[goal]]
+figure = "bench_int2_macs_per_cycle"
+min    = 1024
+
+[[goal]]
+figure = "bench_int8_macs_per_cycle"
+min    = 64
