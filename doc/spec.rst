@@ -1,0 +1,573 @@
+=======================
+lahn-mxu specification
+=======================
+
+1 Overview
+==========
+
+lahn-mxu is a precision-scalable matrix core for a data-center inference
+accelerator, built in ASAP7 for 1.06 GHz. The chip carries 256 of these cores.
+An 8x8 weight-stationary array multiplies INT8, INT4 or INT2 operands and
+accumulates 32-bit partial sums. A streaming tile retires 1,024 INT2, 256 INT4
+or 64 INT8 multiply-accumulates per cycle.
+
+The array is cut into four identical bands of two PE rows. The band is a
+hardened partition, placed four times in a vertical stack above the SRAM banks
+of the top level. Operands arrive on a 256-bit AXI4-Stream port, results leave
+on another, layer descriptors arrive on a 128-bit valid/ready port, and the
+registers are reached over a 32-bit APB port. What is seen at the ports and
+registers is defined in the Interface specification.
+
+The design has two levels, and every configuration, report and pending key uses
+their names.
+
+=====  ========  ========================  =================  =================  ========
+Level  Module    Instances                 Estimated cells    Macros             Layers
+=====  ========  ========================  =================  =================  ========
+band   mxu_band  4 (u_band_0 to u_band_3)  24,000             4 fakeram7_128x64  M1 to M6
+top    lahn_mxu  1                         14,000 of its own  6 fakeram_256x128  M1 to M7
+=====  ========  ========================  =================  =================  ========
+
+The number of PE columns (``COLUMNS``) is 8. Section 13 gives the reasons. The
+first synthesis count is recorded against these estimates, and a miss corrects
+the planned size and outline, not the column count.
+
+2 Function
+==========
+
+2.1 Array
+---------
+
+Row r of band b is array row 2b + r. Activations enter band 0 at its south edge
+and climb one row a cycle. The top delays column c by c cycles in skew
+registers, so the operand of one step reaches each column one cycle after the
+column to its west. Weights climb the same column buses. Partial sums move one
+PE east per cycle along each row and are stored in the band's psum banks. For
+output tile n, array row r holds the weights of output 8n + r.
+
+2.2 PE and brick fusion
+-----------------------
+
+A PE holds an activation register (32 bits, also the pass-through to the next
+row), a weight pipeline register, a weight shadow register, an active weight
+register, sixteen 2-bit by 2-bit bricks, a two-level shift-add fusion tree and
+a 32-bit psum adder and register. A 32-bit column operand carries E elements of
+B bits, and a PE adds the E products of one step into one sum.
+
+The element widths and rates of the three precisions are listed below.
+
+====  =========  ============  ============  ===================  ================
+PREC  Precision  Element bits  Elements (E)  Bricks per product   MACs per step
+====  =========  ============  ============  ===================  ================
+0     INT8       8             1             16                   64
+1     INT4       4             4             4                    256
+2     INT2       2             16            1                    1,024
+====  =========  ============  ============  ===================  ================
+
+A brick multiplies one 2-bit part of an activation element by one 2-bit part of
+a weight element. The part holding an element's top two bits is signed and the
+other parts are unsigned. The fusion tree shifts each brick product by the
+weight of its parts and adds them. The PE pipeline has four stages: operand
+registers, bricks and first fusion level, second fusion level into the product
+register, and the psum add. Operands are two's complement. Sums wrap modulo
+2^32.
+
+The psum add is the only stage in the psum hop, so a sum moves one PE east in
+exactly one cycle. The sum of PE (r, c) is the sum of PE (r, c - 1) plus its
+own product, and column 0 adds to the old sum read from a psum bank or from the
+bypass buffer.
+
+2.3 Weight load
+---------------
+
+A weight load sends eight words up the column buses, one a cycle, row 7's word
+first with a hop count of 7 and row 0's word last with a hop count of 0. Each
+row passes a word on with the count reduced by one, and the row that sees a
+count of zero captures the word into its shadow registers. All eight rows
+capture in the same cycle.
+
+The tile-start tag travels with step 0 of each tile. As it passes a PE, the PE
+copies its shadow weights into its active weight register, so the new weights
+and the first step of the new tile arrive together. The next load may start
+only in the cycle after the current tile's tag has passed PE (7, 7), which sets
+the shortest tile at 23 cycles (section 13.4).
+
+2.4 Precision tags
+------------------
+
+Each column operand carries its precision as a 2-bit tag, and every pipeline
+stage works at the precision of its own operands. Layers of different
+precision therefore follow each other with no pause in the array. The tile
+planner changes tile shapes and bank addresses at the first tile of a layer of
+new precision.
+
+2.5 Top units
+-------------
+
+The top holds the buffers, the planner and the port logic listed below.
+
+=================  =====================================================================
+Unit               Function
+=================  =====================================================================
+mxu_ingress        port registers and a two-entry skid buffer for the operand stream,
+                   writes input beats into an input pair and weight beats into the
+                   weight ring
+mxu_input_buffer   four 256x128 input banks as two ping-pong pairs of 256 bits
+mxu_weight_buffer  two 256x128 weight banks as one 256-bit ring of 32 tile slots
+mxu_unpacker       slices each input word into eight column operands and skews them
+mxu_weight_loader  reads eight weight words a tile and sends them up with hop counts
+mxu_tile_planner   forms tiles from descriptors, assigns banks and issues each band's
+                   commands, delayed by 2b cycles for band b
+mxu_drain          issues drain steps, aligns the four bands' sums and joins them
+mxu_egress         egress buffer and the result port registers
+mxu_apb_regs       registers in the APB domain and the request/acknowledge handshake
+                   to the core domain
+=================  =====================================================================
+
+3 Tiling
+========
+
+3.1 Tile shapes
+---------------
+
+A descriptor describes one layer of M output rows, N = 8 x NT outputs and
+K = Kt x KT input values, where Kt is the K tile size of its precision. The
+planner cuts the rows into m tiles of D = 128 steps with a shorter last tile,
+and runs the tiles in order of m tile, then output tile n, then K tile k. The
+K tiles of one output tile are chained, so each continues the sums of the one
+before it.
+
+The tile shapes of the three precisions are listed below for D = 128.
+
+=========  ====  ==============  =======================  ===================
+Precision  Kt    Steps per word  Input words per K tile   Largest resident K
+=========  ====  ==============  =======================  ===================
+INT8       8     4               32                       64
+INT4       32    2               64                       128
+INT2       128   1               128                      256
+=========  ====  ==============  =======================  ===================
+
+3.2 Chunks and input reuse
+--------------------------
+
+An input pair holds 256 words. A K tile of D steps takes WPT = ceil(D / SPW)
+words, where SPW is the number of steps per word, so a pair holds
+CK = min(KT, floor(256 / WPT)) K tiles. If CK equals KT, all inputs of an m
+tile fit in one chunk, which is filled once and read by all NT output tiles.
+Otherwise the inputs are sent again for every output tile, as ceil(KT / CK)
+chunks. Chunks go to the two pairs in turn, and the ingress fills one pair
+while the array reads the other. A pair is released only after the unpacker's
+last read of the last tile that uses it.
+
+Inputs are reused when CK equals KT and NT is greater than 1.
+
+3.3 Ingress bandwidth
+---------------------
+
+The ingress takes one beat a cycle. A tile needs WPT input beats, unless its
+inputs are reused, and eight weight beats. An INT2 tile of D steps therefore
+needs D input beats plus 8 weight beats, and without reuse the array streams at
+most 128 of every 136 cycles (94%). An INT4 tile needs 72 beats and an INT8
+tile 40 beats per 128 cycles, so only INT2 is limited by the ingress. The
+throughput figures are measured over streaming tiles, and each layer's
+sustained rate is reported separately with its limiting cause.
+
+4 Partial sums
+==============
+
+4.1 Banks and states
+--------------------
+
+Each band has four single-port psum banks of 128 words by 64 bits. u_bank_0
+and u_bank_1 stand at the west end and u_bank_2 and u_bank_3 at the east end.
+Word s holds the sums of both rows for step s (row 0 in bits 31:0), so a bank
+holds up to 128 steps. Every bank can take every role. Three 64-bit buses cross
+the band for this: read data to column 0, write data from column 7, and drain
+data to the east pins.
+
+Each bank is in one of the states below.
+
+=====  ==================================================================
+State  Meaning
+=====  ==================================================================
+ZERO   all 128 words are zero
+FILL   being zero-filled, one word a cycle for 128 cycles, then ZERO
+FREE   contents do not matter
+READ   accumulate-read bank of the current output tile
+WRITE  accumulate-write bank of the current output tile
+HELD   holds the sums of an output tile that a later descriptor continues
+WAIT   last write of a finished output tile not yet landed
+DRAIN  queued for drain or draining, with its word count D
+=====  ==================================================================
+
+4.2 Roles
+---------
+
+The band controller assigns the roles as follows.
+
+* After reset, all four banks are filled in parallel and become ZERO.
+* A first K tile reads the lowest-numbered ZERO bank. It writes the
+  lowest-numbered FREE bank other than that one, or else the lowest-numbered
+  ZERO bank other than that one. The read bank is marked as zero-read, since it
+  is still zero while it is only read.
+* A continuing K tile reads the previous tile's write bank and writes the
+  previous tile's read bank. The new write bank loses its zero mark.
+* When the last write of a last K tile lands, the write bank joins the drain
+  queue. The read bank is ZERO again if it carries the zero mark, and is
+  otherwise filled over all 128 words, because an earlier layer may have left
+  sums above this layer's D.
+* When the last write of an unchained tile with the last-tile flag clear lands,
+  both banks are HELD for the continuing descriptor.
+* A drain step reads the next word of the oldest DRAIN bank. After D words the
+  bank is FREE.
+
+A role change reaches the write side L cycles after the read side. The planner
+runs a copy of the role logic (mxu_bank_roles), fed with its own commands
+before the band delays. Band b sees every command 2b cycles later, so its bank
+states equal the copy's states shifted by that constant, and a decision taken
+on the copy holds in every band. A first tile is issued only when the copy
+finds a ZERO bank and a distinct FREE or ZERO bank. Its zero bank has then
+finished filling and its write bank has finished draining in every band, and a
+bank is never given two roles.
+
+4.3 Read-to-write latency
+-------------------------
+
+The bank read to bank write latency L is 12 cycles, against the specification's
+bound of 13. The psum banks have no read register of their own. The column-0
+read register is the only one.
+
+The table counts clock edges from the edge at which the read bank samples the
+address of step s, for row 0.
+
+======  =============================================================================
+Edge    Event
+======  =============================================================================
+-1      PE (0, 0) captures step s, and for step 0 the band's command registers capture
+0       the read bank samples address s
+1       the column-0 read register captures the old sums (row 1 one edge later)
+2 to 9  the psum registers of columns 0 to 7 capture (row 1 one edge later)
+10      the row-0 alignment register captures, as row 1 leaves column 7
+11      the write register captures both rows
+12      the write bank samples word s
+======  =============================================================================
+
+4.4 Bypass buffer
+-----------------
+
+A K tile writes step s 12 cycles after reading it, so its last 12 writes
+overlap the first 12 reads of a tile that starts right after it. When the next
+tile reads the bank this tile writes, both would need the single-port bank in
+the same cycle. A chained tile therefore writes steps D - 12 to D - 1 into a
+12 x 64-bit bypass buffer in place of the bank, and the next tile reads those
+steps from the buffer. Chained K tiles of one output tile thus stream with no
+gap. A tile that is not chained writes every step into its bank.
+
+4.5 Tile spacing
+----------------
+
+The planner starts a tile only when all of the following hold.
+
+* The previous tile started at least max(D, 23) cycles earlier, where D is the
+  previous tile's step count.
+* For a tile that continues an unchained tile (the first tile of a continuing
+  descriptor), its first bank read comes at least 13 cycles (L + 1) after the
+  previous tile's last read. The previous tile writes its last step 12 cycles
+  after reading it, in the bank that the continuation reads first.
+* For a first K tile, the planner's copy of the role logic finds its banks
+  ready (section 4.2).
+* The tile's whole input chunk is in its pair, and its weights sit in the
+  shadow registers of all eight rows.
+
+Once started, a tile streams D steps on D consecutive cycles and never stalls.
+
+5 Drain and egress
+==================
+
+The planner issues drain steps through each band's 2b-cycle command delay, so
+band b drains as soon as its own writes end. A band captures a drain step at
+edge Y, its drain bank samples the address at Y + 1, and the sum output
+registers capture at Y + 2. mxu_drain delays band b's sums by 2(3 - b) cycles,
+so the four bands' words of one step meet in the same cycle, and joins them
+into one 256-bit beat with band b in bits 64b + 63 to 64b.
+
+The egress buffer holds 16 beats in flip-flops. A drain step is issued only
+against a free entry, and an entry is returned when the result port register
+takes its beat. A held res_tready therefore stops the drain. A tile that needs
+a new write bank waits until that bank has drained, so undrained sums are never
+overwritten and the array stalls instead.
+
+6 Descriptors
+=============
+
+A descriptor carries the precision, the first-tile flag (start from zero or
+continue the sums left by the previous descriptor), the last-tile flag (drain
+the results or leave them in the banks), M, KT and NT. Descriptors are queued
+and processed in order. A descriptor that breaks a rule is refused, counted and
+flagged, and its operand beats are discarded. A descriptor with the last-tile
+flag clear covers one output tile, because each such output tile holds two
+banks until the next descriptor continues it. The fields, the refusal rules and
+the layouts of operands and results are given in the Interface specification,
+sections 3 to 6.
+
+7 Clocks, resets and modes
+==========================
+
+7.1 Clocks
+----------
+
+core_clk runs at 1.06 GHz (943 ps) with an uncertainty of 28 ps for setup and
+8 ps for hold. Setup is met at the SS corner (0.63 V, 100 C) and hold also at
+the fast corner. apb_clk runs at 100 MHz and is asynchronous to core_clk. There
+are no generated or divided clocks. Signals cross between the domains only
+inside mxu_apb_regs, through two-flop synchronizers.
+
+Clock gates, synchronizers and reset synchronizers are instantiated through
+wrappers: mxu_clock_gate (ICGx1_ASAP7_75t_R), mxu_sync and mxu_reset_sync.
+
+7.2 Resets
+----------
+
+Each domain has its own active-low reset pin (core_rst_n, apb_rst_n). The reset
+is asserted asynchronously and released synchronously by a two-stage reset
+synchronizer in its domain. The reset synchronizers hold the only
+asynchronously reset flip-flops, because the ASAP7 scan flip-flop has none.
+Every other control and state register has a synchronous reset, and datapath
+registers have no reset.
+
+No port accepts a transfer while the logic behind it is in reset. The effect of
+a reset of one domain alone is listed below.
+
+=======  =========================================================================
+Reset    Effect
+=======  =========================================================================
+core     Every descriptor, tile, operand beat, result beat and partial sum in
+         flight is discarded. op_tready, desc_ready and res_tvalid are low from
+         the asynchronous assertion on. The core-side registers return to their
+         reset values. APB accesses to them end with an error until 32 core
+         cycles after the release. After the release each band fills all four
+         psum banks before the first tile, and the first chunk goes to input
+         pair 0.
+APB      The core keeps running its current work, and results stay correct.
+         apb_pready is low while the APB domain is in reset. ID and SCRATCH
+         return to their reset values. A pending access ends without a response.
+=======  =========================================================================
+
+The timing of these effects at the ports is given in the Interface
+specification, section 9.
+
+7.3 Modes
+---------
+
+The design has two modes, set by case analysis in the constraints of each
+mode.
+
+=====  =========  =======  ======================================================
+Mode   test_mode  scan_en  Clocks
+=====  =========  =======  ======================================================
+func   0          0        core_clk at 943 ps, apb_clk at 10 ns
+shift  1          1        both at 10 ns
+=====  =========  =======  ======================================================
+
+In shift mode test_mode bypasses both reset synchronizers, so the reset pins
+act directly, and scan_en drives the test enable of every clock gate.
+
+8 Floorplan
+===========
+
+8.1 Memories
+------------
+
+The design has 22 single-port SRAM macros, each behind a wrapper. Their pins
+are all on the left edge on M4, so each macro is oriented with that edge facing
+the logic it serves.
+
+The macros are listed below.
+
+===================  ================  =====  =============  ==============
+Group                Macro             Count  Words x bits   Size (um)
+===================  ================  =====  =============  ==============
+psum banks           fakeram7_128x64   16     128 x 64       16.72 x 21.60
+input banks          fakeram_256x128   4      256 x 128      16.72 x 84.00
+weight banks         fakeram_256x128   2      256 x 128      16.72 x 84.00
+===================  ================  =====  =============  ==============
+
+The macros have typical timing views only (access 218 ps, setup 50 ps). They
+are derated by 10% in timing, and every figure that rests on them is an
+estimate. The top's banks have a read data register next to the macro.
+
+8.2 Band
+--------
+
+The band is about 2:1 wide at 46% standard-cell utilization. Utilization is the
+placed standard-cell area, without fill and decap, over the core area less the
+macro area. The first estimate is 3,300 um2 of cells before growth and
+3,800 um2 after tree, repair and hold buffers. At 46% the cells need
+about 8,300 um2, and the four psum macros add 4 x 16.72 x 21.60 = 1,445 um2,
+so the core is about 9,700 um2, or about 140 x 70 um.
+
+The west banks are mirrored, so their pins face east, and stacked against the
+west edge. The east banks are unmirrored, with their pins facing west, against
+the east edge. The eight PE columns stand between them, each at the x position
+of its column pins, about 13 um apart. A column's south and north pins line up,
+so stacked bands connect across a channel of a few micrometres. The sums run
+east on M4 and M6, and the column buses run north on M3 and M5.
+
+The band's pins are placed by edge as listed below.
+
+=====  =====================================================================
+Edge   Pins
+=====  =====================================================================
+south  ``col_in_`` (column buses in), each column's pins at that column's x
+north  ``col_out_`` (column buses out), at the same x positions as the south pins
+west   ``ctl_`` commands, core_clk, core_rst, test_mode, scan_en, scan_in, scan_out
+east   ``sum_`` (drained sums)
+=====  =====================================================================
+
+8.3 Top
+-------
+
+The top is about 1:2.6 tall, about 158 um wide and 410 um high. From south to
+north it holds the six banks in one row, a strip of about 30 um, and the four
+bands stacked with band 0 at the bottom. The banks' pins face west, and every
+bank has a channel of at most 12 um on that side. The strip holds the ingress,
+unpackers, skew registers and weight loader, right below band 0's column pins.
+A west channel carries the ``ctl_`` bundles up to the bands, and an east channel
+carries the ``sum_`` buses down to the drain and egress at the south-east corner.
+Every channel is at most 12 um wide.
+
+Ingress pins are on the south edge, egress pins on the east edge near the
+drain, and descriptor, APB, clock, reset and test pins on the west edge.
+
+The band and top outlines above come from estimates. They are corrected by the
+first synthesis count and frozen at RTL freeze. Floorplan, macro and pin
+placement, power grid and clock structure are scripts that find objects by
+query, and a check in CI holds the placed design to them.
+
+9 Power grid and IR drop
+========================
+
+The band's grid uses M1 and M2 rails and M5 and M6 straps, and its supply pins
+are its M6 straps. The top adds M7 straps across the bands' M6 pins and a mesh
+on M8 and M9. The top is fed at the chip's grid connections on the M9 straps,
+at 35 um per rail, and each connection is modelled as its footprint, not as a
+point.
+
+The static IR limit of 3% per rail is shared between the levels, because their
+drops add. The band gets 0.5% from its pins, and the top gets 2.5% from its
+feeds to the band pins and its own cells. The band's own drop is expected well
+inside its share.
+
+Macro power in the analysis is 3 mW per fakeram7_128x64 and 8 mW per
+fakeram_256x128. The macros alone draw 96 mW, which is 1.5 W/mm2 over the top
+and 3.6 W/mm2 over the bank row, so the bank row gets the densest straps.
+
+At most 25% of the cells of each level are SLVT.
+
+10 Clock structure
+==================
+
+Each level builds its own core_clk tree. The band's insertion delay is measured
+on its routed layout. The top delivers core_clk to each band's clock pin
+earlier than to its own registers by that delay, through a separate trunk to
+the band pins. The top's SRAMs are hung on the register tree after the tree is
+built. Skew between the levels is checked by flat timing across the hierarchy
+at every corner. apb_clk has its own small tree.
+
+11 Design for test
+==================
+
+Every flip-flop is a scan flip-flop (SDFHx1_ASAP7_75t_R) except those of the
+reset synchronizers and the first stage of every other synchronizer. The
+flip-flops are swapped for scan flip-flops after the floorplan and stitched by
+location after global placement. A chain holds one clock domain and at most
+about 1,000 flip-flops.
+
+A band has about 4,800 flip-flops in six chains, which the top brings out as
+separate chains. The top has eight core_clk chains of its own and one apb_clk
+chain. The scan ports stand in the RTL of both levels. scan_en reaches the scan
+flip-flops through a buffer tree, timed in shift mode. The numbering of the
+chains at the top's pins is given in the Integration notes, section 6.
+
+12 ECO provisions
+=================
+
+Two functional changes follow netlist freeze, and both revisions ship.
+
+* ECO 1 (top) holds ingress weight writes, with op_tready low for up to eight
+  cycles, when the next weight load is due within 16 cycles. In the base design
+  the write wins and the load waits. The change takes about 40 gates and a
+  5-bit counter.
+* ECO 2 (band) forces the read data to zero at the column-0 read register when
+  the first-tile flag is set. The base design reads a zero-filled bank instead.
+  The change takes about 70 gates and two flip-flops, which align the flag with
+  the read data.
+
+Spare cells are placed near each band's column-0 read register and near the
+top's op_tready logic, with 5% free area around them. At most 300 cells may be
+added or moved per level. New flip-flops join existing clock leaves and scan
+chains, and macros, pins, grid and clock tree stay as frozen. Each change is
+proved equivalent to its revised RTL and signed off again with the same limits.
+
+13 Main sizes and margins
+=========================
+
+13.1 Ingress budget
+-------------------
+
+The operand ingress has 615 ps of input and output delay, because the shared
+buffer crossbar outside spends most of the cycle arbitrating. That leaves
+943 - 615 - 28 = 300 ps inside the block. op_tdata, op_tvalid, op_tlast and
+op_tdest go straight into port registers, and op_tready comes straight from a
+register. A registered op_tready lets one more beat arrive in the cycle after
+the block decides to stop, so the ingress has a two-entry skid buffer. The
+descriptor and result ports are registered the same way.
+
+13.2 Read-to-write latency
+--------------------------
+
+The latency table (section 4.3) gives L = 4 + COLUMNS: the bank read, the
+column-0 read register, one edge per column, the alignment register and the
+write register. With 8 columns L is 12, one cycle inside the bound of 13.
+
+The bank read to the column-0 read register leaves about 675 ps for the read
+data bus across the band, after 240 ps of derated access time and the clock
+uncertainty (estimate).
+
+13.3 Column count
+-----------------
+
+Eight columns of 32-bit operands fill a 256-bit bank pair exactly, and
+8 x 128 gives the required 1,024 INT2 multiply-accumulates per cycle. Ten
+columns would need 320 bits per INT2 step and give L = 14, over the bound. Six
+columns would retire 768 INT2 multiply-accumulates per cycle, and a 48-bit
+INT8 step does not divide a 256-bit word.
+
+13.4 Tile spacing
+-----------------
+
+The tile-start tag reaches PE (7, 7) 14 cycles after PE (0, 0), by seven
+columns of skew and seven rows. The next weight load starts one cycle later
+and takes eight cycles, so the next tile can start 23 cycles after the current
+one. A tile of D steps streams for D cycles, so tiles follow each other every
+max(D, 23) cycles.
+
+A continuation after an unchained tile reads word 0 of the bank that the
+previous tile wrote. Counting edges from the previous tile's first read, that
+tile reads its last step at edge D - 1 and writes it at edge D + 11. The
+continuation may read at edge D + 12 at the earliest, 13 cycles after the last
+read.
+
+13.5 Buffer sizes
+-----------------
+
+A psum bank of 128 words holds the longest tile, and the bypass buffer holds
+the L = 12 steps by which a chained tile's writes overlap the next tile's
+reads. Two weight banks of 256 words hold 32 tile slots of eight words.
+
+The drain round trip runs from a drain step's issue to the return of its egress
+credit. It takes about 14 cycles: 6 for band 3's command delay, then the band's
+command register, the bank read, the sum output register, the join register,
+the egress buffer write, the port register load, the credit register and the
+planner's decision, one cycle each. The egress buffer holds 16 beats, so the
+drain runs at one beat a cycle with two entries to spare.
