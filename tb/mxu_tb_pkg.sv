@@ -1,0 +1,217 @@
+// ----------------------------------------------------------------------------
+// mxu_tb_pkg.sv : operand segments and stream order for the testbench
+// ----------------------------------------------------------------------------
+package mxu_tb_pkg;
+  import mxu_model_pkg::*;
+
+  typedef struct {
+    logic [255:0] data;
+    bit           dest;
+    bit           last;
+    int           layer;
+    bit           layer_start;
+  } beat_t;
+
+  // Merge policies for one segment. The first four keep the stream order,
+  // the two breaks violate it on purpose.
+  typedef enum int {
+    ORDER_NATURAL,
+    ORDER_INPUTS_AHEAD,
+    ORDER_WEIGHTS_AHEAD,
+    ORDER_RANDOM,
+    ORDER_BREAK_INPUTS,
+    ORDER_BREAK_WEIGHTS
+  } order_t;
+
+  function automatic string order_name(order_t order);
+    case (order)
+      ORDER_NATURAL:       return "natural";
+      ORDER_INPUTS_AHEAD:  return "inputs-ahead";
+      ORDER_WEIGHTS_AHEAD: return "weights-ahead";
+      ORDER_RANDOM:        return "random";
+      ORDER_BREAK_INPUTS:  return "break-inputs";
+      default:             return "break-weights";
+    endcase
+  endfunction
+
+  // ==========================================================================
+  // Segment building
+  // ==========================================================================
+
+  // Inputs of chunk c may go once every weight beat of the tiles reading
+  // chunk c - lead is sent (lead 2 is the limit of the stream order).
+  function automatic bit input_allowed(mxu_layer layer, int chunk, int weight_beats, int lead);
+    int older;
+    older = chunk - lead;
+    if (older < 0)
+      return 1;
+    return weight_beats >= 8 * (layer.chunks[older].last_tile + 1);
+  endfunction
+
+  // Weights of tile t may go once the inputs of the chunk read by tile
+  // t - WEIGHT_SLOTS are sent (natural order: its own chunk).
+  function automatic bit weight_allowed(mxu_layer layer, int tile, int chunks_sent, bit natural);
+    int older;
+    if (natural)
+      return chunks_sent > layer.tiles[tile].chunk;
+    older = tile - WEIGHT_SLOTS;
+    if (older < 0)
+      return 1;
+    return chunks_sent > layer.tiles[older].chunk;
+  endfunction
+
+  function automatic void build_segment(mxu_layer layer, bit accepted, order_t order,
+                                        mxu_random random, ref beat_t segment[$]);
+    beat_t beats[$];
+    int    weight_total;
+    int    weight_beats;
+    int    chunk;
+    int    word;
+    bit    take_input;
+    int    burst;
+
+    // Refused descriptor: filler beats
+    if (!accepted) begin
+      for (int i = 0; i < layer.junk_beats; i++)
+        beats.push_back('{data: random.word(), dest: random.chance(50), last: 0,
+                          layer: layer.id, layer_start: 0});
+      finish_segment(layer, beats, segment);
+      return;
+    end
+
+    weight_total = 8 * layer.tiles.size();
+    weight_beats = 0;
+    chunk        = 0;
+    word         = 0;
+    burst        = 0;
+    take_input   = 1;
+    while (weight_beats < weight_total || chunk < layer.chunks.size()) begin
+      bit input_ok;
+      bit weight_ok;
+      input_ok  = chunk < layer.chunks.size();
+      weight_ok = weight_beats < weight_total;
+      case (order)
+        ORDER_NATURAL: begin
+          input_ok  = input_ok && input_allowed(layer, chunk, weight_beats, 1);
+          weight_ok = weight_ok && weight_allowed(layer, weight_beats / 8, chunk, 1);
+          take_input = input_ok;
+        end
+        ORDER_INPUTS_AHEAD: begin
+          input_ok  = input_ok && input_allowed(layer, chunk, weight_beats, 2);
+          weight_ok = weight_ok && weight_allowed(layer, weight_beats / 8, chunk, 0);
+          take_input = input_ok;
+        end
+        ORDER_WEIGHTS_AHEAD: begin
+          input_ok  = input_ok && input_allowed(layer, chunk, weight_beats, 2);
+          weight_ok = weight_ok && weight_allowed(layer, weight_beats / 8, chunk, 0);
+          take_input = !weight_ok;
+        end
+        ORDER_RANDOM: begin
+          input_ok  = input_ok && input_allowed(layer, chunk, weight_beats, 2);
+          weight_ok = weight_ok && weight_allowed(layer, weight_beats / 8, chunk, 0);
+          if (burst == 0) begin
+            take_input = random.chance(50);
+            burst      = random.range(1, 40);
+          end
+          burst--;
+          if (!input_ok)
+            take_input = 0;
+          if (!weight_ok)
+            take_input = 1;
+        end
+        ORDER_BREAK_INPUTS:  take_input = input_ok;
+        default:             take_input = !weight_ok;
+      endcase
+      if (!input_ok && !weight_ok)
+        $fatal(1, "segment: no beat may follow for %s", layer.describe());
+
+      if (take_input) begin
+        beats.push_back('{data: layer.input_word(chunk, word), dest: 0, last: 0,
+                          layer: layer.id, layer_start: 0});
+        word++;
+        if (word == layer.chunks[chunk].words) begin
+          chunk++;
+          word = 0;
+        end
+      end
+      else begin
+        beats.push_back('{data: layer.weight_beat(weight_beats / 8, weight_beats % 8), dest: 1,
+                          last: 0, layer: layer.id, layer_start: 0});
+        weight_beats++;
+      end
+    end
+    finish_segment(layer, beats, segment);
+  endfunction
+
+  // op_tlast on the last beat, or where the layer asks for a mismatch
+  function automatic void finish_segment(mxu_layer layer, ref beat_t beats[$], ref beat_t segment[$]);
+    foreach (beats[i]) begin
+      if (layer.tlast_missing)
+        beats[i].last = 0;
+      else if (layer.tlast_beat >= 0)
+        beats[i].last = i == layer.tlast_beat;
+      else
+        beats[i].last = i == beats.size() - 1;
+      beats[i].layer_start = i == 0;
+      segment.push_back(beats[i]);
+    end
+  endfunction
+
+  // ==========================================================================
+  // Stream order check
+  // ==========================================================================
+
+  // Empty when the segment keeps the stream order, else the first offence
+  function automatic string check_order(mxu_layer layer, ref beat_t segment[$]);
+    int weight_beats;
+    int chunk;
+    int word;
+    weight_beats = 0;
+    chunk        = 0;
+    word         = 0;
+    foreach (segment[i]) begin
+      if (segment[i].dest == 0) begin
+        if (!input_allowed(layer, chunk, weight_beats, 2))
+          return $sformatf("beat %0d: input of chunk %0d before the weights of chunk %0d", i, chunk, chunk - 2);
+        word++;
+        if (word == layer.chunks[chunk].words) begin
+          chunk++;
+          word = 0;
+        end
+      end
+      else begin
+        if (!weight_allowed(layer, weight_beats / 8, chunk, 0))
+          return $sformatf("beat %0d: weights of tile %0d more than %0d tiles ahead of their inputs",
+                           i, weight_beats / 8, WEIGHT_SLOTS);
+        weight_beats++;
+      end
+    end
+    return "";
+  endfunction
+
+  // ==========================================================================
+  // Sustained rate
+  // ==========================================================================
+
+  // One-word cause for a layer that streams below the peak rate
+  function automatic string rate_cause(mxu_layer layer, longint unsigned cycles);
+    longint unsigned beats;
+    bit              short_tile;
+    beats      = 0;
+    short_tile = 0;
+    foreach (layer.chunks[i])
+      beats += layer.chunks[i].words;
+    beats += 8 * layer.tiles.size();
+    foreach (layer.tiles[i])
+      if (layer.tiles[i].steps < 23)
+        short_tile = 1;
+    if (layer.steps() >= cycles)
+      return "";
+    if (beats > layer.steps())
+      return "ingress";
+    if (short_tile)
+      return "spacing";
+    return "latency";
+  endfunction
+
+endpackage
