@@ -1,0 +1,92 @@
+=========================
+lahn-mxu design review
+=========================
+
+The design review took the plan before any design work, with reviewers who had
+no part in it. They worked concrete cases through the plan and reported each
+fault that they could show with its failing case. Every fault was fixed in the
+design, and the fixes stand in the Specification and the Interface
+specification. Finding 14 came from a second reading of the plan.
+
+The findings are listed below with the run or check that covers each. Run
+names in code type are testbench runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 29 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - An INT2 layer with K = 256 and D = 128. K tile 0 writes bank B until cycle 139, and K tile 1 reads B from cycle 128, so the single-port bank needs a read and a write in each of cycles 128 to 139.
+     - serious
+     - A chained flag on the band commands and a 12 x 64-bit bypass buffer per band. A chained tile writes its last 12 steps into the buffer, and the next tile reads them there.
+     - ``split_k`` (chained K tiles at INT2, INT4 and INT8), ``workload`` (no gap inside an output tile), band assertion of one access per bank and cycle
+   * - 2
+     - The latency table gave 12 cycles, but a read register at each psum macro adds one, which makes 13 with no margin against the bound.
+     - moderate
+     - The psum banks have no read register of their own. The column-0 read register is the only one, and the latency is counted edge by edge.
+     - band assertion that each write follows its read by exactly 12 cycles
+   * - 3
+     - An INT8 last tile reads words 224 to 255 of a pair, one every 4 cycles from cycle T. The pair was released when the tile was issued, so the next layer writes word 236 at T + 45, before it is read at T + 48.
+     - serious
+     - A pair is released only after the unpacker's last read of the last tile that uses it.
+     - ``stream_order`` (next layer's inputs as soon as a pair is released, precision changes between layers)
+   * - 4
+     - INT2 layers with K = 128 and N = 64. A lockstep drain waits for band 3, whose writes end 6 cycles after band 0's, so every tile slips 6 cycles. A skewed drain has a round trip of about 13 cycles, and an 8-beat egress buffer drains at 8/13 of the port rate.
+     - serious
+     - Each band drains through its own 2b-cycle command delay, the drain unit realigns the four words, and the egress buffer holds 16 beats.
+     - ``workload`` (single-K-tile INT2 layers with res_tready high, no array stall and one result beat a cycle)
+   * - 5
+     - INT8 layers with K = 8 and res_tready low for 200 cycles from cycle 140. At cycle 256 a tile takes as its write bank the only candidate, which still holds 120 undrained words.
+     - serious
+     - A tile that needs a new write bank is issued only after that bank has drained.
+     - ``backpressure``
+   * - 6
+     - op_tready is registered, so it is decided before op_tdest is seen. Inputs for a third pair sent ahead of pair 0's weights block the head and the core hangs. Weights sent first for an INT8 layer with K = 256 and N = 16 fill the 32-slot ring at beat 257, with the inputs that would free slots behind them.
+     - serious
+     - The sender keeps a stream order in both directions. Each segment is counted against its descriptor and ends with op_tlast.
+     - ``stream_order`` (largest prefetch the order allows), ``order_break`` (stop and recovery by core reset)
+   * - 7
+     - A write to a core register is performed and acknowledged, and a 5-cycle core reset arrives before the APB side samples the acknowledge. The APB side misses the pulse, so the write is applied twice or the access never completes.
+     - serious
+     - The core side holds a ready level low from its reset until 32 cycles after the release. The APB side then ends a pending access with PSLVERR, and the core acts on a request only after seeing the request line low.
+     - ``core_reset`` (pulses of 1, 2 and 5 cycles at each phase of an APB read and write)
+   * - 8
+     - An INT2 layer with K = 512 and N = 32 is split into two descriptors. The first leaves the sums of four output tiles in the banks, and the fourth output tile finds no free banks.
+     - moderate
+     - A descriptor with the last-tile flag clear covers one output tile. A descriptor that breaks a rule is refused with an error.
+     - ``refused`` (a valid split-K pair and an oversize one), ``split_k``
+   * - 9
+     - At 10 columns an INT2 step needs 320 bits and the read-to-write latency is 14 cycles. At 6 columns the array retires 768 INT2 MACs a cycle, and a 48-bit INT8 step does not divide a word.
+     - moderate
+     - COLUMNS is 8. A miss against the estimates corrects the planned size and outline, not the column count.
+     - first synthesis record
+   * - 10
+     - The macros draw 96 mW, 3.6 W/mm2 over the bank row. Scaled from a grid fed at points 50 um apart, the bank row drops about 5.9%, over the whole 3%, while the band used little of its 1.0% share.
+     - serious
+     - The split is 0.5% for the band and 2.5% for the top. The top is fed on M9 at 35 um per rail, each feed modelled as its footprint, with the densest straps over the bank row. The feed pitch is a requirement on the chip.
+     - ``signoff run`` ir at both levels
+   * - 11
+     - A band has 4,000 to 4,800 flip-flops, so four chains hold up to 1,200 each, over the cap of about 1,000, and the scan pins freeze with the band's pins.
+     - moderate
+     - Six chains per band.
+     - scan shift simulation through every chain, CI check of chain lengths
+   * - 12
+     - An INT2 layer with K = 256, N = 16 and M = 172 ends with 44-step tiles. Short output tiles follow faster than a 128-word fill or drain, so a first tile reads a bank still being filled and writes one still draining. Filling only D words leaves stale sums for a later layer with D = 128.
+     - serious
+     - Every fill covers 128 words, and a bank only read as zero is not filled again. A role change reaches the write side 12 cycles after the read side. A first tile waits for its zero bank's fill and its write bank's drain in every band.
+     - ``short_tiles`` (a short last tile followed by D = 128 on the same banks), band assertion that no bank is read as zero while it fills
+   * - 13
+     - Without input reuse (N = 8, or K above 256) an INT2 tile needs 136 ingress beats per 128 cycles, so the array streams at most 94% of the time.
+     - moderate
+     - The ingress budget and the reuse condition are stated. Throughput is measured over streaming tiles, and each layer's sustained rate is reported with its limit.
+     - ``workload`` (a layer with reused inputs and one without)
+   * - 14
+     - Descriptor 1 leaves its sums in bank B with D = 128 and an unchained last tile, and descriptor 2, already queued, continues them. Step 127 is read at edge 127 and written at edge 139. If the next tile may start 12 cycles after the last step, it reads word 0 of B at edge 139 too, and the single-port bank loses one access.
+     - serious
+     - A continuation after an unchained last tile reads the bank no earlier than 13 cycles (L + 1) after the last step's read.
+     - ``split_k`` (continuing descriptor queued early, starting at the minimum spacing), band bank assertions
