@@ -1,0 +1,137 @@
+============================
+lahn-mxu integration notes
+============================
+
+1 Block
+=======
+
+lahn_mxu is delivered as one hard block that contains four instances of the
+hardened band. Its outline is about 158 x 410 um. The outline is an estimate
+until the first synthesis count corrects it, and it is frozen at RTL freeze.
+The block routes signals on M1 to M7 and carries its power mesh on M8 and M9.
+Ingress pins are on the south edge, egress pins on the east edge, and
+descriptor, APB, clock, reset and test pins on the west edge.
+
+The hand-off holds GDS, LEF, Liberty, netlist, SPEF and SDC views of the base
+design and of the revision with both ECOs, with the ECO scripts and their
+equivalence results.
+
+2 Ports and budgets
+===================
+
+The chip must meet the port budgets below. A delay is the part of the core_clk
+or apb_clk period spent outside the block, counted from the mean clock arrival
+at the block's port registers in functional mode.
+
+===================  ====================================  ========  ===========  ============  =====
+Interface            Ports                                 Clock     Input delay  Output delay  Edge
+===================  ====================================  ========  ===========  ============  =====
+operand ingress      op_tdata, op_tvalid, op_tlast,        core_clk  615 ps       615 ps        south
+                     op_tdest, op_tready
+result egress        res_tdata, res_tvalid, res_tlast,     core_clk  425 ps       425 ps        east
+                     res_tready
+descriptors          desc_data, desc_valid, desc_ready     core_clk  380 ps       380 ps        west
+APB                  apb_paddr, apb_psel, apb_penable,     apb_clk   5 ns         5 ns          west
+                     apb_pwrite, apb_pwdata, apb_prdata,
+                     apb_pready, apb_pslverr
+test                 test_mode, scan_en, scan_in,          shift     5 ns         5 ns          west
+                     scan_out
+===================  ====================================  ========  ===========  ============  =====
+
+The block's constraints assume that every input is driven by BUFx4_ASAP7_75t_R
+and that every output drives 10 fF. Every port of the ingress, egress and
+descriptor interfaces is registered at the boundary, so none of them has a path
+through the block. The port behaviour is given in the Interface specification,
+sections 1 to 9.
+
+3 Clocks
+========
+
+The block takes core_clk at 1.06 GHz and apb_clk at 100 MHz, with no phase
+relation between them. It generates and divides no clock. Its only crossings
+are synchronized inside the APB register block, so the chip treats the two
+clocks as asynchronous. In shift mode both clocks run at 100 MHz.
+
+The block builds its own trees. The chip balances its core_clk tree against
+the block's insertion delay, which the Liberty view gives at the clock pin.
+
+Inside the block, the band's insertion delay is measured on the band's routed
+layout and handed to the top. The top delivers core_clk to each band's clock
+pin earlier than to its own registers by that delay, through a separate trunk.
+When a band is rebuilt, its insertion delay is measured again and the top's
+trunk is rebuilt to match. Flat timing across the hierarchy checks the result
+at every corner.
+
+4 Resets
+========
+
+core_rst_n and apb_rst_n are active low and asserted asynchronously. Each is
+released inside the block by a two-stage synchronizer, so the chip may release
+them at any point of the clock cycle. Either reset can be asserted alone, at
+any time and for as little as one core cycle. The effect of each is given in
+the Specification, section 7.2.
+
+In shift mode test_mode bypasses both synchronizers, so the reset pins act
+directly on the logic. The test controller holds both resets high while it
+shifts.
+
+5 Power
+=======
+
+The chip must connect its grid to the block's M9 straps at a pitch of 35 um or
+less for each rail (VDD and VSS). The block's IR analysis models each
+connection as its footprint at that pitch. The block keeps its static IR drop
+within 3% per rail from these connections, shared as 0.5% inside each band and
+2.5% in the top. The drop of the chip's grid above the connections is outside
+this budget.
+
+The SRAM macros draw 96 mW in the analysis. At most 25% of each level's cells
+are SLVT, to keep within the chip's leakage budget.
+
+6 Scan
+======
+
+The chains are stitched by location after global placement. Each holds one
+clock domain and at most about 1,000 flip-flops. The reset synchronizers and
+the first stage of every other synchronizer are not scanned.
+
+The chains are numbered at the top's scan pins as listed below.
+
+=======================  ========  ==========================================
+scan_in and scan_out     Clock     Chain
+=======================  ========  ==========================================
+6b + i (0 to 23)         core_clk  band b (u_band_b) chain i, b 0 to 3, i 0 to 5
+24 + j (24 to 31)        core_clk  top core chain j, j 0 to 7
+32                       apb_clk   top APB chain
+=======================  ========  ==========================================
+
+Shift mode sets test_mode and scan_en to 1.
+
+7 Operand stream
+================
+
+The DMA neighbour that drives the operand ingress must keep the stream order of
+the Interface specification, section 5.2. It sends the segment of every
+descriptor, refused ones included, ends each with op_tlast, and transfers each
+descriptor no later than the first beat of its segment. op_tready means room in
+the block's skid buffer whatever the destination of the next beat. A stream
+that breaks the order can stop the ingress until a core reset.
+
+To reach the stated INT2 rate on layers without input reuse, the neighbour must
+deliver one beat every cycle. The Specification, section 3.3, gives the limit.
+
+In the revision with the first ECO, op_tready is low for up to eight cycles
+before each weight load.
+
+8 Open items
+============
+
+Both revisions are delivered, because neither change is approved yet. The DMA
+neighbour has not accepted the ingress hold-off of the first ECO, and the
+descriptor change behind the second ECO awaits the customer.
+
+The outline and the cell counts rest on estimates until the first synthesis
+count. The SRAM macros have typical timing views only, so every timing figure
+that rests on them is an estimate.
+
+The sign-off status of each level is kept in the README.
