@@ -325,8 +325,8 @@ from its first streamed step to its last, both included. The ratio of the two
 is the rate of streaming tiles. The counters are 32 bits and wrap.
 
 Writes to read-only registers are ignored and end without an error. An access
-to an offset not in the map ends with apb_pslverr, reads 0 and changes
-nothing.
+to an offset not in the map, unaligned ones included, ends with apb_pslverr,
+reads 0 and changes nothing.
 
 8 APB handshake
 ===============
@@ -418,9 +418,9 @@ below with their outcome.
  * - An operand beat arrives before its descriptor
    - It waits at the head until the descriptor is transferred.
  * - CTRL.COUNT_CLEAR is written during a layer
-   - The six counters are zero after the cycle in which the core applies the write and count on from there. Whether an increment in that same cycle is kept is free.
+   - The six counters are zero after the cycle in which the core applies the write and count on from there. An increment in that same cycle is lost.
  * - ERROR is written during a layer
-   - The bits written 1 clear in the cycle in which the core applies the write. Whether an error raised in that same cycle stays set is free. A later error sets its bit again.
+   - The bits written 1 clear in the cycle in which the core applies the write. An error raised in that same cycle stays set.
  * - The drain meets a held res_tready
    - The drain stops when the egress buffer is full. The tiles of output tiles already started go on, and a first tile that needs a new write bank waits for that bank's drain.
  * - One psum bank is needed for two roles
