@@ -75,9 +75,15 @@ proc check_read_design {name} {
   }
 
   foreach file $lef_files {
-    read_lef $file
+    if {[catch {read_lef $file} message]} {
+      check_result 0 "input" "LEF not read: $message" $file
+      check_finish $name
+    }
   }
-  read_def $def_file
+  if {[catch {read_def $def_file} message] || [ord::get_db_block] eq "NULL"} {
+    check_result 0 "input" "DEF not read: $message" $def_file
+    check_finish $name
+  }
   return [ord::get_db_block]
 }
 

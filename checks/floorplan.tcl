@@ -50,8 +50,9 @@ set chain_flops_max  [check_env CHECK_CHAIN_FLOPS_MAX 1000]
 # ----------------------------------------------------------------------------
 # Flow settings
 # ----------------------------------------------------------------------------
-# Settings are read as the flow writes them (make assignments, Tcl env
-# settings or set_routing_layers), the last one in file order winning.
+# Settings are read in the forms a flow writes them (make assignments, Tcl
+# env settings, set_routing_layers, or the signal_layers and macro_halo
+# variables of the level's setup), the last one in file order winning.
 proc read_settings {files} {
   set values [dict create]
   foreach file $files {
@@ -65,9 +66,13 @@ proc read_settings {files} {
           || [regexp {^set\s+(?:::)?env\(([A-Z_]+)\)\s+(.*)$} $line -> key value]} {
         dict set values $key [string trim $value " \t\"{}"]
       }
-      if {[regexp {^set_routing_layers\s.*-signal\s+\{?\s*(\S+?)-(\S+?)\s*\}?(\s|$)} $line -> low high]} {
+      if {[regexp {^set_routing_layers\s.*-signal\s+\{?\s*(M\d+)-(M\d+)} $line -> low high]
+          || [regexp {^set\s+signal_layers\s+\{?\s*(M\d+)-(M\d+)} $line -> low high]} {
         dict set values MIN_ROUTING_LAYER $low
         dict set values MAX_ROUTING_LAYER $high
+      }
+      if {[regexp {^set\s+macro_halo\s+([\d.]+)\s*$} $line -> halo]} {
+        dict set values MACRO_PLACE_HALO "$halo $halo"
       }
     }
   }
@@ -225,9 +230,9 @@ if {[llength $rows] == 0} {
     }
   }
   check_result [expr {[llength $outside] == 0}] "macros inside core" \
-    "[llength $outside] outside [lrange $outside 0 1]" "0 outside"
+    "[llength $outside] outside [join [lrange $outside 0 1]]" "0 outside"
   check_result [expr {[llength $off_grid] == 0}] "macros on site grid" \
-    "[llength $off_grid] off grid [lrange $off_grid 0 1]" \
+    "[llength $off_grid] off grid [join [lrange $off_grid 0 1]]" \
     [format "0 off the %.3f x %.3f um grid" [check_um $site_width] [check_um $site_height]]
 }
 
@@ -276,7 +281,7 @@ set halo_text [expr {$declared eq "" ? "DEF halos" : "$declared um"}]
 check_result [expr {$undeclared == 0 && [llength $macros] > 0}] "macro halos declared" \
   "[expr {[llength $macros] - $undeclared}] of [llength $macros] macros ($halo_text)" "every macro"
 check_result [expr {[llength $intruders] == 0}] "keep-outs" \
-  "[llength $intruders] cells in halos [lrange $intruders 0 0]" "0 cells"
+  "[llength $intruders] cells in halos [join [lrange $intruders 0 0]]" "0 cells"
 
 # ----------------------------------------------------------------------------
 # Channels at the top
@@ -387,10 +392,10 @@ foreach {side patterns} $pin_sides {
     }
   }
   check_result [expr {[llength $pins] > 0 && [llength $wrong] == 0}] "pin side $side" \
-    "[llength $wrong] of [llength $pins] off [lrange $wrong 0 0]" "[join $patterns { }] on $side"
+    "[llength $wrong] of [llength $pins] off [join [lrange $wrong 0 0]]" "[join $patterns { }] on $side"
 }
 check_result [expr {[llength $stray] == 0}] "pins without a side rule" \
-  "[llength $stray] [lrange $stray 0 1]" "0"
+  "[llength $stray] [join [lrange $stray 0 1]]" "0"
 check_result [expr {$top_level > 0 && $highest_pin_level > 0 && $highest_pin_level <= $top_level}] \
   "pin layers" "highest $highest_pin_layer" "at most $top_layer"
 

@@ -1,0 +1,132 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# selftest.py : each rule fails on its bad input
+# ----------------------------------------------------------------------------
+
+import os
+import re
+import subprocess
+import sys
+
+CASES = "tests/cases/checks"
+OPENROAD = os.environ.get("CHECK_OPENROAD", "openroad -no_init -no_splash -exit").split()
+
+# name, check, level, base design, design patch, settings patch, item expected to fail
+BAD_INPUTS = [
+    ("macro flipped",        "floorplan",   "band", "band_floorplan.def", "band_macro_flipped.patch",    None,
+     "orientation u_bank_0/u_sram"),
+    ("pin on wrong edge",    "floorplan",   "band", "band_floorplan.def", "band_pin_moved.patch",        None,
+     "pin side south"),
+    ("chain on two clocks",  "floorplan",   "band", "band_floorplan.def", "band_chain_two_clocks.patch", None,
+     "chain scan_in[3]"),
+    ("chain not stitched",   "floorplan",   "band", "band_floorplan.def", "band_chain_unstitched.patch", None,
+     "scan chains"),
+    ("routing above M6",     "floorplan",   "band", "band_floorplan.def", None, "band_routing_layer.patch",
+     "routing layers"),
+    ("placed DEF absent",    "floorplan",   "band", None,                 None,                          None,
+     "input"),
+    ("utilization too high", "utilization", "band", "band_utilization.def", "band_utilization_high.patch", None,
+     "utilization"),
+    ("SLVT-heavy netlist",   "slvt",        "band", "band_slvt.v",        "band_slvt_heavy.patch",       None,
+     "SLVT share"),
+]
+
+
+# Unified diffs from tests/cases/checks, applied hunk by hunk
+def apply_patch(lines, patch_text):
+    result = []
+    position = 0
+    hunks = re.split(r"^@@ -(\d+)(?:,\d+)? \+\d+(?:,\d+)? @@.*\n", patch_text, flags=re.M)
+    for index in range(1, len(hunks), 2):
+        start = int(hunks[index]) - 1
+        result.extend(lines[position:start])
+        position = start
+        for row in hunks[index + 1].splitlines(keepends=True):
+            if row.startswith("\\"):
+                continue
+            tag, text = row[:1], row[1:]
+            if tag in (" ", "-"):
+                if position >= len(lines) or lines[position] != text:
+                    raise ValueError(f"patch does not match line {position + 1}")
+                position += 1
+            if tag in (" ", "+"):
+                result.append(text)
+    result.extend(lines[position:])
+    return result
+
+
+def patched_copy(base, patch, scratch, out_name):
+    with open(os.path.join(CASES, base)) as handle:
+        lines = handle.readlines()
+    if patch:
+        with open(os.path.join(CASES, patch)) as handle:
+            lines = apply_patch(lines, handle.read())
+    path = os.path.join(scratch, out_name)
+    with open(path, "w") as handle:
+        handle.writelines(lines)
+    return path
+
+
+def run_check(check, level, design, settings, not_reached=""):
+    environment = dict(os.environ, CHECK_LEVEL=level, CHECK_DEF=design or "",
+                       CHECK_SETTINGS=settings or "", CHECK_NOT_REACHED=not_reached,
+                       CHECK_LIMITS=f"signoff/{level}.limits.toml", CHECK_LEF="")
+    if check == "slvt":
+        command = [sys.executable, "checks/slvt.py", "--level", level, design]
+    else:
+        command = OPENROAD + [f"checks/{check}.tcl"]
+    done = subprocess.run(command, env=environment, capture_output=True, text=True)
+    report = [row for row in done.stdout.splitlines() if re.match(r"(PASS|FAIL|NOT RUN|INFO) ", row)]
+    return done.returncode, report, done.stdout + done.stderr
+
+
+def main():
+    scratch = os.path.realpath(sys.argv[1] if len(sys.argv) > 1 else "build/checks/selftest")
+    os.makedirs(scratch, exist_ok=True)
+    settings_base = os.path.join(CASES, "band_settings.tcl")
+    failures = 0
+
+    # Each base design passes, so a failure below comes from its patch alone.
+    controls = {}
+    for name, check, level, base, patch, settings_patch, item in BAD_INPUTS:
+        if base is None or (check, base) in controls:
+            continue
+        design = patched_copy(base, None, scratch, f"control_{base}")
+        code, report, _ = run_check(check, level, design, settings_base)
+        controls[(check, base)] = code
+        ok = code == 0
+        failures += not ok
+        print(f"{'PASS' if ok else 'FAIL'}  control {check} {level} on {base}: exit {code}")
+        if not ok:
+            print("\n".join("      " + row for row in report if not row.startswith("PASS")))
+
+    for name, check, level, base, patch, settings_patch, item in BAD_INPUTS:
+        stem = re.sub(r"\W+", "_", name)
+        design = patched_copy(base, patch, scratch, f"{stem}{os.path.splitext(base)[1]}") if base \
+            else os.path.join(scratch, "absent.def")
+        settings = settings_base
+        if settings_patch:
+            settings = patched_copy("band_settings.tcl", settings_patch, scratch, f"{stem}_settings.tcl")
+        code, report, log = run_check(check, level, design, settings)
+        failed_items = [row for row in report if re.match(rf"(FAIL|NOT RUN)\s+{re.escape(item)}(\s|$)", row)]
+        ok = code != 0 and len(failed_items) > 0
+        failures += not ok
+        verdict = "failed as expected" if ok else f"exit {code}, no failing '{item}' line"
+        print(f"{'PASS' if ok else 'FAIL'}  {check} {level}, {name}: {verdict}")
+        for row in failed_items or report:
+            print("      " + row)
+
+    # A stage declared as not reached turns the NOT RUN item into a pass.
+    design = patched_copy("band_floorplan.def", "band_chain_unstitched.patch", scratch, "declared.def")
+    code, report, _ = run_check("floorplan", "band", design, settings_base, not_reached="scan")
+    ok = code == 0 and any(row.startswith("NOT RUN") for row in report)
+    failures += not ok
+    print(f"{'PASS' if ok else 'FAIL'}  floorplan band, chains not stitched with scan declared not reached: exit {code}")
+
+    total = len(BAD_INPUTS) + len(controls) + 1
+    print(f"{total - failures} passed, {failures} failed")
+    sys.exit(1 if failures else 0)
+
+
+if __name__ == "__main__":
+    main()
