@@ -29,7 +29,12 @@ BAD_INPUTS = [
      "utilization"),
     ("SLVT-heavy netlist",   "slvt",        "band", "band_slvt.v",        "band_slvt_heavy.patch",       None,
      "SLVT share"),
+    ("bank pins east",       "floorplan",   "top",  "top_floorplan.def",  "top_bank_flipped.patch",      None,
+     "orientation u_input_buffer/u_bank_5/u_sram"),
 ]
+
+# The small top has no scan flops, so its chains are declared not reached.
+TOP_NOT_REACHED = "scan"
 
 
 # Unified diffs from tests/cases/checks, applied hunk by hunk
@@ -68,9 +73,12 @@ def patched_copy(base, patch, scratch, out_name):
 
 
 def run_check(check, level, design, settings, not_reached=""):
+    if level == "top":
+        not_reached = TOP_NOT_REACHED
+    lef = os.path.join(CASES, "mxu_band.lef") if level == "top" else ""
     environment = dict(os.environ, CHECK_LEVEL=level, CHECK_DEF=design or "",
                        CHECK_SETTINGS=settings or "", CHECK_NOT_REACHED=not_reached,
-                       CHECK_LIMITS=f"signoff/{level}.limits.toml", CHECK_LEF="")
+                       CHECK_LIMITS=f"signoff/{level}.limits.toml", CHECK_LEF=lef)
     if check == "slvt":
         command = [sys.executable, "checks/slvt.py", "--level", level, design]
     else:
@@ -83,7 +91,6 @@ def run_check(check, level, design, settings, not_reached=""):
 def main():
     scratch = os.path.realpath(sys.argv[1] if len(sys.argv) > 1 else "build/checks/selftest")
     os.makedirs(scratch, exist_ok=True)
-    settings_base = os.path.join(CASES, "band_settings.tcl")
     failures = 0
 
     # Each base design passes, so a failure below comes from its patch alone.
@@ -92,7 +99,7 @@ def main():
         if base is None or (check, base) in controls:
             continue
         design = patched_copy(base, None, scratch, f"control_{base}")
-        code, report, _ = run_check(check, level, design, settings_base)
+        code, report, _ = run_check(check, level, design, os.path.join(CASES, f"{level}_settings.tcl"))
         controls[(check, base)] = code
         ok = code == 0
         failures += not ok
@@ -104,9 +111,9 @@ def main():
         stem = re.sub(r"\W+", "_", name)
         design = patched_copy(base, patch, scratch, f"{stem}{os.path.splitext(base)[1]}") if base \
             else os.path.join(scratch, "absent.def")
-        settings = settings_base
+        settings = os.path.join(CASES, f"{level}_settings.tcl")
         if settings_patch:
-            settings = patched_copy("band_settings.tcl", settings_patch, scratch, f"{stem}_settings.tcl")
+            settings = patched_copy(f"{level}_settings.tcl", settings_patch, scratch, f"{stem}_settings.tcl")
         code, report, log = run_check(check, level, design, settings)
         failed_items = [row for row in report if re.match(rf"(FAIL|NOT RUN)\s+{re.escape(item)}(\s|$)", row)]
         ok = code != 0 and len(failed_items) > 0
@@ -118,7 +125,8 @@ def main():
 
     # A stage declared as not reached turns the NOT RUN item into a pass.
     design = patched_copy("band_floorplan.def", "band_chain_unstitched.patch", scratch, "declared.def")
-    code, report, _ = run_check("floorplan", "band", design, settings_base, not_reached="scan")
+    code, report, _ = run_check("floorplan", "band", design, os.path.join(CASES, "band_settings.tcl"),
+                                not_reached="scan")
     ok = code == 0 and any(row.startswith("NOT RUN") for row in report)
     failures += not ok
     print(f"{'PASS' if ok else 'FAIL'}  floorplan band, chains not stitched with scan declared not reached: exit {code}")
