@@ -129,6 +129,7 @@ module lahn_mxu
 
   mxu_input_buffer u_input_buffer (
     .clk          (core_clk),
+    .rst          (core_rst),
     .write_enable (input_write),
     .write_pair   (write_pair),
     .write_addr   (write_addr),

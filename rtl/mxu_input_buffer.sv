@@ -5,6 +5,7 @@ module mxu_input_buffer
   import mxu_pkg::*;
 (
   input  logic                 clk,
+  input  logic                 rst,
 
   // Ingress writes
   input  logic                 write_enable,
@@ -75,6 +76,6 @@ module mxu_input_buffer
   assign read_data = data_pair ? pair_data[1] : pair_data[0];
 
   // The ingress fills only a pair that the unpacker does not read
-  assert property (@(posedge clk) !(|(pair_write & pair_read)));
+  assert property (@(posedge clk) disable iff (rst) !(|(pair_write & pair_read)));
 
 endmodule
