@@ -1,0 +1,65 @@
+# ----------------------------------------------------------------------------
+# setup.tcl : band settings
+# ----------------------------------------------------------------------------
+
+set top_module    mxu_band
+set macro_masters {fakeram7_128x64}
+set block_lefs    {}
+set block_libs    {SS {} TT {} FF {}}
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+# Synthesis gives 3,128 um2 of cells (22,884 cells, 4,709 flops) beside
+# the four banks (1,445 um2). The scan swap adds 4,709 x 0.073 = 343 um2.
+# With 15% growth at 46%: 3,471 x 1.15 / 0.46 = 8,678 um2 of free core,
+# 10,122 um2 with the banks, or 142.3 x 71.3 um at 2:1 (264 rows, 2,636
+# sites).
+set core_width   142.344
+set core_height   71.28
+set core_margin    1.08
+
+# ----------------------------------------------------------------------------
+# Layers
+# ----------------------------------------------------------------------------
+set signal_layers M2-M6
+set clock_layers  M4-M6
+set pin_layer_ew  M4
+set pin_layers_ns {M5 M3}
+
+# ----------------------------------------------------------------------------
+# Macros and keep-outs
+# ----------------------------------------------------------------------------
+# No rows within 2 um of a bank. Beside its pin edge a 6 um strip is held
+# at 30% density, so that hold buffers for the 73 inputs fit next to it.
+set macro_halo       2.0
+set pin_strip_width  6.0
+set pin_strip_density 30
+
+# ----------------------------------------------------------------------------
+# Taps and scan
+# ----------------------------------------------------------------------------
+set tap_master   TAPCELL_ASAP7_75t_R
+set tap_distance 20
+set scan_chains  6
+set scan_skip    {}
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+set place_density 0.55
+
+# Ports under case analysis, buffered by hand
+set case_ports {scan_en test_mode}
+
+# ----------------------------------------------------------------------------
+# Spares
+# ----------------------------------------------------------------------------
+# Beside the column-0 read register, for the read data forcing change
+set spare_anchor read_q*
+set spare_cells {
+    NAND2x1_ASAP7_75t_R 14  NOR2x1_ASAP7_75t_R  14  INVx1_ASAP7_75t_R   12
+    BUFx2_ASAP7_75t_R    8  AND2x2_ASAP7_75t_R  10  OR2x2_ASAP7_75t_R    8
+    XOR2x1_ASAP7_75t_R   6  AO22x1_ASAP7_75t_R   8  OAI21x1_ASAP7_75t_R  6
+    AOI21x1_ASAP7_75t_R  6  SDFHx1_ASAP7_75t_R   4
+}

@@ -1,0 +1,22 @@
+# ----------------------------------------------------------------------------
+# picture.tcl : PNG of a placed level from its DEF
+# ----------------------------------------------------------------------------
+
+set level    $::env(FLOW_LEVEL)
+set build    $::env(FLOW_BUILD)
+set platform $::env(FLOW_HOME)/platforms/asap7
+source flow/$level/setup.tcl
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach master $macro_masters {
+    read_lef $platform/lef/$master.lef
+}
+foreach view $block_lefs {
+    read_lef $view
+}
+read_def $build/place.def
+
+save_image -width 1200 $build/place.png

@@ -1,0 +1,53 @@
+# ----------------------------------------------------------------------------
+# place.tcl : spares, repair and detailed placement
+# ----------------------------------------------------------------------------
+
+source flow/lib/setup.tcl
+source flow/lib/spares.tcl
+source flow/lib/checks.tcl
+
+read_stage gpl
+read_constraints
+set_routing_layers -signal $signal_layers -clock $clock_layers
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Spares
+# ----------------------------------------------------------------------------
+place_spares $spare_anchor $spare_cells core_clk
+
+# ----------------------------------------------------------------------------
+# Ports and electrical repair
+# ----------------------------------------------------------------------------
+buffer_ports -inputs -outputs
+# buffer_ports passes over ports under case analysis, and repair leaves
+# their nets whole, so scan_en and test_mode get their buffer and tree with
+# the case analysis lifted.
+foreach port $case_ports {
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets -of_objects [get_ports $port]] \
+        -buffer_name ${port}_port_buffer -net_name ${port}_buffered
+    unset_case_analysis [get_ports $port]
+}
+repair_design
+read_constraints
+
+detailed_placement
+estimate_parasitics -placement
+report_slack $build/place_repair_design_slack.rpt
+
+# ----------------------------------------------------------------------------
+# Setup repair
+# ----------------------------------------------------------------------------
+repair_timing -setup
+detailed_placement
+check_placement
+check_gate 1
+
+estimate_parasitics -placement
+report_slack $build/place_slack.rpt
+report_checks -path_delay max -group_path_count 20 -format full -fields {fanout cap slew} \
+    > $build/place_paths.rpt
+report_cell_mix $build/place_cells.rpt
+report_spare_room $build/place_spares.rpt 10
+report_utilization $build/place_utilization.rpt
+write_stage place

@@ -1,0 +1,48 @@
+# ----------------------------------------------------------------------------
+# setup.tcl : kit, libraries and design of one stage
+# ----------------------------------------------------------------------------
+# Every stage script sources this first. make gives the level, the build
+# folder and the thread count in the environment.
+
+set level    $::env(FLOW_LEVEL)
+set build    $::env(FLOW_BUILD)
+set platform $::env(FLOW_HOME)/platforms/asap7
+set_thread_count $::env(THREADS)
+
+source flow/lib/procs.tcl
+source flow/$level/setup.tcl
+
+# ----------------------------------------------------------------------------
+# Kit
+# ----------------------------------------------------------------------------
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach master $macro_masters {
+    read_lef $platform/lef/$master.lef
+}
+foreach view $block_lefs {
+    read_lef $view
+}
+
+# One corner a session: SS unless FLOW_CORNER names TT or FF
+set corner SS
+if {[info exists ::env(FLOW_CORNER)]} { set corner $::env(FLOW_CORNER) }
+foreach vt {RVT LVT SLVT} {
+    foreach file [list AO_${vt}_${corner}_nldm_211120.lib.gz INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
+                      OA_${vt}_${corner}_nldm_211120.lib.gz SIMPLE_${vt}_${corner}_nldm_211120.lib.gz \
+                      SEQ_${vt}_${corner}_nldm_220123.lib] {
+        read_liberty $platform/lib/NLDM/asap7sc7p5t_$file
+    }
+}
+foreach master $macro_masters {
+    read_liberty $platform/lib/NLDM/$master.lib
+}
+foreach view [dict get $block_libs $corner] {
+    read_liberty $view
+}
+
+# Same bars as synthesis, and no clock gate larger than ICGx1. The scan
+# flops come in by the swap, not by repair.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8* DFFHQx4* DFFLQ* DHL* DLL* DFFASRHQN*}

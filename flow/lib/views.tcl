@@ -1,0 +1,23 @@
+# ----------------------------------------------------------------------------
+# views.tcl : abstract LEF or one corner's timing model
+# ----------------------------------------------------------------------------
+# One corner a session: with several loaded, every model takes the slow
+# clock-to-output, which hides hold at the top.
+
+set view $::env(VIEW_CORNER)
+set ::env(FLOW_CORNER) [dict get {lef SS slow SS typical TT fast FF} $view]
+source flow/lib/setup.tcl
+
+read_stage place
+
+if {$view eq "lef"} {
+    write_abstract_lef -bloat_occupied_layers $build/$top_module.lef
+    return
+}
+
+# Without port drivers, so the clock port's driver stays out of every arc
+set ::timing_view 1
+read_constraints
+estimate_parasitics -placement
+write_timing_model -library_name ${top_module}_$view -cell_name $top_module \
+    $build/${top_module}_$view.lib
