@@ -1,0 +1,18 @@
+#!/bin/sh
+# ----------------------------------------------------------------------------
+# check_log.sh : fail a layout stage on unmatched constraint names
+# ----------------------------------------------------------------------------
+# laypnr only warns where an SDC name matches nothing (STA-0366 ports,
+# STA-0363 pins, STA-0364 nets, STA-0365 instances, STA-0367 cells,
+# STA-0471 an exception left empty).
+
+log=$1
+if [ ! -s "$log" ]; then
+    echo "check_log: no log $log" >&2
+    exit 1
+fi
+if grep -E '\[WARNING STA-0(36[3-7]|471)\]' "$log"; then
+    echo "check_log: $log has constraints that match nothing" >&2
+    exit 1
+fi
+exit 0

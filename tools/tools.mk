@@ -1,0 +1,12 @@
+# ----------------------------------------------------------------------------
+# tools.mk : tool commands used by the Makefile
+# ----------------------------------------------------------------------------
+
+SYNTHESIS    := gatesyn
+SYNTH_SCRIPT := tools/synth.tcl
+LAYOUT       := laypnr -exit
+EQUIVALENCE  := eqcheck
+SIMULATOR    := poppy
+PICTURE      := openroad -no_init -no_splash -exit
+LOG_CHECK    := tools/check_log.sh
+EQCHECK_RUN  := tools/eqcheck.sh
