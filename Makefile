@@ -46,11 +46,11 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-# Runs a stage and records its time
+# Runs a stage with its log and time in the level's folder: $(call timed,level,stage,command)
 define timed
-	@mkdir -p $(@D)
-	@start=$$(date +%s); $(1) > $(@D)/$(2).log 2>&1 || { tail -30 $(@D)/$(2).log; exit 1; }; \
-	  echo "$(2) $$(( $$(date +%s) - start )) s" | tee $(@D)/$(2).seconds
+	@mkdir -p $(BUILD)/$(1)
+	@start=$$(date +%s); $(3) > $(BUILD)/$(1)/$(2).log 2>&1 || { tail -30 $(BUILD)/$(1)/$(2).log; exit 1; }; \
+	  echo "$(1) $(2) $$(( $$(date +%s) - start )) s" | tee $(BUILD)/$(1)/$(2).seconds
 endef
 
 # ----------------------------------------------------------------------------
@@ -64,16 +64,16 @@ $(1)_env   := FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) THREADS=$(THREADS)
 $(BUILD)/$(1)/synth.stamp: $$(sort $(wildcard rtl/*.sv) $$($(1)_rtl)) $(SYNTH_SCRIPT) constraints/$(1)_func.sdc $$($(1)_libs) FORCE
 	$$(stamp)
 $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.stamp
-	$$(call timed,SYNTH_TOP=$$($(1)_module) SYNTH_RTL="$$($(1)_rtl)" SYNTH_LIBRARY=rtl \
+	$$(call timed,$(1),synth,SYNTH_TOP=$$($(1)_module) SYNTH_RTL="$$($(1)_rtl)" SYNTH_LIBRARY=rtl \
 	  SYNTH_SDC=constraints/$(1)_func.sdc SYNTH_OUT=$(BUILD)/$(1) SYNTH_VIEWS="$$($(1)_libs)" \
-	  SYNTH_BLACKBOXES="$$($(1)_boxes)" THREADS=$(THREADS) $(SYNTHESIS) $(SYNTH_SCRIPT),synth)
+	  SYNTH_BLACKBOXES="$$($(1)_boxes)" THREADS=$(THREADS) $(SYNTHESIS) $(SYNTH_SCRIPT))
 
 # Floorplan, scan swap
 $(BUILD)/$(1)/floorplan.stamp: $(BUILD)/$(1)/synth.v $(flow_common) flow/lib/floorplan.tcl flow/lib/scan.tcl \
     flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl constraints/$(1)_func.sdc $$($(1)_blocks) FORCE
 	$$(stamp)
 $(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/floorplan.stamp
-	$$(call timed,$$($(1)_env) $(LAYOUT) flow/lib/floorplan.tcl,floorplan)
+	$$(call timed,$(1),floorplan,$$($(1)_env) $(LAYOUT) flow/lib/floorplan.tcl)
 	@$(LOG_CHECK) $(BUILD)/$(1)/floorplan.log
 
 # Global placement, scan stitch, gate
@@ -81,7 +81,7 @@ $(BUILD)/$(1)/gpl.stamp: $(BUILD)/$(1)/floorplan.odb $(flow_common) flow/lib/gpl
     flow/lib/checks.tcl flow/$(1)/setup.tcl constraints/$(1)_func.sdc FORCE
 	$$(stamp)
 $(BUILD)/$(1)/gpl.odb: $(BUILD)/$(1)/gpl.stamp
-	$$(call timed,$$($(1)_env) $(LAYOUT) flow/lib/gpl.tcl,gpl)
+	$$(call timed,$(1),gpl,$$($(1)_env) $(LAYOUT) flow/lib/gpl.tcl)
 	@$(LOG_CHECK) $(BUILD)/$(1)/gpl.log
 
 # Spares, repair, detailed placement
@@ -89,12 +89,12 @@ $(BUILD)/$(1)/place.stamp: $(BUILD)/$(1)/gpl.odb $(flow_common) flow/lib/place.t
     flow/$(1)/setup.tcl constraints/$(1)_func.sdc FORCE
 	$$(stamp)
 $(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/place.stamp
-	$$(call timed,$$($(1)_env) $(LAYOUT) flow/lib/place.tcl,place)
+	$$(call timed,$(1),place,$$($(1)_env) $(LAYOUT) flow/lib/place.tcl)
 	@$(LOG_CHECK) $(BUILD)/$(1)/place.log
 
 # Picture of the placed level
 $(BUILD)/$(1)/place.png: $(BUILD)/$(1)/place.odb flow/lib/picture.tcl
-	$$(call timed,$$($(1)_env) QT_QPA_PLATFORM=offscreen $(PICTURE) flow/lib/picture.tcl,picture)
+	$$(call timed,$(1),picture,$$($(1)_env) QT_QPA_PLATFORM=offscreen $(PICTURE) flow/lib/picture.tcl)
 
 synth-$(1):     $(BUILD)/$(1)/synth.v
 floorplan-$(1): $(BUILD)/$(1)/floorplan.odb
@@ -120,9 +120,9 @@ $(BUILD)/band/views.stamp: $(BUILD)/band/place.odb $(flow_common) flow/lib/views
     constraints/band_func.sdc FORCE
 	$(stamp)
 $(BUILD)/band/mxu_band.lef: $(BUILD)/band/views.stamp
-	$(call timed,$(band_env) VIEW_CORNER=lef $(LAYOUT) flow/lib/views.tcl,views_lef)
+	$(call timed,band,views_lef,$(band_env) VIEW_CORNER=lef $(LAYOUT) flow/lib/views.tcl)
 $(BUILD)/band/mxu_band_%.lib: $(BUILD)/band/views.stamp
-	$(call timed,$(band_env) VIEW_CORNER=$* $(LAYOUT) flow/lib/views.tcl,views_$*)
+	$(call timed,band,views_$*,$(band_env) VIEW_CORNER=$* $(LAYOUT) flow/lib/views.tcl)
 
 views-band: $(band_views)
 
@@ -130,6 +130,6 @@ views-band: $(band_views)
 # Equivalence of the band's last CI netlist with its RTL
 # ----------------------------------------------------------------------------
 eqcheck-band: $(BUILD)/band/gpl.odb
-	$(call timed,$(EQCHECK_RUN) band $(band_module) "$(band_rtl)" "$(band_libs)" $(BUILD)/band/gpl.v,eqcheck)
+	$(call timed,band,eqcheck,$(EQCHECK_RUN) band $(band_module) "$(band_rtl)" "$(band_libs)" $(BUILD)/band/gpl.v)
 
 FORCE:

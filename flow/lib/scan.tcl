@@ -56,42 +56,46 @@ proc output_net {inst pin} {
     return $net
 }
 
-# Chains by location: the flops are cut into horizontal strips of equal
-# count, one a chain. Each chain runs east along the lower half of its strip
-# and back west along the upper half, so it starts and ends near the west
-# scan pins.
-proc stitch_scan_chains {count} {
-    set block [ord::get_db_block]
-    set flops {}
-    foreach inst [$block getInsts] {
-        if {[string match SDFH* [[$inst getMaster] getName]]} {
-            lappend flops [list $inst {*}[centre $inst]]
-        }
-    }
-    set flops [lsort -integer -index 2 $flops]
-    set total [llength $flops]
+# Chains by location, one clock domain at a time. Each group names a clock,
+# the index of its first scan port and its number of chains. The domain's
+# flops are cut into horizontal strips of equal count, one a chain. Each
+# chain runs east along the lower half of its strip and back west along the
+# upper half, so it starts and ends near the west scan pins.
+proc stitch_scan_chains {groups} {
     set out [open $::build/scan_chains.rpt w]
-    for {set chain 0} {$chain < $count} {incr chain} {
-        set first [expr {$chain * $total / $count}]
-        set last  [expr {($chain + 1) * $total / $count - 1}]
-        set strip [lrange $flops $first $last]
-        set half  [expr {[llength $strip] / 2}]
-        set order [concat \
-            [lsort -integer -increasing -index 1 [lrange $strip 0 [expr {$half - 1}]]] \
-            [lsort -integer -decreasing -index 1 [lrange $strip $half end]]]
-
-        set previous [port_net "scan_in\[$chain\]"]
-        foreach entry $order {
-            set inst [lindex $entry 0]
-            [$inst findITerm SI] connect $previous
-            set previous [output_net $inst QN]
+    set stitched 0
+    foreach {clock first count} $groups {
+        set flops {}
+        foreach cell [all_registers -clock $clock -cells] {
+            set inst [[ord::get_db_block] findInst [get_full_name $cell]]
+            if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
+                lappend flops [list $inst {*}[centre $inst]]
+            }
         }
-        drive_port "scan_out\[$chain\]" $previous [lindex $order end 0]
-        puts $out [format "chain %d  %4d flops  %s .. %s" $chain [llength $order] \
-            [[lindex $order 0 0] getName] [[lindex $order end 0] getName]]
+        set flops [lsort -integer -index 2 $flops]
+        set total [llength $flops]
+        for {set chain 0} {$chain < $count} {incr chain} {
+            set strip [lrange $flops [expr {$chain * $total / $count}] [expr {($chain + 1) * $total / $count - 1}]]
+            set half  [expr {[llength $strip] / 2}]
+            set order [concat \
+                [lsort -integer -increasing -index 1 [lrange $strip 0 [expr {$half - 1}]]] \
+                [lsort -integer -decreasing -index 1 [lrange $strip $half end]]]
+
+            set port [expr {$first + $chain}]
+            set previous [port_net "scan_in\[$port\]"]
+            foreach entry $order {
+                set inst [lindex $entry 0]
+                [$inst findITerm SI] connect $previous
+                set previous [output_net $inst QN]
+            }
+            drive_port "scan_out\[$port\]" $previous [lindex $order end 0]
+            puts $out [format "chain %2d  %-8s %4d flops  %s .. %s" $port $clock [llength $order] \
+                [[lindex $order 0 0] getName] [[lindex $order end 0] getName]]
+        }
+        incr stitched $total
     }
     close $out
-    puts "scan: $total flops in $count chains"
+    puts "scan: $stitched flops stitched"
 }
 
 # The RTL ties scan outputs low. The tie cell goes, and a buffer beside the

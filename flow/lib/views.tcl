@@ -12,12 +12,11 @@ read_stage place
 
 if {$view eq "lef"} {
     write_abstract_lef -bloat_occupied_layers $build/$top_module.lef
-    return
+} else {
+    # Without port drivers, so the clock port's driver stays out of every arc
+    set ::timing_view 1
+    read_constraints
+    estimate_parasitics -placement
+    write_timing_model -library_name ${top_module}_$view -cell_name $top_module \
+        $build/${top_module}_$view.lib
 }
-
-# Without port drivers, so the clock port's driver stays out of every arc
-set ::timing_view 1
-read_constraints
-estimate_parasitics -placement
-write_timing_model -library_name ${top_module}_$view -cell_name $top_module \
-    $build/${top_module}_$view.lib

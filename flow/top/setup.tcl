@@ -1,0 +1,76 @@
+# ----------------------------------------------------------------------------
+# setup.tcl : top settings
+# ----------------------------------------------------------------------------
+
+set top_module    lahn_mxu
+set macro_masters {fakeram_256x128}
+# The band's abstract and timing views come from its own placed build.
+set band_build    [expr {[info exists ::env(FLOW_BUILD)] ? [file dirname $::env(FLOW_BUILD)] : "build"}]/band
+set block_lefs    [list $band_build/mxu_band.lef]
+set block_libs    [list SS [list $band_build/mxu_band_slow.lib] \
+                        TT [list $band_build/mxu_band_typical.lib] \
+                        FF [list $band_build/mxu_band_fast.lib]]
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+# Width: a band (144.504 um) between a 10 um west channel for the command
+# bundles and a 12 um east channel for the sums, 166.48 um (3,083 sites).
+# The six banks share it at a 27.75 um pitch, leaving an 11 um channel
+# west of each bank for its pins.
+# Height: the bank row (84 um), a 34 um strip for ingress, unpackers, skew
+# registers and loader, four bands of 73.44 um with 2.16 um channels, and
+# 2.16 um above: 420.39 um (1,557 rows).
+# Synthesis gives 4,534 um2 of the top's own cells (29,082 cells, 9,647
+# flops), 5,238 um2 with scan and 6,020 um2 with 15% growth, against about
+# 19,000 um2 left free between the bands and banks.
+set core_width   166.482
+set core_height  420.39
+set core_margin    1.08
+
+set west_channel  10.0
+set band_gap       2.16
+set strip_height  34.0
+
+# ----------------------------------------------------------------------------
+# Layers
+# ----------------------------------------------------------------------------
+set signal_layers M2-M7
+set clock_layers  M4-M7
+
+# ----------------------------------------------------------------------------
+# Macros and keep-outs
+# ----------------------------------------------------------------------------
+set macro_halo       1.08
+set pin_strip_width  4.0
+set pin_strip_density 30
+
+# ----------------------------------------------------------------------------
+# Taps and scan
+# ----------------------------------------------------------------------------
+# The first stage of every synchronizer stays a plain flop, and the reset
+# synchronizers have no scan twin. Core flops form eight chains, APB flops one.
+set tap_master   TAPCELL_ASAP7_75t_R
+set tap_distance 20
+set scan_groups  {core_clk 24 8 apb_clk 32 1}
+set scan_skip    {*_sync.meta* u_core_reset_sync.* u_apb_reset_sync.*}
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+set place_density 0.55
+
+# Ports under case analysis, buffered by hand
+set case_ports {scan_en test_mode}
+
+# ----------------------------------------------------------------------------
+# Spares
+# ----------------------------------------------------------------------------
+# Beside the ingress ready register, for the weight write hold-off change
+set spare_anchor u_ingress.ready_q*
+set spare_cells {
+    NAND2x1_ASAP7_75t_R 10  NOR2x1_ASAP7_75t_R  10  INVx1_ASAP7_75t_R   10
+    BUFx2_ASAP7_75t_R    6  AND2x2_ASAP7_75t_R   8  OR2x2_ASAP7_75t_R    6
+    XOR2x1_ASAP7_75t_R   8  AO22x1_ASAP7_75t_R   6  OAI21x1_ASAP7_75t_R  4
+    AOI21x1_ASAP7_75t_R  4  SDFHx1_ASAP7_75t_R   8
+}
