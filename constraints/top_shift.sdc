@@ -32,7 +32,7 @@ set_timing_derate -late  1.05 -cell_delay -net_delay
 
 # The input and weight banks have a typical view only, so they carry twice
 # the derate.
-set_timing_derate -early 0.90 -cell_delay -cell_check [get_lib_cells */fakeram_256x128]
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
 set_timing_derate -late  1.10 -cell_delay -cell_check [get_lib_cells */fakeram_256x128]
 
 # ----------------------------------------------------------------------------

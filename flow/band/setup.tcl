@@ -41,7 +41,7 @@ set pin_strip_density 30
 # ----------------------------------------------------------------------------
 set tap_master   TAPCELL_ASAP7_75t_R
 set tap_distance 20
-set scan_chains  6
+set scan_groups  {core_clk 0 6}
 set scan_skip    {}
 
 # ----------------------------------------------------------------------------

@@ -19,4 +19,5 @@ foreach view $block_lefs {
 }
 read_def $build/place.def
 
-save_image -width 1200 $build/place.png
+# Cells and macros only: the supply grid hides the placement.
+save_image -width 1200 -display_option {Nets/Power false} -display_option {Nets/Ground false} $build/place.png

@@ -45,7 +45,8 @@ check_gate 1
 
 estimate_parasitics -placement
 report_slack $build/place_slack.rpt
-report_checks -path_delay max -group_path_count 20 -format full -fields {fanout cap slew} \
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -format end > $build/place_ends.rpt
+report_checks -path_delay max -path_group core_clk -group_path_count 5 -format full -fields {fanout cap slew} \
     > $build/place_paths.rpt
 report_cell_mix $build/place_cells.rpt
 report_spare_room $build/place_spares.rpt 10
