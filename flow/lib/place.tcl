@@ -22,14 +22,16 @@ place_spares $spare_anchor $spare_cells core_clk
 buffer_ports -inputs -outputs
 # buffer_ports passes over ports under case analysis, and repair leaves
 # their nets whole, so scan_en and test_mode get their buffer and tree with
-# the case analysis lifted.
+# the case analysis lifted, and then held at their functional value again.
 foreach port $case_ports {
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets -of_objects [get_ports $port]] \
         -buffer_name ${port}_port_buffer -net_name ${port}_buffered
     unset_case_analysis [get_ports $port]
 }
 repair_design
-read_constraints
+foreach port $case_ports {
+    set_case_analysis 0 [get_ports $port]
+}
 
 detailed_placement
 estimate_parasitics -placement
