@@ -289,16 +289,28 @@ module mxu_bank_roles
   logic [3:0]  fill_done;
   logic [6:0]  fill_step_q [4];
 
+  // A last tile gives its read bank back at its last read, because nothing
+  // reads or writes that bank again: a bank that was only read as a zero bank
+  // is zero again at once, and any other one starts its fill. The write bank
+  // waits for its last write.
+  logic [1:0]  tile_write;
+
+  assign tile_write = tile_start ? new_write : tile_write_q;
+
   for (genvar k = 0; k < 4; k++) begin : g_bank
-    logic current;
-    logic read_done;
+    logic read_released;
+    logic write_waiting;
+    logic still_zero;
     logic write_done;
+    logic pair_done;
     logic fill_wrapped;
 
-    assign current      = (read_bank == 2'(k)) || ((tile_start ? new_write : tile_write_q) == 2'(k));
-    assign read_done    = read_end && tile_last && current;
-    assign write_done   = write_end && ((write_bank_q == 2'(k)) || (write_read_q == 2'(k)));
-    assign fill_wrapped = (fill_step_q[k] == 7'(PSUM_WORDS - 1));
+    assign read_released = read_end && tile_last && (read_bank == 2'(k));
+    assign write_waiting = read_end && tile_last && (tile_write == 2'(k));
+    assign still_zero    = tile_start ? first : zero_read_q[k];
+    assign write_done    = write_end && (write_bank_q == 2'(k));
+    assign pair_done     = write_done || (write_end && (write_read_q == 2'(k)));
+    assign fill_wrapped  = (fill_step_q[k] == 7'(PSUM_WORDS - 1));
 
     assign fill[k]      = (role_q[k] == FILL);
     assign fill_step[k] = fill_step_q[k];
@@ -306,19 +318,17 @@ module mxu_bank_roles
 
     always_comb begin
       role_next[k] = role_q[k];
-      if (read_done) begin
+      if (read_released) begin
+        role_next[k] = still_zero ? ZERO : FILL;
+      end else if (write_waiting) begin
         role_next[k] = WAIT;
       end else if (tile_start && (new_read == 2'(k))) begin
         role_next[k] = READ;
       end else if (tile_start && (new_write == 2'(k))) begin
         role_next[k] = WRITE;
       end else if (write_done && write_last_q) begin
-        if (write_bank_q == 2'(k)) begin
-          role_next[k] = DRAIN;
-        end else begin
-          role_next[k] = zero_read_q[k] ? ZERO : FILL;
-        end
-      end else if (write_done && !write_chained_q) begin
+        role_next[k] = DRAIN;
+      end else if (pair_done && !write_last_q && !write_chained_q) begin
         role_next[k] = HELD;
       end else if (fill_done[k]) begin
         role_next[k] = ZERO;
