@@ -146,12 +146,16 @@ module mxu_band
   logic [31:0] align_q;
   logic [63:0] write_q;
 
+  // Every PE adds its product offset by 2^15, and the row's total offset
+  // comes off as the sums enter the write register.
+  localparam logic [31:0] ROW_OFFSET = 32'(COLUMNS) << 15;
+
   // Row 1 runs one edge behind row 0
   always_ff @(posedge core_clk) begin
     read_q      <= read_data;
     read_row1_q <= read_q[63:32];
     align_q     <= psum[0][COLUMNS];
-    write_q     <= {psum[1][COLUMNS], align_q};
+    write_q     <= {psum[1][COLUMNS] - ROW_OFFSET, align_q - ROW_OFFSET};
   end
 
   assign psum[0][0] = read_q[31:0];

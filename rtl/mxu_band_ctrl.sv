@@ -110,9 +110,11 @@ module mxu_band_ctrl
   // ==========================================================================
   logic [63:0] bypass_q [BYPASS_WORDS];
 
-  always_ff @(posedge clk) begin
-    if (write_valid && write_bypass) begin
-      bypass_q[write_index] <= write_data;
+  for (genvar i = 0; i < BYPASS_WORDS; i++) begin : g_bypass
+    always_ff @(posedge clk) begin
+      if (write_valid && write_bypass && (write_index == 4'(i))) begin
+        bypass_q[i] <= write_data;
+      end
     end
   end
 
@@ -129,7 +131,17 @@ module mxu_band_ctrl
     select_index_q  <= read_index;
   end
 
-  assign read_data = select_bypass_q ? bypass_q[select_index_q] : bank_rdata[select_bank_q];
+  // Indexes past the buffer never occur and read as zero
+  always_comb begin
+    logic [63:0] bypass_word;
+    bypass_word = '0;
+    for (int i = 0; i < BYPASS_WORDS; i++) begin
+      if (select_index_q == 4'(i)) begin
+        bypass_word = bypass_q[i];
+      end
+    end
+    read_data = select_bypass_q ? bypass_word : bank_rdata[select_bank_q];
+  end
 
   // ==========================================================================
   // Drain select
