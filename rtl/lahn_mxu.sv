@@ -67,6 +67,15 @@ module lahn_mxu
     .rst_out   (apb_rst)
   );
 
+  // The synchronizer output gates the ports and feeds this register, which
+  // resets the units one cycle later, as each band does. Its own fanout then
+  // stays small, and the port gates sit close to its root.
+  logic unit_rst;
+
+  always_ff @(posedge core_clk) begin
+    unit_rst <= core_rst;
+  end
+
   // ==========================================================================
   // Ingress and buffers
   // ==========================================================================
@@ -82,10 +91,9 @@ module lahn_mxu
   logic                 pair_release_index;
   logic [5:0]           slot_filled;
   logic [5:0]           slot_loaded;
-  logic                 input_write;
+  logic [1:0]           input_write;
   logic                 weight_write;
   logic [7:0]           write_addr;
-  logic                 write_pair;
   logic [WORD_BITS-1:0] write_data;
   logic                 ingress_wait;
   logic                 err_tlast;
@@ -93,7 +101,8 @@ module lahn_mxu
 
   mxu_ingress u_ingress (
     .clk                (core_clk),
-    .rst                (core_rst),
+    .rst                (unit_rst),
+    .port_rst           (core_rst),
     .op_tdata           (op_tdata),
     .op_tvalid          (op_tvalid),
     .op_tlast           (op_tlast),
@@ -114,30 +123,24 @@ module lahn_mxu
     .input_write        (input_write),
     .weight_write       (weight_write),
     .write_addr         (write_addr),
-    .write_pair         (write_pair),
     .write_data         (write_data),
     .ingress_wait       (ingress_wait),
     .err_tlast          (err_tlast),
     .busy               (ingress_busy)
   );
 
-  logic                 input_read;
-  logic                 input_read_pair;
+  logic [1:0]           input_read;
   logic [7:0]           input_read_addr;
-  logic                 input_data_pair;
-  logic [WORD_BITS-1:0] input_data;
+  logic [2*WORD_BITS-1:0] input_data;
 
   mxu_input_buffer u_input_buffer (
     .clk          (core_clk),
-    .rst          (core_rst),
+    .rst          (unit_rst),
     .write_enable (input_write),
-    .write_pair   (write_pair),
     .write_addr   (write_addr),
     .write_data   (write_data),
     .read_enable  (input_read),
-    .read_pair    (input_read_pair),
     .read_addr    (input_read_addr),
-    .data_pair    (input_data_pair),
     .read_data    (input_data)
   );
 
@@ -201,7 +204,8 @@ module lahn_mxu
 
   mxu_tile_planner u_tile_planner (
     .clk                    (core_clk),
-    .rst                    (core_rst),
+    .rst                    (unit_rst),
+    .port_rst               (core_rst),
     .desc_data              (desc_data),
     .desc_valid             (desc_valid),
     .desc_ready             (desc_ready),
@@ -241,7 +245,7 @@ module lahn_mxu
 
   mxu_unpacker u_unpacker (
     .clk                (core_clk),
-    .rst                (core_rst),
+    .rst                (unit_rst),
     .tile_go            (tile_go),
     .tile_steps         (tile_steps),
     .tile_base          (tile_base),
@@ -250,9 +254,7 @@ module lahn_mxu
     .tile_release       (tile_release),
     .tile_final         (tile_final),
     .read_enable        (input_read),
-    .read_pair          (input_read_pair),
     .read_addr          (input_read_addr),
-    .data_pair          (input_data_pair),
     .read_data          (input_data),
     .col_in_act         (col_act[0]),
     .col_in_act_valid   (col_act_valid[0]),
@@ -268,7 +270,7 @@ module lahn_mxu
 
   mxu_weight_loader u_weight_loader (
     .clk             (core_clk),
-    .rst             (core_rst),
+    .rst             (unit_rst),
     .slot_filled     (slot_filled),
     .slot_loaded     (slot_loaded),
     .load_arm        (load_arm),
@@ -293,7 +295,7 @@ module lahn_mxu
       .DEPTH         (2 * b)
     ) u_delay (
       .clk         (core_clk),
-      .rst         (core_rst),
+      .rst         (unit_rst),
       .control_in  ({ctl_drain[0], ctl_tile_start[0]}),
       .data_in     ({ctl_first[0], ctl_last[0], ctl_chained[0], ctl_steps[0]}),
       .control_out ({ctl_drain[b], ctl_tile_start[b]}),
@@ -447,7 +449,7 @@ module lahn_mxu
 
   mxu_drain u_drain (
     .clk          (core_clk),
-    .rst          (core_rst),
+    .rst          (unit_rst),
     .drain_ok     (drain_ok),
     .drain_step   (drain_step),
     .sum_data     (sum_data),

@@ -35,16 +35,21 @@ module mxu_drain
   // One credit per egress entry. A step is issued only against a credit, so
   // every beat it returns finds room however long res_tready stays low.
   logic [CREDIT_BITS-1:0] credits;
+  logic [CREDIT_BITS-1:0] credits_kept;
+  logic [CREDIT_BITS-1:0] credits_spent;
   logic                   issue;
 
-  assign issue = drain_ok & (credits != '0);
+  // Both outcomes are formed ahead, so drain_ok only selects
+  assign issue         = drain_ok & (credits != '0);
+  assign credits_kept  = credits + CREDIT_BITS'(credit);
+  assign credits_spent = credit ? credits : credits - 1'b1;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       credits    <= CREDIT_BITS'(EGRESS_DEPTH);
       drain_step <= 1'b0;
     end else begin
-      credits    <= credits - CREDIT_BITS'(issue) + CREDIT_BITS'(credit);
+      credits    <= issue ? credits_spent : credits_kept;
       drain_step <= issue;
     end
   end
@@ -78,8 +83,9 @@ module mxu_drain
   assign beat_last    = aligned_last[0];
   assign tile_drained = aligned_valid[0] & aligned_last[0];
 
-  // Every band drains the same step
-  assert property (@(posedge clk) disable iff (rst) (aligned_valid == '0) || (aligned_valid == '1));
-  assert property (@(posedge clk) disable iff (rst) (aligned_last == '0) || (aligned_last == '1));
+  // Every band drains the same step. The checks wait for a known reset,
+  // because the reset register is unknown until the first edge.
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) (aligned_valid == '0) || (aligned_valid == '1));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) (aligned_last == '0) || (aligned_last == '1));
 
 endmodule

@@ -6,6 +6,7 @@ module mxu_ingress
 (
   input  logic                 clk,
   input  logic                 rst,
+  input  logic                 port_rst,
 
   // Operand stream
   input  logic [WORD_BITS-1:0] op_tdata,
@@ -33,10 +34,9 @@ module mxu_ingress
   input  logic [5:0]           slot_loaded,
 
   // Buffer writes
-  output logic                 input_write,
+  output logic [1:0]           input_write,
   output logic                 weight_write,
   output logic [7:0]           write_addr,
-  output logic                 write_pair,
   output logic [WORD_BITS-1:0] write_data,
 
   // Status
@@ -64,8 +64,11 @@ module mxu_ingress
   logic                 ready_if_push;
   logic                 ready_if_idle;
 
-  assign op_tready = ready_q & ~rst;
-  assign push      = op_tvalid & op_tready;
+  // Only the synchronizer's reset may gate the port. The state behind it
+  // stays in reset a cycle longer, so a beat pushed in the first cycle of a
+  // reset is dropped with it.
+  assign op_tready = ready_q & ~port_rst;
+  assign push      = op_tvalid & ready_q;
 
   for (genvar e = 0; e < 2; e++) begin : g_entry
     always_ff @(posedge clk) begin
@@ -108,50 +111,79 @@ module mxu_ingress
     end
   end
 
+  // The head's tags are kept in registers of their own, because the head
+  // pointer's wide data select would otherwise lie on the pop decision.
   logic                 head_valid;
   logic                 head_last;
   logic                 head_dest;
+  logic                 head_from_port;
+  logic                 head_from_entry;
   logic [WORD_BITS-1:0] head_data;
 
-  assign head_valid = entry_valid[head_pointer];
-  assign head_last  = entry_last[head_pointer];
-  assign head_dest  = entry_dest[head_pointer];
-  assign head_data  = entry_data[head_pointer];
+  assign head_valid      = |entry_valid;
+  assign head_from_entry = pop & (held == 2'b11);
+  assign head_from_port  = push & ((held == 2'b00) | (pop & (held != 2'b11)));
+  assign head_data       = entry_data[head_pointer];
+
+  always_ff @(posedge clk) begin
+    if (head_from_entry) begin
+      head_last <= entry_last[~head_pointer];
+      head_dest <= entry_dest[~head_pointer];
+    end else if (head_from_port) begin
+      head_last <= op_tlast;
+      head_dest <= op_tdest;
+    end
+  end
 
   // ==========================================================================
   // Descriptor
   // ==========================================================================
-  logic       active;
-  logic       refused;
-  logic [7:0] k_max;
-  logic [7:0] n_max;
-  logic [6:0] words_full;
-  logic [6:0] words_last;
-  logic [4:0] m_tiles;
-  logic [6:0] steps_last;
-  logic       descriptor_end;
+  // A descriptor is taken in one cycle and sets up the counts in the next.
+  logic        loading;
+  logic        active;
+  logic        refused;
+  logic [1:0]  prec;
+  logic [11:0] row_max;
+  logic [7:0]  k_max;
+  logic [7:0]  n_max;
+  logic [6:0]  words_full;
+  logic [6:0]  words_last;
+  logic [6:0]  words_first;
+  logic [4:0]  m_tiles;
+  logic        descriptor_end;
 
-  assign steps_last = desc_row_max[6:0];
-  assign m_tiles    = desc_row_max[11:7];
-  assign desc_take  = ~active & desc_available;
+  assign desc_take = ~active & ~loading & desc_available;
+  assign m_tiles   = row_max[11:7];
+
+  always_ff @(posedge clk) begin
+    if (desc_take) begin
+      refused <= desc_refused;
+      prec    <= desc_prec;
+      row_max <= desc_row_max;
+      k_max   <= desc_k_max;
+      n_max   <= desc_n_max;
+    end
+  end
 
   // Words per K tile, less one
   always_comb begin
-    case (desc_prec)
+    case (prec)
       PREC_INT8: begin
         words_full = 7'd31;
-        words_last = {2'd0, steps_last[6:2]};
+        words_last = {2'd0, row_max[6:2]};
       end
       PREC_INT4: begin
         words_full = 7'd63;
-        words_last = {1'd0, steps_last[6:1]};
+        words_last = {1'd0, row_max[6:1]};
       end
       default: begin
         words_full = 7'd127;
-        words_last = steps_last;
+        words_last = row_max[6:0];
       end
     endcase
   end
+
+  assign words_first = (m_tiles == '0) ? words_last : words_full;
 
   // ==========================================================================
   // Input beat count
@@ -160,7 +192,6 @@ module mxu_ingress
   // words. A chunk that holds every K tile of its m tile is kept for all
   // output tiles, so its inputs come once per m tile.
   logic [6:0] in_words;
-  logic [6:0] in_words_last;
   logic [6:0] in_word_left;
   logic [7:0] in_k_left;
   logic [7:0] in_n_left;
@@ -173,6 +204,9 @@ module mxu_ingress
   logic       in_pair;
 
   logic [8:0] in_stride;
+  logic [8:0] in_stride_last;
+  logic [8:0] in_stride_full;
+  logic [8:0] in_stride_next;
   logic [9:0] in_fits_sum;
   logic       in_tile_end;
   logic       in_chunk_end;
@@ -182,7 +216,8 @@ module mxu_ingress
   logic       in_m_next_last;
   logic [6:0] in_words_next;
 
-  assign in_stride      = {2'd0, in_words} + 9'd1;
+  assign in_stride_full = {2'd0, words_full} + 9'd1;
+  assign in_stride_next = in_m_next_last ? in_stride_last : in_stride_full;
   assign in_fits_sum    = {1'b0, in_next_base} + {in_stride, 1'b0};
   assign in_tile_end    = (in_word_left == '0);
   assign in_k_end       = (in_k_left == '0);
@@ -190,7 +225,7 @@ module mxu_ingress
   assign in_mn_end      = in_chunk_end & in_k_end & (in_chunk_first | (in_n_left == '0));
   assign in_final       = in_mn_end & (in_m_left == '0);
   assign in_m_next_last = (in_m_left == 5'd1);
-  assign in_words_next  = in_m_next_last ? in_words_last : in_words;
+  assign in_words_next  = in_m_next_last ? words_last : in_words;
 
   // ==========================================================================
   // Weight beat count
@@ -228,20 +263,15 @@ module mxu_ingress
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      active <= 1'b0;
-    end else if (desc_take) begin
-      active <= 1'b1;
-    end else if (descriptor_end) begin
-      active <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (desc_take) begin
-      refused       <= desc_refused;
-      k_max         <= desc_k_max;
-      n_max         <= desc_n_max;
-      in_words_last <= words_last;
+      loading <= 1'b0;
+      active  <= 1'b0;
+    end else begin
+      loading <= desc_take;
+      if (loading) begin
+        active <= 1'b1;
+      end else if (descriptor_end) begin
+        active <= 1'b0;
+      end
     end
   end
 
@@ -253,7 +283,7 @@ module mxu_ingress
       in_done <= 1'b0;
       in_pair <= 1'b0;
     end else begin
-      if (desc_take) begin
+      if (loading) begin
         in_done <= 1'b0;
       end else if (take_input && in_final) begin
         in_done <= 1'b1;
@@ -265,14 +295,16 @@ module mxu_ingress
   end
 
   always_ff @(posedge clk) begin
-    if (desc_take) begin
-      in_words       <= (m_tiles == '0) ? words_last : words_full;
-      in_word_left   <= (m_tiles == '0) ? words_last : words_full;
-      in_k_left      <= desc_k_max;
-      in_n_left      <= desc_n_max;
+    if (loading) begin
+      in_words       <= words_first;
+      in_stride      <= {2'd0, words_first} + 9'd1;
+      in_stride_last <= {2'd0, words_last} + 9'd1;
+      in_word_left   <= words_first;
+      in_k_left      <= k_max;
+      in_n_left      <= n_max;
       in_m_left      <= m_tiles;
       in_addr        <= '0;
-      in_next_base   <= {2'd0, (m_tiles == '0) ? words_last : words_full} + 9'd1;
+      in_next_base   <= {2'd0, words_first} + 9'd1;
       in_next_fits   <= 1'b1;
       in_chunk_first <= 1'b1;
     end else if (take_input) begin
@@ -297,7 +329,8 @@ module mxu_ingress
           in_m_left    <= in_m_left - 1'b1;
           in_words     <= in_words_next;
           in_word_left <= in_words_next;
-          in_next_base <= {2'd0, in_words_next} + 9'd1;
+          in_stride    <= in_stride_next;
+          in_next_base <= in_stride_next;
         end else begin
           in_n_left <= in_n_left - 1'b1;
         end
@@ -313,7 +346,7 @@ module mxu_ingress
       wt_done     <= 1'b0;
       slot_filled <= '0;
     end else begin
-      if (desc_take) begin
+      if (loading) begin
         wt_done <= 1'b0;
       end else if (take_weight && wt_final) begin
         wt_done <= 1'b1;
@@ -325,10 +358,10 @@ module mxu_ingress
   end
 
   always_ff @(posedge clk) begin
-    if (desc_take) begin
+    if (loading) begin
       wt_row    <= '0;
-      wt_k_left <= desc_k_max;
-      wt_n_left <= desc_n_max;
+      wt_k_left <= k_max;
+      wt_n_left <= n_max;
       wt_m_left <= m_tiles;
     end else if (take_weight) begin
       wt_row <= wt_row + 1'b1;
@@ -366,22 +399,21 @@ module mxu_ingress
   // ==========================================================================
   // Buffer write registers
   // ==========================================================================
+  // Address and data follow the head every cycle and count only with an
+  // enable, so the pop decision loads no wide enable.
   always_ff @(posedge clk) begin
     if (rst) begin
-      input_write  <= 1'b0;
+      input_write  <= 2'b00;
       weight_write <= 1'b0;
     end else begin
-      input_write  <= take_input;
+      input_write  <= {take_input & in_pair, take_input & ~in_pair};
       weight_write <= take_weight;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (take_input || take_weight) begin
-      write_addr <= head_dest ? {slot_filled[4:0], wt_row} : in_addr;
-      write_pair <= in_pair;
-      write_data <= head_data;
-    end
+    write_addr <= head_dest ? {slot_filled[4:0], wt_row} : in_addr;
+    write_data <= head_data;
   end
 
   // ==========================================================================
@@ -401,6 +433,6 @@ module mxu_ingress
     end
   end
 
-  assign busy = active | (|entry_valid);
+  assign busy = loading | active | (|entry_valid);
 
 endmodule

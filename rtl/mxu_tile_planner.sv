@@ -6,6 +6,7 @@ module mxu_tile_planner
 (
   input  logic                 clk,
   input  logic                 rst,
+  input  logic                 port_rst,
 
   // Descriptor port
   input  logic [127:0]         desc_data,
@@ -60,13 +61,13 @@ module mxu_tile_planner
   localparam int QUEUE_DEPTH = 4;
 
   // Cycles from a tile's issue to the arming of the next weight load, so that
-  // the load's first word enters band 0 thirteen cycles after the tile's first
+  // the load's first word enters band 0 twelve cycles after the tile's first
   // step and the next tile can start 23 cycles after this one.
   localparam logic [4:0] ARM_DELAY = 5'd14;
 
-  // Issue runs this many cycles ahead of the commands, the unpacker's read
-  // pipeline depth.
-  localparam int LEAD = 4;
+  // Issue runs this many cycles ahead of the commands: the unpacker's
+  // command register and its read pipeline.
+  localparam int LEAD = 5;
 
   // ==========================================================================
   // Descriptor port and checks
@@ -76,8 +77,8 @@ module mxu_tile_planner
   logic         ready_q;
   logic         take;
 
-  assign desc_ready = ready_q & ~rst;
-  assign take       = desc_valid & desc_ready;
+  assign desc_ready = ready_q & ~port_rst;
+  assign take       = desc_valid & ready_q;
 
   always_ff @(posedge clk) begin
     port_data <= desc_data;
@@ -223,58 +224,72 @@ module mxu_tile_planner
   // ==========================================================================
   // Order: m tile, then output tile n, then K tile k. Chunks are formed as in
   // the ingress, so both agree on where a pair's fill ends.
+  logic                 loading;
   logic                 active;
   logic [1:0]           prec;
   logic                 desc_first;
   logic                 desc_last;
+  logic [11:0]          row_max;
   logic [7:0]           k_max;
   logic [7:0]           n_max;
-  logic [STEP_BITS-1:0] steps_last;
-  logic [6:0]           words_full;
-  logic [6:0]           words_last;
   logic [7:0]           k_left;
   logic [7:0]           n_left;
   logic [4:0]           m_left;
   logic                 k_first;
   logic [STEP_BITS-1:0] steps;
-  logic [6:0]           words;
+  logic [8:0]           stride;
+  logic [8:0]           stride_last;
+  logic [8:0]           stride_full;
+  logic [8:0]           stride_next;
   logic [7:0]           base;
   logic [8:0]           next_base;
   logic                 next_fits;
   logic                 chunk_first;
   logic                 pair;
 
-  logic [1:0]           head_prec;
-  logic [11:0]          head_row_max;
-  logic [4:0]           head_m_tiles;
-  logic [6:0]           head_words_full;
-  logic [6:0]           head_words_last;
+  logic [4:0]           m_tiles;
+  logic [6:0]           words_full;
+  logic [6:0]           words_last;
+  logic [6:0]           words_first;
   logic                 issue;
 
+  // A descriptor is taken in one cycle and sets up the tile counts in the
+  // next. Refused ones are passed over.
   assign tile_desc_available = (tile_pointer != write_pointer);
-  assign tile_desc_take      = ~active & tile_desc_available;
+  assign tile_desc_take      = ~active & ~loading & tile_desc_available;
 
-  assign head_prec    = queue_prec[tile_pointer[1:0]];
-  assign head_row_max = queue_row_max[tile_pointer[1:0]];
-  assign head_m_tiles = head_row_max[11:7];
+  always_ff @(posedge clk) begin
+    if (tile_desc_take) begin
+      prec       <= queue_prec[tile_pointer[1:0]];
+      desc_first <= queue_first[tile_pointer[1:0]];
+      desc_last  <= queue_last[tile_pointer[1:0]];
+      row_max    <= queue_row_max[tile_pointer[1:0]];
+      k_max      <= queue_k_max[tile_pointer[1:0]];
+      n_max      <= queue_n_max[tile_pointer[1:0]];
+    end
+  end
+
+  assign m_tiles = row_max[11:7];
 
   // Words per K tile, less one
   always_comb begin
-    case (head_prec)
+    case (prec)
       PREC_INT8: begin
-        head_words_full = 7'd31;
-        head_words_last = {2'd0, head_row_max[6:2]};
+        words_full = 7'd31;
+        words_last = {2'd0, row_max[6:2]};
       end
       PREC_INT4: begin
-        head_words_full = 7'd63;
-        head_words_last = {1'd0, head_row_max[6:1]};
+        words_full = 7'd63;
+        words_last = {1'd0, row_max[6:1]};
       end
       default: begin
-        head_words_full = 7'd127;
-        head_words_last = head_row_max[6:0];
+        words_full = 7'd127;
+        words_last = row_max[6:0];
       end
     endcase
   end
+
+  assign words_first = (m_tiles == '0) ? words_last : words_full;
 
   // Current tile
   logic       tile_first;
@@ -282,7 +297,6 @@ module mxu_tile_planner
   logic       tile_chained;
   logic       tile_continues;
   logic       desc_final;
-  logic [8:0] stride;
   logic [9:0] fits_sum;
   logic       m_next_last;
 
@@ -291,56 +305,48 @@ module mxu_tile_planner
   assign tile_last      = desc_last & (k_left == '0);
   assign tile_chained   = (k_left != '0);
   assign desc_final     = (k_left == '0) & (n_left == '0) & (m_left == '0);
-  assign stride         = {2'd0, words} + 9'd1;
+  assign stride_full    = {2'd0, words_full} + 9'd1;
+  assign stride_next    = m_next_last ? stride_last : stride_full;
   assign fits_sum       = {1'b0, next_base} + {stride, 1'b0};
   assign m_next_last    = (m_left == 5'd1);
 
   // The pair is released by its chunk's last tile, or for a chunk kept for
   // every output tile, by that tile of the last output tile.
-  assign tile_release = tile_chained ? ~next_fits : (~chunk_first | (n_left == '0));
+  logic tile_releases;
 
-  assign tile_go    = issue;
+  assign tile_releases = tile_chained ? ~next_fits : (~chunk_first | (n_left == '0));
+
   assign tile_issue = issue;
-  assign tile_steps = steps;
-  assign tile_base  = base;
-  assign tile_pair  = pair;
-  assign tile_prec  = prec;
-  assign tile_final = ~desc_last & desc_final;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      active <= 1'b0;
-      pair   <= 1'b0;
+      loading <= 1'b0;
+      active  <= 1'b0;
+      pair    <= 1'b0;
     end else begin
-      if (tile_desc_take) begin
-        active <= ~queue_refused[tile_pointer[1:0]];
+      loading <= tile_desc_take & ~queue_refused[tile_pointer[1:0]];
+      if (loading) begin
+        active <= 1'b1;
       end else if (issue && desc_final) begin
         active <= 1'b0;
       end
-      if (issue && tile_release) begin
+      if (issue && tile_releases) begin
         pair <= ~pair;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (tile_desc_take) begin
-      prec        <= head_prec;
-      desc_first  <= queue_first[tile_pointer[1:0]];
-      desc_last   <= queue_last[tile_pointer[1:0]];
-      k_max       <= queue_k_max[tile_pointer[1:0]];
-      n_max       <= queue_n_max[tile_pointer[1:0]];
-      steps_last  <= head_row_max[6:0];
-      words_full  <= head_words_full;
-      words_last  <= head_words_last;
-      k_left      <= queue_k_max[tile_pointer[1:0]];
-      n_left      <= queue_n_max[tile_pointer[1:0]];
-      m_left      <= head_m_tiles;
+    if (loading) begin
+      k_left      <= k_max;
+      n_left      <= n_max;
+      m_left      <= m_tiles;
       k_first     <= 1'b1;
-      steps       <= (head_m_tiles == '0) ? head_row_max[6:0] : 7'd127;
-      words       <= (head_m_tiles == '0) ? head_words_last : head_words_full;
+      steps       <= (m_tiles == '0) ? row_max[6:0] : 7'd127;
+      stride      <= {2'd0, words_first} + 9'd1;
+      stride_last <= {2'd0, words_last} + 9'd1;
       base        <= '0;
-      next_base   <= {2'd0, (head_m_tiles == '0) ? head_words_last : head_words_full} + 9'd1;
+      next_base   <= {2'd0, words_first} + 9'd1;
       next_fits   <= 1'b1;
       chunk_first <= 1'b1;
     end else if (issue) begin
@@ -369,9 +375,9 @@ module mxu_tile_planner
         end else begin
           n_left    <= n_max;
           m_left    <= m_left - 1'b1;
-          steps     <= m_next_last ? steps_last : 7'd127;
-          words     <= m_next_last ? words_last : words_full;
-          next_base <= {2'd0, m_next_last ? words_last : words_full} + 9'd1;
+          steps     <= m_next_last ? row_max[6:0] : 7'd127;
+          stride    <= stride_next;
+          next_base <= stride_next;
         end
       end
     end
@@ -392,9 +398,6 @@ module mxu_tile_planner
   logic                 spacing_ok;
   logic                 continue_ok;
 
-  assign spacing_ok  = (spacing_left == '0);
-  assign continue_ok = (continue_left == '0);
-
   assign issue = active & pair_full[pair] & weights_ready & spacing_ok
                & (~tile_first | first_ok_q) & (~tile_continues | continue_ok);
 
@@ -403,6 +406,8 @@ module mxu_tile_planner
       first_ok_q    <= 1'b0;
       spacing_left  <= '0;
       continue_left <= '0;
+      spacing_ok    <= 1'b1;
+      continue_ok   <= 1'b1;
       arm_left      <= '0;
       load_arm      <= 1'b0;
     end else begin
@@ -422,13 +427,17 @@ module mxu_tile_planner
           arm_left <= arm_left - 1'b1;
         end
       end
-      load_arm <= (arm_left == 5'd1);
+      load_arm    <= (arm_left == 5'd1);
+      spacing_ok  <= ~issue & (spacing_left <= 7'd1);
+      continue_ok <= ~issue & (continue_left <= 8'd1);
     end
   end
 
   // ==========================================================================
-  // Band 0 commands
+  // Unpacker and band 0 commands
   // ==========================================================================
+  // The first command stage also holds the unpacker's tile, so the issue
+  // decision only loads these registers' enables.
   logic                 command_start   [LEAD];
   logic                 command_first   [LEAD];
   logic                 command_last    [LEAD];
@@ -449,6 +458,11 @@ module mxu_tile_planner
   end
 
   always_ff @(posedge clk) begin
+    tile_base          <= base;
+    tile_pair          <= pair;
+    tile_prec          <= prec;
+    tile_release       <= tile_releases;
+    tile_final         <= ~desc_last & desc_final;
     command_first[0]   <= tile_first;
     command_last[0]    <= tile_last;
     command_chained[0] <= tile_chained;
@@ -461,6 +475,8 @@ module mxu_tile_planner
     end
   end
 
+  assign tile_go        = command_start[0];
+  assign tile_steps     = command_steps[0];
   assign ctl_tile_start = command_start[LEAD-1];
   assign ctl_first      = command_first[LEAD-1];
   assign ctl_last       = command_last[LEAD-1];
@@ -540,7 +556,8 @@ module mxu_tile_planner
     end
   end
 
-  assign busy = active | port_valid | (used != '0) | ~roles_idle | (done_write != done_read)
-              | command_start[0] | command_start[1] | command_start[2] | command_start[3];
+  assign busy = loading | active | port_valid | (used != '0) | ~roles_idle | (done_write != done_read)
+              | command_start[0] | command_start[1] | command_start[2] | command_start[3]
+              | command_start[4];
 
 endmodule

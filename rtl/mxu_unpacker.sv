@@ -17,11 +17,9 @@ module mxu_unpacker
   input  logic                          tile_final,
 
   // Input buffer
-  output logic                          read_enable,
-  output logic                          read_pair,
+  output logic [1:0]                    read_enable,
   output logic [7:0]                    read_addr,
-  output logic                          data_pair,
-  input  logic [WORD_BITS-1:0]          read_data,
+  input  logic [2*WORD_BITS-1:0]        read_data,
 
   // Band 0 activations
   output logic [COLUMNS*OPERAND_BITS-1:0] col_in_act,
@@ -41,10 +39,13 @@ module mxu_unpacker
   // ==========================================================================
   // Step sequencer
   // ==========================================================================
+  // The read enables are registers, so that only the port selection lies
+  // between them and the macros.
   logic                 active;
   logic                 first;
   logic [STEP_BITS-1:0] steps_left;
   logic [1:0]           slot;
+  logic [1:0]           slot_next;
   logic [1:0]           last_slot;
   logic [7:0]           word;
   logic                 pair;
@@ -52,6 +53,7 @@ module mxu_unpacker
   logic                 release_pair;
   logic                 final_tile;
   logic                 last_step;
+  logic                 word_end;
 
   always_comb begin
     case (prec)
@@ -62,14 +64,25 @@ module mxu_unpacker
   end
 
   assign last_step = active & (steps_left == '0);
+  assign word_end  = (slot == last_slot);
+  assign slot_next = word_end ? 2'd0 : slot + 1'b1;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      active <= 1'b0;
+      active      <= 1'b0;
+      read_enable <= 2'b00;
     end else if (tile_go) begin
-      active <= 1'b1;
-    end else if (last_step) begin
-      active <= 1'b0;
+      active      <= 1'b1;
+      read_enable <= tile_pair ? 2'b10 : 2'b01;
+    end else begin
+      if (last_step) begin
+        active <= 1'b0;
+      end
+      if (active && !last_step && word_end) begin
+        read_enable <= pair ? 2'b10 : 2'b01;
+      end else begin
+        read_enable <= 2'b00;
+      end
     end
   end
 
@@ -86,19 +99,14 @@ module mxu_unpacker
     end else if (active) begin
       first      <= 1'b0;
       steps_left <= steps_left - 1'b1;
-      if (slot == last_slot) begin
-        slot <= 2'd0;
+      slot       <= slot_next;
+      if (word_end) begin
         word <= word + 1'b1;
-      end else begin
-        slot <= slot + 1'b1;
       end
     end
   end
 
-  // One read per word, at its first step
-  assign read_enable = active & (slot == 2'd0);
-  assign read_pair   = pair;
-  assign read_addr   = word;
+  assign read_addr = word;
 
   // Release and completion pulses
   always_ff @(posedge clk) begin
@@ -118,11 +126,11 @@ module mxu_unpacker
   // ==========================================================================
   // Step tags through the bank read and the read data register
   // ==========================================================================
-  logic       read_valid  [2];
-  logic       read_start  [2];
-  logic [1:0] read_slot   [2];
-  logic [1:0] read_prec   [2];
-  logic       read_source [2];
+  logic       read_valid [2];
+  logic       read_start [2];
+  logic [1:0] read_slot;
+  logic [1:0] read_prec  [2];
+  logic       read_pair;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -139,29 +147,48 @@ module mxu_unpacker
   end
 
   always_ff @(posedge clk) begin
-    read_slot[0]   <= slot;
-    read_slot[1]   <= read_slot[0];
-    read_prec[0]   <= prec;
-    read_prec[1]   <= read_prec[0];
-    read_source[0] <= pair;
-    read_source[1] <= read_source[0];
+    read_slot    <= slot;
+    read_prec[0] <= prec;
+    read_prec[1] <= read_prec[0];
+    read_pair    <= pair;
   end
-
-  assign data_pair = read_source[1];
 
   // ==========================================================================
   // Slicing by precision
   // ==========================================================================
   // Column c takes an 8-, 16- or 32-bit field of the step slot, zero-extended.
+  // The field selects are decoded a cycle early into one-hot registers, so
+  // the read data passes a single AND-OR level per bit.
+  logic [1:0]      select_int2;
+  logic [1:0][1:0] select_int4;
+  logic [1:0][3:0] select_int8;
+
+  for (genvar p = 0; p < 2; p++) begin : g_select
+    always_ff @(posedge clk) begin
+      select_int2[p] <= (read_pair == p[0]) & (read_prec[0] == PREC_INT2);
+      for (int q = 0; q < 2; q++) begin
+        select_int4[p][q] <= (read_pair == p[0]) & (read_prec[0] == PREC_INT4) & (read_slot[0] == q[0]);
+      end
+      for (int q = 0; q < 4; q++) begin
+        select_int8[p][q] <= (read_pair == p[0]) & (read_prec[0] == PREC_INT8) & (read_slot == q[1:0]);
+      end
+    end
+  end
+
   logic [OPERAND_BITS-1:0] operand [COLUMNS];
 
   for (genvar c = 0; c < COLUMNS; c++) begin : g_slice
     always_comb begin
-      case (read_prec[1])
-        PREC_INT8: operand[c] = {24'd0, read_data[64*read_slot[1] + 8*c +: 8]};
-        PREC_INT4: operand[c] = {16'd0, read_data[128*read_slot[1][0] + 16*c +: 16]};
-        default:   operand[c] = read_data[32*c +: 32];
-      endcase
+      operand[c] = '0;
+      for (int p = 0; p < 2; p++) begin
+        operand[c] = operand[c] | ({32{select_int2[p]}} & read_data[WORD_BITS*p + 32*c +: 32]);
+        for (int q = 0; q < 2; q++) begin
+          operand[c][15:0] = operand[c][15:0] | ({16{select_int4[p][q]}} & read_data[WORD_BITS*p + 128*q + 16*c +: 16]);
+        end
+        for (int q = 0; q < 4; q++) begin
+          operand[c][7:0] = operand[c][7:0] | ({8{select_int8[p][q]}} & read_data[WORD_BITS*p + 64*q + 8*c +: 8]);
+        end
+      end
     end
   end
 
