@@ -62,13 +62,6 @@ for {set band 0} {$band < 4} {incr band} {
     [[ord::get_db_block] findInst u_band_$band] setPlacementStatus FIRM
 }
 
-# No cells in the channels between bands: only the column buses cross them
-for {set band 0} {$band < 3} {incr band} {
-    set y [expr {$band_y + ($band + 1) * $band_height + $band * $band_gap}]
-    create_blockage -region [list $band_x $y [expr {$band_x + [microns [$band_master getWidth]]}] \
-                                  [expr {$y + $band_gap}]]
-}
-
 # ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
@@ -113,6 +106,8 @@ place_column $test M4 0 [expr {$band_y + $band_height / 2}] 0.192
 # ----------------------------------------------------------------------------
 # Taps
 # ----------------------------------------------------------------------------
+# The halo cuts every row in the 2.16 um channels between bands, so only
+# the column buses cross them.
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
     -halo_width_x $macro_halo -halo_width_y $macro_halo
 
