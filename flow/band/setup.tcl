@@ -10,10 +10,10 @@ set block_libs    {SS {} TT {} FF {}}
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
-# Synthesis gives 3,128 um2 of cells (22,884 cells, 4,709 flops) beside
-# the four banks (1,445 um2). The scan swap adds 4,709 x 0.073 = 343 um2.
-# With 15% growth at 46%: 3,471 x 1.15 / 0.46 = 8,678 um2 of free core,
-# 10,122 um2 with the banks, or 142.3 x 71.3 um at 2:1 (264 rows, 2,636
+# Synthesis gives 3,127 um2 of cells (22,094 cells, 4,757 flops) beside
+# the four banks (1,445 um2). The scan swap adds 4,757 x 0.073 = 347 um2.
+# With 15% growth at 46%: 3,474 x 1.15 / 0.46 = 8,685 um2 of free core,
+# 10,130 um2 with the banks, or 142.3 x 71.2 um at 2:1 (264 rows, 2,636
 # sites).
 set core_width   142.344
 set core_height   71.28

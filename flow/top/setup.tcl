@@ -21,9 +21,9 @@ set block_libs    [list SS [list $band_build/mxu_band_slow.lib] \
 # Height: the bank row (84 um), a 34 um strip for ingress, unpackers, skew
 # registers and loader, four bands of 73.44 um with 2.16 um channels, and
 # 2.16 um above: 420.39 um (1,557 rows).
-# Synthesis gives 4,534 um2 of the top's own cells (29,082 cells, 9,647
-# flops), 5,238 um2 with scan and 6,020 um2 with 15% growth, against about
-# 19,000 um2 left free between the bands and banks.
+# Synthesis gives 4,559 um2 of the top's own cells (28,777 cells, 9,717
+# flops), 5,268 um2 with scan and 6,058 um2 with 15% growth, against
+# 19,111 um2 left free between the bands and banks.
 set core_width   166.482
 set core_height  420.39
 set core_margin    1.08
