@@ -1,0 +1,56 @@
+# ----------------------------------------------------------------------------
+# top.toml : sign-off configuration of the top level
+# ----------------------------------------------------------------------------
+include = "signoff/top.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/top/synth.v"
+def   = "build/top/final.def"
+gds   = "build/top/final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/top_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros and the hardened band
+# ----------------------------------------------------------------------------
+[[macro]]
+name  = "fakeram_256x128"
+model = ["sim/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["sim/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "mxu_band"
+lef  = "build/band/mxu_band.lef"
+gds  = "build/band/final.gds"
+lib  = { slow = "build/band/mxu_band_slow.lib", typical = "build/band/mxu_band_typical.lib", fast = "build/band/mxu_band_fast.lib" }
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "apb_rst_n"]
+modes  = ["func"]
+reason = "asynchronous reset pins, released through a two-stage synchronizer per domain"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped and stitched by the layout flow"
