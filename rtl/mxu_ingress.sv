@@ -60,7 +60,6 @@ module mxu_ingress
   logic                 ready_q;
   logic                 push;
   logic                 pop;
-  logic [1:0]           held;
   logic                 ready_if_push;
   logic                 ready_if_idle;
 
@@ -91,9 +90,8 @@ module mxu_ingress
   end
 
   // Room for one more beat after this cycle's pop and push
-  assign held          = entry_valid;
-  assign ready_if_push = (held == 2'b00) | ((held != 2'b11) & pop);
-  assign ready_if_idle = (held != 2'b11) | pop;
+  assign ready_if_push = (entry_valid == 2'b00) | ((entry_valid != 2'b11) & pop);
+  assign ready_if_idle = (entry_valid != 2'b11) | pop;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -121,8 +119,8 @@ module mxu_ingress
   logic [WORD_BITS-1:0] head_data;
 
   assign head_valid      = |entry_valid;
-  assign head_from_entry = pop & (held == 2'b11);
-  assign head_from_port  = push & ((held == 2'b00) | (pop & (held != 2'b11)));
+  assign head_from_entry = pop & (entry_valid == 2'b11);
+  assign head_from_port  = push & ((entry_valid == 2'b00) | (pop & (entry_valid != 2'b11)));
   assign head_data       = entry_data[head_pointer];
 
   always_ff @(posedge clk) begin
@@ -399,8 +397,8 @@ module mxu_ingress
   // ==========================================================================
   // Buffer write registers
   // ==========================================================================
-  // Address and data follow the head every cycle and count only with an
-  // enable, so the pop decision loads no wide enable.
+  // Address and data follow the head every cycle and matter only with a
+  // write enable, so the pop decision drives no wide enable.
   always_ff @(posedge clk) begin
     if (rst) begin
       input_write  <= 2'b00;

@@ -556,8 +556,16 @@ module mxu_tile_planner
     end
   end
 
+  logic commands_pending;
+
+  always_comb begin
+    commands_pending = 1'b0;
+    for (int i = 0; i < LEAD; i++) begin
+      commands_pending = commands_pending | command_start[i];
+    end
+  end
+
   assign busy = loading | active | port_valid | (used != '0) | ~roles_idle | (done_write != done_read)
-              | command_start[0] | command_start[1] | command_start[2] | command_start[3]
-              | command_start[4];
+              | commands_pending;
 
 endmodule
