@@ -15,10 +15,11 @@ ASAP7     := $(FLOW_HOME)/platforms/asap7
 export FLOW_HOME
 
 .PHONY: all FORCE
-.PHONY: synth-band floorplan-band gpl-band place-band views-band eqcheck-band early-band
-.PHONY: synth-top floorplan-top gpl-top place-top early-top
+.PHONY: synth-band floorplan-band gpl-band place-band cts-band route-band gds-band views-band equiv-band early-band
+.PHONY: synth-top floorplan-top gpl-top place-top cts-top route-top gds-top early-top
+.PHONY: signoff signoff-band signoff-top
 
-all: place-top
+all: gds-top
 
 # ----------------------------------------------------------------------------
 # Levels
@@ -27,6 +28,7 @@ band_module := mxu_band
 band_rtl    := rtl/mxu_pkg.sv rtl/mxu_band.sv
 band_libs   := $(ASAP7)/lib/NLDM/fakeram7_128x64.lib
 band_boxes  := none
+band_macros := fakeram7_128x64
 band_lefs   :=
 band_blocks :=
 
@@ -34,10 +36,22 @@ top_module  := lahn_mxu
 top_rtl     := rtl/mxu_pkg.sv rtl/lahn_mxu.sv
 top_libs    := $(ASAP7)/lib/NLDM/fakeram_256x128.lib $(BUILD)/band/mxu_band_slow.lib
 top_boxes   := mxu_band
+top_macros  := fakeram_256x128
 top_lefs    := $(BUILD)/band/mxu_band.lef
 top_blocks  := $(BUILD)/band/mxu_band.lef $(BUILD)/band/mxu_band_slow.lib
 
+# The top's trunk to the band clock pins allows for the band's insertion delay.
+band_clock_inputs :=
+top_clock_inputs  := $(foreach corner,slow fast,$(BUILD)/band/mxu_band_$(corner)_clock.rpt)
+
+# Layouts merged into the GDS, a block's ahead of the kit's cells
+band_layouts :=
+top_layouts  := $(BUILD)/band/final.gds
+
 flow_common := flow/lib/setup.tcl flow/lib/procs.tcl
+kit_lefs    := $(ASAP7)/lef/asap7_tech_1x_201209.lef \
+               $(foreach vt,R L SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+kit_layouts := $(foreach vt,R L SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 # Hash stamp: rewritten only when the hashes of its prerequisites change
 define stamp
@@ -92,14 +106,44 @@ $(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/place.stamp
 	$$(call timed,$(1),place,$$($(1)_env) $(LAYOUT) flow/lib/place.tcl)
 	@$(LOG_CHECK) $(BUILD)/$(1)/place.log
 
-# Picture of the placed level
-$(BUILD)/$(1)/place.png: $(BUILD)/$(1)/place.odb flow/lib/picture.tcl
-	$$(call timed,$(1),picture,$$($(1)_env) QT_QPA_PLATFORM=offscreen $(PICTURE) flow/lib/picture.tcl)
+# Clock trees, repair at the slow and fast corners
+$(BUILD)/$(1)/cts.stamp: $(BUILD)/$(1)/place.odb $(flow_common) flow/lib/cts.tcl flow/lib/clocks.tcl \
+    flow/lib/checks.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl constraints/$(1)_func.sdc $$($(1)_clock_inputs) FORCE
+	$$(stamp)
+$(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.stamp
+	$$(call timed,$(1),cts,$$($(1)_env) $(LAYOUT) flow/lib/cts.tcl)
+	@$(LOG_CHECK) $(BUILD)/$(1)/cts.log
+
+# Global and detailed routing, fill
+$(BUILD)/$(1)/route.stamp: $(BUILD)/$(1)/cts.odb $(flow_common) flow/lib/route.tcl flow/lib/clocks.tcl \
+    flow/$(1)/setup.tcl flow/$(1)/route.tcl constraints/$(1)_func.sdc FORCE
+	$$(stamp)
+$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/route.stamp
+	$$(call timed,$(1),route,$$($(1)_env) $(LAYOUT) flow/lib/route.tcl)
+	@$(LOG_CHECK) $(BUILD)/$(1)/route.log
+
+# GDS with the cells as instances
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb flow/lib/gds.py $$($(1)_layouts)
+	$$(call timed,$(1),gds,klayout -zz -r flow/lib/gds.py -rd lyt=$(ASAP7)/KLayout/asap7.lyt \
+	  -rd def=$(BUILD)/$(1)/final.def -rd out=$$@ \
+	  -rd lefs="$(kit_lefs) $$(foreach master,$$($(1)_macros),$(ASAP7)/lef/$$(master).lef) $$($(1)_lefs)" \
+	  -rd layouts="$$($(1)_layouts) $(kit_layouts)")
+
+# Pictures of the placed and routed level
+$(BUILD)/$(1)/%.png: $(BUILD)/$(1)/%.odb flow/lib/picture.tcl
+	$$(call timed,$(1),picture_$$*,$$($(1)_env) FLOW_STAGE=$$* QT_QPA_PLATFORM=offscreen $(PICTURE) flow/lib/picture.tcl)
 
 synth-$(1):     $(BUILD)/$(1)/synth.v
 floorplan-$(1): $(BUILD)/$(1)/floorplan.odb
 gpl-$(1):       $(BUILD)/$(1)/gpl.odb
 place-$(1):     $(BUILD)/$(1)/place.odb $(BUILD)/$(1)/place.png
+cts-$(1):       $(BUILD)/$(1)/cts.odb
+route-$(1):     $(BUILD)/$(1)/final.odb
+gds-$(1):       $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/final.png
+
+# Full sign-off of the level, one run at a time
+signoff-$(1): gds-$(1)
+	signoff run signoff/$(1).toml
 
 # Early sign-off on the placed DEF
 early-$(1): $(BUILD)/$(1)/place.odb
@@ -112,24 +156,35 @@ $(eval $(call level_rules,top))
 # ----------------------------------------------------------------------------
 # Band views for the top
 # ----------------------------------------------------------------------------
-# Abstract LEF and one Liberty model per corner, each in its own session.
+# Abstract LEF and one Liberty model per corner, each in its own session,
+# from the routed band. Each corner's session also reports the insertion delay.
 band_views := $(BUILD)/band/mxu_band.lef \
               $(foreach corner,slow typical fast,$(BUILD)/band/mxu_band_$(corner).lib)
 
-$(BUILD)/band/views.stamp: $(BUILD)/band/place.odb $(flow_common) flow/lib/views.tcl \
+$(BUILD)/band/views.stamp: $(BUILD)/band/final.odb $(flow_common) flow/lib/views.tcl flow/lib/clocks.tcl \
     constraints/band_func.sdc FORCE
 	$(stamp)
 $(BUILD)/band/mxu_band.lef: $(BUILD)/band/views.stamp
 	$(call timed,band,views_lef,$(band_env) VIEW_CORNER=lef $(LAYOUT) flow/lib/views.tcl)
 $(BUILD)/band/mxu_band_%.lib: $(BUILD)/band/views.stamp
 	$(call timed,band,views_$*,$(band_env) VIEW_CORNER=$* $(LAYOUT) flow/lib/views.tcl)
+$(BUILD)/band/mxu_band_%_clock.rpt: $(BUILD)/band/mxu_band_%.lib
+	@test -f $@
 
 views-band: $(band_views)
 
 # ----------------------------------------------------------------------------
 # Equivalence of the band's last CI netlist with its RTL
 # ----------------------------------------------------------------------------
-eqcheck-band: $(BUILD)/band/gpl.odb
+equiv-band: $(BUILD)/band/gpl.odb
 	$(call timed,band,eqcheck,$(EQCHECK_RUN) band $(band_module) "$(band_rtl)" "$(band_libs)" $(BUILD)/band/gpl.v)
+
+# ----------------------------------------------------------------------------
+# Sign-off of both levels
+# ----------------------------------------------------------------------------
+# The band's run comes first: the top's levels check reads its verdict.
+signoff: gds-band gds-top views-band
+	signoff run signoff/band.toml
+	signoff run signoff/top.toml
 
 FORCE:

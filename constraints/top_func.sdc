@@ -94,10 +94,12 @@ set_output_delay {*}$apb -min 0    $apb_out
 # Test, west
 # Scan data carries nothing in this mode. Band chains (scan_in[23:0]) run
 # to the band pins, which keep 470 ps of the band's own budget, so the top
-# ports take 250 ps and leave the rest to the wire up the west channel.
+# ports take 250 ps and leave the rest to the wire up the west channel. The
+# last scan port is the APB chain, all others are core_clk chains.
+set scan_last [expr {[llength [get_ports scan_in*]] - 1}]
 set core_scan_in {}
 set core_scan_out {}
-for {set bit 0} {$bit < 32} {incr bit} {
+for {set bit 0} {$bit < $scan_last} {incr bit} {
     lappend core_scan_in  "scan_in\[$bit\]"
     lappend core_scan_out "scan_out\[$bit\]"
 }
@@ -105,7 +107,7 @@ set_input_delay  {*}$core -max 250 [get_ports [concat test_mode scan_en $core_sc
 set_input_delay  {*}$core -min 0   [get_ports [concat test_mode scan_en $core_scan_in]]
 set_output_delay {*}$core -max 250 [get_ports $core_scan_out]
 set_output_delay {*}$core -min 0   [get_ports $core_scan_out]
-set_input_delay  {*}$apb  -max 5000 [get_ports {scan_in[32]}]
-set_input_delay  {*}$apb  -min 0    [get_ports {scan_in[32]}]
-set_output_delay {*}$apb  -max 5000 [get_ports {scan_out[32]}]
-set_output_delay {*}$apb  -min 0    [get_ports {scan_out[32]}]
+set_input_delay  {*}$apb  -max 5000 [get_ports "scan_in\[$scan_last\]"]
+set_input_delay  {*}$apb  -min 0    [get_ports "scan_in\[$scan_last\]"]
+set_output_delay {*}$apb  -max 5000 [get_ports "scan_out\[$scan_last\]"]
+set_output_delay {*}$apb  -min 0    [get_ports "scan_out\[$scan_last\]"]

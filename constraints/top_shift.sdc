@@ -56,17 +56,19 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 set apb  [at_mean_arrival apb_clk]
 
+# The last scan port is the APB chain.
+set scan_last [expr {[llength [get_ports scan_in*]] - 1}]
 set core_scan_in {}
 set core_scan_out {}
-for {set bit 0} {$bit < 32} {incr bit} {
+for {set bit 0} {$bit < $scan_last} {incr bit} {
     lappend core_scan_in  "scan_in\[$bit\]"
     lappend core_scan_out "scan_out\[$bit\]"
 }
 set core_in  [get_ports [concat {core_rst_n test_mode scan_en op_tdata* op_tvalid op_tlast op_tdest
                                  res_tready desc_data* desc_valid} $core_scan_in]]
 set core_out [get_ports [concat {op_tready res_tdata* res_tvalid res_tlast desc_ready} $core_scan_out]]
-set apb_in   [get_ports {apb_paddr* apb_psel apb_penable apb_pwrite apb_pwdata* apb_rst_n scan_in[32]}]
-set apb_out  [get_ports {apb_prdata* apb_pready apb_pslverr scan_out[32]}]
+set apb_in   [get_ports [list apb_paddr* apb_psel apb_penable apb_pwrite apb_pwdata* apb_rst_n "scan_in\[$scan_last\]"]]
+set apb_out  [get_ports [list apb_prdata* apb_pready apb_pslverr "scan_out\[$scan_last\]"]]
 
 set_input_delay  {*}$core -max 5000 $core_in
 set_input_delay  {*}$core -min 0    $core_in

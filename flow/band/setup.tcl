@@ -41,8 +41,12 @@ set pin_strip_density 30
 # ----------------------------------------------------------------------------
 set tap_master   TAPCELL_ASAP7_75t_R
 set tap_distance 20
-set scan_groups  {core_clk 0 6}
 set scan_skip    {}
+
+# One chain for each scan port
+proc scan_groups {} {
+    list core_clk 0 [llength [get_ports scan_in*]]
+}
 
 # ----------------------------------------------------------------------------
 # Placement
@@ -51,6 +55,17 @@ set place_density 0.55
 
 # Ports under case analysis, buffered by hand
 set case_ports {scan_en test_mode}
+
+# ----------------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------------
+# Sign-off times each corner alone, and flat timing reads hold inside the
+# band up to 6 ps worse than the band alone, so hold keeps 15 ps in hand.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_skew    25
+set clock_slew    50
+set setup_margin  10
+set hold_margin   15
 
 # ----------------------------------------------------------------------------
 # Spares

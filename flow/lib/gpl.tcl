@@ -20,7 +20,7 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 }
 
 # Chains by location
-stitch_scan_chains $scan_groups
+stitch_scan_chains [scan_groups]
 global_connect
 
 estimate_parasitics -placement

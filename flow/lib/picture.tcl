@@ -1,9 +1,10 @@
 # ----------------------------------------------------------------------------
-# picture.tcl : PNG of a placed level from its DEF
+# picture.tcl : PNG of a placed or routed level from its DEF
 # ----------------------------------------------------------------------------
 
 set level    $::env(FLOW_LEVEL)
 set build    $::env(FLOW_BUILD)
+set stage    $::env(FLOW_STAGE)
 set platform $::env(FLOW_HOME)/platforms/asap7
 source flow/$level/setup.tcl
 
@@ -17,7 +18,8 @@ foreach master $macro_masters {
 foreach view $block_lefs {
     read_lef $view
 }
-read_def $build/place.def
+read_def $build/$stage.def
 
 # Cells and macros only: the supply grid hides the placement.
-save_image -width 1200 -display_option {Nets/Power false} -display_option {Nets/Ground false} $build/place.png
+save_image -width [expr {$stage eq "final" ? 800 : 1200}] -display_option {Nets/Power false} \
+    -display_option {Nets/Ground false} $build/$stage.png

@@ -26,21 +26,28 @@ foreach view $block_lefs {
     read_lef $view
 }
 
-# One corner a session: SS unless FLOW_CORNER names TT or FF
-set corner SS
-if {[info exists ::env(FLOW_CORNER)]} { set corner $::env(FLOW_CORNER) }
-foreach vt {RVT LVT SLVT} {
-    foreach file [list AO_${vt}_${corner}_nldm_211120.lib.gz INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
-                      OA_${vt}_${corner}_nldm_211120.lib.gz SIMPLE_${vt}_${corner}_nldm_211120.lib.gz \
-                      SEQ_${vt}_${corner}_nldm_220123.lib] {
-        read_liberty $platform/lib/NLDM/asap7sc7p5t_$file
+# One corner a session, SS unless FLOW_CORNER names TT or FF. A stage that
+# repairs sets corners to {SS FF} before it sources this file. Scenes take
+# the names slow, typical and fast.
+if {![info exists corners]} {
+    set corners [expr {[info exists ::env(FLOW_CORNER)] ? $::env(FLOW_CORNER) : "SS"}]
+}
+set scenes [lmap corner $corners { dict get {SS slow TT typical FF fast} $corner }]
+define_corners {*}$scenes
+foreach corner $corners scene $scenes {
+    foreach vt {RVT LVT SLVT} {
+        foreach file [list AO_${vt}_${corner}_nldm_211120.lib.gz INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
+                          OA_${vt}_${corner}_nldm_211120.lib.gz SIMPLE_${vt}_${corner}_nldm_211120.lib.gz \
+                          SEQ_${vt}_${corner}_nldm_220123.lib] {
+            read_liberty -corner $scene $platform/lib/NLDM/asap7sc7p5t_$file
+        }
     }
-}
-foreach master $macro_masters {
-    read_liberty $platform/lib/NLDM/$master.lib
-}
-foreach view [dict get $block_libs $corner] {
-    read_liberty $view
+    foreach master $macro_masters {
+        read_liberty -corner $scene $platform/lib/NLDM/$master.lib
+    }
+    foreach view [dict get $block_libs $corner] {
+        read_liberty -corner $scene $view
+    }
 }
 
 # Same bars as synthesis, and no clock gate larger than ICGx1. The scan

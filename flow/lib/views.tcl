@@ -7,16 +7,22 @@
 set view $::env(VIEW_CORNER)
 set ::env(FLOW_CORNER) [dict get {lef SS slow SS typical TT fast FF} $view]
 source flow/lib/setup.tcl
+source flow/lib/clocks.tcl
 
-read_stage place
+read_stage final
 
 if {$view eq "lef"} {
     write_abstract_lef -bloat_occupied_layers $build/$top_module.lef
 } else {
     # Without port drivers, so the clock port's driver stays out of every arc
     set ::timing_view 1
+    set ::clock_tree_built 1
     read_constraints
-    estimate_parasitics -placement
+    set_propagated_clock [all_clocks]
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
     write_timing_model -library_name ${top_module}_$view -cell_name $top_module \
         $build/${top_module}_$view.lib
+
+    # Insertion delay from the clock pin, which the top's trunk allows for
+    report_clock_arrivals $build/${top_module}_${view}_clock.rpt [get_name [all_clocks]] $scenes
 }

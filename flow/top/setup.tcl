@@ -49,11 +49,18 @@ set pin_strip_density 30
 # Taps and scan
 # ----------------------------------------------------------------------------
 # The first stage of every synchronizer stays a plain flop, and the reset
-# synchronizers have no scan twin. Core flops form eight chains, APB flops one.
+# synchronizers have no scan twin.
 set tap_master   TAPCELL_ASAP7_75t_R
 set tap_distance 20
-set scan_groups  {core_clk 24 8 apb_clk 32 1}
 set scan_skip    {*_sync.meta* u_core_reset_sync.* u_apb_reset_sync.*}
+
+# The bands' chains take scan_in[23:0] and the APB chain the last port. The
+# top's core chains take the ports between, so their count follows the width
+# of scan_in in the netlist.
+proc scan_groups {} {
+    set ports [llength [get_ports scan_in*]]
+    list core_clk 24 [expr {$ports - 25}] apb_clk [expr {$ports - 1}] 1
+}
 
 # ----------------------------------------------------------------------------
 # Placement
