@@ -406,6 +406,12 @@ macro area. The first estimate is 3,300 um2 of cells before growth and
 about 8,300 um2, and the four psum macros add 4 x 16.72 x 21.60 = 1,445 um2,
 so the core is about 9,700 um2, or about 140 x 70 um.
 
+The first synthesis gave 22,094 cells and 4,757 flip-flops in 3,127 um2 for
+the band, close to the estimate. The swap to scan flip-flops adds about 347 um2.
+With 15% growth for the tree, repair and hold buffers at 46%, the free core is
+3,474 x 1.15 / 0.46 = 8,685 um2, and 10,130 um2 with the banks. The band core is
+therefore 142.344 x 71.28 um (264 rows), with a 1.08 um margin to the die.
+
 The west banks are mirrored, so their pins face east, and stacked against the
 west edge. The east banks are unmirrored, with their pins facing west, against
 the east edge. The eight PE columns stand between them, each at the x position
@@ -439,10 +445,42 @@ Every channel is at most 12 um wide.
 Ingress pins are on the south edge, egress pins on the east edge near the
 drain, and descriptor, APB, clock, reset and test pins on the west edge.
 
+The first synthesis of the top's own logic gave 28,777 cells and 9,717
+flip-flops, twice the estimate of 14,000. Most of the difference is registers
+that the function needs: the 16-entry egress buffer (4,128 flip-flops), the
+port registers and skid buffer of the ingress, the read data registers at the
+six banks, the column skew registers and the drain's deskew registers. The
+outline was corrected to a core of 166.48 x 420.39 um (about 1:2.5), which is
+one band wide plus a 10 um west channel and a 12 um east channel. The six banks
+stand at a pitch of 27.75 um, which leaves an 11 um channel west of each.
+
 The band and top outlines above come from estimates. They are corrected by the
 first synthesis count and frozen at RTL freeze. Floorplan, macro and pin
 placement, power grid and clock structure are scripts that find objects by
 query, and a check in CI holds the placed design to them.
+
+8.4 Band port budgets
+---------------------
+
+Every band input is captured by a register on its first edge and every output
+comes from a register. Each budget therefore splits one register-to-register
+path between the band and its neighbour in the top floorplan, counted from the
+mean clock arrival. The minimum delay of every budget is 0.
+
+The budgets follow from the top floorplan as listed below (functional mode, in
+ps). In shift mode every port has 5,000 ps.
+
+==============================  =========  ======  ===============================================
+Ports                           Direction  Budget  Derivation
+==============================  =========  ======  ===============================================
+``col_in_*``                    in         470     943 - 28 - 25 (channel) split equally, 445 each
+``col_out_*``                   out        470     the same path, seen from the band below
+``ctl_*``                       in         550     the band keeps 365 for its west input registers
+``core_rst``                    in         600     about 350 um of wire from the synchronizer to band 3
+``sum_*``                       out        700     band 3's sums reach the drain undelayed, about 330 um
+``scan_in*``, ``scan_en``,      in / out   470     the column budget
+``test_mode``, ``scan_out*``
+==============================  =========  ======  ===============================================
 
 9 Power grid and IR drop
 ========================
