@@ -25,7 +25,7 @@ SLVT_INPUT_top  ?= $(call check_def,top)
 # Floorplan, keep-outs, pins, layers and chains
 # ----------------------------------------------------------------------------
 # Every level runs, and the target fails after the last one if any failed.
-check_floorplan = CHECK_LEVEL=$(1) CHECK_DEF=$(call check_def,$(1)) CHECK_LEF="$(CHECK_LEF_$(1))" \
+check_floorplan = CHECK_LEVEL=$(1) CHECK_STAGE=$(CHECK_STAGE) CHECK_DEF=$(call check_def,$(1)) CHECK_LEF="$(CHECK_LEF_$(1))" \
 	CHECK_SETTINGS="$(CHECK_SETTINGS_$(1))" CHECK_NOT_REACHED="$(CHECK_NOT_REACHED)" \
 	$(CHECK_OPENROAD) checks/floorplan.tcl
 

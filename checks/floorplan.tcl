@@ -208,33 +208,77 @@ foreach inst $macros {
 }
 
 # Core and placement grid
-set rows [$block getRows]
+# A macro origin needs only the manufacturing grid. Its signal pins must sit
+# on the preferred-direction tracks of their layer, so the router reaches
+# them without off-track jogs. Rows are cut back to the halo, so the row
+# pitch does not constrain a macro.
 set outside {}
-set off_grid {}
-if {[llength $rows] == 0} {
-  check_result 0 "rows" "none" "placement rows in the core"
-} else {
-  set first [lindex [lsort -command {apply {{a b} {
-    expr {[lindex [$a getOrigin] 1] - [lindex [$b getOrigin] 1]}}}} $rows] 0]
-  lassign [$first getOrigin] origin_x origin_y
-  set site_width  [[$first getSite] getWidth]
-  set site_height [[$first getSite] getHeight]
-  foreach inst $macros {
-    set box [$inst getBBox]
-    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
-        || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
-      lappend outside [$inst getName]
-    }
-    if {([$box xMin] - $origin_x) % $site_width != 0 || ([$box yMin] - $origin_y) % $site_height != 0} {
-      lappend off_grid [$inst getName]
+foreach inst $macros {
+  set box [$inst getBBox]
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
+      || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    lappend outside [$inst getName]
+  }
+}
+check_result [expr {[llength $outside] == 0}] "macros inside core" \
+  "[llength $outside] outside [join [lrange $outside 0 1]]" "0 outside"
+
+proc track_set {block layer} {
+  global track_sets
+  set key [$layer getName]
+  if {![info exists track_sets($key)]} {
+    set track_sets($key) [dict create]
+    set grid [$block findTrackGrid $layer]
+    if {$grid ne "NULL"} {
+      set along [expr {[$layer getDirection] eq "HORIZONTAL" ? [$grid getGridY] : [$grid getGridX]}]
+      foreach coordinate $along {
+        dict set track_sets($key) $coordinate 1
+      }
     }
   }
-  check_result [expr {[llength $outside] == 0}] "macros inside core" \
-    "[llength $outside] outside [join [lrange $outside 0 1]]" "0 outside"
-  check_result [expr {[llength $off_grid] == 0}] "macros on site grid" \
-    "[llength $off_grid] off grid [join [lrange $off_grid 0 1]]" \
-    [format "0 off the %.3f x %.3f um grid" [check_um $site_width] [check_um $site_height]]
+  return $track_sets($key)
 }
+
+set grid_step [$tech getManufacturingGrid]
+if {$grid_step <= 0} {
+  set grid_step 1
+}
+set off_grid {}
+set pins_checked 0
+set off_track {}
+foreach inst $macros {
+  lassign [$inst getOrigin] x y
+  if {$x % $grid_step != 0 || $y % $grid_step != 0} {
+    lappend off_grid [$inst getName]
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set mpins [[$iterm getMTerm] getMPins]
+    if {[llength $mpins] == 0 || [llength [[lindex $mpins 0] getGeometry]] == 0} {
+      continue
+    }
+    set layer [[lindex [[lindex $mpins 0] getGeometry] 0] getTechLayer]
+    if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} {
+      continue
+    }
+    incr pins_checked
+    set pin [$iterm getBBox]
+    if {[$layer getDirection] eq "HORIZONTAL"} {
+      set centre [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    } else {
+      set centre [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    }
+    if {![dict exists [track_set $block $layer] $centre]} {
+      lappend off_track "[$inst getName] [[$iterm getMTerm] getName]"
+    }
+  }
+}
+check_result [expr {[llength $off_grid] == 0 && [llength $off_track] == 0 && $pins_checked > 0}] \
+  "macros on grid" \
+  "[llength $off_grid] off grid, [llength $off_track] of $pins_checked pins off tracks [join [lrange $off_track 0 0]]" \
+  [format "%.3f um grid, pins on tracks" [check_um $grid_step]]
 
 # ----------------------------------------------------------------------------
 # Keep-outs
@@ -264,7 +308,15 @@ foreach inst $macros {
   lappend zones [list [$inst getName] [expr {[$box xMin] - $left}] [expr {[$box yMin] - $bottom}] \
     [expr {[$box xMax] + $right}] [expr {[$box yMax] + $top}]]
 }
+# Rows within a halo would let the legalizer put logic there. Before
+# detailed placement (floorplan, gpl) the global placer leaves cells off
+# the rows and up to a micron or two over a halo edge, so only fixed cells
+# and the rows are judged at those stages.
+set stage [check_env CHECK_STAGE ""]
+set legalized [expr {$stage ni {floorplan gpl}}]
 set intruders {}
+set intruder_masters [dict create]
+set unlegalized 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
     continue
@@ -273,15 +325,46 @@ foreach inst [$block getInsts] {
   foreach zone $zones {
     lassign $zone macro x0 y0 x1 y1
     if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
-      lappend intruders "[$inst getName] at $macro"
+      if {!$legalized && [$inst getPlacementStatus] eq "PLACED"} {
+        incr unlegalized
+      } else {
+        lappend intruders "[$inst getName] at $macro"
+        dict incr intruder_masters [[$inst getMaster] getName]
+      }
+      break
+    }
+  }
+}
+set covered_rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  foreach zone $zones {
+    lassign $zone macro x0 y0 x1 y1
+    if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+      lappend covered_rows "[$row getName] at $macro"
+      break
     }
   }
 }
 set halo_text [expr {$declared eq "" ? "DEF halos" : "$declared um"}]
 check_result [expr {$undeclared == 0 && [llength $macros] > 0}] "macro halos declared" \
   "[expr {[llength $macros] - $undeclared}] of [llength $macros] macros ($halo_text)" "every macro"
-check_result [expr {[llength $intruders] == 0}] "keep-outs" \
-  "[llength $intruders] cells in halos [join [lrange $intruders 0 0]]" "0 cells"
+set masters {}
+foreach {master count} [lsort -stride 2 -integer -decreasing -index 1 $intruder_masters] {
+  lappend masters "$count $master"
+}
+set keep_out_text "[llength $intruders] cells, [llength $covered_rows] rows in halos"
+if {[llength $masters] > 0} {
+  append keep_out_text " ([join $masters {, }]) [lindex $intruders 0]"
+}
+if {[llength $covered_rows] > 0} {
+  append keep_out_text " [lindex $covered_rows 0]"
+}
+if {$unlegalized > 0} {
+  append keep_out_text ", $unlegalized unlegalized cells not judged at $stage"
+}
+check_result [expr {[llength $intruders] == 0 && [llength $covered_rows] == 0}] "keep-outs" \
+  $keep_out_text "0 cells, 0 rows"
 
 # ----------------------------------------------------------------------------
 # Channels at the top
@@ -430,45 +513,64 @@ if {$level eq "band"} {
     "within $pin_align_um um"
 }
 
-# ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------
-proc scan_output {inst} {
+# Every scan input (flop SI, band scan_in, scan_out port) is traced back to
+# its driver and the chains are then read off the predecessor map. Tracing
+# forward from a flop would follow its functional fanout through inverters
+# and reach unrelated SI pins.
+proc signal_iterms {inst io} {
+  set found {}
   foreach iterm [$inst getITerms] {
-    if {[$iterm getIoType] eq "OUTPUT" && [$iterm getSigType] ni {POWER GROUND}} {
-      return $iterm
+    if {[$iterm getIoType] eq $io && [$iterm getSigType] ni {POWER GROUND}} {
+      lappend found $iterm
     }
   }
-  return NULL
+  return $found
 }
 
-# Sinks of a scan net, looking through buffers and inverters
-proc scan_sinks {net depth} {
-  set sinks {}
-  foreach bterm [$net getBTerms] {
-    if {[$bterm getIoType] eq "OUTPUT"} {
-      lappend sinks [list port $bterm]
+# Driver of a scan input, through single-input cells (buffers, inverters)
+proc scan_source {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {$net eq "NULL"} {
+      return "open"
     }
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] ne "INPUT"} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set master [$inst getMaster]
-    set pin [[$iterm getMTerm] getName]
-    if {[regexp {^SDF} [$master getName]] && $pin eq "SI"} {
-      lappend sinks [list flop $iterm]
-    } elseif {[$master isBlock] && [regexp {^scan_in\[\d+\]$} $pin]} {
-      lappend sinks [list block $iterm]
-    } elseif {[regexp {^(BUF|INV|HB)} [$master getName]] && $depth < 16} {
-      set output [scan_output $inst]
-      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-        lappend sinks {*}[scan_sinks [$output getNet] [expr {$depth + 1}]]
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        if {[regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> index]} {
+          return "in $index"
+        }
+        return [list port [$bterm getName]]
       }
     }
+    set drivers {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        lappend drivers $iterm
+      }
+    }
+    if {[llength $drivers] != 1} {
+      return [list net [$net getName] [llength $drivers]]
+    }
+    set driver [lindex $drivers 0]
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      if {[regexp {^scan_out\[(\d+)\]$} [[$driver getMTerm] getName] -> index]} {
+        return [list block [$inst getName] $index]
+      }
+      return [list logic [$inst getName]]
+    }
+    if {[regexp {^(SDF|DFF|DHL|DLL)} [$master getName]]} {
+      return [list flop [$inst getName]]
+    }
+    set inputs [signal_iterms $inst INPUT]
+    if {[llength $inputs] != 1 || [llength [signal_iterms $inst OUTPUT]] != 1} {
+      return [list logic [$inst getName]]
+    }
+    set net [[lindex $inputs 0] getNet]
   }
-  return $sinks
+  return "open"
 }
 
 # Clock root of a flop, through buffers, inverters and clock gates
@@ -510,16 +612,12 @@ proc clock_root {iterm} {
     if {[regexp {^ICG} $master]} {
       set next [$inst findITerm CLK]
     } elseif {[regexp {^(BUF|INV|HB)} $master]} {
-      foreach candidate [$inst getITerms] {
-        if {[$candidate getIoType] eq "INPUT" && [$candidate getSigType] ni {POWER GROUND}} {
-          set next $candidate
-        }
-      }
+      set next [lindex [signal_iterms $inst INPUT] 0]
     } else {
       set root "logic $master"
       break
     }
-    set net [expr {$next eq "NULL" ? "NULL" : [$next getNet]}]
+    set net [expr {$next eq "" || $next eq "NULL" ? "NULL" : [$next getNet]}]
   }
   foreach key $path {
     dict set clock_roots $key $root
@@ -527,52 +625,96 @@ proc clock_root {iterm} {
   return $root
 }
 
-proc trace_chain {block index} {
-  set start [$block findBTerm "scan_in\[$index\]"]
-  if {$start eq "NULL" || [$start getNet] eq "NULL"} {
-    return [list unstitched 0 {} {} ""]
+# Predecessor map
+# A flop or band chain is one node as sink and as source ("flop NAME",
+# "block INST i"), so the walk passes through it on the same key.
+# Spare flops (output unloaded) and plain synchronizer flops are not
+# expected on a chain.
+proc unloaded {inst} {
+  foreach iterm [signal_iterms $inst OUTPUT] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
+      return 0
+    }
   }
-  set net [$start getNet]
-  set flops 0
-  set domains {}
+  return 1
+}
+
+set successors [dict create]
+set scan_flops {}
+set plain_flops 0
+set spare_flops 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set master_name [$master getName]
+  if {[regexp {^SDF} $master_name] && [unloaded $inst]} {
+    incr spare_flops
+  } elseif {[regexp {^SDF} $master_name]} {
+    lappend scan_flops [$inst getName]
+    set si [$inst findITerm SI]
+    set net [expr {$si eq "NULL" ? "NULL" : [$si getNet]}]
+    dict lappend successors [scan_source $net] [list flop [$inst getName]]
+  } elseif {[regexp {^(DFF|DHL|DLL)} $master_name]} {
+    incr plain_flops
+  } elseif {[$master isBlock]} {
+    foreach iterm [$inst getITerms] {
+      if {[regexp {^scan_in\[(\d+)\]$} [[$iterm getMTerm] getName] -> index]} {
+        dict lappend successors [scan_source [$iterm getNet]] [list block [$inst getName] $index]
+      }
+    }
+  }
+}
+set chain_starts {}
+foreach bterm [$block getBTerms] {
+  set port [$bterm getName]
+  if {[$bterm getIoType] eq "OUTPUT" && [regexp {^scan_out\[(\d+)\]$} $port -> index]} {
+    dict lappend successors [scan_source [$bterm getNet]] "out $index"
+  } elseif {[$bterm getIoType] eq "INPUT" && [regexp {^scan_in\[(\d+)\]$} $port -> index]} {
+    lappend chain_starts $index
+  }
+}
+
+# Chains from the scan_in ports
+proc follow_chain {successors index} {
+  set node "in $index"
+  set flops {}
   set blocks {}
   set seen [dict create]
-  set first 1
   while 1 {
-    set sinks [scan_sinks $net 0]
-    if {[llength $sinks] == 0} {
-      set state [expr {$first ? "unstitched" : "ends at net [$net getName]"}]
-      return [list $state $flops $domains $blocks ""]
+    set next [expr {[dict exists $successors $node] ? [dict get $successors $node] : {}}]
+    if {[llength $next] == 0} {
+      set state [expr {$node eq "in $index" ? "unstitched" : "ends at $node"}]
+      return [list $state $flops $blocks ""]
     }
-    if {[llength $sinks] > 1} {
-      return [list "forks at net [$net getName]" $flops $domains $blocks ""]
+    if {[llength $next] > 1} {
+      return [list "forks after $node" $flops $blocks ""]
     }
-    set first 0
-    lassign [lindex $sinks 0] kind object
-    if {$kind eq "port"} {
-      return [list done $flops $domains $blocks [$object getName]]
+    set node [lindex $next 0]
+    if {[dict exists $seen $node]} {
+      return [list "loops at $node" $flops $blocks ""]
     }
-    set inst [$object getInst]
-    if {[dict exists $seen [$inst getName]]} {
-      return [list "loops at [$inst getName]" $flops $domains $blocks ""]
+    dict set seen $node 1
+    lassign $node kind name pin
+    switch $kind {
+      out   { return [list done $flops $blocks "scan_out\[$name\]"] }
+      flop  { lappend flops $name }
+      block { lappend blocks "$name scan_in\[$pin\]" }
     }
-    dict set seen [$inst getName] 1
-    if {$kind eq "flop"} {
-      incr flops
-      set domain [clock_root [$inst findITerm CLK]]
-      if {$domain ni $domains} {
-        lappend domains $domain
-      }
-      set output [scan_output $inst]
-    } else {
-      set pin [string map {scan_in scan_out} [[$object getMTerm] getName]]
-      lappend blocks "[$inst getName] [[$object getMTerm] getName]"
-      set output [$inst findITerm $pin]
-    }
-    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
-      return [list "ends at [$inst getName]" $flops $domains $blocks ""]
-    }
-    set net [$output getNet]
+  }
+}
+
+set traces [dict create]
+set memberships [dict create]
+set elsewhere {}
+foreach index [lsort -integer $chain_starts] {
+  set trace [follow_chain $successors $index]
+  dict set traces $index $trace
+  lassign $trace state flops blocks end
+  foreach flop $flops {
+    dict lappend memberships $flop $index
+  }
+  if {$state ne "unstitched" && $end ne "scan_out\[$index\]"} {
+    lappend elsewhere "scan_in\[$index\] [expr {$state eq "done" ? "to $end" : $state}]"
   }
 }
 
@@ -590,53 +732,76 @@ if {$level eq "band"} {
   }
 }
 
-set traces [dict create]
 set stitched 0
 foreach index $own_chains {
-  set trace [trace_chain $block $index]
-  dict set traces $index $trace
-  if {[lindex $trace 0] ne "unstitched"} {
+  if {[dict exists $traces $index] && [lindex [dict get $traces $index] 0] ne "unstitched"} {
     incr stitched
   }
 }
 
-set scan_flops 0
-foreach inst [$block getInsts] {
-  if {[regexp {^SDF} [[$inst getMaster] getName]]} {
-    incr scan_flops
-  }
-}
-
+set plain_text "$plain_flops plain and $spare_flops spare flops left out"
 if {$stitched == 0} {
-  check_not_run scan "scan chains" "no scan_in port reaches a scan flop ($scan_flops scan flops)"
+  check_not_run scan "scan chains" "no scan_in port reaches a scan flop ([llength $scan_flops] scan flops)"
 } else {
-  set chained 0
   foreach index $own_chains {
-    lassign [dict get $traces $index] state flops domains blocks end
-    set chained [expr {$chained + $flops}]
     set want [dict get $domain_of $index]
-    set ok [expr {$state eq "done" && $end eq "scan_out\[$index\]" && $flops > 0
-                  && $flops <= $chain_flops_max && $domains eq [list $want]}]
-    set how [expr {$state eq "done" ? "to $end" : $state}]
-    check_result $ok "chain scan_in\[$index\]" "$flops flops, [join $domains {, }], $how" \
-      "1 to $chain_flops_max flops, $want only"
-  }
-  check_result [expr {$stitched == $chain_count}] "chain count" "$stitched stitched" "$chain_count"
-  check_result [expr {$chained == $scan_flops}] "scan flops on chains" \
-    "$chained of $scan_flops" "all"
-
-  # Band chains pass the top straight to the band pins of the same number.
-  if {$level eq "top"} {
-    set through 0
-    for {set index 0} {$index < 24} {incr index} {
-      lassign [trace_chain $block $index] state flops domains blocks end
-      set expected [list "u_band_[expr {$index / 6}] scan_in\[[expr {$index % 6}]\]"]
-      if {$state eq "done" && $end eq "scan_out\[$index\]" && $flops == 0 && $blocks eq $expected} {
-        incr through
+    if {![dict exists $traces $index]} {
+      check_result 0 "chain scan_in\[$index\]" "no scan_in\[$index\] port" "1 to $chain_flops_max flops, $want only"
+      continue
+    }
+    lassign [dict get $traces $index] state flops blocks end
+    set domains {}
+    foreach flop $flops {
+      set domain [clock_root [[$block findInst $flop] findITerm CLK]]
+      if {$domain ni $domains} {
+        lappend domains $domain
       }
     }
-    check_result [expr {$through == 24}] "band chains at the top" "$through of 24 through their band" "24"
+    set count [llength $flops]
+    set ok [expr {$state eq "done" && $end eq "scan_out\[$index\]" && [llength $blocks] == 0
+                  && $count > 0 && $count <= $chain_flops_max && $domains eq [list $want]}]
+    set how [expr {$state eq "done" ? "to $end" : $state}]
+    if {[llength $blocks] > 0} {
+      append how ", through [llength $blocks] band chains"
+    }
+    check_result $ok "chain scan_in\[$index\]" "$count flops, [join $domains {, }], $how" \
+      "1 to $chain_flops_max flops, $want only"
   }
+
+  # Band chains cross the top on the band pins of the same number.
+  if {$level eq "top"} {
+    set through 0
+    set first_bad ""
+    for {set index 0} {$index < 24} {incr index} {
+      set expected [list "u_band_[expr {$index / 6}] scan_in\[[expr {$index % 6}]\]"]
+      set trace [expr {[dict exists $traces $index] ? [dict get $traces $index] : {unstitched {} {} ""}}]
+      lassign $trace state flops blocks end
+      if {$state eq "done" && $end eq "scan_out\[$index\]" && [llength $flops] == 0 && $blocks eq $expected} {
+        incr through
+      } elseif {$first_bad eq ""} {
+        set first_bad "scan_in\[$index\] $state"
+      }
+    }
+    check_result [expr {$through == 24}] "band chains at the top" \
+      "$through of 24 through their band $first_bad" "24"
+  }
+
+  set off_chains {}
+  set doubled {}
+  foreach flop $scan_flops {
+    if {![dict exists $memberships $flop]} {
+      lappend off_chains $flop
+    } elseif {[llength [dict get $memberships $flop]] > 1} {
+      lappend doubled $flop
+    }
+  }
+  check_result [expr {$stitched == $chain_count}] "chain count" "$stitched stitched" "$chain_count"
+  check_result [expr {[llength $off_chains] == 0}] "scan flops off chains" \
+    "[llength $off_chains] of [llength $scan_flops], $plain_text [join [lrange $off_chains 0 0]]" "0"
+  check_result [expr {[llength $doubled] == 0}] "scan flops on two chains" \
+    "[llength $doubled] [join [lrange $doubled 0 0]]" "0"
+  check_result [expr {[llength $elsewhere] == 0}] "chains ending elsewhere" \
+    "[llength $elsewhere] of [llength $chain_starts] [join [lrange $elsewhere 0 0]]" "0"
 }
 
 check_finish $name

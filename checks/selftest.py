@@ -17,8 +17,16 @@ BAD_INPUTS = [
      "orientation u_bank_0/u_sram"),
     ("pin on wrong edge",    "floorplan",   "band", "band_floorplan.def", "band_pin_moved.patch",        None,
      "pin side south"),
+    ("bank off M4 tracks",   "floorplan",   "band", "band_floorplan.def", "band_macro_off_track.patch",  None,
+     "macros on grid"),
+    ("logic in a halo",      "floorplan",   "band", "band_floorplan.def", "band_cell_in_halo.patch",     None,
+     "keep-outs"),
     ("chain on two clocks",  "floorplan",   "band", "band_floorplan.def", "band_chain_two_clocks.patch", None,
-     "chain scan_in[3]"),
+     "chain scan_in[0]"),
+    ("flop SI left open",    "floorplan",   "band", "band_floorplan.def", "band_chain_open_si.patch",    None,
+     "scan flops off chains"),
+    ("flop drives two SIs",  "floorplan",   "band", "band_floorplan.def", "band_chain_fork.patch",       None,
+     "chains ending elsewhere"),
     ("chain not stitched",   "floorplan",   "band", "band_floorplan.def", "band_chain_unstitched.patch", None,
      "scan chains"),
     ("routing above M6",     "floorplan",   "band", "band_floorplan.def", None, "band_routing_layer.patch",
@@ -77,7 +85,7 @@ def run_check(check, level, design, settings, not_reached=""):
         not_reached = TOP_NOT_REACHED
     lef = os.path.join(CASES, "mxu_band.lef") if level == "top" else ""
     environment = dict(os.environ, CHECK_LEVEL=level, CHECK_DEF=design or "",
-                       CHECK_SETTINGS=settings or "", CHECK_NOT_REACHED=not_reached,
+                       CHECK_SETTINGS=settings or "", CHECK_NOT_REACHED=not_reached, CHECK_STAGE="place",
                        CHECK_LIMITS=f"signoff/{level}.limits.toml", CHECK_LEF=lef)
     if check == "slvt":
         command = [sys.executable, "checks/slvt.py", "--level", level, design]

@@ -5,13 +5,20 @@ DESIGN mxu_band ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 140400 70200 ) ;
 
-ROW ROW_0 asap7sc7p5t 1080 1080 N DO 2560 BY 1 STEP 54 0 ;
+ROW ROW_0 asap7sc7p5t 19818 1080 N DO 1865 BY 1 STEP 54 0 ;
 ROW ROW_251 asap7sc7p5t 1080 68850 FS DO 2560 BY 1 STEP 54 0 ;
 
-COMPONENTS 11 ;
-- u_bank_0/u_sram fakeram7_128x64 + PLACED ( 1080 1080 ) FN ;
+TRACKS X 9 DO 3900 STEP 36 LAYER M3 ;
+TRACKS Y 9 DO 1950 STEP 36 LAYER M3 ;
+TRACKS X 9 DO 3900 STEP 36 LAYER M4 ;
+TRACKS Y 12 DO 1462 STEP 48 LAYER M4 ;
+TRACKS X 12 DO 2925 STEP 48 LAYER M5 ;
+TRACKS Y 12 DO 1462 STEP 48 LAYER M5 ;
+
+COMPONENTS 15 ;
+- u_bank_0/u_sram fakeram7_128x64 + PLACED ( 1080 1104 ) FN ;
 - u_bank_1/u_sram fakeram7_128x64 + PLACED ( 1080 28080 ) FN ;
-- u_bank_2/u_sram fakeram7_128x64 + PLACED ( 122580 1080 ) N ;
+- u_bank_2/u_sram fakeram7_128x64 + PLACED ( 122580 1104 ) N ;
 - u_bank_3/u_sram fakeram7_128x64 + PLACED ( 122580 28080 ) N ;
 - scan_0 SDFHx1_ASAP7_75t_R + PLACED ( 40014 35100 ) N ;
 - scan_1 SDFHx1_ASAP7_75t_R + PLACED ( 50004 35100 ) N ;
@@ -19,6 +26,10 @@ COMPONENTS 11 ;
 - scan_3 SDFHx1_ASAP7_75t_R + PLACED ( 69984 35100 ) N ;
 - scan_4 SDFHx1_ASAP7_75t_R + PLACED ( 79974 35100 ) N ;
 - scan_5 SDFHx1_ASAP7_75t_R + PLACED ( 89964 35100 ) N ;
+- scan_6 SDFHx1_ASAP7_75t_R + PLACED ( 99954 35100 ) N ;
+- scan_path_0 INVx1_ASAP7_75t_R + PLACED ( 95040 35100 ) N ;
+- logic_0 INVx1_ASAP7_75t_R + PLACED ( 95040 35370 ) FS ;
+- logic_1 BUFx2_ASAP7_75t_R + PLACED ( 96012 35370 ) FS ;
 - tap_0 TAPCELL_ASAP7_75t_R + PLACED ( 20034 1080 ) N ;
 END COMPONENTS
 
@@ -65,8 +76,8 @@ PINS 20 ;
   + LAYER M4 ( -200 -12 ) ( 0 12 ) + PLACED ( 140400 35000 ) N ;
 END PINS
 
-NETS 14 ;
-- core_clk ( PIN core_clk ) ( scan_0 CLK ) ( scan_1 CLK ) ( scan_2 CLK ) ( scan_3 CLK ) ( scan_4 CLK ) ( scan_5 CLK ) ;
+NETS 17 ;
+- core_clk ( PIN core_clk ) ( scan_0 CLK ) ( scan_1 CLK ) ( scan_2 CLK ) ( scan_3 CLK ) ( scan_4 CLK ) ( scan_5 CLK ) ( scan_6 CLK ) ;
 - test_mode ( PIN test_mode ) ;
 - scan_in[0] ( PIN scan_in[0] ) ( scan_0 SI ) ;
 - scan_in[1] ( PIN scan_in[1] ) ( scan_1 SI ) ;
@@ -74,7 +85,11 @@ NETS 14 ;
 - scan_in[3] ( PIN scan_in[3] ) ( scan_3 SI ) ;
 - scan_in[4] ( PIN scan_in[4] ) ( scan_4 SI ) ;
 - scan_in[5] ( PIN scan_in[5] ) ( scan_5 SI ) ;
-- scan_out[0] ( PIN scan_out[0] ) ( scan_0 QN ) ;
+- scan_0_q ( scan_0 QN ) ( scan_path_0 A ) ( logic_0 A ) ;
+- scan_6_si ( scan_path_0 Y ) ( scan_6 SI ) ;
+- logic_0_y ( logic_0 Y ) ( logic_1 A ) ;
+- logic_1_y ( logic_1 Y ) ( scan_6 D ) ;
+- scan_out[0] ( PIN scan_out[0] ) ( scan_6 QN ) ;
 - scan_out[1] ( PIN scan_out[1] ) ( scan_1 QN ) ;
 - scan_out[2] ( PIN scan_out[2] ) ( scan_2 QN ) ;
 - scan_out[3] ( PIN scan_out[3] ) ( scan_3 QN ) ;
