@@ -36,7 +36,9 @@ proc leaf_drivers {} {
     return $leaves
 }
 
-# Each detached pin joins the leaf net whose driver stands nearest to it
+# Each detached pin gets a buffer of its own, a twin of the leaf buffer that
+# stands nearest to it, on the same parent net. A macro clock pin carries
+# 25 fF, which on a shared leaf slows the edges of its registers.
 proc hang_on_leaves {detached} {
     set block [ord::get_db_block]
     set leaves [leaf_drivers]
@@ -56,9 +58,26 @@ proc hang_on_leaves {detached} {
                 set best_distance $distance
             }
         }
-        $term connect [$block findNet $best]
-        puts [format "clocks: %s/%s on %s, %.1f um from its driver" $name $pin $best [microns $best_distance]]
+        set leaf [leaf_buffer [$block findNet $best]]
+        set parent [[$leaf findITerm A] getNet]
+        set suffix [string map {. _ / _ [ _ ] _} $name]
+        set buffer [odb::dbInst_create $block [$leaf getMaster] clkbuf_macro_$suffix]
+        set net [odb::dbNet_create $block clknet_macro_$suffix]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect $parent
+        [$buffer findITerm Y] connect $net
+        $term connect $net
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        puts [format "clocks: %s/%s on its own %s beside %s" $name $pin [[$leaf getMaster] getName] [$leaf getName]]
     }
+}
+
+proc leaf_buffer {net} {
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} { return [$term getInst] }
+    }
+    error "clocks: [$net getName] has no driver"
 }
 
 proc is_block {cell} {
@@ -94,6 +113,21 @@ proc pin_arrival {clock scene pin} {
     expr {($early + $late) / 2}
 }
 
+# Worst slew at the register clock pins of a clock, over all corners loaded
+proc clock_pin_slew {clock} {
+    set worst 0.0
+    set worst_pin ""
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        if {[is_block [$pin instance]]} continue
+        set slew [get_property $pin slew_max]
+        if {$slew > $worst} {
+            set worst $slew
+            set worst_pin [get_full_name $pin]
+        }
+    }
+    list $worst $worst_pin
+}
+
 proc report_clock_arrivals {file clocks scenes} {
     set out [open $file w]
     puts $out [format "%-10s %-8s %6s %8s %8s %8s %8s" clock corner sinks earliest mean latest spread]
@@ -105,6 +139,11 @@ proc report_clock_arrivals {file clocks scenes} {
             puts $out [format "%-10s %-8s %6d %8.1f %8.1f %8.1f %8.1f" $clock $scene $count \
                 $earliest $mean $latest [expr {$latest - $earliest}]]
         }
+    }
+    puts $out ""
+    puts $out "Worst clock pin slew over the corners loaded"
+    foreach clock $clocks {
+        puts $out [format "%-10s %8.1f  %s" $clock {*}[clock_pin_slew $clock]]
     }
     close $out
     puts [read_file $file]
@@ -128,4 +167,26 @@ proc report_corner_slack {file scenes} {
     }
     close $out
     puts [read_file $file]
+}
+
+# Arrival at named pins against a target for each corner
+proc report_pin_arrivals {file clock pins targets} {
+    set out [open $file w]
+    puts $out [format "%-20s %-8s %8s %8s %8s" pin corner arrival target gap]
+    dict for {scene target} $targets {
+        foreach pin $pins {
+            set arrival [pin_arrival $clock $scene $pin]
+            puts $out [format "%-20s %-8s %8.1f %8.1f %8.1f" $pin $scene $arrival $target [expr {$arrival - $target}]]
+        }
+    }
+    close $out
+    puts [read_file $file]
+}
+
+# Mean insertion delay of a clock from a block's report of clock arrivals
+proc block_insertion {file clock} {
+    foreach line [split [read_file $file] \n] {
+        if {[lindex $line 0] eq $clock} { return [lindex $line 4] }
+    }
+    error "clocks: no insertion delay of $clock in $file"
 }

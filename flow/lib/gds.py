@@ -7,6 +7,7 @@
 # and takes the layout of the first file in layouts that holds its name, so a
 # block's GDS goes ahead of the kit's cell libraries.
 
+import os
 import sys
 
 import klayout.db as db
@@ -16,7 +17,8 @@ tech.load(lyt)
 
 options = tech.load_layout_options
 lefdef = options.lefdef_config
-lefdef.lef_files = lefs.split()
+# The reader takes relative LEF paths from the DEF's folder.
+lefdef.lef_files = [os.path.abspath(path) for path in lefs.split()]
 lefdef.read_lef_with_def = False
 # Ghost cells only: no LEF geometry stands in for a missing layout.
 lefdef.macro_resolution_mode = 2

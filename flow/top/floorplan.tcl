@@ -52,10 +52,12 @@ foreach name $banks {
 # ----------------------------------------------------------------------------
 # Stacked above the strip, u_band_0 lowest, all at one x so that each
 # band's col_out pins meet the next band's col_in pins across the channel.
+# The band's pins lie on its own tracks, so its origin moves by whole track
+# pitches: x by 0.432 um (M3, M5 and the site), y by 2.16 um (M4 and the row).
 set band_master [[[ord::get_db_block] findInst u_band_0] getMaster]
 set band_height [microns [$band_master getHeight]]
-set band_x [snap [expr {$core_llx + $west_channel}] 0.054]
-set band_y [snap [expr {$bank_y + $bank_height + $strip_height}] 0.27]
+set band_x [snap [expr {$core_llx + $west_channel}] 0.432]
+set band_y [expr {floor(($bank_y + $bank_height + $strip_height) / 2.16) * 2.16}]
 for {set band 0} {$band < 4} {incr band} {
     set y [expr {$band_y + $band * ($band_height + $band_gap)}]
     place_macro -macro_name u_band_$band -location [list $band_x $y] -orientation R0 -exact

@@ -71,6 +71,20 @@ set place_density 0.55
 set case_ports {scan_en test_mode}
 
 # ----------------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------------
+# The tree's slew aim is read at the slow corner, where 70 ps leaves the
+# typical corner under 60. One delay cell adds about 15 ps to the trunk at
+# the slow corner.
+set clock_buffers    {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_skew       25
+set clock_slew       70
+set trunk_delay_cell BUFx2_ASAP7_75t_L
+set trunk_step       15
+set setup_margin     10
+set hold_margin      10
+
+# ----------------------------------------------------------------------------
 # Spares
 # ----------------------------------------------------------------------------
 # Beside the ingress ready register, for the weight write hold-off change
