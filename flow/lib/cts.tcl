@@ -30,7 +30,7 @@ read_constraints
 set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-report_clock_arrivals $build/cts_tree.rpt [get_name [all_clocks]] $scenes
+report_clock_arrivals $build/cts_tree.rpt [lmap clock [all_clocks] { get_name $clock }] $scenes
 
 repair_design
 repair_timing -setup -setup_margin $setup_margin
@@ -40,7 +40,7 @@ check_placement
 
 estimate_parasitics -placement
 report_corner_slack $build/cts_slack.rpt $scenes
-report_clock_arrivals $build/cts_clock.rpt [get_name [all_clocks]] $scenes
+report_clock_arrivals $build/cts_clock.rpt [lmap clock [all_clocks] { get_name $clock }] $scenes
 report_checks -path_delay max -group_path_count 20 -sort_by_slack -format end > $build/cts_ends.rpt
 report_checks -path_delay min -group_path_count 20 -sort_by_slack -format end > $build/cts_hold_ends.rpt
 report_cell_mix $build/cts_cells.rpt

@@ -24,5 +24,5 @@ if {$view eq "lef"} {
         $build/${top_module}_$view.lib
 
     # Insertion delay from the clock pin, which the top's trunk allows for
-    report_clock_arrivals $build/${top_module}_${view}_clock.rpt [get_name [all_clocks]] $scenes
+    report_clock_arrivals $build/${top_module}_${view}_clock.rpt [lmap clock [all_clocks] { get_name $clock }] $scenes
 }
