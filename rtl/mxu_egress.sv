@@ -35,7 +35,6 @@ module mxu_egress
   logic                    pop;
 
   // Port register enable
-  // res_tready reaches the port registers through these two gates only.
   assign load = ~valid_q | res_tready;
   assign pop  = load & occupied;
 
@@ -79,8 +78,10 @@ module mxu_egress
   end
 
   // Port registers
+  // The data registers load on every enabled edge, even from an empty buffer,
+  // so that res_tready meets only the OR with valid_q before the fan-out.
   always_ff @(posedge clk) begin
-    if (pop) begin
+    if (load) begin
       res_tdata <= entry_data[read_pointer];
     end
   end
