@@ -404,15 +404,9 @@ module mxu_apb_regs
   // Counters
   // The MACS counters step by 64, 256 and 1024, so their low bits are left out.
   always_ff @(posedge core_clk) begin
-    if (core_rst || count_clear) begin
+    if (core_rst) begin
       refused_count <= '0;
       done_count    <= '0;
-      macs_int8     <= '0;
-      macs_int4     <= '0;
-      macs_int2     <= '0;
-      cycles_int8   <= '0;
-      cycles_int4   <= '0;
-      cycles_int2   <= '0;
     end else begin
       if (refused_event) begin
         refused_count <= refused_count + 1'b1;
@@ -420,6 +414,19 @@ module mxu_apb_regs
       if (done_event) begin
         done_count <= done_count + 1'b1;
       end
+    end
+  end
+
+  // COUNT_CLEAR clears the throughput counters only.
+  always_ff @(posedge core_clk) begin
+    if (core_rst || count_clear) begin
+      macs_int8   <= '0;
+      macs_int4   <= '0;
+      macs_int2   <= '0;
+      cycles_int8 <= '0;
+      cycles_int4 <= '0;
+      cycles_int2 <= '0;
+    end else begin
       if (step_event && step_prec_q == PREC_INT8) begin
         macs_int8 <= macs_int8 + 1'b1;
       end
