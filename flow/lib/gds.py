@@ -46,5 +46,8 @@ if missing:
 # Only the design's hierarchy is written: library cells that it does not use stay out.
 save = db.SaveLayoutOptions()
 save.select_cell(top.cell_index())
+# Without time stamps the same layout gives the same file, which the top's
+# sign-off compares with the band's.
+save.gds2_write_timestamps = False
 layout.write(out, save)
 print(f"gds: {top.name} with {len(list(top.each_inst()))} instances, black boxes {', '.join(allowed) or 'none'}")

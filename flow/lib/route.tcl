@@ -53,6 +53,10 @@ write_stage final
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 report_corner_slack $build/route_slack.rpt $scenes
 report_clock_arrivals $build/route_clock.rpt [lmap clock [all_clocks] { get_name $clock }] $scenes
+if {[info exists block_clock_pins]} {
+    report_pin_arrivals $build/route_trunk.rpt core_clk $block_clock_pins \
+        [block_targets core_clk $block_clock_report $scenes]
+}
 report_checks -path_delay max -group_path_count 20 -sort_by_slack -format end > $build/route_ends.rpt
 report_checks -path_delay min -group_path_count 20 -sort_by_slack -format end > $build/route_hold_ends.rpt
 report_checks -path_delay max -group_path_count 5 -format full_clock -fields {fanout cap slew} > $build/route_paths.rpt

@@ -42,16 +42,11 @@ clock_tree_synthesis -clk_nets band_clock -buf_list $clock_buffers -max_skew 5 -
 # Each band's registers must see core_clk when the top's registers do, so
 # its pin is due earlier by the band's insertion delay. Delay buffers ahead
 # of the root make up the difference at the slow corner.
-set band_pins [lmap entry $bands { join $entry / }]
 estimate_parasitics -placement
-set targets {}
-foreach scene $scenes {
-    set insertion [block_insertion $band_build/mxu_band_${scene}_clock.rpt core_clk]
-    dict set targets $scene [expr {[lindex [clock_arrivals core_clk $scene] 2] - $insertion}]
-}
+set targets [block_targets core_clk $block_clock_report $scenes]
 
 proc band_arrival {scene} {
-    set times [lmap pin $::band_pins { pin_arrival core_clk $scene $pin }]
+    set times [lmap pin $::block_clock_pins { pin_arrival core_clk $scene $pin }]
     expr {[tcl::mathop::+ {*}$times] / [llength $times]}
 }
 
@@ -69,4 +64,4 @@ while {[band_arrival slow] < [dict get $targets slow] - $trunk_step / 2} {
     if {$delay_cells > 40} { error "clocks: the band trunk needs over 40 delay cells" }
 }
 puts "clocks: $delay_cells delay cells ahead of the band trunk"
-report_pin_arrivals $build/cts_trunk.rpt core_clk $band_pins $targets
+report_pin_arrivals $build/cts_trunk.rpt core_clk $block_clock_pins $targets

@@ -84,6 +84,11 @@ set trunk_step       15
 set setup_margin     10
 set hold_margin      10
 
+# The band clock pins are due before the top's registers by the band's
+# insertion delay, which each corner's timing view session reports.
+set block_clock_pins  {u_band_0/core_clk u_band_1/core_clk u_band_2/core_clk u_band_3/core_clk}
+set block_clock_report $band_build/mxu_band_%s_clock.rpt
+
 # ----------------------------------------------------------------------------
 # Spares
 # ----------------------------------------------------------------------------
