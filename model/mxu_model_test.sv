@@ -1,6 +1,7 @@
 // ----------------------------------------------------------------------------
 // mxu_model_test.sv : hand-worked checks of the reference model
 // ----------------------------------------------------------------------------
+`timescale 1ns/1ps
 module mxu_model_test;
   import mxu_model_pkg::*;
   import mxu_tb_pkg::*;

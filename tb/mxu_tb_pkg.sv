@@ -1,6 +1,7 @@
 // ----------------------------------------------------------------------------
 // mxu_tb_pkg.sv : operand segments and stream order for the testbench
 // ----------------------------------------------------------------------------
+`timescale 1ns/1ps
 package mxu_tb_pkg;
   import mxu_model_pkg::*;
 

@@ -1,0 +1,1272 @@
+// ----------------------------------------------------------------------------
+// tb_lahn_mxu.sv : self-checking top-level testbench of lahn_mxu
+// ----------------------------------------------------------------------------
+`timescale 1ns/1ps
+
+module tb_lahn_mxu;
+  import mxu_model_pkg::*;
+  import mxu_tb_pkg::*;
+
+  // ==========================================================================
+  // Run settings
+  // ==========================================================================
+
+  localparam real APB_HALF_NS = 5.0;
+  localparam real DRIVE_NS    = 0.001;
+
+  string       test_name   = "workload";
+  int unsigned seed        = 1;
+  real         period_ns   = 0.943;
+  real         core_high_ns;
+  real         core_low_ns;
+  real         watchdog_us = 400.0;
+
+  mxu_model    model         = new();
+  mxu_random   random        = new(1);
+  mxu_random   timing_random = new(2);
+  mxu_layer    layers[int];
+
+  int          errors        = 0;
+
+  // ==========================================================================
+  // Device under test
+  // ==========================================================================
+
+  logic         core_clk    = 0;
+  logic         core_rst_n  = 1;
+  logic         apb_clk     = 0;
+  logic         apb_rst_n   = 1;
+  logic         test_mode   = 0;
+  logic         scan_en     = 0;
+  logic [32:0]  scan_in     = '0;
+  wire  [32:0]  scan_out;
+
+  logic [255:0] op_tdata    = '0;
+  logic         op_tvalid   = 0;
+  logic         op_tlast    = 0;
+  logic         op_tdest    = 0;
+  wire          op_tready;
+
+  wire  [255:0] res_tdata;
+  wire          res_tvalid;
+  wire          res_tlast;
+  logic         res_tready  = 0;
+
+  logic [127:0] desc_data   = '0;
+  logic         desc_valid  = 0;
+  wire          desc_ready;
+
+  logic [11:0]  apb_paddr   = '0;
+  logic         apb_psel    = 0;
+  logic         apb_penable = 0;
+  logic         apb_pwrite  = 0;
+  logic [31:0]  apb_pwdata  = '0;
+  wire  [31:0]  apb_prdata;
+  wire          apb_pready;
+  wire          apb_pslverr;
+
+  lahn_mxu dut (
+    .core_clk    (core_clk),
+    .core_rst_n  (core_rst_n),
+    .apb_clk     (apb_clk),
+    .apb_rst_n   (apb_rst_n),
+    .test_mode   (test_mode),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out),
+    .op_tdata    (op_tdata),
+    .op_tvalid   (op_tvalid),
+    .op_tlast    (op_tlast),
+    .op_tdest    (op_tdest),
+    .op_tready   (op_tready),
+    .res_tdata   (res_tdata),
+    .res_tvalid  (res_tvalid),
+    .res_tlast   (res_tlast),
+    .res_tready  (res_tready),
+    .desc_data   (desc_data),
+    .desc_valid  (desc_valid),
+    .desc_ready  (desc_ready),
+    .apb_paddr   (apb_paddr),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite  (apb_pwrite),
+    .apb_pwdata  (apb_pwdata),
+    .apb_prdata  (apb_prdata),
+    .apb_pready  (apb_pready),
+    .apb_pslverr (apb_pslverr)
+  );
+
+  // ==========================================================================
+  // Reporting
+  // ==========================================================================
+
+  function automatic void fail(string message);
+    errors++;
+    $display("[%0t] ERROR %s", $realtime, message);
+    if (errors >= 20) begin
+      $display("BENCH FAIL: %0d errors, stopped", errors);
+      $finish;
+    end
+  endfunction
+
+  task automatic finish_run();
+    $display("[%0t] %s: %0d core cycles, %0d result beats, %0d errors",
+             $realtime, test_name, cycle, results_seen, errors);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors", errors);
+    $finish;
+  endtask
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    $timeformat(-9, 3, " ns", 12);
+    random        = new(seed);
+    timing_random = new(seed + 1000);
+
+    // Split the period to whole picoseconds so that it stays exact.
+    core_high_ns = real'($rtoi(period_ns * 500.0 + 0.5)) / 1000.0;
+    core_low_ns  = real'($rtoi(period_ns * 1000.0 + 0.5)) / 1000.0 - core_high_ns;
+    fork
+      forever begin
+        #(core_low_ns) core_clk = 1;
+        #(core_high_ns) core_clk = 0;
+      end
+      forever begin
+        #(APB_HALF_NS) apb_clk = 1;
+        #(APB_HALF_NS) apb_clk = 0;
+      end
+    join_none
+  end
+
+  initial begin
+    #(watchdog_us * 1000.0);
+    fail($sformatf("watchdog: %s still running after %0.0f us", test_name, watchdog_us));
+    $display("BENCH FAIL: watchdog");
+    $finish;
+  end
+
+  // ==========================================================================
+  // Core-side ports
+  // ==========================================================================
+
+  typedef struct {
+    logic [127:0] data;
+    int           layer;
+  } descriptor_t;
+
+  descriptor_t     desc_queue[$];
+  beat_t           op_queue[$];
+  beat_t           op_current;
+  int              desc_current        = -1;
+  int              last_desc_sent      = -1;
+
+  longint unsigned cycle               = 0;
+  bit              core_checks         = 0;
+  int              core_reset_request  = 0;
+  int              core_reset_left     = 0;
+  realtime         core_assert_time    = 0;
+  realtime         core_release_time   = 0;
+  int              since_release       = 1000;
+  bit              ready_check         = 0;
+
+  int              op_gap_percent      = 0;
+  int              desc_gap_percent    = 0;
+  int              ready_percent       = 100;
+  int              ready_hold          = 0;
+
+  bit              desc_fire           = 0;
+  bit              op_fire             = 0;
+  bit              result_stalled      = 0;
+  logic [255:0]    stalled_data        = '0;
+  logic            stalled_last        = 0;
+  int              op_blocked          = 0;
+  int              desc_blocked        = 0;
+  longint unsigned op_beats            = 0;
+  longint unsigned results_seen        = 0;
+  int              results_of[int];
+  longint          first_beat_cycle[int];
+  longint          last_result_cycle[int];
+
+  initial begin
+    #(2 * APB_HALF_NS);
+    forever begin
+      @(negedge core_clk);
+      core_sample();
+      @(posedge core_clk);
+      cycle++;
+      #(DRIVE_NS);
+      core_drive();
+    end
+  end
+
+  // Outputs for the coming edge, read mid-cycle
+  task automatic core_sample();
+    desc_fire = 0;
+    op_fire   = 0;
+    if (!core_checks)
+      return;
+
+    if (!core_rst_n) begin
+      if (op_tready !== 1'b0 || desc_ready !== 1'b0 || res_tvalid !== 1'b0)
+        fail($sformatf("core reset: op_tready %b desc_ready %b res_tvalid %b, wanted 0",
+                       op_tready, desc_ready, res_tvalid));
+      result_stalled = 0;
+      return;
+    end
+
+    if ($isunknown({op_tready, desc_ready, res_tvalid}))
+      fail($sformatf("unknown handshake: op_tready %b desc_ready %b res_tvalid %b",
+                     op_tready, desc_ready, res_tvalid));
+
+    // Ready after a core reset
+    since_release++;
+    if (ready_check && since_release == 3) begin
+      ready_check = 0;
+      if (op_tready !== 1'b1 || desc_ready !== 1'b1)
+        fail($sformatf("third cycle after core reset: op_tready %b desc_ready %b", op_tready, desc_ready));
+    end
+
+    desc_fire = desc_valid && desc_ready === 1'b1;
+    op_fire   = op_tvalid && op_tready === 1'b1;
+
+    // res_ must hold while stalled
+    if (result_stalled && (res_tvalid !== 1'b1 || res_tdata !== stalled_data || res_tlast !== stalled_last))
+      fail($sformatf("result beat changed while res_tready was low: valid %b last %b data %h",
+                     res_tvalid, res_tlast, res_tdata));
+    result_stalled = res_tvalid === 1'b1 && !res_tready;
+    stalled_data   = res_tdata;
+    stalled_last   = res_tlast;
+
+    if (res_tvalid === 1'b1 && res_tready)
+      check_result();
+
+    op_blocked   = (op_tvalid && op_tready !== 1'b1) ? op_blocked + 1 : 0;
+    desc_blocked = (desc_valid && desc_ready !== 1'b1) ? desc_blocked + 1 : 0;
+  endtask
+
+  task automatic core_drive();
+    // Transfers at this edge
+    if (desc_fire) begin
+      last_desc_sent = desc_current;
+      desc_valid     = 0;
+    end
+    if (op_fire) begin
+      if (op_current.layer_start)
+        first_beat_cycle[op_current.layer] = longint'(cycle);
+      op_beats++;
+      op_tvalid = 0;
+    end
+
+    // Core reset
+    if (core_reset_request > 0) begin
+      core_reset_left    = core_reset_request;
+      core_reset_request = 0;
+      if (core_rst_n) begin
+        core_rst_n       = 0;
+        core_assert_time = $realtime;
+        discard_traffic();
+      end
+    end
+    else if (core_reset_left > 0) begin
+      core_reset_left--;
+      if (core_reset_left == 0) begin
+        core_rst_n        = 1;
+        core_release_time = $realtime;
+        since_release     = 0;
+        ready_check       = 1;
+      end
+    end
+
+    if (!core_rst_n) begin
+      desc_valid = 0;
+      op_tvalid  = 0;
+    end
+    else begin
+      // Descriptor driver
+      if (!desc_valid && desc_queue.size() > 0 && !timing_random.chance(desc_gap_percent)) begin
+        descriptor_t item;
+        item         = desc_queue.pop_front();
+        desc_data    = item.data;
+        desc_current = item.layer;
+        desc_valid   = 1;
+      end
+
+      // Operand sender; a segment waits for its descriptor
+      if (!op_tvalid && op_queue.size() > 0 && !timing_random.chance(op_gap_percent))
+        if (!op_queue[0].layer_start || last_desc_sent >= op_queue[0].layer) begin
+          op_current = op_queue.pop_front();
+          op_tdata   = op_current.data;
+          op_tdest   = op_current.dest;
+          op_tlast   = op_current.last;
+          op_tvalid  = 1;
+        end
+    end
+
+    // Result receiver
+    if (ready_hold > 0) begin
+      res_tready = 0;
+      ready_hold--;
+    end
+    else
+      res_tready = timing_random.chance(ready_percent);
+  endtask
+
+  function automatic void discard_traffic();
+    desc_queue.delete();
+    op_queue.delete();
+    desc_valid     = 0;
+    op_tvalid      = 0;
+    result_stalled = 0;
+    model.core_reset();
+  endfunction
+
+  // ==========================================================================
+  // Result monitor
+  // ==========================================================================
+
+  task automatic check_result();
+    result_t wanted;
+    results_seen++;
+    if (model.expected.size() == 0) begin
+      fail($sformatf("unexpected result beat: last %b data %h", res_tlast, res_tdata));
+      return;
+    end
+    wanted = model.expected.pop_front();
+    results_of[wanted.layer]++;
+    if (wanted.layer_end)
+      last_result_cycle[wanted.layer] = longint'(cycle);
+    if (res_tdata !== wanted.data || res_tlast !== wanted.last) begin
+      string rows;
+      rows = "";
+      for (int r = 0; r < ROWS; r++)
+        if (res_tdata[32*r +: 32] !== wanted.data[32*r +: 32])
+          rows = {rows, $sformatf(" row%0d %h/%h", r, res_tdata[32*r +: 32], wanted.data[32*r +: 32])};
+      fail($sformatf("result of %s, m %0d n %0d step %0d: last %b/%b,%s (seen/wanted)",
+                     layers[wanted.layer].describe(), wanted.m, wanted.n, wanted.step,
+                     res_tlast, wanted.last, rows));
+    end
+  endtask
+
+  // ==========================================================================
+  // Stimulus
+  // ==========================================================================
+
+  function automatic mxu_layer make_layer(logic [1:0] prec, bit first, bit last, int m, int kt, int nt,
+                                          int fill_mode = FILL_RANDOM);
+    mxu_layer layer;
+    layer = new(prec, first, last, m, kt, nt);
+    if (prec != 2'd3)
+      layer.fill(random, fill_mode);
+    return layer;
+  endfunction
+
+  // Queues one descriptor and its segment; returns 1 when it will be accepted
+  function automatic bit send(mxu_layer layer, order_t order = ORDER_NATURAL, bit full_segment = 0);
+    beat_t segment[$];
+    bit    accepted;
+    string offence;
+    accepted = model.submit(layer);
+    layers[layer.id] = layer;
+    if (!accepted && full_segment) begin
+      layer.plan();
+      build_segment(layer, 1, order, random, segment);
+    end
+    else
+      build_segment(layer, accepted, order, random, segment);
+    if (accepted && order <= ORDER_RANDOM) begin
+      offence = check_order(layer, segment);
+      if (offence != "")
+        fail($sformatf("bench: %s segment of %s breaks the stream order: %s",
+                       order_name(order), layer.describe(), offence));
+    end
+    desc_queue.push_back('{data: layer.desc(), layer: layer.id});
+    foreach (segment[i])
+      op_queue.push_back(segment[i]);
+    return accepted;
+  endfunction
+
+  function automatic void send_layer(logic [1:0] prec, bit first, bit last, int m, int kt, int nt,
+                                     order_t order = ORDER_NATURAL, int fill_mode = FILL_RANDOM);
+    void'(send(make_layer(prec, first, last, m, kt, nt, fill_mode), order));
+  endfunction
+
+  function automatic void send_refused(mxu_layer layer, int beats = 1);
+    layer.junk_beats = beats;
+    if (send(layer))
+      fail($sformatf("bench: %s was meant to be refused", layer.describe()));
+  endfunction
+
+  task automatic core_cycles(int count);
+    repeat (count)
+      @(posedge core_clk);
+  endtask
+
+  task automatic core_reset_pulse(int width);
+    core_reset_request = width;
+    while (core_reset_request != 0)
+      @(posedge core_clk);
+    #(2 * DRIVE_NS);
+  endtask
+
+  task automatic wait_released();
+    while (!core_rst_n || core_reset_left != 0)
+      @(posedge core_clk);
+  endtask
+
+  function automatic bit traffic_done();
+    return desc_queue.size() == 0 && !desc_valid && op_queue.size() == 0 && !op_tvalid &&
+           model.expected.size() == 0;
+  endfunction
+
+  task automatic wait_traffic(string where, int timeout = 400000);
+    int waited;
+    waited = 0;
+    while (!traffic_done()) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited == timeout) begin
+        fail($sformatf("%s: traffic not done after %0d cycles: %0d descriptors, %0d beats, %0d results left, op_tready low for %0d",
+                       where, timeout, desc_queue.size() + desc_valid, op_queue.size() + op_tvalid,
+                       model.expected.size(), op_blocked));
+        return;
+      end
+    end
+  endtask
+
+  // Drained, then every register with a known value
+  task automatic wait_idle(string where, int timeout = 400000);
+    logic [31:0] value;
+    int          polls;
+    wait_traffic(where, timeout);
+    core_cycles(20);
+    polls = 0;
+    do begin
+      apb_read(REG_DONE_COUNT, value);
+      polls++;
+    end while (value != model.done_count && polls < 200);
+    if (value != model.done_count)
+      fail($sformatf("%s: DONE_COUNT %0d, wanted %0d", where, value, model.done_count));
+    polls = 0;
+    do begin
+      apb_read(REG_STATUS, value);
+      polls++;
+    end while (value != 0 && polls < 200);
+    if (value != 0)
+      fail($sformatf("%s: STATUS %h at idle", where, value));
+    check_registers(where);
+  endtask
+
+  task automatic check_registers(string where);
+    logic [11:0] addresses[$] = '{REG_ERROR, REG_REFUSED_COUNT, REG_DONE_COUNT,
+                                  REG_MACS_INT8, REG_MACS_INT4, REG_MACS_INT2,
+                                  REG_CYCLES_INT8, REG_CYCLES_INT4, REG_CYCLES_INT2};
+    foreach (addresses[i])
+      apb_expect(addresses[i], model.read(addresses[i]), where);
+  endtask
+
+  // ==========================================================================
+  // APB master
+  // ==========================================================================
+
+  typedef struct {
+    logic [31:0] data;
+    bit          error;
+    bit          aborted;
+    int          waits;
+    realtime     start;
+    realtime     finish;
+  } apb_result_t;
+
+  bit apb_checks = 0;
+
+  always @(negedge apb_clk)
+    if (apb_checks && !apb_rst_n && (apb_pready !== 1'b0 || apb_pslverr !== 1'b0))
+      fail($sformatf("APB reset: apb_pready %b apb_pslverr %b, wanted 0", apb_pready, apb_pslverr));
+
+  // With aligned set the caller stands just after an apb_clk edge, and the
+  // setup phase starts there.
+  task automatic apb_access(bit write, logic [11:0] address, logic [31:0] data, output apb_result_t result,
+                            input bit aligned = 0);
+    result = '{data: '0, error: 0, aborted: 0, waits: 0, start: 0, finish: 0};
+    if (!aligned) begin
+      @(posedge apb_clk);
+      #(DRIVE_NS);
+    end
+    if (!apb_rst_n) begin
+      result.aborted = 1;
+      return;
+    end
+    result.start = $realtime;
+    apb_paddr    = address;
+    apb_pwrite   = write;
+    apb_pwdata   = write ? data : '0;
+    apb_psel     = 1;
+    apb_penable  = 0;
+    @(posedge apb_clk);
+    #(DRIVE_NS);
+    apb_penable  = 1;
+    forever begin
+      @(negedge apb_clk);
+      if (!apb_rst_n || !apb_psel) begin
+        result.aborted = 1;
+        apb_psel       = 0;
+        apb_penable    = 0;
+        return;
+      end
+      if (apb_pready === 1'b1)
+        break;
+      if ($isunknown(apb_pready))
+        fail($sformatf("APB: apb_pready unknown at %h", address));
+      result.waits++;
+      if (result.waits == 2000) begin
+        fail($sformatf("APB: no apb_pready after %0d cycles at %h", result.waits, address));
+        break;
+      end
+    end
+    result.data  = apb_prdata;
+    result.error = apb_pslverr;
+    if ($isunknown(apb_pslverr) || (!write && $isunknown(apb_prdata)))
+      fail($sformatf("APB: unknown response at %h: pslverr %b prdata %h", address, apb_pslverr, apb_prdata));
+    @(posedge apb_clk);
+    result.finish = $realtime;
+    #(DRIVE_NS);
+    apb_psel    = 0;
+    apb_penable = 0;
+  endtask
+
+  // Steady-state accesses: no error, no wait on the APB side
+  task automatic apb_read(logic [11:0] address, output logic [31:0] data);
+    apb_result_t result;
+    apb_access(0, address, '0, result);
+    data = result.data;
+    if (result.error || result.aborted)
+      fail($sformatf("APB read of %h: pslverr %b aborted %b", address, result.error, result.aborted));
+    if (mxu_model::apb_side(address) && result.waits != 0)
+      fail($sformatf("APB read of %h: %0d wait states", address, result.waits));
+  endtask
+
+  task automatic apb_write(logic [11:0] address, logic [31:0] data);
+    apb_result_t result;
+    apb_access(1, address, data, result);
+    if (result.error || result.aborted)
+      fail($sformatf("APB write of %h: pslverr %b aborted %b", address, result.error, result.aborted));
+    if (mxu_model::apb_side(address) && result.waits != 0)
+      fail($sformatf("APB write of %h: %0d wait states", address, result.waits));
+    model.write(address, data);
+  endtask
+
+  task automatic apb_expect(logic [11:0] address, logic [31:0] wanted, string where);
+    logic [31:0] value;
+    apb_read(address, value);
+    if (value !== wanted)
+      fail($sformatf("%s: register %h reads %h, wanted %h", where, address, value, wanted));
+  endtask
+
+  // Core-side read that may meet the core's ready level low
+  task automatic apb_read_retry(logic [11:0] address, output logic [31:0] data);
+    apb_result_t result;
+    for (int attempt = 0; attempt < 40; attempt++) begin
+      apb_access(0, address, '0, result);
+      if (!result.error && !result.aborted)
+        break;
+    end
+    if (result.error || result.aborted)
+      fail($sformatf("APB read of %h still fails after 40 attempts", address));
+    data = result.data;
+  endtask
+
+  task automatic poll(logic [11:0] address, logic [31:0] wanted, string where, int attempts = 200);
+    logic [31:0] value;
+    for (int attempt = 0; attempt < attempts; attempt++) begin
+      apb_read_retry(address, value);
+      if (value == wanted)
+        return;
+    end
+    fail($sformatf("%s: register %h reads %h, wanted %h", where, address, value, wanted));
+  endtask
+
+  // ==========================================================================
+  // Start
+  // ==========================================================================
+
+  initial begin
+    #(1.0);
+    core_rst_n = 0;
+    apb_rst_n  = 0;
+    repeat (3)
+      @(posedge apb_clk);
+    core_checks = 1;
+    apb_checks  = 1;
+    @(posedge apb_clk);
+    #(DRIVE_NS);
+    apb_rst_n = 1;
+    @(posedge core_clk);
+    #(DRIVE_NS);
+    core_rst_n    = 1;
+    since_release = 0;
+    ready_check   = 1;
+
+    $display("[%0t] %s, seed %0d, core_clk %0.3f ns", $realtime, test_name, seed, period_ns);
+    case (test_name)
+      "workload":     run_workload();
+      "core_reset":   run_core_reset();
+      "apb_reset":    run_apb_reset();
+      "backpressure": run_backpressure();
+      "stream_order": run_stream_order();
+      "order_break":  run_order_break();
+      "refused":      run_refused();
+      "short_tiles":  run_short_tiles();
+      "split_k":      run_split_k();
+      "random":       run_random();
+      default:        fail($sformatf("no run named %s", test_name));
+    endcase
+    core_cycles(200);
+    if (model.expected.size() != 0)
+      fail($sformatf("%0d result beats never came", model.expected.size()));
+    finish_run();
+  end
+
+  // ==========================================================================
+  // workload
+  // ==========================================================================
+
+  task automatic run_workload();
+    mxu_layer        chain_start[int];
+    logic [31:0]     macs[3];
+    logic [31:0]     cycles[3];
+    longint unsigned begin_cycle;
+    int              first_id;
+
+    begin_cycle = cycle;
+    first_id    = model.next_id;
+
+    // Resident inputs, chained K tiles
+    send_layer(INT2, 1, 1, 256, 2, 4);
+    // Inputs streamed again for each output tile
+    send_layer(INT2, 1, 1, 128, 4, 2);
+    send_layer(INT8, 1, 1, 128, 4, 4);
+    // Single-K output tiles
+    send_layer(INT8, 1, 1, 128, 1, 8);
+    send_layer(INT4, 1, 1, 200, 3, 2);
+    send_layer(INT2, 1, 1, 128, 1, 4);
+    // Split-K pair
+    send_layer(INT2, 1, 0, 128, 2, 1);
+    send_layer(INT2, 0, 1, 128, 2, 1);
+    send_layer(INT8, 1, 1, 256, 2, 2);
+    wait_idle("workload");
+
+    // Sustained rate at the ports, per layer or split chain
+    for (int id = first_id; id < model.next_id; id++) begin
+      mxu_layer        layer;
+      mxu_layer        start;
+      longint unsigned layer_macs;
+      longint unsigned span;
+      real             rate;
+      string           cause;
+      string           split;
+      layer = layers[id];
+      start = (!layer.first && chain_start.exists(id - 1)) ? chain_start[id - 1] : layer;
+      chain_start[id] = start;
+      if (!layer.last)
+        continue;
+      layer_macs = 0;
+      for (int part = start.id; part <= id; part++)
+        layer_macs += layers[part].macs();
+      span  = longint'(last_result_cycle[id] - first_beat_cycle[start.id] + 1);
+      rate  = real'(layer_macs) / real'(span);
+      cause = (rate < real'(macs_per_step(layer.prec))) ? rate_cause(layer, span) : "";
+      if (cause == "" && rate < real'(macs_per_step(layer.prec)))
+        cause = "latency";
+      split = "";
+      if (start != layer)
+        split = " (split K)";
+      $display("LAYER %0d %s M=%0d K=%0d N=%0d%s: %0d MACs in %0d cycles, %0.1f MACs/cycle of %0d %s",
+               id, prec_name(layer.prec), layer.m, layer.k_total(), layer.n_total(), split,
+               layer_macs, span, rate, macs_per_step(layer.prec), cause);
+    end
+
+    // Streaming rate from the counters
+    apb_read(REG_MACS_INT8, macs[INT8]);
+    apb_read(REG_MACS_INT4, macs[INT4]);
+    apb_read(REG_MACS_INT2, macs[INT2]);
+    apb_read(REG_CYCLES_INT8, cycles[INT8]);
+    apb_read(REG_CYCLES_INT4, cycles[INT4]);
+    apb_read(REG_CYCLES_INT2, cycles[INT2]);
+    for (int p = 0; p < 3; p++)
+      $display("COUNTERS %s: MACS %0d CYCLES %0d", prec_name(2'(p)), macs[p], cycles[p]);
+    if (cycles[INT2] == 0 || cycles[INT8] == 0)
+      fail("workload: a CYCLES counter is zero");
+    else begin
+      print_rate("int2_macs_per_cycle", macs[INT2], cycles[INT2]);
+      print_rate("int8_macs_per_cycle", macs[INT8], cycles[INT8]);
+    end
+    $display("FIGURE cycles %0d", cycle - begin_cycle);
+  endtask
+
+  task automatic print_rate(string name, logic [31:0] macs, logic [31:0] cycles);
+    if (macs % cycles == 0)
+      $display("FIGURE %s %0d", name, macs / cycles);
+    else
+      $display("FIGURE %s %0.2f", name, real'(macs) / real'(cycles));
+  endtask
+
+  // ==========================================================================
+  // core_reset
+  // ==========================================================================
+
+  task automatic run_core_reset();
+    apb_result_t result;
+    logic [31:0] value;
+
+    // Mid-traffic, then every port in the first cycle after
+    send_layer(INT2, 1, 1, 256, 2, 2);
+    send_layer(INT8, 1, 1, 128, 4, 2);
+    while (results_of[0] < 40)
+      core_cycles(1);
+    apb_write(REG_SCRATCH, 32'h5A5A_0001);
+    core_reset_pulse(6);
+    send_layer(INT4, 1, 1, 100, 2, 2);
+    send_layer(INT2, 1, 1, 64, 1, 1);
+    fork
+      begin
+        wait_released();
+        apb_access(0, REG_DONE_COUNT, '0, result);
+        if (!result.error)
+          fail($sformatf("core-side read in the first APB cycle after a core reset: no pslverr, data %h", result.data));
+        apb_expect(REG_SCRATCH, 32'h5A5A_0001, "SCRATCH after a core reset");
+        apb_expect(REG_ID, ID_VALUE, "ID after a core reset");
+      end
+    join
+    wait_idle("after a mid-traffic core reset");
+
+    // While the egress is stalled
+    send_layer(INT8, 1, 1, 128, 1, 4);
+    ready_hold = 1500;
+    for (int waited = 0; waited < 1200 && !(res_tvalid === 1'b1 && op_queue.size() == 0); waited++)
+      core_cycles(1);
+    core_cycles(200);
+    core_reset_pulse(2);
+    ready_hold = 0;
+    send_layer(INT8, 1, 1, 64, 2, 2);
+    wait_idle("after a core reset with the egress stalled");
+
+    // With sums left open by a split-K descriptor
+    send_layer(INT4, 1, 0, 96, 2, 1);
+    poll(REG_DONE_COUNT, model.done_count, "open split K");
+    core_reset_pulse(1);
+    send_refused(make_layer(INT4, 0, 1, 96, 1, 1));
+    send_layer(INT4, 1, 1, 96, 1, 1);
+    wait_idle("after a core reset with sums open");
+
+    reset_sweep();
+    apb_expect(REG_SCRATCH, 32'h5A5A_0001, "SCRATCH after the sweep");
+  endtask
+
+  // Core reset pulses of 1, 2 and 5 cycles at every phase of a core-side
+  // access. A read of REFUSED_COUNT (1 before the reset) must end with
+  // pslverr or with 1; a write of ERROR must not be performed after the
+  // reset, so the REFUSED bit set by the next refused descriptor stays.
+  task automatic reset_sweep();
+    int          widths[3] = '{1, 2, 5};
+    logic [31:0] prior;
+    send_refused(make_layer(INT8, 0, 1, 8, 1, 1));
+    prior = model.refused_count;
+    poll(REG_REFUSED_COUNT, prior, "sweep start");
+    for (int write = 0; write < 2; write++)
+      foreach (widths[w])
+        for (int offset = -8; offset <= 70; offset += 6) begin
+          apb_result_t result;
+          realtime     asserted;
+          realtime     released;
+          string       where;
+          logic [31:0] value;
+          where = $sformatf("%s with a %0d-cycle core reset at %0d", write ? "write" : "read", widths[w], offset);
+          fork
+            begin
+              if (offset < 0)
+                core_cycles(-offset);
+              apb_access(write, write ? REG_ERROR : REG_REFUSED_COUNT, 32'h1, result);
+            end
+            begin
+              if (offset > 0)
+                core_cycles(offset);
+              core_reset_pulse(widths[w]);
+              asserted = core_assert_time;
+              wait_released();
+              released = core_release_time;
+            end
+          join
+          if (result.aborted)
+            fail($sformatf("%s: access aborted", where));
+          else if (result.finish < asserted) begin
+            if (result.error || (!write && result.data != prior))
+              fail($sformatf("%s: ended before the reset with pslverr %b data %h", where, result.error, result.data));
+          end
+          else if (result.start >= asserted && result.start <= released + 20.0 * period_ns) begin
+            if (!result.error)
+              fail($sformatf("%s: no pslverr, data %h", where, result.data));
+          end
+          else if (result.start > released + 32.0 * period_ns + 4.0 * 2.0 * APB_HALF_NS) begin
+            if (result.error || (!write && result.data != 0))
+              fail($sformatf("%s: late access with pslverr %b data %h", where, result.error, result.data));
+          end
+          else if (!write && !result.error && result.data != ((result.start < asserted) ? prior : 0))
+            fail($sformatf("%s: read %h without pslverr", where, result.data));
+
+          // Back to one refused descriptor
+          apb_read_retry(REG_REFUSED_COUNT, value);
+          if (value != 0)
+            fail($sformatf("%s: REFUSED_COUNT %0d after the reset", where, value));
+          send_refused(make_layer(INT8, 0, 1, 8, 1, 1));
+          poll(REG_REFUSED_COUNT, 1, where);
+          core_cycles(40);
+          apb_expect(REG_ERROR, 32'h1, where);
+          prior = 1;
+        end
+  endtask
+
+  // ==========================================================================
+  // apb_reset
+  // ==========================================================================
+
+  task automatic apb_reset_pulse(int apb_cycles);
+    @(posedge apb_clk);
+    #(DRIVE_NS);
+    apb_rst_n   = 0;
+    apb_psel    = 0;
+    apb_penable = 0;
+    model.apb_reset();
+    repeat (apb_cycles)
+      @(posedge apb_clk);
+    #(DRIVE_NS);
+    apb_rst_n = 1;
+  endtask
+
+  task automatic run_apb_reset();
+    apb_result_t result;
+    logic [31:0] value;
+
+    send_refused(make_layer(INT8, 1, 1, 0, 1, 1));
+    send_layer(INT2, 1, 1, 256, 2, 2);
+    send_layer(INT8, 1, 1, 128, 4, 2);
+    send_layer(INT4, 1, 1, 160, 2, 2);
+    apb_write(REG_SCRATCH, 32'hC0DE_0042);
+    poll(REG_REFUSED_COUNT, 1, "before the APB reset");
+    while (results_of[1] < 20)
+      core_cycles(1);
+
+    // Reset with a read pending, then APB-side accesses at once
+    fork
+      begin
+        apb_access(0, REG_DONE_COUNT, '0, result);
+        if (!result.aborted)
+          fail("APB reset: pending read completed");
+      end
+      begin
+        repeat (2)
+          @(posedge apb_clk);
+        apb_reset_pulse(3);
+      end
+    join
+    apb_access(0, REG_ID, '0, result, 1);
+    if (result.error || result.data != ID_VALUE)
+      fail($sformatf("ID in the first cycle after an APB reset: pslverr %b data %h", result.error, result.data));
+    apb_expect(REG_SCRATCH, 32'h0, "SCRATCH after an APB reset");
+    apb_expect(REG_REFUSED_COUNT, 32'h1, "REFUSED_COUNT after an APB reset");
+    apb_expect(REG_ID, ID_VALUE, "ID after an APB reset");
+
+    // Reset with a write of ERROR pending; either outcome
+    fork
+      begin
+        apb_access(1, REG_ERROR, 32'h1, result);
+        if (!result.aborted)
+          fail("APB reset: pending write completed");
+      end
+      begin
+        repeat (3)
+          @(posedge apb_clk);
+        apb_reset_pulse(2);
+      end
+    join
+    apb_read_retry(REG_ERROR, value);
+    if (value != 32'h0 && value != 32'h1)
+      fail($sformatf("ERROR %h after an APB reset met its write", value));
+    model.error_refused = value[ERROR_REFUSED];
+
+    // Core-side access in the first cycle after an APB reset
+    apb_reset_pulse(1);
+    apb_access(0, REG_REFUSED_COUNT, '0, result, 1);
+    if (!result.error && result.data != 1)
+      fail($sformatf("REFUSED_COUNT in the first cycle after an APB reset: %h", result.data));
+    apb_access(0, REG_REFUSED_COUNT, '0, result);
+    apb_access(0, REG_REFUSED_COUNT, '0, result);
+    if (result.error || result.data != 1)
+      fail($sformatf("REFUSED_COUNT after an APB reset: pslverr %b data %h", result.error, result.data));
+
+    // Reset while idle, between accesses
+    send_layer(INT8, 1, 1, 64, 1, 3);
+    apb_write(REG_SCRATCH, 32'h1234_5678);
+    apb_reset_pulse(4);
+    apb_access(1, REG_SCRATCH, 32'h0000_ABCD, result, 1);
+    if (result.error)
+      fail("SCRATCH write in the first cycle after an APB reset ended with pslverr");
+    model.write(REG_SCRATCH, 32'h0000_ABCD);
+    wait_idle("after APB resets");
+    apb_expect(REG_SCRATCH, 32'h0000_ABCD, "SCRATCH");
+  endtask
+
+  // ==========================================================================
+  // backpressure
+  // ==========================================================================
+
+  task automatic hold_ready(int layer, int after_beats, int hold);
+    logic [31:0] value;
+    while (results_of[layer] < after_beats)
+      core_cycles(1);
+    ready_hold = hold;
+    core_cycles(60);
+    apb_read(REG_STATUS, value);
+    if (!value[STATUS_BUSY] || !value[STATUS_EGRESS_WAIT])
+      fail($sformatf("STATUS %h while res_tready is held low", value));
+    while (ready_hold > 0)
+      core_cycles(1);
+  endtask
+
+  task automatic run_backpressure();
+    // Every tile starts and ends an output tile
+    send_layer(INT8, 1, 1, 128, 1, 6);
+    hold_ready(model.next_id - 1, 12, 200);
+
+    // Inside a chained layer
+    send_layer(INT2, 1, 1, 256, 2, 3);
+    send_layer(INT4, 1, 1, 128, 1, 4);
+    hold_ready(model.next_id - 2, 200, 1000);
+    wait_idle("held res_tready");
+
+    // Random res_tready
+    ready_percent = 40;
+    send_layer(INT4, 1, 1, 100, 2, 3);
+    send_layer(INT8, 1, 1, 300, 2, 2);
+    send_layer(INT2, 1, 1, 64, 1, 4);
+    send_layer(INT2, 1, 0, 40, 3, 1);
+    send_layer(INT2, 0, 1, 40, 1, 1);
+    wait_traffic("random res_tready");
+    ready_percent = 85;
+    send_layer(INT8, 1, 1, 50, 1, 8);
+    send_layer(INT2, 1, 1, 128, 2, 2);
+    wait_idle("random res_tready");
+    ready_percent = 100;
+  endtask
+
+  // ==========================================================================
+  // stream_order
+  // ==========================================================================
+
+  task automatic run_stream_order();
+    // A pair still read by the last tile of an INT8 layer is the next one
+    // written, with the ingress always valid.
+    send_layer(INT8, 1, 1, 128, 8, 2, ORDER_WEIGHTS_AHEAD);
+    send_layer(INT2, 1, 1, 64, 1, 1, ORDER_INPUTS_AHEAD);
+    send_layer(INT8, 1, 1, 128, 8, 1, ORDER_INPUTS_AHEAD);
+    send_layer(INT8, 1, 1, 128, 8, 1, ORDER_WEIGHTS_AHEAD);
+    // INT2 to INT8
+    send_layer(INT2, 1, 1, 128, 4, 2, ORDER_INPUTS_AHEAD);
+    send_layer(INT8, 1, 1, 96, 6, 2, ORDER_WEIGHTS_AHEAD);
+    // Weights 32 tile slots ahead of their inputs
+    send_layer(INT8, 1, 1, 8, 1, 40, ORDER_WEIGHTS_AHEAD);
+    send_layer(INT4, 1, 1, 256, 3, 2, ORDER_RANDOM);
+    send_layer(INT2, 1, 1, 200, 3, 1, ORDER_WEIGHTS_AHEAD);
+    send_layer(INT4, 1, 1, 12, 2, 34, ORDER_WEIGHTS_AHEAD);
+    send_layer(INT2, 1, 1, 30, 5, 2, ORDER_RANDOM);
+    wait_idle("stream order");
+  endtask
+
+  // ==========================================================================
+  // order_break
+  // ==========================================================================
+
+  task automatic expect_stuck(string where);
+    logic [31:0] value;
+    int          waited;
+    waited = 0;
+    while (op_blocked < 500 && waited < 20000) begin
+      core_cycles(1);
+      waited++;
+    end
+    if (op_blocked < 500) begin
+      fail($sformatf("%s: the ingress did not stop", where));
+      return;
+    end
+    apb_read(REG_STATUS, value);
+    if (!value[STATUS_BUSY] || !value[STATUS_INGRESS_WAIT])
+      fail($sformatf("%s: STATUS %h with the ingress stopped", where, value));
+
+    // Fill the descriptor queue behind it
+    for (int i = 0; i < 12; i++)
+      send_layer(INT8, 1, 1, 8, 1, 1);
+    waited = 0;
+    while (desc_blocked < 100 && waited < 2000) begin
+      core_cycles(1);
+      waited++;
+    end
+    if (desc_blocked < 100)
+      fail($sformatf("%s: desc_ready did not stay low with the queue full", where));
+    apb_read(REG_STATUS, value);
+    if (!value[STATUS_DESC_FULL] || !value[STATUS_INGRESS_WAIT] || !value[STATUS_BUSY])
+      fail($sformatf("%s: STATUS %h with the descriptor queue full", where, value));
+    core_cycles(1000);
+    if (op_blocked < 1500)
+      fail($sformatf("%s: op_tready rose again", where));
+    apb_read(REG_STATUS, value);
+    if (!value[STATUS_INGRESS_WAIT])
+      fail($sformatf("%s: STATUS %h later", where, value));
+  endtask
+
+  task automatic run_order_break();
+    // Inputs of a third chunk before the weights of the first
+    send_layer(INT2, 1, 1, 384, 1, 1, ORDER_BREAK_INPUTS);
+    expect_stuck("inputs ahead of the order");
+    core_reset_pulse(3);
+    send_layer(INT2, 1, 1, 128, 2, 2);
+    wait_idle("after recovery from the input break");
+
+    // Weights more than 32 tiles ahead of their inputs
+    send_layer(INT8, 1, 1, 8, 1, 40, ORDER_BREAK_WEIGHTS);
+    expect_stuck("weights ahead of the order");
+    core_reset_pulse(3);
+    send_layer(INT8, 1, 1, 8, 1, 40, ORDER_WEIGHTS_AHEAD);
+    send_layer(INT4, 1, 1, 64, 2, 1);
+    wait_idle("after recovery from the weight break");
+  endtask
+
+  // ==========================================================================
+  // refused
+  // ==========================================================================
+
+  task automatic run_refused();
+    logic [11:0] unmapped[$] = '{12'h01C, 12'h02C, 12'h03C, 12'h040, 12'h100, 12'h7FC, 12'hFFC};
+    logic [11:0] read_only[$] = '{REG_ID, REG_STATUS, REG_REFUSED_COUNT, REG_DONE_COUNT,
+                                  REG_MACS_INT2, REG_CYCLES_INT8};
+    apb_result_t result;
+    mxu_layer    layer;
+
+    // Register map at reset
+    apb_expect(REG_ID, ID_VALUE, "reset");
+    apb_expect(REG_SCRATCH, 32'h0, "reset");
+    poll(REG_STATUS, 32'h0, "reset");
+    apb_expect(REG_CTRL, 32'h0, "reset");
+    check_registers("reset");
+    apb_write(REG_SCRATCH, 32'hFFFF_FFFF);
+    apb_expect(REG_SCRATCH, 32'hFFFF_FFFF, "SCRATCH");
+    apb_write(REG_SCRATCH, 32'h8421_0A50);
+    apb_expect(REG_SCRATCH, 32'h8421_0A50, "SCRATCH");
+    apb_write(REG_CTRL, 32'hFFFF_FFFE);
+    apb_expect(REG_CTRL, 32'h0, "CTRL");
+    apb_write(REG_ERROR, 32'hFFFF_FFFF);
+    foreach (read_only[i]) begin
+      apb_write(read_only[i], 32'hA5A5_A5A5);
+      apb_expect(read_only[i], model.read(read_only[i]), "read-only register after a write");
+    end
+    foreach (unmapped[i]) begin
+      apb_access(0, unmapped[i], '0, result);
+      if (!result.error || result.data != 0 || result.waits != 0)
+        fail($sformatf("read of unmapped %h: pslverr %b data %h waits %0d",
+                       unmapped[i], result.error, result.data, result.waits));
+      apb_access(1, unmapped[i], 32'hFFFF_FFFF, result);
+      if (!result.error || result.waits != 0)
+        fail($sformatf("write of unmapped %h: pslverr %b waits %0d", unmapped[i], result.error, result.waits));
+    end
+    check_registers("after writes to read-only and unmapped offsets");
+
+    // Every rule, each segment discarded through op_tlast
+    send_refused(make_layer(INT8, 0, 1, 16, 1, 1), 2);
+    send_refused(make_layer(2'd3, 1, 1, 16, 1, 1), 1);
+    send_refused(make_layer(INT8, 1, 1, 0, 1, 1), 5);
+    send_layer(INT8, 1, 1, 20, 1, 2);
+    send_refused(make_layer(INT4, 1, 1, 16, 0, 1), 3);
+    send_refused(make_layer(INT2, 1, 1, 16, 1, 0), 1);
+    layer = make_layer(INT8, 1, 1, 16, 1, 1);
+    layer.reserved[0] = 1;
+    send_refused(layer, 4);
+    layer = make_layer(INT8, 1, 1, 16, 1, 1);
+    layer.reserved[95] = 1;
+    send_refused(layer, 2);
+    send_layer(INT4, 1, 1, 33, 2, 1);
+    wait_idle("first refusals");
+    apb_write(REG_ERROR, 32'h2);
+    apb_expect(REG_ERROR, 32'h1, "ERROR after clearing TLAST alone");
+    apb_write(REG_ERROR, 32'h1);
+    apb_expect(REG_ERROR, 32'h0, "ERROR after clearing REFUSED");
+
+    // Oversize descriptors with LAST clear, each with a whole segment
+    void'(send(make_layer(INT2, 1, 0, 129, 1, 1), ORDER_NATURAL, 1));
+    void'(send(make_layer(INT8, 1, 0, 64, 2, 2), ORDER_NATURAL, 1));
+
+    // Valid split K, with refusals while the sums are open
+    send_layer(INT8, 1, 0, 64, 2, 1);
+    send_refused(make_layer(INT8, 1, 1, 64, 1, 1), 3);
+    send_refused(make_layer(INT4, 0, 1, 64, 1, 1), 2);
+    send_refused(make_layer(INT8, 0, 1, 65, 1, 1), 2);
+    send_layer(INT8, 0, 1, 64, 1, 1);
+    send_refused(make_layer(INT8, 0, 1, 64, 1, 1), 1);
+    send_layer(INT2, 1, 1, 64, 1, 1);
+    wait_idle("split K refusals");
+
+    // op_tlast early, then missing; the count wins
+    apb_write(REG_ERROR, 32'h3);
+    layer = make_layer(INT8, 1, 1, 24, 2, 2);
+    layer.tlast_beat = 5;
+    void'(send(layer));
+    send_layer(INT4, 1, 1, 16, 1, 1);
+    wait_idle("early op_tlast");
+    apb_write(REG_ERROR, 32'h2);
+    layer = make_layer(INT2, 1, 1, 10, 1, 2);
+    layer.tlast_missing = 1;
+    void'(send(layer));
+    send_refused(make_layer(INT2, 1, 1, 10, 0, 2), 2);
+    send_layer(INT2, 1, 1, 10, 1, 1);
+    wait_idle("missing op_tlast");
+    apb_write(REG_ERROR, 32'h3);
+
+    // Counter clear at idle
+    apb_write(REG_CTRL, 32'h1);
+    check_registers("COUNT_CLEAR");
+    send_layer(INT4, 1, 1, 8, 1, 1);
+    wait_idle("after COUNT_CLEAR");
+  endtask
+
+  // ==========================================================================
+  // short_tiles
+  // ==========================================================================
+
+  task automatic run_short_tiles();
+    int steps[5] = '{1, 12, 13, 23, 44};
+    foreach (steps[i]) begin
+      send_layer(INT2, 1, 1, steps[i], 3, 1);
+      send_layer(INT8, 1, 1, steps[i], 2, 2, ORDER_NATURAL, FILL_CORNERS);
+      send_layer(INT4, 1, 1, steps[i], 1, 2);
+    end
+    wait_traffic("short tiles");
+
+    // A short last tile, then D = 128 on the same banks
+    send_layer(INT2, 1, 1, 172, 2, 2);
+    send_layer(INT2, 1, 1, 128, 2, 1);
+    send_layer(INT8, 1, 1, 44, 1, 1);
+    send_layer(INT8, 1, 1, 128, 1, 1);
+    send_layer(INT4, 1, 1, 141, 1, 2);
+    send_layer(INT4, 1, 1, 128, 3, 1);
+    // Back-to-back single-step tiles
+    for (int i = 0; i < 4; i++)
+      send_layer(2'(i % 3), 1, 1, 1, 1, 2);
+    wait_idle("short tiles");
+  endtask
+
+  // ==========================================================================
+  // split_k
+  // ==========================================================================
+
+  task automatic run_split_k();
+    // The continuation is queued at once, so its first tile waits only for
+    // the 13-cycle spacing after the unchained last tile.
+    send_layer(INT2, 1, 0, 128, 1, 1);
+    send_layer(INT2, 0, 1, 128, 1, 1);
+    send_layer(INT8, 1, 0, 128, 1, 1);
+    send_layer(INT8, 0, 1, 128, 2, 1);
+    send_layer(INT4, 1, 0, 100, 3, 1);
+    send_layer(INT4, 0, 1, 100, 1, 1);
+    wait_traffic("split K pairs");
+
+    // Short D across the split
+    send_layer(INT8, 1, 0, 12, 1, 1);
+    send_layer(INT8, 0, 1, 12, 1, 1);
+    send_layer(INT2, 1, 0, 1, 1, 1);
+    send_layer(INT2, 0, 1, 1, 2, 1);
+    send_layer(INT4, 1, 0, 13, 1, 1);
+    send_layer(INT4, 0, 1, 13, 1, 1);
+
+    // Three descriptors on one output tile
+    send_layer(INT8, 1, 0, 64, 2, 1, ORDER_NATURAL, FILL_EXTREME);
+    send_layer(INT8, 0, 0, 64, 1, 1, ORDER_NATURAL, FILL_EXTREME);
+    send_layer(INT8, 0, 1, 64, 2, 1, ORDER_NATURAL, FILL_EXTREME);
+    wait_idle("split K");
+
+    // Chained K tiles at each precision
+    send_layer(INT2, 1, 1, 128, 4, 1);
+    send_layer(INT4, 1, 1, 128, 5, 2);
+    send_layer(INT8, 1, 1, 128, 12, 1);
+    wait_idle("chained K tiles");
+  endtask
+
+  // ==========================================================================
+  // random
+  // ==========================================================================
+
+  task automatic run_random();
+    int         budget;
+    int         open_m;
+    logic [1:0] open_prec;
+    bit         open;
+    budget = 0;
+    open   = 0;
+    while (budget < 14000) begin
+      mxu_layer layer;
+      order_t   order;
+      logic [1:0] prec;
+      int         m;
+      prec  = 2'(random.range(0, 2));
+      order = order_t'(random.range(0, 3));
+      m     = random.chance(30) ? random.range(1, 30) : random.range(1, 300);
+      if (random.chance(8)) begin
+        // A refused descriptor of a random kind
+        case (random.range(0, 4))
+          0:       layer = make_layer(2'd3, 1, 1, m, 1, 1);
+          1:       layer = make_layer(prec, 1, 1, m, 0, 1);
+          2:       layer = make_layer(prec, !open, 0, 200, 1, 1);
+          3:       layer = make_layer(prec, 0, 1, open ? open_m + 1 : m, 1, 1);
+          default: begin
+            layer = make_layer(prec, 1, 1, m, 1, 1);
+            layer.reserved[random.range(0, 95)] = 1;
+          end
+        endcase
+        send_refused(layer, random.range(1, 4));
+        continue;
+      end
+      if (open) begin
+        bit last;
+        last = random.chance(70);
+        layer = make_layer(open_prec, 0, last, open_m, random.range(1, 3), 1, random.range(0, 1));
+        open = !last;
+      end
+      else if (random.chance(20)) begin
+        m     = random.range(1, 128);
+        layer = make_layer(prec, 1, 0, m, random.range(1, 3), 1);
+        open      = 1;
+        open_m    = m;
+        open_prec = prec;
+      end
+      else
+        layer = make_layer(prec, 1, 1, m, random.range(1, 4), random.range(1, 3), random.range(0, 1));
+      void'(send(layer, order));
+      budget += int'(layer.steps());
+      op_gap_percent   = random.range(0, 1) * random.range(0, 30);
+      desc_gap_percent = random.range(0, 50);
+      ready_percent    = random.chance(30) ? 100 : random.range(30, 100);
+      if (random.chance(25))
+        wait_traffic("random");
+    end
+    if (open)
+      send_layer(open_prec, 0, 1, open_m, 1, 1);
+    wait_traffic("random");
+    ready_percent = 100;
+    wait_idle("random");
+  endtask
+
+endmodule
