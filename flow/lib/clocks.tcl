@@ -183,6 +183,12 @@ proc report_pin_arrivals {file clock pins targets} {
     puts [read_file $file]
 }
 
+# Mean arrival of a clock over a few pins
+proc mean_pin_arrival {clock scene pins} {
+    set times [lmap pin $pins { pin_arrival $clock $scene $pin }]
+    expr {[tcl::mathop::+ {*}$times] / [llength $times]}
+}
+
 # Mean insertion delay of a clock from a block's report of clock arrivals
 proc block_insertion {file clock} {
     foreach line [split [read_file $file] \n] {

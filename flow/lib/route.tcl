@@ -39,6 +39,7 @@ report_corner_slack $build/groute_repair_slack.rpt $scenes
 # Detailed route and fill
 # ----------------------------------------------------------------------------
 detailed_route -output_drc $build/route_drc.rpt -verbose 1
+if {[llength [info procs after_detailed_route]]} { after_detailed_route }
 filler_placement [concat {*}[lmap vt {R L SL} { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]
 global_connect
 check_placement
@@ -46,6 +47,7 @@ check_placement
 # The database and DEF go out before extraction, which drops the router's
 # patches.
 write_stage final
+if {[llength [info procs after_final]]} { after_final }
 
 # ----------------------------------------------------------------------------
 # Routed timing and clocks

@@ -45,22 +45,15 @@ clock_tree_synthesis -clk_nets band_clock -buf_list $clock_buffers -max_skew 5 -
 estimate_parasitics -placement
 set targets [block_targets core_clk $block_clock_report $scenes]
 
-proc band_arrival {scene} {
-    set times [lmap pin $::block_clock_pins { pin_arrival core_clk $scene $pin }]
-    expr {[tcl::mathop::+ {*}$times] / [llength $times]}
-}
-
 set delay_cells 0
-set last [band_arrival slow]
-while {[band_arrival slow] < [dict get $targets slow] - $trunk_step / 2} {
+set last [mean_pin_arrival core_clk slow $block_clock_pins]
+while {$last < [dict get $targets slow] - $trunk_step / 2} {
     insert_buffer -buffer_cell $trunk_delay_cell -load_pins [get_pins band_clock_root/A] \
         -buffer_name band_clock_delay -net_name band_clock_delay \
         -location [list [microns $root_x] [microns [expr {$root_y + [dbu 0.27] * ($delay_cells + 1)}]]]
     incr delay_cells
     estimate_parasitics -placement
-    set now [band_arrival slow]
-    set trunk_step [expr {$now - $last}]
-    set last $now
+    set last [mean_pin_arrival core_clk slow $block_clock_pins]
     if {$delay_cells > 40} { error "clocks: the band trunk needs over 40 delay cells" }
 }
 puts "clocks: $delay_cells delay cells ahead of the band trunk"

@@ -6,3 +6,74 @@
 # analysis on the mesh. Values from the extraction rules.
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47e-1
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47e-1
+
+# ----------------------------------------------------------------------------
+# Trunk to the bands on the routed clock
+# ----------------------------------------------------------------------------
+# The routed register tree came out 44 ps faster than its estimate at the
+# slow corner and the trunk only 14 ps, so the trunk's delay cells are set
+# again on extracted wires: each one that the band pins no longer need goes.
+proc after_detailed_route {} {
+    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules -for_timing
+    set targets [block_targets core_clk $::block_clock_report $::scenes]
+    set gap [expr {[mean_pin_arrival core_clk slow $::block_clock_pins] - [dict get $targets slow]}]
+    set surplus [expr {int(floor($gap / $::trunk_step + 0.5))}]
+    puts [format "clocks: band pins %.1f ps late on the routed clock, %d delay cells too many" $gap $surplus]
+    if {$surplus <= 0} return
+
+    set block [ord::get_db_block]
+    set root  [$block findInst band_clock_root]
+    global_route -start_incremental
+    for {set cell 0} {$cell < $surplus} {incr cell} {
+        set net [[$root findITerm A] getNet]
+        set delay [leaf_buffer $net]
+        if {![string match band_clock_delay* [$delay getName]]} break
+        set upstream [[$delay findITerm A] getNet]
+        [$root findITerm A] disconnect
+        odb::dbInst_destroy $delay
+        odb::dbNet_destroy $net
+        [$root findITerm A] connect $upstream
+        if {[$upstream getWire] ne "NULL"} { odb::dbWire_destroy [$upstream getWire] }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $::build/route_drc.rpt -verbose 1
+}
+
+# ----------------------------------------------------------------------------
+# Feeds for the drop analysis
+# ----------------------------------------------------------------------------
+# The chip feeds the grid on the M9 straps at 35 um per rail, VSS half a
+# pitch from VDD in both directions. Each feed is a 10 um footprint: five
+# points along the nearest strap of its net. The list goes to the sign-off
+# configuration's [power] table.
+proc after_final {} {
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
+    set out [open $::build/power_sources.toml w]
+    puts $out "\[power\]"
+    foreach net {VDD VSS} offset {17.5 35.0} {
+        set straps {}
+        foreach swire [[$block findNet $net] getSWires] {
+            foreach box [$swire getWires] {
+                if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
+                    lappend straps [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+                        [microns [$box yMin]] [microns [$box yMax]]]
+                }
+            }
+        }
+        set points {}
+        for {set y $offset} {$y < [microns [$die yMax]] - 5} {set y [expr {$y + 35}]} {
+            for {set x $offset} {$x < [microns [$die xMax]]} {set x [expr {$x + 35}]} {
+                set nearest [lindex [lsort -real -index 0 [lmap strap $straps {
+                    list [expr {abs([lindex $strap 0] - $x)}] {*}$strap }]] 0]
+                lassign $nearest distance strap_x low high
+                for {set step -2} {$step <= 2} {incr step} {
+                    set point_y [expr {min(max($y + 2.5 * $step, $low), $high)}]
+                    lappend points [format {["M9", %.3f, %.3f]} $strap_x $point_y]
+                }
+            }
+        }
+        puts $out "sources.$net = \[\n    [join $points ",\n    "],\n\]"
+    }
+    close $out
+}
