@@ -101,8 +101,8 @@ The chains are numbered at the top's scan pins as listed below.
 scan_in and scan_out     Clock     Chain
 =======================  ========  ==========================================
 6b + i (0 to 23)         core_clk  band b (u_band_b) chain i, b 0 to 3, i 0 to 5
-24 + j (24 to 31)        core_clk  top core chain j, j 0 to 7
-32                       apb_clk   top APB chain
+24 + j (24 to 35)        core_clk  top core chain j, j 0 to 11
+36                       apb_clk   top APB chain
 =======================  ========  ==========================================
 
 Shift mode sets test_mode and scan_en to 1.

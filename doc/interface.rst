@@ -24,8 +24,8 @@ apb_clk      in   1                west   APB clock, 100 MHz, asynchronous to co
 apb_rst_n    in   1                west   APB reset, active low, asserted asynchronously
 test_mode    in   1                west   0 in functional operation
 scan_en      in   1                west   0 in functional operation
-scan_in      in   33               west   scan chain inputs (Integration notes, section 6)
-scan_out     out  33               west   scan chain outputs
+scan_in      in   37               west   scan chain inputs (Integration notes, section 6)
+scan_out     out  37               west   scan chain outputs
 op_tdata     in   256    core_clk  south  operand beat
 op_tvalid    in   1      core_clk  south  beat valid
 op_tlast     in   1      core_clk  south  last beat of a descriptor's segment

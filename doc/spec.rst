@@ -522,8 +522,8 @@ location after global placement. A chain holds one clock domain and at most
 about 1,000 flip-flops.
 
 A band has about 4,800 flip-flops in six chains, which the top brings out as
-separate chains. The top has eight core_clk chains of its own and one apb_clk
-chain. The scan ports stand in the RTL of both levels. scan_en reaches the scan
+separate chains. The top's own 9,700 core_clk flip-flops form twelve chains of
+about 810, and its apb_clk flip-flops one chain. The scan ports stand in the RTL of both levels. scan_en reaches the scan
 flip-flops through a buffer tree, timed in shift mode. The numbering of the
 chains at the top's pins is given in the Integration notes, section 6.
 

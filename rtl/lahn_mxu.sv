@@ -12,8 +12,8 @@ module lahn_mxu
   // Test
   input  logic         test_mode,
   input  logic         scan_en,
-  input  logic [32:0]  scan_in,
-  output logic [32:0]  scan_out,
+  input  logic [36:0]  scan_in,
+  output logic [36:0]  scan_out,
 
   // Operand ingress
   input  logic [255:0] op_tdata,
@@ -67,9 +67,10 @@ module lahn_mxu
     .rst_out   (apb_rst)
   );
 
-  // The synchronizer output gates the ports and feeds this register, which
-  // resets the units one cycle later, as each band does. Its own fanout then
-  // stays small, and the port gates sit close to its root.
+  // The port units take the synchronizer output, so that a transfer in the
+  // first cycle after the release is kept. The units behind them reset from
+  // this register one cycle later, as each band does, which keeps the
+  // synchronizer's own load small.
   logic unit_rst;
 
   always_ff @(posedge core_clk) begin
@@ -101,8 +102,7 @@ module lahn_mxu
 
   mxu_ingress u_ingress (
     .clk                (core_clk),
-    .rst                (unit_rst),
-    .port_rst           (core_rst),
+    .rst                (core_rst),
     .op_tdata           (op_tdata),
     .op_tvalid          (op_tvalid),
     .op_tlast           (op_tlast),
@@ -204,8 +204,7 @@ module lahn_mxu
 
   mxu_tile_planner u_tile_planner (
     .clk                    (core_clk),
-    .rst                    (unit_rst),
-    .port_rst               (core_rst),
+    .rst                    (core_rst),
     .desc_data              (desc_data),
     .desc_valid             (desc_valid),
     .desc_ready             (desc_ready),
@@ -436,7 +435,7 @@ module lahn_mxu
   );
 
   // The top's own chains are stitched after placement
-  assign scan_out[32:24] = '0;
+  assign scan_out[36:24] = '0;
 
   // ==========================================================================
   // Drain and egress
