@@ -6,7 +6,6 @@ module mxu_ingress
 (
   input  logic                 clk,
   input  logic                 rst,
-  input  logic                 port_rst,
 
   // Operand stream
   input  logic [WORD_BITS-1:0] op_tdata,
@@ -63,10 +62,9 @@ module mxu_ingress
   logic                 ready_if_push;
   logic                 ready_if_idle;
 
-  // Only the synchronizer's reset may gate the port. The state behind it
-  // stays in reset a cycle longer, so a beat pushed in the first cycle of a
-  // reset is dropped with it.
-  assign op_tready = ready_q & ~port_rst;
+  // ready_q is set in reset, so op_tready rises with the synchronizer's
+  // release, when the skid buffer is empty.
+  assign op_tready = ready_q & ~rst;
   assign push      = op_tvalid & ready_q;
 
   for (genvar e = 0; e < 2; e++) begin : g_entry
@@ -97,7 +95,7 @@ module mxu_ingress
     if (rst) begin
       fill_pointer <= 1'b0;
       head_pointer <= 1'b0;
-      ready_q      <= 1'b0;
+      ready_q      <= 1'b1;
     end else begin
       if (push) begin
         fill_pointer <= ~fill_pointer;

@@ -6,7 +6,6 @@ module mxu_tile_planner
 (
   input  logic                 clk,
   input  logic                 rst,
-  input  logic                 port_rst,
 
   // Descriptor port
   input  logic [127:0]         desc_data,
@@ -77,7 +76,9 @@ module mxu_tile_planner
   logic         ready_q;
   logic         take;
 
-  assign desc_ready = ready_q & ~port_rst;
+  // ready_q is set in reset, so desc_ready rises with the synchronizer's
+  // release, when the queue is empty.
+  assign desc_ready = ready_q & ~rst;
   assign take       = desc_valid & ready_q;
 
   always_ff @(posedge clk) begin
@@ -195,7 +196,7 @@ module mxu_tile_planner
       write_pointer   <= '0;
       ingress_pointer <= '0;
       tile_pointer    <= '0;
-      ready_q         <= 1'b0;
+      ready_q         <= 1'b1;
     end else begin
       if (port_valid) begin
         write_pointer <= write_pointer + 1'b1;
