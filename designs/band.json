@@ -48,6 +48,7 @@
       "rtl/mxu_unpacker.sv",
       "rtl/mxu_weight_buffer.sv",
       "rtl/mxu_weight_loader.sv",
+      "sim/fakeram_256x128.sv",
       "model/mxu_model_pkg.sv",
       "tb/mxu_tb_pkg.sv",
       "tb/tb_lahn_mxu.sv"

@@ -77,3 +77,11 @@ output_ns = [0.0, 5.0]
 name      = ["*"]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10.0
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "the band has no clock gate or reset synchronizer for test_mode to drive; the pin stays in the frozen pin list for the top's test wiring"
