@@ -143,7 +143,7 @@ gds-$(1):       $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/final.png
 
 # Full sign-off of the level, one run at a time
 signoff-$(1): gds-$(1)
-	signoff run signoff/$(1).toml
+	signoff run signoff/$(1).toml --record
 
 # Early sign-off on the placed DEF
 early-$(1): $(BUILD)/$(1)/place.odb
@@ -182,9 +182,10 @@ equiv-band: $(BUILD)/band/gpl.odb
 # ----------------------------------------------------------------------------
 # Sign-off of both levels
 # ----------------------------------------------------------------------------
-# The band's run comes first: the top's levels check reads its verdict.
+# The band's run comes first: the top's levels check reads its verdict. Each
+# run writes its figures to runs/signoff.csv.
 signoff: gds-band gds-top views-band
-	signoff run signoff/band.toml
-	signoff run signoff/top.toml
+	signoff run signoff/band.toml --record
+	signoff run signoff/top.toml --record
 
 FORCE:

@@ -12,9 +12,18 @@ set_clock_uncertainty -setup 28 [get_clocks {core_clk apb_clk}]
 set_clock_uncertainty -hold  8  [get_clocks {core_clk apb_clk}]
 
 # Shift mode holds both scan controls high. test_mode also passes the reset
-# pins straight through the reset synchronizers.
+# pins straight through the reset synchronizers. Each chain holds one clock
+# domain and every scan flop takes its chain input, so no path crosses
+# between the clocks and the functional crossing bounds have nothing to
+# match here.
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
+
+# The tester holds both reset pins inactive while it shifts. Through the
+# bypass they would otherwise reach the APB synchronizers and the gated
+# outputs in the same shift cycle, and the reset synchronizers' own flops
+# within their removal time.
+set_case_analysis 1 [get_ports {core_rst_n apb_rst_n}]
 
 # ----------------------------------------------------------------------------
 # Ports and derates
@@ -34,18 +43,6 @@ set_timing_derate -late  1.05 -cell_delay -net_delay
 # the derate.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
 set_timing_derate -late  1.10 -cell_delay -cell_check [get_lib_cells */fakeram_256x128]
-
-# ----------------------------------------------------------------------------
-# Crossings
-# ----------------------------------------------------------------------------
-# Each chain holds one clock domain, so in shift no data crosses. The
-# functional crossings keep the bound of functional mode: the handshake
-# holds its data stable over two-flop synchronizers, and hold does not
-# apply across unrelated clocks.
-set_max_delay 943 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
-set_max_delay 943 -ignore_clock_latency -from [get_clocks apb_clk]  -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
-set_false_path -hold -from [get_clocks apb_clk]  -to [get_clocks core_clk]
 
 # ----------------------------------------------------------------------------
 # Port budgets

@@ -33,6 +33,32 @@ foreach port $case_ports {
     set_case_analysis 0 [get_ports $port]
 }
 
+# buffer_ports passes over inputs without a delay (the resets), and later
+# repair may take a port buffer out again. Every port that still meets
+# logic gets a buffer here, and all port buffers are kept from then on.
+set block [ord::get_db_block]
+foreach term [$block getBTerms] {
+    if {[$term getSigType] in {POWER GROUND} || [$term getName] in [lmap clock [all_clocks] { get_name $clock }]} continue
+    set net [$term getNet]
+    if {$net eq "NULL"} continue
+    set buffers {}
+    set others 0
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[string match BUF* [[$inst getMaster] getName]]} { lappend buffers $inst } else { incr others }
+    }
+    if {$others || ![llength $buffers]} {
+        set name [string map {[ _ ] {}} [$term getName]]
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets -of_objects [get_ports [$term getName]]] \
+            -buffer_name ${name}_port_buffer -net_name ${name}_port
+        puts "place: buffer on [$term getName]"
+    }
+    foreach iterm [[$term getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {[string match BUF* [[$inst getMaster] getName]]} { $inst setDoNotTouch 1 }
+    }
+}
+
 detailed_placement
 estimate_parasitics -placement
 report_slack $build/place_repair_design_slack.rpt

@@ -37,6 +37,34 @@ proc after_detailed_route {} {
     }
     global_route -end_incremental
     detailed_route -output_drc $::build/route_drc.rpt -verbose 1
+
+    # The earlier band pins take hold slack from paths that leave the bands,
+    # so hold is repaired again on the extracted wires. Nets of new and
+    # moved cells are routed anew.
+    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules -for_timing
+    set hold [tcl::mathfunc::min {*}[lmap scene $::scenes { worst_slack -min -scene $scene }]]
+    puts [format "clocks: hold %.1f ps after the trunk change" $hold]
+    if {$hold >= $::hold_margin} return
+    set places {}
+    foreach inst [$block getInsts] { dict set places [$inst getName] [$inst getLocation] }
+    global_route -start_incremental
+    repair_timing -hold -hold_margin $::hold_margin -setup_margin $::setup_margin
+    detailed_placement
+    set touched {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $places $name] && [dict get $places $name] eq [$inst getLocation]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+        }
+    }
+    dict for {name net} $touched {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    puts "clocks: [dict size $touched] nets routed again after hold repair"
+    global_route -end_incremental
+    detailed_route -output_drc $::build/route_drc.rpt -verbose 1
 }
 
 # ----------------------------------------------------------------------------
