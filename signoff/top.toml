@@ -54,3 +54,19 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped and stitched by the layout flow"
+
+# ----------------------------------------------------------------------------
+# Scan ports in functional mode
+# ----------------------------------------------------------------------------
+# Scan data carries nothing in this mode. The band chains run on to the band
+# pins, which keep 470 ps of the band's own budget, so the top's scan ports
+# take 250 ps (the APB chain's port keeps 5 ns on apb_clk).
+[[timing.port]]
+name      = ["scan_in*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.25]
+
+[[timing.port]]
+name      = ["scan_out*"]
+modes     = ["func"]
+output_ns = [0.0, 0.25]
