@@ -219,8 +219,8 @@ module mxu_model_test;
       layer.fill(random);
       layer.plan();
       segment.delete();
-      build_segment(layer, 1, order_t'(order), random, segment);
-      reason = check_order(layer, segment);
+      mxu_segments::build_segment(layer, 1, order_t'(order), random, segment);
+      reason = mxu_segments::check_order(layer, segment);
       if (reason != "") begin
         $display("MODEL FAIL %s order: %s", order_name(order_t'(order)), reason);
         failures++;
@@ -229,8 +229,8 @@ module mxu_model_test;
       layer.fill(random);
       layer.plan();
       segment.delete();
-      build_segment(layer, 1, order_t'(order), random, segment);
-      reason = check_order(layer, segment);
+      mxu_segments::build_segment(layer, 1, order_t'(order), random, segment);
+      reason = mxu_segments::check_order(layer, segment);
       if (reason != "") begin
         $display("MODEL FAIL %s order: %s", order_name(order_t'(order)), reason);
         failures++;
@@ -244,8 +244,8 @@ module mxu_model_test;
     layer.fill(random);
     layer.plan();
     segment.delete();
-    build_segment(layer, 1, ORDER_BREAK_WEIGHTS, random, segment);
-    if (check_order(layer, segment) == "") begin
+    mxu_segments::build_segment(layer, 1, ORDER_BREAK_WEIGHTS, random, segment);
+    if (mxu_segments::check_order(layer, segment) == "") begin
       $display("MODEL FAIL weight break not seen");
       failures++;
     end
@@ -253,8 +253,8 @@ module mxu_model_test;
     layer.fill(random);
     layer.plan();
     segment.delete();
-    build_segment(layer, 1, ORDER_BREAK_INPUTS, random, segment);
-    if (check_order(layer, segment) == "") begin
+    mxu_segments::build_segment(layer, 1, ORDER_BREAK_INPUTS, random, segment);
+    if (mxu_segments::check_order(layer, segment) == "") begin
       $display("MODEL FAIL input break not seen");
       failures++;
     end

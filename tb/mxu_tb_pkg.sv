@@ -35,167 +35,168 @@ package mxu_tb_pkg;
     endcase
   endfunction
 
-  // ==========================================================================
-  // Segment building
-  // ==========================================================================
+  // Segments are built in a class so that the simulator compiles them once
+  // instead of inlining them at every call.
+  class mxu_segments;
 
-  // Inputs of chunk c may go once every weight beat of the tiles reading
-  // chunk c - lead is sent (lead 2 is the limit of the stream order).
-  function automatic bit input_allowed(mxu_layer layer, int chunk, int weight_beats, int lead);
-    int older;
-    older = chunk - lead;
-    if (older < 0)
-      return 1;
-    return weight_beats >= 8 * (layer.chunks[older].last_tile + 1);
-  endfunction
+    // Inputs of chunk c may go once every weight beat of the tiles reading
+    // chunk c - lead is sent (lead 2 is the limit of the stream order).
+    static function bit input_allowed(mxu_layer layer, int chunk, int weight_beats, int lead);
+      int older;
+      older = chunk - lead;
+      if (older < 0)
+        return 1;
+      return weight_beats >= 8 * (layer.chunks[older].last_tile + 1);
+    endfunction
 
-  // Weights of tile t may go once the inputs of the chunk read by tile
-  // t - WEIGHT_SLOTS are sent (natural order: its own chunk).
-  function automatic bit weight_allowed(mxu_layer layer, int tile, int chunks_sent, bit natural);
-    int older;
-    if (natural)
-      return chunks_sent > layer.tiles[tile].chunk;
-    older = tile - WEIGHT_SLOTS;
-    if (older < 0)
-      return 1;
-    return chunks_sent > layer.tiles[older].chunk;
-  endfunction
+    // Weights of tile t may go once the inputs of the chunk read by tile
+    // t - WEIGHT_SLOTS are sent (natural order: its own chunk).
+    static function bit weight_allowed(mxu_layer layer, int tile, int chunks_sent, bit natural);
+      int older;
+      if (natural)
+        return chunks_sent > layer.tiles[tile].chunk;
+      older = tile - WEIGHT_SLOTS;
+      if (older < 0)
+        return 1;
+      return chunks_sent > layer.tiles[older].chunk;
+    endfunction
 
-  function automatic void build_segment(mxu_layer layer, bit accepted, order_t order,
-                                        mxu_random random, ref beat_t segment[$]);
-    beat_t beats[$];
-    int    weight_total;
-    int    weight_beats;
-    int    chunk;
-    int    word;
-    bit    take_input;
-    int    burst;
+    static function void build_segment(mxu_layer layer, bit accepted, order_t order,
+                                       mxu_random random, ref beat_t segment[$]);
+      beat_t beats[$];
+      int    weight_total;
+      int    weight_beats;
+      int    chunk;
+      int    word;
+      bit    take_input;
+      int    burst;
 
-    // Refused descriptor: filler beats
-    if (!accepted) begin
-      for (int i = 0; i < layer.junk_beats; i++)
-        beats.push_back('{data: random.word(), dest: random.chance(50), last: 0,
-                          layer: layer.id, layer_start: 0});
-      finish_segment(layer, beats, segment);
-      return;
-    end
+      // Refused descriptor: filler beats
+      if (!accepted) begin
+        for (int i = 0; i < layer.junk_beats; i++)
+          beats.push_back('{data: random.word(), dest: random.chance(50), last: 0,
+                            layer: layer.id, layer_start: 0});
+        finish_segment(layer, beats, segment);
+        return;
+      end
 
-    weight_total = 8 * layer.tiles.size();
-    weight_beats = 0;
-    chunk        = 0;
-    word         = 0;
-    burst        = 0;
-    take_input   = 1;
-    while (weight_beats < weight_total || chunk < layer.chunks.size()) begin
-      bit input_ok;
-      bit weight_ok;
-      input_ok  = chunk < layer.chunks.size();
-      weight_ok = weight_beats < weight_total;
-      case (order)
-        ORDER_NATURAL: begin
-          input_ok  = input_ok && input_allowed(layer, chunk, weight_beats, 1);
-          weight_ok = weight_ok && weight_allowed(layer, weight_beats / 8, chunk, 1);
-          take_input = input_ok;
-        end
-        ORDER_INPUTS_AHEAD: begin
-          input_ok  = input_ok && input_allowed(layer, chunk, weight_beats, 2);
-          weight_ok = weight_ok && weight_allowed(layer, weight_beats / 8, chunk, 0);
-          take_input = input_ok;
-        end
-        ORDER_WEIGHTS_AHEAD: begin
-          input_ok  = input_ok && input_allowed(layer, chunk, weight_beats, 2);
-          weight_ok = weight_ok && weight_allowed(layer, weight_beats / 8, chunk, 0);
-          take_input = !weight_ok;
-        end
-        ORDER_RANDOM: begin
-          input_ok  = input_ok && input_allowed(layer, chunk, weight_beats, 2);
-          weight_ok = weight_ok && weight_allowed(layer, weight_beats / 8, chunk, 0);
-          if (burst == 0) begin
-            take_input = random.chance(50);
-            burst      = random.range(1, 40);
+      weight_total = 8 * layer.tiles.size();
+      weight_beats = 0;
+      chunk        = 0;
+      word         = 0;
+      burst        = 0;
+      take_input   = 1;
+      while (weight_beats < weight_total || chunk < layer.chunks.size()) begin
+        bit input_ok;
+        bit weight_ok;
+        input_ok  = chunk < layer.chunks.size();
+        weight_ok = weight_beats < weight_total;
+        case (order)
+          ORDER_NATURAL: begin
+            input_ok  = input_ok && input_allowed(layer, chunk, weight_beats, 1);
+            weight_ok = weight_ok && weight_allowed(layer, weight_beats / 8, chunk, 1);
+            take_input = input_ok;
           end
-          burst--;
-          if (!input_ok)
-            take_input = 0;
-          if (!weight_ok)
-            take_input = 1;
+          ORDER_INPUTS_AHEAD: begin
+            input_ok  = input_ok && input_allowed(layer, chunk, weight_beats, 2);
+            weight_ok = weight_ok && weight_allowed(layer, weight_beats / 8, chunk, 0);
+            take_input = input_ok;
+          end
+          ORDER_WEIGHTS_AHEAD: begin
+            input_ok  = input_ok && input_allowed(layer, chunk, weight_beats, 2);
+            weight_ok = weight_ok && weight_allowed(layer, weight_beats / 8, chunk, 0);
+            take_input = !weight_ok;
+          end
+          ORDER_RANDOM: begin
+            input_ok  = input_ok && input_allowed(layer, chunk, weight_beats, 2);
+            weight_ok = weight_ok && weight_allowed(layer, weight_beats / 8, chunk, 0);
+            if (burst == 0) begin
+              take_input = random.chance(50);
+              burst      = random.range(1, 40);
+            end
+            burst--;
+            if (!input_ok)
+              take_input = 0;
+            if (!weight_ok)
+              take_input = 1;
+          end
+          ORDER_BREAK_INPUTS:  take_input = input_ok;
+          default:             take_input = !weight_ok;
+        endcase
+        if (!input_ok && !weight_ok)
+          $fatal(1, "segment: no beat may follow for %s", layer.describe());
+
+        if (take_input) begin
+          beats.push_back('{data: layer.input_word(chunk, word), dest: 0, last: 0,
+                            layer: layer.id, layer_start: 0});
+          word++;
+          if (word == layer.chunks[chunk].words) begin
+            chunk++;
+            word = 0;
+          end
         end
-        ORDER_BREAK_INPUTS:  take_input = input_ok;
-        default:             take_input = !weight_ok;
-      endcase
-      if (!input_ok && !weight_ok)
-        $fatal(1, "segment: no beat may follow for %s", layer.describe());
-
-      if (take_input) begin
-        beats.push_back('{data: layer.input_word(chunk, word), dest: 0, last: 0,
-                          layer: layer.id, layer_start: 0});
-        word++;
-        if (word == layer.chunks[chunk].words) begin
-          chunk++;
-          word = 0;
-        end
-      end
-      else begin
-        beats.push_back('{data: layer.weight_beat(weight_beats / 8, weight_beats % 8), dest: 1,
-                          last: 0, layer: layer.id, layer_start: 0});
-        weight_beats++;
-      end
-    end
-    finish_segment(layer, beats, segment);
-  endfunction
-
-  // op_tlast on the last beat, or where the layer asks for a mismatch
-  function automatic void finish_segment(mxu_layer layer, ref beat_t beats[$], ref beat_t segment[$]);
-    foreach (beats[i]) begin
-      if (layer.tlast_missing)
-        beats[i].last = 0;
-      else if (layer.tlast_beat >= 0)
-        beats[i].last = i == layer.tlast_beat;
-      else
-        beats[i].last = i == beats.size() - 1;
-      beats[i].layer_start = i == 0;
-      segment.push_back(beats[i]);
-    end
-  endfunction
-
-  // ==========================================================================
-  // Stream order check
-  // ==========================================================================
-
-  // Empty when the segment keeps the stream order, else the first offence
-  function automatic string check_order(mxu_layer layer, ref beat_t segment[$]);
-    int weight_beats;
-    int chunk;
-    int word;
-    weight_beats = 0;
-    chunk        = 0;
-    word         = 0;
-    foreach (segment[i]) begin
-      if (segment[i].dest == 0) begin
-        if (!input_allowed(layer, chunk, weight_beats, 2))
-          return $sformatf("beat %0d: input of chunk %0d before the weights of chunk %0d", i, chunk, chunk - 2);
-        word++;
-        if (word == layer.chunks[chunk].words) begin
-          chunk++;
-          word = 0;
+        else begin
+          beats.push_back('{data: layer.weight_beat(weight_beats / 8, weight_beats % 8), dest: 1,
+                            last: 0, layer: layer.id, layer_start: 0});
+          weight_beats++;
         end
       end
-      else begin
-        if (!weight_allowed(layer, weight_beats / 8, chunk, 0))
-          return $sformatf("beat %0d: weights of tile %0d more than %0d tiles ahead of their inputs",
-                           i, weight_beats / 8, WEIGHT_SLOTS);
-        weight_beats++;
+      finish_segment(layer, beats, segment);
+    endfunction
+
+    // op_tlast on the last beat, or where the layer asks for a mismatch
+    static function void finish_segment(mxu_layer layer, ref beat_t beats[$],
+                                        ref beat_t segment[$]);
+      foreach (beats[i]) begin
+        if (layer.tlast_missing)
+          beats[i].last = 0;
+        else if (layer.tlast_beat >= 0)
+          beats[i].last = i == layer.tlast_beat;
+        else
+          beats[i].last = i == beats.size() - 1;
+        beats[i].layer_start = i == 0;
+        segment.push_back(beats[i]);
       end
-    end
-    return "";
-  endfunction
+    endfunction
+
+    // Stream order check
+
+    // Empty when the segment keeps the stream order, else the first offence
+    static function string check_order(mxu_layer layer, ref beat_t segment[$]);
+      int weight_beats;
+      int chunk;
+      int word;
+      weight_beats = 0;
+      chunk        = 0;
+      word         = 0;
+      foreach (segment[i]) begin
+        if (segment[i].dest == 0) begin
+          if (!input_allowed(layer, chunk, weight_beats, 2))
+            return $sformatf("beat %0d: input of chunk %0d before the weights of chunk %0d", i, chunk, chunk - 2);
+          word++;
+          if (word == layer.chunks[chunk].words) begin
+            chunk++;
+            word = 0;
+          end
+        end
+        else begin
+          if (!weight_allowed(layer, weight_beats / 8, chunk, 0))
+            return $sformatf("beat %0d: weights of tile %0d more than %0d tiles ahead of their inputs",
+                             i, weight_beats / 8, WEIGHT_SLOTS);
+          weight_beats++;
+        end
+      end
+      return "";
+    endfunction
+  endclass
 
   // ==========================================================================
   // Sustained rate
   // ==========================================================================
 
-  // One-word cause for a layer that streams below the peak rate
-  function automatic string rate_cause(mxu_layer layer, longint unsigned cycles);
+  // One-word cause for a layer that streams below the peak rate; the caller
+  // tells a layer queued behind the one before it
+  function automatic string rate_cause(mxu_layer layer, longint cycles);
     longint unsigned beats;
     bit              short_tile;
     beats      = 0;
@@ -214,5 +215,91 @@ package mxu_tb_pkg;
       return "spacing";
     return "latency";
   endfunction
+
+  // ==========================================================================
+  // Stimulus
+  // ==========================================================================
+
+  typedef struct {
+    logic [127:0] data;
+    int           layer;
+  } descriptor_t;
+
+  // Layers in acceptance order, with the descriptor and operand queues that
+  // the port drivers empty
+  class mxu_stimulus;
+    mxu_model    model;
+    mxu_random   random;
+    mxu_layer    layers[int];
+    descriptor_t desc_queue[$];
+    beat_t       op_queue[$];
+    int          errors;
+
+    function new(int unsigned seed = 1);
+      model  = new();
+      random = new(seed);
+      errors = 0;
+    endfunction
+
+    function void complain(string message);
+      errors++;
+      $display("[%0t] ERROR %s", $realtime, message);
+    endfunction
+
+    function mxu_layer make_layer(logic [1:0] prec, bit first, bit last, int m, int kt, int nt,
+                                  int fill_mode = FILL_RANDOM);
+      mxu_layer layer;
+      layer = new(prec, first, last, m, kt, nt);
+      if (prec != 2'd3)
+        layer.fill(random, fill_mode);
+      return layer;
+    endfunction
+
+    // Queues one descriptor and its segment; returns 1 when it will be accepted
+    function bit send(mxu_layer layer, order_t order = ORDER_NATURAL, bit full_segment = 0);
+      beat_t segment[$];
+      bit    accepted;
+      string offence;
+      accepted = model.submit(layer);
+      layers[layer.id] = layer;
+      if (!accepted && full_segment) begin
+        layer.plan();
+        mxu_segments::build_segment(layer, 1, order, random, segment);
+      end
+      else
+        mxu_segments::build_segment(layer, accepted, order, random, segment);
+      if (accepted && order <= ORDER_RANDOM) begin
+        offence = mxu_segments::check_order(layer, segment);
+        if (offence != "")
+          complain($sformatf("bench: %s segment of %s breaks the stream order: %s",
+                             order_name(order), layer.describe(), offence));
+      end
+      desc_queue.push_back('{data: layer.desc(), layer: layer.id});
+      foreach (segment[i])
+        op_queue.push_back(segment[i]);
+      return accepted;
+    endfunction
+
+    function void send_layer(logic [1:0] prec, bit first, bit last, int m, int kt, int nt,
+                             order_t order = ORDER_NATURAL, int fill_mode = FILL_RANDOM);
+      void'(send(make_layer(prec, first, last, m, kt, nt, fill_mode), order));
+    endfunction
+
+    function void send_refused(mxu_layer layer, int beats = 1);
+      layer.junk_beats = beats;
+      if (send(layer))
+        complain($sformatf("bench: %s was meant to be refused", layer.describe()));
+    endfunction
+
+    function void discard();
+      desc_queue.delete();
+      op_queue.delete();
+      model.core_reset();
+    endfunction
+
+    function bit drained();
+      return desc_queue.size() == 0 && op_queue.size() == 0 && model.expected.size() == 0;
+    endfunction
+  endclass
 
 endpackage

@@ -21,12 +21,14 @@ module tb_lahn_mxu;
   real         core_low_ns;
   real         watchdog_us = 400.0;
 
-  mxu_model    model         = new();
-  mxu_random   random        = new(1);
+  mxu_stimulus stimulus      = new(1);
+  mxu_model    model;
+  mxu_random   random;
   mxu_random   timing_random = new(2);
-  mxu_layer    layers[int];
 
-  int          errors        = 0;
+  int              errors       = 0;
+  longint unsigned cycle        = 0;
+  longint unsigned results_seen = 0;
 
   // ==========================================================================
   // Device under test
@@ -38,8 +40,8 @@ module tb_lahn_mxu;
   logic         apb_rst_n   = 1;
   logic         test_mode   = 0;
   logic         scan_en     = 0;
-  logic [32:0]  scan_in     = '0;
-  wire  [32:0]  scan_out;
+  logic [36:0]  scan_in     = '0;
+  wire  [36:0]  scan_out;
 
   logic [255:0] op_tdata    = '0;
   logic         op_tvalid   = 0;
@@ -110,6 +112,7 @@ module tb_lahn_mxu;
   endfunction
 
   task automatic finish_run();
+    errors += stimulus.errors;
     $display("[%0t] %s: %0d core cycles, %0d result beats, %0d errors",
              $realtime, test_name, cycle, results_seen, errors);
     if (errors == 0)
@@ -128,7 +131,9 @@ module tb_lahn_mxu;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
     $timeformat(-9, 3, " ns", 12);
-    random        = new(seed);
+    stimulus      = new(seed);
+    model         = stimulus.model;
+    random        = stimulus.random;
     timing_random = new(seed + 1000);
 
     // Split the period to whole picoseconds so that it stays exact.
@@ -157,18 +162,10 @@ module tb_lahn_mxu;
   // Core-side ports
   // ==========================================================================
 
-  typedef struct {
-    logic [127:0] data;
-    int           layer;
-  } descriptor_t;
-
-  descriptor_t     desc_queue[$];
-  beat_t           op_queue[$];
   beat_t           op_current;
   int              desc_current        = -1;
   int              last_desc_sent      = -1;
 
-  longint unsigned cycle               = 0;
   bit              core_checks         = 0;
   int              core_reset_request  = 0;
   int              core_reset_left     = 0;
@@ -190,10 +187,10 @@ module tb_lahn_mxu;
   int              op_blocked          = 0;
   int              desc_blocked        = 0;
   longint unsigned op_beats            = 0;
-  longint unsigned results_seen        = 0;
   int              results_of[int];
   longint          first_beat_cycle[int];
   longint          last_result_cycle[int];
+  longint          first_result_cycle[int];
 
   initial begin
     #(2 * APB_HALF_NS);
@@ -291,18 +288,18 @@ module tb_lahn_mxu;
     end
     else begin
       // Descriptor driver
-      if (!desc_valid && desc_queue.size() > 0 && !timing_random.chance(desc_gap_percent)) begin
+      if (!desc_valid && stimulus.desc_queue.size() > 0 && !timing_random.chance(desc_gap_percent)) begin
         descriptor_t item;
-        item         = desc_queue.pop_front();
+        item         = stimulus.desc_queue.pop_front();
         desc_data    = item.data;
         desc_current = item.layer;
         desc_valid   = 1;
       end
 
       // Operand sender; a segment waits for its descriptor
-      if (!op_tvalid && op_queue.size() > 0 && !timing_random.chance(op_gap_percent))
-        if (!op_queue[0].layer_start || last_desc_sent >= op_queue[0].layer) begin
-          op_current = op_queue.pop_front();
+      if (!op_tvalid && stimulus.op_queue.size() > 0 && !timing_random.chance(op_gap_percent))
+        if (!stimulus.op_queue[0].layer_start || last_desc_sent >= stimulus.op_queue[0].layer) begin
+          op_current = stimulus.op_queue.pop_front();
           op_tdata   = op_current.data;
           op_tdest   = op_current.dest;
           op_tlast   = op_current.last;
@@ -320,12 +317,10 @@ module tb_lahn_mxu;
   endtask
 
   function automatic void discard_traffic();
-    desc_queue.delete();
-    op_queue.delete();
+    stimulus.discard();
     desc_valid     = 0;
     op_tvalid      = 0;
     result_stalled = 0;
-    model.core_reset();
   endfunction
 
   // ==========================================================================
@@ -340,6 +335,8 @@ module tb_lahn_mxu;
       return;
     end
     wanted = model.expected.pop_front();
+    if (!first_result_cycle.exists(wanted.layer))
+      first_result_cycle[wanted.layer] = longint'(cycle);
     results_of[wanted.layer]++;
     if (wanted.layer_end)
       last_result_cycle[wanted.layer] = longint'(cycle);
@@ -350,7 +347,7 @@ module tb_lahn_mxu;
         if (res_tdata[32*r +: 32] !== wanted.data[32*r +: 32])
           rows = {rows, $sformatf(" row%0d %h/%h", r, res_tdata[32*r +: 32], wanted.data[32*r +: 32])};
       fail($sformatf("result of %s, m %0d n %0d step %0d: last %b/%b,%s (seen/wanted)",
-                     layers[wanted.layer].describe(), wanted.m, wanted.n, wanted.step,
+                     stimulus.layers[wanted.layer].describe(), wanted.m, wanted.n, wanted.step,
                      res_tlast, wanted.last, rows));
     end
   endtask
@@ -358,51 +355,6 @@ module tb_lahn_mxu;
   // ==========================================================================
   // Stimulus
   // ==========================================================================
-
-  function automatic mxu_layer make_layer(logic [1:0] prec, bit first, bit last, int m, int kt, int nt,
-                                          int fill_mode = FILL_RANDOM);
-    mxu_layer layer;
-    layer = new(prec, first, last, m, kt, nt);
-    if (prec != 2'd3)
-      layer.fill(random, fill_mode);
-    return layer;
-  endfunction
-
-  // Queues one descriptor and its segment; returns 1 when it will be accepted
-  function automatic bit send(mxu_layer layer, order_t order = ORDER_NATURAL, bit full_segment = 0);
-    beat_t segment[$];
-    bit    accepted;
-    string offence;
-    accepted = model.submit(layer);
-    layers[layer.id] = layer;
-    if (!accepted && full_segment) begin
-      layer.plan();
-      build_segment(layer, 1, order, random, segment);
-    end
-    else
-      build_segment(layer, accepted, order, random, segment);
-    if (accepted && order <= ORDER_RANDOM) begin
-      offence = check_order(layer, segment);
-      if (offence != "")
-        fail($sformatf("bench: %s segment of %s breaks the stream order: %s",
-                       order_name(order), layer.describe(), offence));
-    end
-    desc_queue.push_back('{data: layer.desc(), layer: layer.id});
-    foreach (segment[i])
-      op_queue.push_back(segment[i]);
-    return accepted;
-  endfunction
-
-  function automatic void send_layer(logic [1:0] prec, bit first, bit last, int m, int kt, int nt,
-                                     order_t order = ORDER_NATURAL, int fill_mode = FILL_RANDOM);
-    void'(send(make_layer(prec, first, last, m, kt, nt, fill_mode), order));
-  endfunction
-
-  function automatic void send_refused(mxu_layer layer, int beats = 1);
-    layer.junk_beats = beats;
-    if (send(layer))
-      fail($sformatf("bench: %s was meant to be refused", layer.describe()));
-  endfunction
 
   task automatic core_cycles(int count);
     repeat (count)
@@ -422,7 +374,7 @@ module tb_lahn_mxu;
   endtask
 
   function automatic bit traffic_done();
-    return desc_queue.size() == 0 && !desc_valid && op_queue.size() == 0 && !op_tvalid &&
+    return stimulus.desc_queue.size() == 0 && !desc_valid && stimulus.op_queue.size() == 0 && !op_tvalid &&
            model.expected.size() == 0;
   endfunction
 
@@ -434,7 +386,7 @@ module tb_lahn_mxu;
       waited++;
       if (waited == timeout) begin
         fail($sformatf("%s: traffic not done after %0d cycles: %0d descriptors, %0d beats, %0d results left, op_tready low for %0d",
-                       where, timeout, desc_queue.size() + desc_valid, op_queue.size() + op_tvalid,
+                       where, timeout, stimulus.desc_queue.size() + desc_valid, stimulus.op_queue.size() + op_tvalid,
                        model.expected.size(), op_blocked));
         return;
       end
@@ -491,55 +443,87 @@ module tb_lahn_mxu;
     if (apb_checks && !apb_rst_n && (apb_pready !== 1'b0 || apb_pslverr !== 1'b0))
       fail($sformatf("APB reset: apb_pready %b apb_pslverr %b, wanted 0", apb_pready, apb_pslverr));
 
-  // With aligned set the caller stands just after an apb_clk edge, and the
-  // setup phase starts there.
-  task automatic apb_access(bit write, logic [11:0] address, logic [31:0] data, output apb_result_t result,
-                            input bit aligned = 0);
-    result = '{data: '0, error: 0, aborted: 0, waits: 0, start: 0, finish: 0};
-    if (!aligned) begin
+  typedef struct {
+    bit          write;
+    logic [11:0] address;
+    logic [31:0] data;
+  } apb_request_t;
+
+  apb_request_t apb_requests[$];
+  apb_result_t  apb_results[$];
+  int           apb_issued    = 0;
+  int           apb_completed = 0;
+
+  // One master process performs every access; callers queue a request and
+  // wait for its result. A request queued just after an apb_clk edge starts
+  // its setup phase in that cycle.
+  initial begin
+    forever begin
+      apb_request_t request;
+      apb_result_t  result;
       @(posedge apb_clk);
       #(DRIVE_NS);
-    end
-    if (!apb_rst_n) begin
-      result.aborted = 1;
-      return;
-    end
-    result.start = $realtime;
-    apb_paddr    = address;
-    apb_pwrite   = write;
-    apb_pwdata   = write ? data : '0;
-    apb_psel     = 1;
-    apb_penable  = 0;
-    @(posedge apb_clk);
-    #(DRIVE_NS);
-    apb_penable  = 1;
-    forever begin
-      @(negedge apb_clk);
-      if (!apb_rst_n || !apb_psel) begin
+      if (apb_requests.size() == 0)
+        continue;
+      request = apb_requests.pop_front();
+      result  = '{data: '0, error: 0, aborted: 0, waits: 0, start: 0, finish: 0};
+      if (!apb_rst_n)
         result.aborted = 1;
-        apb_psel       = 0;
-        apb_penable    = 0;
-        return;
+      else begin
+        result.start = $realtime;
+        apb_paddr    = request.address;
+        apb_pwrite   = request.write;
+        apb_pwdata   = request.write ? request.data : '0;
+        apb_psel     = 1;
+        apb_penable  = 0;
+        @(posedge apb_clk);
+        #(DRIVE_NS);
+        apb_penable  = 1;
+        forever begin
+          @(negedge apb_clk);
+          if (!apb_rst_n || !apb_psel) begin
+            result.aborted = 1;
+            break;
+          end
+          if (apb_pready === 1'b1)
+            break;
+          if ($isunknown(apb_pready))
+            fail($sformatf("APB: apb_pready unknown at %h", request.address));
+          result.waits++;
+          if (result.waits == 2000) begin
+            fail($sformatf("APB: no apb_pready after %0d cycles at %h", result.waits, request.address));
+            break;
+          end
+        end
+        if (result.aborted) begin
+          apb_psel    = 0;
+          apb_penable = 0;
+        end
+        else begin
+          result.data  = apb_prdata;
+          result.error = apb_pslverr;
+          if ($isunknown(apb_pslverr) || (!request.write && $isunknown(apb_prdata)))
+            fail($sformatf("APB: unknown response at %h: pslverr %b prdata %h",
+                           request.address, apb_pslverr, apb_prdata));
+          @(posedge apb_clk);
+          result.finish = $realtime;
+          #(DRIVE_NS);
+          apb_psel    = 0;
+          apb_penable = 0;
+        end
       end
-      if (apb_pready === 1'b1)
-        break;
-      if ($isunknown(apb_pready))
-        fail($sformatf("APB: apb_pready unknown at %h", address));
-      result.waits++;
-      if (result.waits == 2000) begin
-        fail($sformatf("APB: no apb_pready after %0d cycles at %h", result.waits, address));
-        break;
-      end
+      apb_results.push_back(result);
+      apb_completed++;
     end
-    result.data  = apb_prdata;
-    result.error = apb_pslverr;
-    if ($isunknown(apb_pslverr) || (!write && $isunknown(apb_prdata)))
-      fail($sformatf("APB: unknown response at %h: pslverr %b prdata %h", address, apb_pslverr, apb_prdata));
-    @(posedge apb_clk);
-    result.finish = $realtime;
-    #(DRIVE_NS);
-    apb_psel    = 0;
-    apb_penable = 0;
+  end
+
+  task automatic apb_access(bit write, logic [11:0] address, logic [31:0] data, output apb_result_t result);
+    int ticket;
+    ticket = apb_issued++;
+    apb_requests.push_back('{write: write, address: address, data: data});
+    while (apb_completed <= ticket)
+      @(posedge apb_clk);
+    result = apb_results.pop_front();
   endtask
 
   // Steady-state accesses: no error, no wait on the APB side
@@ -614,6 +598,10 @@ module tb_lahn_mxu;
     since_release = 0;
     ready_check   = 1;
 
+    // The APB side leaves reset two apb_clk edges after the pin.
+    repeat (3)
+      @(posedge apb_clk);
+
     $display("[%0t] %s, seed %0d, core_clk %0.3f ns", $realtime, test_name, seed, period_ns);
     case (test_name)
       "workload":     run_workload();
@@ -643,54 +631,69 @@ module tb_lahn_mxu;
     logic [31:0]     macs[3];
     logic [31:0]     cycles[3];
     longint unsigned begin_cycle;
+    longint          previous_end;
     int              first_id;
 
     begin_cycle = cycle;
     first_id    = model.next_id;
 
     // Resident inputs, chained K tiles
-    send_layer(INT2, 1, 1, 256, 2, 4);
+    stimulus.send_layer(INT2, 1, 1, 256, 2, 4);
     // Inputs streamed again for each output tile
-    send_layer(INT2, 1, 1, 128, 4, 2);
-    send_layer(INT8, 1, 1, 128, 4, 4);
+    stimulus.send_layer(INT2, 1, 1, 128, 4, 2);
+    stimulus.send_layer(INT8, 1, 1, 128, 4, 4);
     // Single-K output tiles
-    send_layer(INT8, 1, 1, 128, 1, 8);
-    send_layer(INT4, 1, 1, 200, 3, 2);
-    send_layer(INT2, 1, 1, 128, 1, 4);
+    stimulus.send_layer(INT8, 1, 1, 128, 1, 8);
+    stimulus.send_layer(INT4, 1, 1, 200, 3, 2);
+    stimulus.send_layer(INT2, 1, 1, 128, 1, 4);
     // Split-K pair
-    send_layer(INT2, 1, 0, 128, 2, 1);
-    send_layer(INT2, 0, 1, 128, 2, 1);
-    send_layer(INT8, 1, 1, 256, 2, 2);
+    stimulus.send_layer(INT2, 1, 0, 128, 2, 1);
+    stimulus.send_layer(INT2, 0, 1, 128, 2, 1);
+    stimulus.send_layer(INT8, 1, 1, 256, 2, 2);
     wait_idle("workload");
 
-    // Sustained rate at the ports, per layer or split chain
+    // Sustained rate at the ports, per layer or split chain: from its first
+    // operand beat to its last result beat, and over the cycles that it
+    // added to the sequence
+    previous_end = -1;
     for (int id = first_id; id < model.next_id; id++) begin
       mxu_layer        layer;
       mxu_layer        start;
       longint unsigned layer_macs;
-      longint unsigned span;
+      longint          span;
+      longint          added;
       real             rate;
+      real             added_rate;
       string           cause;
       string           split;
-      layer = layers[id];
+      layer = stimulus.layers[id];
       start = (!layer.first && chain_start.exists(id - 1)) ? chain_start[id - 1] : layer;
       chain_start[id] = start;
       if (!layer.last)
         continue;
       layer_macs = 0;
       for (int part = start.id; part <= id; part++)
-        layer_macs += layers[part].macs();
-      span  = longint'(last_result_cycle[id] - first_beat_cycle[start.id] + 1);
-      rate  = real'(layer_macs) / real'(span);
-      cause = (rate < real'(macs_per_step(layer.prec))) ? rate_cause(layer, span) : "";
-      if (cause == "" && rate < real'(macs_per_step(layer.prec)))
-        cause = "latency";
+        layer_macs += stimulus.layers[part].macs();
+      span       = last_result_cycle[id] - first_beat_cycle[start.id] + 1;
+      added      = (previous_end < 0) ? span : last_result_cycle[id] - previous_end;
+      rate       = real'(layer_macs) / real'(span);
+      added_rate = real'(layer_macs) / real'(added);
+      cause      = "";
+      if (rate < real'(macs_per_step(layer.prec))) begin
+        cause = rate_cause(layer, span);
+        if (cause == "latency" && previous_end >= first_beat_cycle[start.id])
+          cause = "queued";
+      end
       split = "";
       if (start != layer)
         split = " (split K)";
-      $display("LAYER %0d %s M=%0d K=%0d N=%0d%s: %0d MACs in %0d cycles, %0.1f MACs/cycle of %0d %s",
+      $display("LAYER %0d %s M=%0d K=%0d N=%0d%s: %0d MACs, %0d cycles at the ports, %0.1f MACs/cycle of %0d %s",
                id, prec_name(layer.prec), layer.m, layer.k_total(), layer.n_total(), split,
                layer_macs, span, rate, macs_per_step(layer.prec), cause);
+      $display("      %0d cycles added to the sequence (%0.1f MACs/cycle), %0d result beats in %0d cycles",
+               added, added_rate, results_of[id],
+               last_result_cycle[id] - first_result_cycle[id] + 1);
+      previous_end = last_result_cycle[id];
     end
 
     // Streaming rate from the counters
@@ -727,14 +730,14 @@ module tb_lahn_mxu;
     logic [31:0] value;
 
     // Mid-traffic, then every port in the first cycle after
-    send_layer(INT2, 1, 1, 256, 2, 2);
-    send_layer(INT8, 1, 1, 128, 4, 2);
+    stimulus.send_layer(INT2, 1, 1, 256, 2, 2);
+    stimulus.send_layer(INT8, 1, 1, 128, 4, 2);
     while (results_of[0] < 40)
       core_cycles(1);
     apb_write(REG_SCRATCH, 32'h5A5A_0001);
     core_reset_pulse(6);
-    send_layer(INT4, 1, 1, 100, 2, 2);
-    send_layer(INT2, 1, 1, 64, 1, 1);
+    stimulus.send_layer(INT4, 1, 1, 100, 2, 2);
+    stimulus.send_layer(INT2, 1, 1, 64, 1, 1);
     fork
       begin
         wait_released();
@@ -748,22 +751,22 @@ module tb_lahn_mxu;
     wait_idle("after a mid-traffic core reset");
 
     // While the egress is stalled
-    send_layer(INT8, 1, 1, 128, 1, 4);
+    stimulus.send_layer(INT8, 1, 1, 128, 1, 4);
     ready_hold = 1500;
-    for (int waited = 0; waited < 1200 && !(res_tvalid === 1'b1 && op_queue.size() == 0); waited++)
+    for (int waited = 0; waited < 1200 && !(res_tvalid === 1'b1 && stimulus.op_queue.size() == 0); waited++)
       core_cycles(1);
     core_cycles(200);
     core_reset_pulse(2);
     ready_hold = 0;
-    send_layer(INT8, 1, 1, 64, 2, 2);
+    stimulus.send_layer(INT8, 1, 1, 64, 2, 2);
     wait_idle("after a core reset with the egress stalled");
 
     // With sums left open by a split-K descriptor
-    send_layer(INT4, 1, 0, 96, 2, 1);
+    stimulus.send_layer(INT4, 1, 0, 96, 2, 1);
     poll(REG_DONE_COUNT, model.done_count, "open split K");
     core_reset_pulse(1);
-    send_refused(make_layer(INT4, 0, 1, 96, 1, 1));
-    send_layer(INT4, 1, 1, 96, 1, 1);
+    stimulus.send_refused(stimulus.make_layer(INT4, 0, 1, 96, 1, 1));
+    stimulus.send_layer(INT4, 1, 1, 96, 1, 1);
     wait_idle("after a core reset with sums open");
 
     reset_sweep();
@@ -777,7 +780,7 @@ module tb_lahn_mxu;
   task automatic reset_sweep();
     int          widths[3] = '{1, 2, 5};
     logic [31:0] prior;
-    send_refused(make_layer(INT8, 0, 1, 8, 1, 1));
+    stimulus.send_refused(stimulus.make_layer(INT8, 0, 1, 8, 1, 1));
     prior = model.refused_count;
     poll(REG_REFUSED_COUNT, prior, "sweep start");
     for (int write = 0; write < 2; write++)
@@ -825,7 +828,7 @@ module tb_lahn_mxu;
           apb_read_retry(REG_REFUSED_COUNT, value);
           if (value != 0)
             fail($sformatf("%s: REFUSED_COUNT %0d after the reset", where, value));
-          send_refused(make_layer(INT8, 0, 1, 8, 1, 1));
+          stimulus.send_refused(stimulus.make_layer(INT8, 0, 1, 8, 1, 1));
           poll(REG_REFUSED_COUNT, 1, where);
           core_cycles(40);
           apb_expect(REG_ERROR, 32'h1, where);
@@ -846,7 +849,7 @@ module tb_lahn_mxu;
     model.apb_reset();
     repeat (apb_cycles)
       @(posedge apb_clk);
-    #(DRIVE_NS);
+    #(DRIVE_NS / 2);
     apb_rst_n = 1;
   endtask
 
@@ -854,10 +857,10 @@ module tb_lahn_mxu;
     apb_result_t result;
     logic [31:0] value;
 
-    send_refused(make_layer(INT8, 1, 1, 0, 1, 1));
-    send_layer(INT2, 1, 1, 256, 2, 2);
-    send_layer(INT8, 1, 1, 128, 4, 2);
-    send_layer(INT4, 1, 1, 160, 2, 2);
+    stimulus.send_refused(stimulus.make_layer(INT8, 1, 1, 0, 1, 1));
+    stimulus.send_layer(INT2, 1, 1, 256, 2, 2);
+    stimulus.send_layer(INT8, 1, 1, 128, 4, 2);
+    stimulus.send_layer(INT4, 1, 1, 160, 2, 2);
     apb_write(REG_SCRATCH, 32'hC0DE_0042);
     poll(REG_REFUSED_COUNT, 1, "before the APB reset");
     while (results_of[1] < 20)
@@ -876,7 +879,7 @@ module tb_lahn_mxu;
         apb_reset_pulse(3);
       end
     join
-    apb_access(0, REG_ID, '0, result, 1);
+    apb_access(0, REG_ID, '0, result);
     if (result.error || result.data != ID_VALUE)
       fail($sformatf("ID in the first cycle after an APB reset: pslverr %b data %h", result.error, result.data));
     apb_expect(REG_SCRATCH, 32'h0, "SCRATCH after an APB reset");
@@ -903,7 +906,7 @@ module tb_lahn_mxu;
 
     // Core-side access in the first cycle after an APB reset
     apb_reset_pulse(1);
-    apb_access(0, REG_REFUSED_COUNT, '0, result, 1);
+    apb_access(0, REG_REFUSED_COUNT, '0, result);
     if (!result.error && result.data != 1)
       fail($sformatf("REFUSED_COUNT in the first cycle after an APB reset: %h", result.data));
     apb_access(0, REG_REFUSED_COUNT, '0, result);
@@ -912,10 +915,10 @@ module tb_lahn_mxu;
       fail($sformatf("REFUSED_COUNT after an APB reset: pslverr %b data %h", result.error, result.data));
 
     // Reset while idle, between accesses
-    send_layer(INT8, 1, 1, 64, 1, 3);
+    stimulus.send_layer(INT8, 1, 1, 64, 1, 3);
     apb_write(REG_SCRATCH, 32'h1234_5678);
     apb_reset_pulse(4);
-    apb_access(1, REG_SCRATCH, 32'h0000_ABCD, result, 1);
+    apb_access(1, REG_SCRATCH, 32'h0000_ABCD, result);
     if (result.error)
       fail("SCRATCH write in the first cycle after an APB reset ended with pslverr");
     model.write(REG_SCRATCH, 32'h0000_ABCD);
@@ -942,26 +945,26 @@ module tb_lahn_mxu;
 
   task automatic run_backpressure();
     // Every tile starts and ends an output tile
-    send_layer(INT8, 1, 1, 128, 1, 6);
+    stimulus.send_layer(INT8, 1, 1, 128, 1, 6);
     hold_ready(model.next_id - 1, 12, 200);
 
     // Inside a chained layer
-    send_layer(INT2, 1, 1, 256, 2, 3);
-    send_layer(INT4, 1, 1, 128, 1, 4);
+    stimulus.send_layer(INT2, 1, 1, 256, 2, 3);
+    stimulus.send_layer(INT4, 1, 1, 128, 1, 4);
     hold_ready(model.next_id - 2, 200, 1000);
     wait_idle("held res_tready");
 
     // Random res_tready
     ready_percent = 40;
-    send_layer(INT4, 1, 1, 100, 2, 3);
-    send_layer(INT8, 1, 1, 300, 2, 2);
-    send_layer(INT2, 1, 1, 64, 1, 4);
-    send_layer(INT2, 1, 0, 40, 3, 1);
-    send_layer(INT2, 0, 1, 40, 1, 1);
+    stimulus.send_layer(INT4, 1, 1, 100, 2, 3);
+    stimulus.send_layer(INT8, 1, 1, 300, 2, 2);
+    stimulus.send_layer(INT2, 1, 1, 64, 1, 4);
+    stimulus.send_layer(INT2, 1, 0, 40, 3, 1);
+    stimulus.send_layer(INT2, 0, 1, 40, 1, 1);
     wait_traffic("random res_tready");
     ready_percent = 85;
-    send_layer(INT8, 1, 1, 50, 1, 8);
-    send_layer(INT2, 1, 1, 128, 2, 2);
+    stimulus.send_layer(INT8, 1, 1, 50, 1, 8);
+    stimulus.send_layer(INT2, 1, 1, 128, 2, 2);
     wait_idle("random res_tready");
     ready_percent = 100;
   endtask
@@ -973,19 +976,19 @@ module tb_lahn_mxu;
   task automatic run_stream_order();
     // A pair still read by the last tile of an INT8 layer is the next one
     // written, with the ingress always valid.
-    send_layer(INT8, 1, 1, 128, 8, 2, ORDER_WEIGHTS_AHEAD);
-    send_layer(INT2, 1, 1, 64, 1, 1, ORDER_INPUTS_AHEAD);
-    send_layer(INT8, 1, 1, 128, 8, 1, ORDER_INPUTS_AHEAD);
-    send_layer(INT8, 1, 1, 128, 8, 1, ORDER_WEIGHTS_AHEAD);
+    stimulus.send_layer(INT8, 1, 1, 128, 8, 2, ORDER_WEIGHTS_AHEAD);
+    stimulus.send_layer(INT2, 1, 1, 64, 1, 1, ORDER_INPUTS_AHEAD);
+    stimulus.send_layer(INT8, 1, 1, 128, 8, 1, ORDER_INPUTS_AHEAD);
+    stimulus.send_layer(INT8, 1, 1, 128, 8, 1, ORDER_WEIGHTS_AHEAD);
     // INT2 to INT8
-    send_layer(INT2, 1, 1, 128, 4, 2, ORDER_INPUTS_AHEAD);
-    send_layer(INT8, 1, 1, 96, 6, 2, ORDER_WEIGHTS_AHEAD);
+    stimulus.send_layer(INT2, 1, 1, 128, 4, 2, ORDER_INPUTS_AHEAD);
+    stimulus.send_layer(INT8, 1, 1, 96, 6, 2, ORDER_WEIGHTS_AHEAD);
     // Weights 32 tile slots ahead of their inputs
-    send_layer(INT8, 1, 1, 8, 1, 40, ORDER_WEIGHTS_AHEAD);
-    send_layer(INT4, 1, 1, 256, 3, 2, ORDER_RANDOM);
-    send_layer(INT2, 1, 1, 200, 3, 1, ORDER_WEIGHTS_AHEAD);
-    send_layer(INT4, 1, 1, 12, 2, 34, ORDER_WEIGHTS_AHEAD);
-    send_layer(INT2, 1, 1, 30, 5, 2, ORDER_RANDOM);
+    stimulus.send_layer(INT8, 1, 1, 8, 1, 40, ORDER_WEIGHTS_AHEAD);
+    stimulus.send_layer(INT4, 1, 1, 256, 3, 2, ORDER_RANDOM);
+    stimulus.send_layer(INT2, 1, 1, 200, 3, 1, ORDER_WEIGHTS_AHEAD);
+    stimulus.send_layer(INT4, 1, 1, 12, 2, 34, ORDER_WEIGHTS_AHEAD);
+    stimulus.send_layer(INT2, 1, 1, 30, 5, 2, ORDER_RANDOM);
     wait_idle("stream order");
   endtask
 
@@ -1011,7 +1014,7 @@ module tb_lahn_mxu;
 
     // Fill the descriptor queue behind it
     for (int i = 0; i < 12; i++)
-      send_layer(INT8, 1, 1, 8, 1, 1);
+      stimulus.send_layer(INT8, 1, 1, 8, 1, 1);
     waited = 0;
     while (desc_blocked < 100 && waited < 2000) begin
       core_cycles(1);
@@ -1032,18 +1035,18 @@ module tb_lahn_mxu;
 
   task automatic run_order_break();
     // Inputs of a third chunk before the weights of the first
-    send_layer(INT2, 1, 1, 384, 1, 1, ORDER_BREAK_INPUTS);
+    stimulus.send_layer(INT2, 1, 1, 384, 1, 1, ORDER_BREAK_INPUTS);
     expect_stuck("inputs ahead of the order");
     core_reset_pulse(3);
-    send_layer(INT2, 1, 1, 128, 2, 2);
+    stimulus.send_layer(INT2, 1, 1, 128, 2, 2);
     wait_idle("after recovery from the input break");
 
     // Weights more than 32 tiles ahead of their inputs
-    send_layer(INT8, 1, 1, 8, 1, 40, ORDER_BREAK_WEIGHTS);
+    stimulus.send_layer(INT8, 1, 1, 8, 1, 40, ORDER_BREAK_WEIGHTS);
     expect_stuck("weights ahead of the order");
     core_reset_pulse(3);
-    send_layer(INT8, 1, 1, 8, 1, 40, ORDER_WEIGHTS_AHEAD);
-    send_layer(INT4, 1, 1, 64, 2, 1);
+    stimulus.send_layer(INT8, 1, 1, 8, 1, 40, ORDER_WEIGHTS_AHEAD);
+    stimulus.send_layer(INT4, 1, 1, 64, 2, 1);
     wait_idle("after recovery from the weight break");
   endtask
 
@@ -1087,19 +1090,19 @@ module tb_lahn_mxu;
     check_registers("after writes to read-only and unmapped offsets");
 
     // Every rule, each segment discarded through op_tlast
-    send_refused(make_layer(INT8, 0, 1, 16, 1, 1), 2);
-    send_refused(make_layer(2'd3, 1, 1, 16, 1, 1), 1);
-    send_refused(make_layer(INT8, 1, 1, 0, 1, 1), 5);
-    send_layer(INT8, 1, 1, 20, 1, 2);
-    send_refused(make_layer(INT4, 1, 1, 16, 0, 1), 3);
-    send_refused(make_layer(INT2, 1, 1, 16, 1, 0), 1);
-    layer = make_layer(INT8, 1, 1, 16, 1, 1);
+    stimulus.send_refused(stimulus.make_layer(INT8, 0, 1, 16, 1, 1), 2);
+    stimulus.send_refused(stimulus.make_layer(2'd3, 1, 1, 16, 1, 1), 1);
+    stimulus.send_refused(stimulus.make_layer(INT8, 1, 1, 0, 1, 1), 5);
+    stimulus.send_layer(INT8, 1, 1, 20, 1, 2);
+    stimulus.send_refused(stimulus.make_layer(INT4, 1, 1, 16, 0, 1), 3);
+    stimulus.send_refused(stimulus.make_layer(INT2, 1, 1, 16, 1, 0), 1);
+    layer = stimulus.make_layer(INT8, 1, 1, 16, 1, 1);
     layer.reserved[0] = 1;
-    send_refused(layer, 4);
-    layer = make_layer(INT8, 1, 1, 16, 1, 1);
+    stimulus.send_refused(layer, 4);
+    layer = stimulus.make_layer(INT8, 1, 1, 16, 1, 1);
     layer.reserved[95] = 1;
-    send_refused(layer, 2);
-    send_layer(INT4, 1, 1, 33, 2, 1);
+    stimulus.send_refused(layer, 2);
+    stimulus.send_layer(INT4, 1, 1, 33, 2, 1);
     wait_idle("first refusals");
     apb_write(REG_ERROR, 32'h2);
     apb_expect(REG_ERROR, 32'h1, "ERROR after clearing TLAST alone");
@@ -1107,39 +1110,39 @@ module tb_lahn_mxu;
     apb_expect(REG_ERROR, 32'h0, "ERROR after clearing REFUSED");
 
     // Oversize descriptors with LAST clear, each with a whole segment
-    void'(send(make_layer(INT2, 1, 0, 129, 1, 1), ORDER_NATURAL, 1));
-    void'(send(make_layer(INT8, 1, 0, 64, 2, 2), ORDER_NATURAL, 1));
+    void'(stimulus.send(stimulus.make_layer(INT2, 1, 0, 129, 1, 1), ORDER_NATURAL, 1));
+    void'(stimulus.send(stimulus.make_layer(INT8, 1, 0, 64, 2, 2), ORDER_NATURAL, 1));
 
     // Valid split K, with refusals while the sums are open
-    send_layer(INT8, 1, 0, 64, 2, 1);
-    send_refused(make_layer(INT8, 1, 1, 64, 1, 1), 3);
-    send_refused(make_layer(INT4, 0, 1, 64, 1, 1), 2);
-    send_refused(make_layer(INT8, 0, 1, 65, 1, 1), 2);
-    send_layer(INT8, 0, 1, 64, 1, 1);
-    send_refused(make_layer(INT8, 0, 1, 64, 1, 1), 1);
-    send_layer(INT2, 1, 1, 64, 1, 1);
+    stimulus.send_layer(INT8, 1, 0, 64, 2, 1);
+    stimulus.send_refused(stimulus.make_layer(INT8, 1, 1, 64, 1, 1), 3);
+    stimulus.send_refused(stimulus.make_layer(INT4, 0, 1, 64, 1, 1), 2);
+    stimulus.send_refused(stimulus.make_layer(INT8, 0, 1, 65, 1, 1), 2);
+    stimulus.send_layer(INT8, 0, 1, 64, 1, 1);
+    stimulus.send_refused(stimulus.make_layer(INT8, 0, 1, 64, 1, 1), 1);
+    stimulus.send_layer(INT2, 1, 1, 64, 1, 1);
     wait_idle("split K refusals");
 
     // op_tlast early, then missing; the count wins
     apb_write(REG_ERROR, 32'h3);
-    layer = make_layer(INT8, 1, 1, 24, 2, 2);
+    layer = stimulus.make_layer(INT8, 1, 1, 24, 2, 2);
     layer.tlast_beat = 5;
-    void'(send(layer));
-    send_layer(INT4, 1, 1, 16, 1, 1);
+    void'(stimulus.send(layer));
+    stimulus.send_layer(INT4, 1, 1, 16, 1, 1);
     wait_idle("early op_tlast");
     apb_write(REG_ERROR, 32'h2);
-    layer = make_layer(INT2, 1, 1, 10, 1, 2);
+    layer = stimulus.make_layer(INT2, 1, 1, 10, 1, 2);
     layer.tlast_missing = 1;
-    void'(send(layer));
-    send_refused(make_layer(INT2, 1, 1, 10, 0, 2), 2);
-    send_layer(INT2, 1, 1, 10, 1, 1);
+    void'(stimulus.send(layer));
+    stimulus.send_refused(stimulus.make_layer(INT2, 1, 1, 10, 0, 2), 2);
+    stimulus.send_layer(INT2, 1, 1, 10, 1, 1);
     wait_idle("missing op_tlast");
     apb_write(REG_ERROR, 32'h3);
 
     // Counter clear at idle
     apb_write(REG_CTRL, 32'h1);
     check_registers("COUNT_CLEAR");
-    send_layer(INT4, 1, 1, 8, 1, 1);
+    stimulus.send_layer(INT4, 1, 1, 8, 1, 1);
     wait_idle("after COUNT_CLEAR");
   endtask
 
@@ -1150,22 +1153,22 @@ module tb_lahn_mxu;
   task automatic run_short_tiles();
     int steps[5] = '{1, 12, 13, 23, 44};
     foreach (steps[i]) begin
-      send_layer(INT2, 1, 1, steps[i], 3, 1);
-      send_layer(INT8, 1, 1, steps[i], 2, 2, ORDER_NATURAL, FILL_CORNERS);
-      send_layer(INT4, 1, 1, steps[i], 1, 2);
+      stimulus.send_layer(INT2, 1, 1, steps[i], 3, 1);
+      stimulus.send_layer(INT8, 1, 1, steps[i], 2, 2, ORDER_NATURAL, FILL_CORNERS);
+      stimulus.send_layer(INT4, 1, 1, steps[i], 1, 2);
     end
     wait_traffic("short tiles");
 
     // A short last tile, then D = 128 on the same banks
-    send_layer(INT2, 1, 1, 172, 2, 2);
-    send_layer(INT2, 1, 1, 128, 2, 1);
-    send_layer(INT8, 1, 1, 44, 1, 1);
-    send_layer(INT8, 1, 1, 128, 1, 1);
-    send_layer(INT4, 1, 1, 141, 1, 2);
-    send_layer(INT4, 1, 1, 128, 3, 1);
+    stimulus.send_layer(INT2, 1, 1, 172, 2, 2);
+    stimulus.send_layer(INT2, 1, 1, 128, 2, 1);
+    stimulus.send_layer(INT8, 1, 1, 44, 1, 1);
+    stimulus.send_layer(INT8, 1, 1, 128, 1, 1);
+    stimulus.send_layer(INT4, 1, 1, 141, 1, 2);
+    stimulus.send_layer(INT4, 1, 1, 128, 3, 1);
     // Back-to-back single-step tiles
     for (int i = 0; i < 4; i++)
-      send_layer(2'(i % 3), 1, 1, 1, 1, 2);
+      stimulus.send_layer(2'(i % 3), 1, 1, 1, 1, 2);
     wait_idle("short tiles");
   endtask
 
@@ -1176,32 +1179,32 @@ module tb_lahn_mxu;
   task automatic run_split_k();
     // The continuation is queued at once, so its first tile waits only for
     // the 13-cycle spacing after the unchained last tile.
-    send_layer(INT2, 1, 0, 128, 1, 1);
-    send_layer(INT2, 0, 1, 128, 1, 1);
-    send_layer(INT8, 1, 0, 128, 1, 1);
-    send_layer(INT8, 0, 1, 128, 2, 1);
-    send_layer(INT4, 1, 0, 100, 3, 1);
-    send_layer(INT4, 0, 1, 100, 1, 1);
+    stimulus.send_layer(INT2, 1, 0, 128, 1, 1);
+    stimulus.send_layer(INT2, 0, 1, 128, 1, 1);
+    stimulus.send_layer(INT8, 1, 0, 128, 1, 1);
+    stimulus.send_layer(INT8, 0, 1, 128, 2, 1);
+    stimulus.send_layer(INT4, 1, 0, 100, 3, 1);
+    stimulus.send_layer(INT4, 0, 1, 100, 1, 1);
     wait_traffic("split K pairs");
 
     // Short D across the split
-    send_layer(INT8, 1, 0, 12, 1, 1);
-    send_layer(INT8, 0, 1, 12, 1, 1);
-    send_layer(INT2, 1, 0, 1, 1, 1);
-    send_layer(INT2, 0, 1, 1, 2, 1);
-    send_layer(INT4, 1, 0, 13, 1, 1);
-    send_layer(INT4, 0, 1, 13, 1, 1);
+    stimulus.send_layer(INT8, 1, 0, 12, 1, 1);
+    stimulus.send_layer(INT8, 0, 1, 12, 1, 1);
+    stimulus.send_layer(INT2, 1, 0, 1, 1, 1);
+    stimulus.send_layer(INT2, 0, 1, 1, 2, 1);
+    stimulus.send_layer(INT4, 1, 0, 13, 1, 1);
+    stimulus.send_layer(INT4, 0, 1, 13, 1, 1);
 
     // Three descriptors on one output tile
-    send_layer(INT8, 1, 0, 64, 2, 1, ORDER_NATURAL, FILL_EXTREME);
-    send_layer(INT8, 0, 0, 64, 1, 1, ORDER_NATURAL, FILL_EXTREME);
-    send_layer(INT8, 0, 1, 64, 2, 1, ORDER_NATURAL, FILL_EXTREME);
+    stimulus.send_layer(INT8, 1, 0, 64, 2, 1, ORDER_NATURAL, FILL_EXTREME);
+    stimulus.send_layer(INT8, 0, 0, 64, 1, 1, ORDER_NATURAL, FILL_EXTREME);
+    stimulus.send_layer(INT8, 0, 1, 64, 2, 1, ORDER_NATURAL, FILL_EXTREME);
     wait_idle("split K");
 
     // Chained K tiles at each precision
-    send_layer(INT2, 1, 1, 128, 4, 1);
-    send_layer(INT4, 1, 1, 128, 5, 2);
-    send_layer(INT8, 1, 1, 128, 12, 1);
+    stimulus.send_layer(INT2, 1, 1, 128, 4, 1);
+    stimulus.send_layer(INT4, 1, 1, 128, 5, 2);
+    stimulus.send_layer(INT8, 1, 1, 128, 12, 1);
     wait_idle("chained K tiles");
   endtask
 
@@ -1227,34 +1230,34 @@ module tb_lahn_mxu;
       if (random.chance(8)) begin
         // A refused descriptor of a random kind
         case (random.range(0, 4))
-          0:       layer = make_layer(2'd3, 1, 1, m, 1, 1);
-          1:       layer = make_layer(prec, 1, 1, m, 0, 1);
-          2:       layer = make_layer(prec, !open, 0, 200, 1, 1);
-          3:       layer = make_layer(prec, 0, 1, open ? open_m + 1 : m, 1, 1);
+          0:       layer = stimulus.make_layer(2'd3, 1, 1, m, 1, 1);
+          1:       layer = stimulus.make_layer(prec, 1, 1, m, 0, 1);
+          2:       layer = stimulus.make_layer(prec, !open, 0, 200, 1, 1);
+          3:       layer = stimulus.make_layer(prec, 0, 1, open ? open_m + 1 : m, 1, 1);
           default: begin
-            layer = make_layer(prec, 1, 1, m, 1, 1);
+            layer = stimulus.make_layer(prec, 1, 1, m, 1, 1);
             layer.reserved[random.range(0, 95)] = 1;
           end
         endcase
-        send_refused(layer, random.range(1, 4));
+        stimulus.send_refused(layer, random.range(1, 4));
         continue;
       end
       if (open) begin
         bit last;
         last = random.chance(70);
-        layer = make_layer(open_prec, 0, last, open_m, random.range(1, 3), 1, random.range(0, 1));
+        layer = stimulus.make_layer(open_prec, 0, last, open_m, random.range(1, 3), 1, random.range(0, 1));
         open = !last;
       end
       else if (random.chance(20)) begin
         m     = random.range(1, 128);
-        layer = make_layer(prec, 1, 0, m, random.range(1, 3), 1);
+        layer = stimulus.make_layer(prec, 1, 0, m, random.range(1, 3), 1);
         open      = 1;
         open_m    = m;
         open_prec = prec;
       end
       else
-        layer = make_layer(prec, 1, 1, m, random.range(1, 4), random.range(1, 3), random.range(0, 1));
-      void'(send(layer, order));
+        layer = stimulus.make_layer(prec, 1, 1, m, random.range(1, 4), random.range(1, 3), random.range(0, 1));
+      void'(stimulus.send(layer, order));
       budget += int'(layer.steps());
       op_gap_percent   = random.range(0, 1) * random.range(0, 30);
       desc_gap_percent = random.range(0, 50);
@@ -1263,7 +1266,7 @@ module tb_lahn_mxu;
         wait_traffic("random");
     end
     if (open)
-      send_layer(open_prec, 0, 1, open_m, 1, 1);
+      stimulus.send_layer(open_prec, 0, 1, open_m, 1, 1);
     wait_traffic("random");
     ready_percent = 100;
     wait_idle("random");
