@@ -19,7 +19,7 @@ module tb_lahn_mxu;
   real         period_ns   = 0.943;
   real         core_high_ns;
   real         core_low_ns;
-  real         watchdog_us = 400.0;
+  real         watchdog_us = 60.0;
 
   mxu_stimulus stimulus      = new(1);
   mxu_model    model;
@@ -149,11 +149,16 @@ module tb_lahn_mxu;
         #(APB_HALF_NS) apb_clk = 0;
       end
     join_none
-  end
 
-  initial begin
+    // Watchdog at about three times the run's own length
+    case (test_name)
+      "core_reset":   watchdog_us = 150.0;
+      "random":       watchdog_us = 80.0;
+      "stream_order": watchdog_us = 50.0;
+      default:        watchdog_us = 40.0;
+    endcase
     #(watchdog_us * 1000.0);
-    fail($sformatf("watchdog: %s still running after %0.0f us", test_name, watchdog_us));
+    $display("[%0t] ERROR watchdog: %s still running after %0.0f us", $realtime, test_name, watchdog_us);
     $display("BENCH FAIL: watchdog");
     $finish;
   end
@@ -185,6 +190,7 @@ module tb_lahn_mxu;
   logic [255:0]    stalled_data        = '0;
   logic            stalled_last        = 0;
   int              op_blocked          = 0;
+  longint unsigned last_progress       = 0;
   int              desc_blocked        = 0;
   longint unsigned op_beats            = 0;
   int              results_of[int];
@@ -251,6 +257,8 @@ module tb_lahn_mxu;
 
   task automatic core_drive();
     // Transfers at this edge
+    if (desc_fire || op_fire)
+      last_progress = cycle;
     if (desc_fire) begin
       last_desc_sent = desc_current;
       desc_valid     = 0;
@@ -330,6 +338,7 @@ module tb_lahn_mxu;
   task automatic check_result();
     result_t wanted;
     results_seen++;
+    last_progress = cycle;
     if (model.expected.size() == 0) begin
       fail($sformatf("unexpected result beat: last %b data %h", res_tlast, res_tdata));
       return;
@@ -378,39 +387,41 @@ module tb_lahn_mxu;
            model.expected.size() == 0;
   endfunction
 
-  task automatic wait_traffic(string where, int timeout = 400000);
-    int waited;
-    waited = 0;
+  // A transfer on some port at least every few thousand cycles, or the run
+  // ends, since nothing would move after a hang.
+  task automatic wait_traffic(string where);
+    last_progress = cycle;
     while (!traffic_done()) begin
       @(posedge core_clk);
-      waited++;
-      if (waited == timeout) begin
-        fail($sformatf("%s: traffic not done after %0d cycles: %0d descriptors, %0d beats, %0d results left, op_tready low for %0d",
-                       where, timeout, stimulus.desc_queue.size() + desc_valid, stimulus.op_queue.size() + op_tvalid,
-                       model.expected.size(), op_blocked));
-        return;
+      if (ready_hold > 0)
+        last_progress = cycle;
+      if (cycle - last_progress > 5000) begin
+        fail($sformatf("%s: no transfer for 5000 cycles with %0d descriptors, %0d beats and %0d results left",
+                       where, stimulus.desc_queue.size() + desc_valid, stimulus.op_queue.size() + op_tvalid,
+                       model.expected.size()));
+        finish_run();
       end
     end
   endtask
 
   // Drained, then every register with a known value
-  task automatic wait_idle(string where, int timeout = 400000);
+  task automatic wait_idle(string where);
     logic [31:0] value;
     int          polls;
-    wait_traffic(where, timeout);
+    wait_traffic(where);
     core_cycles(20);
     polls = 0;
     do begin
       apb_read(REG_DONE_COUNT, value);
       polls++;
-    end while (value != model.done_count && polls < 200);
+    end while (value != model.done_count && polls < 40);
     if (value != model.done_count)
       fail($sformatf("%s: DONE_COUNT %0d, wanted %0d", where, value, model.done_count));
     polls = 0;
     do begin
       apb_read(REG_STATUS, value);
       polls++;
-    end while (value != 0 && polls < 200);
+    end while (value != 0 && polls < 40);
     if (value != 0)
       fail($sformatf("%s: STATUS %h at idle", where, value));
     check_registers(where);
@@ -490,9 +501,9 @@ module tb_lahn_mxu;
           if ($isunknown(apb_pready))
             fail($sformatf("APB: apb_pready unknown at %h", request.address));
           result.waits++;
-          if (result.waits == 2000) begin
+          if (result.waits == 100) begin
             fail($sformatf("APB: no apb_pready after %0d cycles at %h", result.waits, request.address));
-            break;
+            finish_run();
           end
         end
         if (result.aborted) begin
@@ -567,7 +578,7 @@ module tb_lahn_mxu;
     data = result.data;
   endtask
 
-  task automatic poll(logic [11:0] address, logic [31:0] wanted, string where, int attempts = 200);
+  task automatic poll(logic [11:0] address, logic [31:0] wanted, string where, int attempts = 60);
     logic [31:0] value;
     for (int attempt = 0; attempt < attempts; attempt++) begin
       apb_read_retry(address, value);
@@ -785,7 +796,7 @@ module tb_lahn_mxu;
     poll(REG_REFUSED_COUNT, prior, "sweep start");
     for (int write = 0; write < 2; write++)
       foreach (widths[w])
-        for (int offset = -8; offset <= 70; offset += 6) begin
+        for (int offset = -8; offset <= 70; offset += 3) begin
           apb_result_t result;
           realtime     asserted;
           realtime     released;
