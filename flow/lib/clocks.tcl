@@ -189,21 +189,22 @@ proc mean_pin_arrival {clock scene pins} {
     expr {[tcl::mathop::+ {*}$times] / [llength $times]}
 }
 
-# Mean insertion delay of a clock from a block's report of clock arrivals
-proc block_insertion {file clock} {
+# Mean insertion delay of a clock at one corner from a block's report of
+# clock arrivals
+proc block_insertion {file clock scene} {
     foreach line [split [read_file $file] \n] {
-        if {[lindex $line 0] eq $clock} { return [lindex $line 4] }
+        if {[lindex $line 0] eq $clock && [lindex $line 1] eq $scene} { return [lindex $line 4] }
     }
-    error "clocks: no insertion delay of $clock in $file"
+    error "clocks: no insertion delay of $clock at $scene in $file"
 }
 
 # Due arrival at a block's clock pin for each corner: the mean arrival at
 # this level's registers less the block's insertion delay, read from the
-# block's reports (report names the file, with %s for the corner)
+# block's report
 proc block_targets {clock report scenes} {
     set targets {}
     foreach scene $scenes {
-        set insertion [block_insertion [format $report $scene] $clock]
+        set insertion [block_insertion $report $clock $scene]
         dict set targets $scene [expr {[lindex [clock_arrivals $clock $scene] 2] - $insertion}]
     }
     return $targets
