@@ -133,7 +133,12 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
+# The banks draw two thirds of the band's power, and with the core's M5
+# straps alone the drop at bank 0 was 0.69% against the band's 0.5%. M5
+# straps at half pitch over the banks double their joins to the M6 pins.
 define_pdn_grid -name banks -voltage_domains CORE -macro -cells fakeram7_128x64 \
     -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_stripe -grid banks -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.300
 add_pdn_connect -grid banks -layers {M4 M5}
+add_pdn_connect -grid banks -layers {M5 M6}
 pdngen
