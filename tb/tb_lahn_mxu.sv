@@ -791,12 +791,18 @@ module tb_lahn_mxu;
   task automatic reset_sweep();
     int          widths[3] = '{1, 2, 5};
     logic [31:0] prior;
+    int          cases;
+    int          refused_accesses;
+    int          before_reset;
+    cases            = 0;
+    refused_accesses = 0;
+    before_reset     = 0;
     stimulus.send_refused(stimulus.make_layer(INT8, 0, 1, 8, 1, 1));
     prior = model.refused_count;
     poll(REG_REFUSED_COUNT, prior, "sweep start");
     for (int write = 0; write < 2; write++)
       foreach (widths[w])
-        for (int offset = -8; offset <= 70; offset += 3) begin
+        for (int offset = -10; offset <= 100; offset += 3) begin
           apb_result_t result;
           realtime     asserted;
           realtime     released;
@@ -818,6 +824,9 @@ module tb_lahn_mxu;
               released = core_release_time;
             end
           join
+          cases++;
+          refused_accesses += result.error;
+          before_reset     += result.finish < asserted;
           if (result.aborted)
             fail($sformatf("%s: access aborted", where));
           else if (result.finish < asserted) begin
@@ -845,6 +854,8 @@ module tb_lahn_mxu;
           apb_expect(REG_ERROR, 32'h1, where);
           prior = 1;
         end
+    $display("NOTE reset sweep: %0d accesses, %0d ended with pslverr, %0d completed before the reset",
+             cases, refused_accesses, before_reset);
   endtask
 
   // ==========================================================================
@@ -1225,11 +1236,13 @@ module tb_lahn_mxu;
 
   task automatic run_random();
     int         budget;
+    int         resets;
     int         open_m;
     logic [1:0] open_prec;
     bit         open;
     budget = 0;
     open   = 0;
+    resets = 0;
     while (budget < 14000) begin
       mxu_layer layer;
       order_t   order;
@@ -1275,12 +1288,21 @@ module tb_lahn_mxu;
       ready_percent    = random.chance(30) ? 100 : random.range(30, 100);
       if (random.chance(25))
         wait_traffic("random");
+
+      // Now and then a core reset at a random point
+      if (random.chance(6)) begin
+        core_cycles(random.range(0, 1500));
+        core_reset_pulse(random.range(1, 6));
+        open = 0;
+        resets++;
+      end
     end
     if (open)
       stimulus.send_layer(open_prec, 0, 1, open_m, 1, 1);
     wait_traffic("random");
     ready_percent = 100;
     wait_idle("random");
+    $display("NOTE random: %0d layers, %0d core resets", model.next_id, resets);
   endtask
 
 endmodule
