@@ -194,10 +194,28 @@ package mxu_tb_pkg;
   // Sustained rate
   // ==========================================================================
 
-  // One-word cause for a layer that streams below the peak rate; the caller
-  // tells a layer queued behind the one before it
-  function automatic string rate_cause(mxu_layer layer, longint cycles);
+  // Cycles from a layer's first result beat to its last when every tile
+  // starts at the minimum spacing and nothing waits for operands or banks
+  function automatic longint ideal_result_span(mxu_layer layer);
+    longint span;
+    int     steps;
+    span = 0;
+    for (int mt = 0; mt < layer.m_tiles(); mt++)
+      for (int n = 0; n < layer.nt; n++) begin
+        steps = layer.tile_steps(mt);
+        if (mt > 0 || n > 0)
+          span += longint'(layer.kt) * ((steps > 23) ? steps : 23);
+      end
+    return span + steps;
+  endfunction
+
+  // One-word cause for a layer below the peak rate at the ports: operand
+  // beats beyond one a step, tiles waiting for a zero or drained bank,
+  // tiles shorter than the spacing, a layer queued behind the one before,
+  // or else the fill and drain latency of the layer itself.
+  function automatic string rate_cause(mxu_layer layer, longint result_span, bit queued);
     longint unsigned beats;
+    longint          ideal;
     bit              short_tile;
     beats      = 0;
     short_tile = 0;
@@ -207,12 +225,15 @@ package mxu_tb_pkg;
     foreach (layer.tiles[i])
       if (layer.tiles[i].steps < 23)
         short_tile = 1;
-    if (layer.steps() >= cycles)
-      return "";
+    ideal = ideal_result_span(layer);
     if (beats > layer.steps())
       return "ingress";
+    if (result_span > ideal + ideal / 20 + 30)
+      return "banks";
     if (short_tile)
       return "spacing";
+    if (queued)
+      return "queued";
     return "latency";
   endfunction
 

@@ -690,20 +690,18 @@ module tb_lahn_mxu;
       rate       = real'(layer_macs) / real'(span);
       added_rate = real'(layer_macs) / real'(added);
       cause      = "";
-      if (rate < real'(macs_per_step(layer.prec))) begin
-        cause = rate_cause(layer, span);
-        if (cause == "latency" && previous_end >= first_beat_cycle[start.id])
-          cause = "queued";
-      end
+      if (rate < real'(macs_per_step(layer.prec)))
+        cause = rate_cause(layer, last_result_cycle[id] - first_result_cycle[id] + 1,
+                           previous_end >= first_beat_cycle[start.id]);
       split = "";
       if (start != layer)
         split = " (split K)";
       $display("LAYER %0d %s M=%0d K=%0d N=%0d%s: %0d MACs, %0d cycles at the ports, %0.1f MACs/cycle of %0d %s",
                id, prec_name(layer.prec), layer.m, layer.k_total(), layer.n_total(), split,
                layer_macs, span, rate, macs_per_step(layer.prec), cause);
-      $display("      %0d cycles added to the sequence (%0.1f MACs/cycle), %0d result beats in %0d cycles",
+      $display("      %0d cycles added to the sequence (%0.1f MACs/cycle), %0d result beats in %0d cycles (%0d without waits)",
                added, added_rate, results_of[id],
-               last_result_cycle[id] - first_result_cycle[id] + 1);
+               last_result_cycle[id] - first_result_cycle[id] + 1, ideal_result_span(layer));
       previous_end = last_result_cycle[id];
     end
 
