@@ -182,10 +182,13 @@ equiv-band: $(BUILD)/band/gpl.odb
 # ----------------------------------------------------------------------------
 # Sign-off of both levels
 # ----------------------------------------------------------------------------
-# The band's run comes first: the top's levels check reads its verdict. Each
-# run writes its figures to runs/signoff.csv.
+# The band's run comes first: the top's levels check reads its verdict. The
+# top runs even where the band fails, and each run writes its figures to
+# runs/signoff.csv.
 signoff: gds-band gds-top views-band
-	signoff run signoff/band.toml --record
-	signoff run signoff/top.toml --record
+	@status=0; \
+	signoff run signoff/band.toml --record || status=1; \
+	signoff run signoff/top.toml --record || status=1; \
+	exit $$status
 
 FORCE:
