@@ -6,7 +6,8 @@ The design review took the plan before any design work, with reviewers who had
 no part in it. They worked concrete cases through the plan and reported each
 fault that they could show with its failing case. Every fault was fixed in the
 design, and the fixes stand in the Specification and the Interface
-specification. Finding 14 came from a second reading of the plan.
+specification. Finding 14 came from a second reading of the plan, and
+finding 15 from the testbench's workload run.
 
 The findings are listed below with the run or check that covers each. Run
 names in code type are testbench runs.
@@ -90,3 +91,8 @@ names in code type are testbench runs.
      - serious
      - A continuation after an unchained last tile reads the bank no earlier than 13 cycles (L + 1) after the last step's read.
      - ``split_k`` (continuing descriptor queued early, starting at the minimum spacing), band bank assertions
+   * - 15
+     - An INT4 layer with M = 128, three K tiles and three output tiles, after a single-K layer. First tiles of the single-K layer write ZERO banks when no bank is FREE, and a drained bank is never filled, so one ZERO bank is left. Each multi-K output tile then waits for its last read bank's fill, a period of 517 cycles against 384. Single-K output tiles also start 5 cycles late, because the planner judged a first tile from the bank roles of the cycle before its decision, 6 cycles before the command.
+     - moderate
+     - While two banks are FREE the lowest one is zero-filled, except when a first tile starts. The planner's copy of the role logic judges a first tile 6 cycles ahead, counting the zero banks that a last read or a fill gives back by then.
+     - ``workload`` (multi-K layers after single-K layers, single-K layers at one result beat a cycle), assertion that a first tile finds a ZERO bank and a distinct FREE or ZERO bank

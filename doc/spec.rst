@@ -220,15 +220,36 @@ The band controller assigns the roles as follows.
   both banks are HELD for the continuing descriptor.
 * A drain step reads the next word of the oldest DRAIN bank. After D words the
   bank is FREE.
+* While two or more banks are FREE, the lowest-numbered one is zero-filled,
+  except in a cycle in which a first K tile starts. One FREE bank is always
+  left for the next first tile's write bank.
+
+First tiles of single-K output tiles take FREE banks, or else ZERO ones, as
+write banks, and a drained bank is FREE. Without the last rule a run of
+single-K tiles would leave a single ZERO bank, and every output tile of a
+following multi-K layer would wait for the 128-cycle fill of its last read
+bank. Filling every drained bank is no better, because a bank cannot be
+written while it fills. A stream of single-K tiles with D = 128 turns three
+banks over between write, drain and free, with the fourth as its zero bank, so
+it never holds two FREE banks at once and never waits for a fill.
 
 A role change reaches the write side L cycles after the read side. The planner
 runs a copy of the role logic (mxu_bank_roles), fed with its own commands
 before the band delays. Band b sees every command 2b cycles later, so its bank
 states equal the copy's states shifted by that constant, and a decision taken
-on the copy holds in every band. A first tile is issued only when the copy
-finds a ZERO bank and a distinct FREE or ZERO bank. Its zero bank has then
-finished filling and its write bank has finished draining in every band, and a
-bank is never given two roles.
+on the copy holds in every band.
+
+The planner decides a tile 6 cycles before the copy sees its command (five
+command stages and one register), so the copy judges a first tile that far
+ahead from its registered roles. A bank counts as ZERO if it is ZERO, if its
+fill ends in time, or if it is the zero-marked read bank of a last K tile
+whose last read comes in time. A bank counts as FREE once its last drain step
+reaches the copy, because later drain steps depend on room in the egress
+buffer. The tile is issued when the copy finds a ZERO bank and a distinct FREE
+or ZERO bank. No other tile can start in between, and fills always leave a
+FREE bank, so the banks are ready when the command arrives. The zero bank has
+then finished filling and the write bank has finished draining in every band,
+and a bank is never given two roles.
 
 4.3 Read-to-write latency
 -------------------------
@@ -275,7 +296,8 @@ The planner starts a tile only when all of the following hold.
   previous tile's last read. The previous tile writes its last step 12 cycles
   after reading it, in the bank that the continuation reads first.
 * For a first K tile, the planner's copy of the role logic finds its banks
-  ready (section 4.2).
+  ready (section 4.2). The tile starts in the first cycle in which they are,
+  except that a write bank freed by a drain is used 5 cycles late.
 * The tile's whole input chunk is in its pair, and its weights sit in the
   shadow registers of all eight rows.
 

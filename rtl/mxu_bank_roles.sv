@@ -3,6 +3,9 @@
 // ----------------------------------------------------------------------------
 module mxu_bank_roles
   import mxu_pkg::*;
+#(
+  parameter int FIRST_AHEAD = 1
+)
 (
   input  logic             clk,
   input  logic             rst,
@@ -15,7 +18,8 @@ module mxu_bank_roles
   input  logic [6:0]       steps,
   input  logic             drain,
 
-  // Status for the next cycle, given this cycle's commands
+  // Status for the next cycle, given this cycle's commands, except first_ok,
+  // which covers a first tile FIRST_AHEAD cycles ahead
   output logic             first_ok,
   output logic             drain_ok,
   output logic             drain_last,
@@ -287,7 +291,17 @@ module mxu_bank_roles
   // Bank roles
   // ==========================================================================
   logic [3:0]  fill_done;
+  logic [3:0]  refill;
   logic [6:0]  fill_step_q [4];
+
+  // The lowest free bank is filled while a higher one stays free, so the
+  // next first tile still finds a write bank. No fill starts with a first
+  // tile, which may take a free bank in the same cycle.
+  for (genvar k = 0; k < 4; k++) begin : g_refill
+    assign refill[k] = is_free[k] && !(tile_start && first) &&
+                       ((is_free & 4'((1 << k) - 1)) == 4'd0) &&
+                       ((is_free >> (k + 1)) != 4'd0);
+  end
 
   // A last tile gives its read bank back at its last read, because nothing
   // reads or writes that bank again: a bank that was only read as a zero bank
@@ -334,6 +348,8 @@ module mxu_bank_roles
         role_next[k] = ZERO;
       end else if (drain_end && (queue_bank_q[0] == 2'(k))) begin
         role_next[k] = FREE;
+      end else if (refill[k]) begin
+        role_next[k] = FILL;
       end
     end
 
@@ -360,15 +376,26 @@ module mxu_bank_roles
   end
 
   // ==========================================================================
-  // Status for the next cycle
+  // Status
   // ==========================================================================
-  logic [3:0]  zero_next;
-  logic [3:0]  clean_next;
-  logic [3:0]  busy_next;
+  // first_ok is formed from the registered roles and counts the zero banks
+  // that a last read or a fill gives back within FIRST_AHEAD cycles. A bank
+  // counts as free once its drain ends in this cycle, because later drain
+  // steps depend on egress room. The verdict holds while no tile starts in
+  // between, since fills always leave one free bank.
+  logic       release_soon;
+  logic [3:0] zero_soon;
+  logic [3:0] clean_soon;
+  logic [3:0] busy_next;
+
+  assign release_soon = read_active_q && tile_last_q && (read_left_q < 7'(FIRST_AHEAD));
 
   for (genvar k = 0; k < 4; k++) begin : g_status
-    assign zero_next[k]  = (role_next[k] == ZERO);
-    assign clean_next[k] = (role_next[k] == ZERO) || (role_next[k] == FREE);
+    assign zero_soon[k]  = is_zero[k] ||
+                           (fill[k] && (fill_step_q[k] >= 7'(PSUM_WORDS - FIRST_AHEAD))) ||
+                           (release_soon && zero_read_q[k] && (tile_read_q == 2'(k)));
+    assign clean_soon[k] = zero_soon[k] || is_free[k] ||
+                           (drain_end && (queue_bank_q[0] == 2'(k)));
     assign busy_next[k]  = (role_next[k] == FILL) || (role_next[k] == WAIT);
   end
 
@@ -377,9 +404,9 @@ module mxu_bank_roles
     logic [2:0] clean_count;
     clean_count = 3'd0;
     for (int k = 0; k < 4; k++) begin
-      clean_count = clean_count + 3'(clean_next[k]);
+      clean_count = clean_count + 3'(clean_soon[k]);
     end
-    first_ok = !rst && (zero_next != 4'd0) && (clean_count >= 3'd2);
+    first_ok = !rst && (zero_soon != 4'd0) && (clean_count >= 3'd2);
   end
 
   assign drain_ok   = !rst && (queue_count_next != 2'd0);
@@ -393,6 +420,12 @@ module mxu_bank_roles
   a_queue_room : assert property (
     @(posedge clk) disable iff (rst)
     push |-> (queue_count_q != 2'(QUEUE_DEPTH)) || drain_end
+  );
+
+  a_first_banks : assert property (
+    @(posedge clk) disable iff (rst)
+    (tile_start && first) |-> is_zero[zero_pick] && (is_zero[write_pick] || is_free[write_pick]) &&
+                              (write_pick != zero_pick)
   );
 
 endmodule

@@ -387,9 +387,9 @@ module mxu_tile_planner
   // ==========================================================================
   // Issue rules
   // ==========================================================================
-  // A tile issued here reaches the bands LEAD cycles later. The role mirror's
-  // verdict from the previous cycle is used: no other tile start can reach
-  // the mirror in between, and without one the banks only become freer.
+  // A tile issued here reaches the bands LEAD cycles later. The role mirror
+  // judges a first tile LEAD + 1 cycles ahead, one cycle for first_ok_q, and
+  // no other tile start can reach the mirror in between.
   logic                 first_ok;
   logic                 first_ok_q;
   logic                 roles_idle;
@@ -486,7 +486,9 @@ module mxu_tile_planner
   assign ctl_drain      = drain_step;
 
   // Bank role mirror, fed with exactly the commands of band 0
-  mxu_bank_roles u_roles (
+  mxu_bank_roles #(
+    .FIRST_AHEAD  (LEAD + 1)
+  ) u_roles (
     .clk          (clk),
     .rst          (rst),
     .tile_start   (ctl_tile_start),
