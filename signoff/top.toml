@@ -46,6 +46,20 @@ from   = ["core_rst_n", "apb_rst_n"]
 modes  = ["func"]
 reason = "asynchronous reset pins, released through a two-stage synchronizer per domain"
 
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb_regs.request", "u_apb_regs.core_ack", "u_apb_regs.ready_q",
+          "u_apb_regs.command_index", "u_apb_regs.command_write", "u_apb_regs.command_data",
+          "u_apb_regs.core_rdata"]
+modes  = ["func"]
+reason = "four-phase APB to core handshake: the request and acknowledge levels and the core's ready level pass two-flop synchronizers, and the command and read data, held stable while their level is high, pass two-flop synchronizers as well"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_core_reset_sync.release_q"]
+modes  = ["func"]
+reason = "the core's ready level falls with the core reset's asynchronous assertion, so that the APB side ends pending core accesses; it reaches the APB side only through the ready synchronizer"
+
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
