@@ -42,7 +42,7 @@ top_blocks  := $(BUILD)/band/mxu_band.lef $(BUILD)/band/mxu_band_slow.lib
 
 # The top's trunk to the band clock pins allows for the band's insertion delay.
 band_clock_inputs :=
-top_clock_inputs  := $(BUILD)/band/route_clock.rpt
+top_clock_inputs  := $(foreach corner,slow fast,$(BUILD)/band/mxu_band_$(corner)_clock.rpt)
 
 # Layouts merged into the GDS, a block's ahead of the kit's cells
 band_layouts :=
@@ -157,7 +157,8 @@ $(eval $(call level_rules,top))
 # Band views for the top
 # ----------------------------------------------------------------------------
 # Abstract LEF and one Liberty model per corner, each in its own session,
-# from the routed band.
+# from the routed band. Each corner's session also reports the band's
+# insertion delay, which the top's trunk allows for.
 band_views := $(BUILD)/band/mxu_band.lef \
               $(foreach corner,slow typical fast,$(BUILD)/band/mxu_band_$(corner).lib)
 
@@ -168,7 +169,7 @@ $(BUILD)/band/mxu_band.lef: $(BUILD)/band/views.stamp
 	$(call timed,band,views_lef,$(band_env) VIEW_CORNER=lef $(LAYOUT) flow/lib/views.tcl)
 $(BUILD)/band/mxu_band_%.lib: $(BUILD)/band/views.stamp
 	$(call timed,band,views_$*,$(band_env) VIEW_CORNER=$* $(LAYOUT) flow/lib/views.tcl)
-$(BUILD)/band/route_clock.rpt: $(BUILD)/band/final.odb
+$(BUILD)/band/mxu_band_%_clock.rpt: $(BUILD)/band/mxu_band_%.lib
 	@test -f $@
 
 views-band: $(band_views)

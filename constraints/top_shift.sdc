@@ -12,10 +12,7 @@ set_clock_uncertainty -setup 28 [get_clocks {core_clk apb_clk}]
 set_clock_uncertainty -hold  8  [get_clocks {core_clk apb_clk}]
 
 # Shift mode holds both scan controls high. test_mode also passes the reset
-# pins straight through the reset synchronizers. Each chain holds one clock
-# domain and every scan flop takes its chain input, so no path crosses
-# between the clocks and the functional crossing bounds have nothing to
-# match here.
+# pins straight through the reset synchronizers.
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
@@ -43,6 +40,21 @@ set_timing_derate -late  1.05 -cell_delay -net_delay
 # the derate.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
 set_timing_derate -late  1.10 -cell_delay -cell_check [get_lib_cells */fakeram_256x128]
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+# Each chain holds one clock domain, but the first stages of the
+# synchronizers are plain flops, so the functional crossings stay and keep
+# their functional bound.
+# APB requests into the core, held stable over a two-flop synchronizer
+set_max_delay 943 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
+# Core acknowledges and read data into the APB side, held stable likewise
+set_max_delay 943 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
+# No hold between the two clocks, which the tester runs unrelated
+set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
+# No hold from the core side either, for the same reason
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
 
 # ----------------------------------------------------------------------------
 # Port budgets

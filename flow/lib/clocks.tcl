@@ -200,11 +200,11 @@ proc block_insertion {file clock scene} {
 
 # Due arrival at a block's clock pin for each corner: the mean arrival at
 # this level's registers less the block's insertion delay, read from the
-# block's report
+# block's reports (report names the file, with %s for the corner)
 proc block_targets {clock report scenes} {
     set targets {}
     foreach scene $scenes {
-        set insertion [block_insertion $report $clock $scene]
+        set insertion [block_insertion [format $report $scene] $clock $scene]
         dict set targets $scene [expr {[lindex [clock_arrivals $clock $scene] 2] - $insertion}]
     }
     return $targets

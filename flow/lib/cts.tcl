@@ -32,7 +32,11 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_arrivals $build/cts_tree.rpt [lmap clock [all_clocks] { get_name $clock }] $scenes
 
+# Case analysis hides the scan enable and test mode trees from repair, and
+# sign-off holds them to the slew limit in both modes.
+foreach port $case_ports { unset_case_analysis [get_ports $port] }
 repair_design
+foreach port $case_ports { set_case_analysis 0 [get_ports $port] }
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0
 detailed_placement

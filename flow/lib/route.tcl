@@ -22,6 +22,11 @@ global_route -congestion_report_file $build/route_congestion.rpt
 estimate_parasitics -global_routing
 report_corner_slack $build/groute_slack.rpt $scenes
 
+global_route -start_incremental
+foreach port $case_ports { unset_case_analysis [get_ports $port] }
+repair_design
+foreach port $case_ports { set_case_analysis 0 [get_ports $port] }
+
 # Setup repair on met paths trades their slack for area, so it runs only
 # where the margin is missed.
 if {[worst_slack -max] < $setup_margin} {
@@ -30,7 +35,6 @@ if {[worst_slack -max] < $setup_margin} {
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 detailed_placement
 check_placement
-global_route -start_incremental
 global_route -end_incremental
 estimate_parasitics -global_routing
 report_corner_slack $build/groute_repair_slack.rpt $scenes

@@ -23,6 +23,7 @@ if {$view eq "lef"} {
     write_timing_model -library_name ${top_module}_$view -cell_name $top_module \
         $build/${top_module}_$view.lib
 
-    # Insertion delay from an ideal edge at the clock pin, for reference
+    # Insertion delay from an ideal edge at the clock pin, which the top's
+    # trunk allows for
     report_clock_arrivals $build/${top_module}_${view}_clock.rpt [lmap clock [all_clocks] { get_name $clock }] $scenes
 }

@@ -85,12 +85,13 @@ set setup_margin     10
 set hold_margin      10
 
 # The band clock pins are due before the top's registers by the band's
-# insertion delay. It is taken from the band's routed timing, where the
-# port's driving cell gives the pin a real edge: flat timing across both
-# levels read the band's insertion at the slow corner as 154 ps, against
-# 155 ps there and 128 ps in the timing view, whose pin has an ideal edge.
+# insertion delay, as each corner's timing view session reports it from an
+# ideal edge at the pin. Flat timing across both levels read the insertion
+# behind the trunk at the slow corner as 134 ps, near the view's 128 ps; the
+# band's own routed report, with the port's BUFx4 driving the pin, read
+# 155 ps, and a trunk balanced to that left the bands 25 ps early.
 set block_clock_pins  {u_band_0/core_clk u_band_1/core_clk u_band_2/core_clk u_band_3/core_clk}
-set block_clock_report $band_build/route_clock.rpt
+set block_clock_report $band_build/mxu_band_%s_clock.rpt
 
 # ----------------------------------------------------------------------------
 # Spares
