@@ -175,6 +175,16 @@ $(BUILD)/band/mxu_band_%_clock.rpt: $(BUILD)/band/mxu_band_%.lib
 views-band: $(band_views)
 
 # ----------------------------------------------------------------------------
+# Flat timing of the top with the bands' routed netlists and parasitics
+# ----------------------------------------------------------------------------
+.PHONY: flat-timing
+flat-timing: $(BUILD)/band/final.odb $(BUILD)/top/final.odb
+	$(call timed,band,spef,$(band_env) $(LAYOUT) flow/lib/spef.tcl)
+	$(call timed,top,spef,$(top_env) $(LAYOUT) flow/lib/spef.tcl)
+	$(call timed,top,flat,$(top_env) $(LAYOUT) flow/lib/flat.tcl)
+	@cat $(BUILD)/top/flat_slack.rpt $(BUILD)/top/flat_clock.rpt
+
+# ----------------------------------------------------------------------------
 # Equivalence of the band's last CI netlist with its RTL
 # ----------------------------------------------------------------------------
 equiv-band: $(BUILD)/band/gpl.odb
