@@ -11,16 +11,15 @@ create_clock -name apb_clk  -period 10000 [get_ports apb_clk]
 set_clock_uncertainty -setup 28 [get_clocks {core_clk apb_clk}]
 set_clock_uncertainty -hold  8  [get_clocks {core_clk apb_clk}]
 
-# Shift mode holds both scan controls high. test_mode also passes the reset
-# pins straight through the reset synchronizers.
+# Shift mode holds both scan controls high.
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
-# The tester holds both reset pins inactive while it shifts. Through the
-# bypass they would otherwise reach the APB synchronizers and the gated
-# outputs in the same shift cycle, and the reset synchronizers' own flops
-# within their removal time.
+# The tester holds both reset pins inactive while it shifts.
 set_case_analysis 1 [get_ports {core_rst_n apb_rst_n}]
+# test_mode passes the reset pins straight through the reset synchronizers,
+# so a switching reset would reach the APB synchronizers and the gated
+# outputs in the same shift cycle.
 
 # ----------------------------------------------------------------------------
 # Ports and derates
