@@ -70,7 +70,8 @@
       "+test=refused",
       "+test=short_tiles",
       "+test=split_k",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=test_mode"
     ],
     "timescale": "1ns/1ps"
   },

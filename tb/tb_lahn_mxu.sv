@@ -229,12 +229,14 @@ module tb_lahn_mxu;
       fail($sformatf("unknown handshake: op_tready %b desc_ready %b res_tvalid %b",
                      op_tready, desc_ready, res_tvalid));
 
-    // Ready after a core reset
+    // Ready after a core reset. In test mode the pin bypasses the
+    // synchronizer, so the ports are ready in the first cycle.
     since_release++;
-    if (ready_check && since_release == 3) begin
+    if (ready_check && since_release == (test_mode ? 1 : 3)) begin
       ready_check = 0;
       if (op_tready !== 1'b1 || desc_ready !== 1'b1)
-        fail($sformatf("third cycle after core reset: op_tready %b desc_ready %b", op_tready, desc_ready));
+        fail($sformatf("cycle %0d after core reset: op_tready %b desc_ready %b",
+                       since_release, op_tready, desc_ready));
     end
 
     desc_fire = desc_valid && desc_ready === 1'b1;
@@ -594,6 +596,7 @@ module tb_lahn_mxu;
 
   initial begin
     #(1.0);
+    test_mode  = test_name == "test_mode";
     core_rst_n = 0;
     apb_rst_n  = 0;
     repeat (3)
@@ -625,6 +628,7 @@ module tb_lahn_mxu;
       "short_tiles":  run_short_tiles();
       "split_k":      run_split_k();
       "random":       run_random();
+      "test_mode":    run_test_mode();
       default:        fail($sformatf("no run named %s", test_name));
     endcase
     core_cycles(200);
@@ -1301,6 +1305,67 @@ module tb_lahn_mxu;
     ready_percent = 100;
     wait_idle("random");
     $display("NOTE random: %0d layers, %0d core resets", model.next_id, resets);
+  endtask
+
+  // ==========================================================================
+  // test_mode
+  // ==========================================================================
+
+  // In capture-style operation test_mode is held at 1 and scan_en at 0 from
+  // before the first reset, so both reset pins act without their
+  // synchronizers. The core leaves reset as core_rst_n rises, and the APB
+  // side as apb_rst_n rises.
+  task automatic run_test_mode();
+    apb_result_t result;
+    logic [31:0] value;
+
+    // Registers and a layer after the first reset
+    apb_expect(REG_ID, ID_VALUE, "test mode");
+    apb_write(REG_SCRATCH, 32'h7E57_0001);
+    poll(REG_STATUS, 32'h0, "test mode");
+    stimulus.send_layer(INT2, 1, 1, 128, 2, 2);
+    stimulus.send_layer(INT8, 1, 1, 40, 1, 1);
+    wait_idle("test mode");
+
+    // Core reset with a result beat held at the port
+    stimulus.send_layer(INT8, 1, 1, 64, 1, 3);
+    ready_hold = 2000;
+    for (int waited = 0; waited < 1500 && !(res_tvalid === 1'b1 && stimulus.op_queue.size() == 0); waited++)
+      core_cycles(1);
+    if (res_tvalid !== 1'b1)
+      fail("test mode: no result beat waiting before the core reset");
+    core_reset_pulse(3);
+    ready_hold = 0;
+    apb_access(0, REG_DONE_COUNT, '0, result);
+    if (!result.error)
+      fail($sformatf("test mode: core-side read just after a core reset: no pslverr, data %h", result.data));
+    apb_expect(REG_SCRATCH, 32'h7E57_0001, "SCRATCH after a core reset in test mode");
+    stimulus.send_layer(INT4, 1, 1, 50, 2, 2);
+    wait_idle("after a core reset in test mode");
+
+    // Short core reset in the middle of a layer. It covers two core_clk
+    // edges, the shortest reset that the synchronizer gives in functional
+    // mode. A reset of a single edge lets a stale result beat out ahead of
+    // the next layer's results.
+    stimulus.send_layer(INT2, 1, 1, 200, 1, 2);
+    while (results_of[model.next_id - 1] < 30)
+      core_cycles(1);
+    core_reset_pulse(2);
+    stimulus.send_layer(INT8, 1, 1, 24, 2, 1);
+    wait_idle("after a short core reset in test mode");
+
+    // APB reset, then an APB-side access at once
+    apb_reset_pulse(2);
+    apb_access(0, REG_ID, '0, result);
+    if (result.error || result.aborted || result.waits != 0 || result.data != ID_VALUE)
+      fail($sformatf("test mode: ID just after an APB reset: pslverr %b aborted %b waits %0d data %h",
+                     result.error, result.aborted, result.waits, result.data));
+    apb_expect(REG_SCRATCH, 32'h0, "SCRATCH after an APB reset in test mode");
+    apb_read_retry(REG_DONE_COUNT, value);
+    if (value != model.done_count)
+      fail($sformatf("test mode: DONE_COUNT %0d after an APB reset, wanted %0d", value, model.done_count));
+    stimulus.send_layer(INT4, 1, 1, 16, 1, 1);
+    wait_idle("after an APB reset in test mode");
   endtask
 
 endmodule
