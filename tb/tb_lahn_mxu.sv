@@ -13,6 +13,7 @@ module tb_lahn_mxu;
 
   localparam real APB_HALF_NS = 5.0;
   localparam real DRIVE_NS    = 0.001;
+  localparam real CLOCK_START_NS = 2.0;
 
   string       test_name   = "workload";
   int unsigned seed        = 1;
@@ -139,12 +140,19 @@ module tb_lahn_mxu;
     // Split the period to whole picoseconds so that it stays exact.
     core_high_ns = real'($rtoi(period_ns * 500.0 + 0.5)) / 1000.0;
     core_low_ns  = real'($rtoi(period_ns * 1000.0 + 0.5)) / 1000.0 - core_high_ns;
+    // The clocks start after the reset pins have fallen, so that no check
+    // in the design sees an edge while its state is still the random one
+    // of a gate-level start.
     fork
       forever begin
+        if ($realtime < CLOCK_START_NS)
+          #(CLOCK_START_NS);
         #(core_low_ns) core_clk = 1;
         #(core_high_ns) core_clk = 0;
       end
       forever begin
+        if ($realtime < CLOCK_START_NS)
+          #(CLOCK_START_NS);
         #(APB_HALF_NS) apb_clk = 1;
         #(APB_HALF_NS) apb_clk = 0;
       end
