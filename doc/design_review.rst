@@ -96,3 +96,8 @@ names in code type are testbench runs.
      - moderate
      - While two banks are FREE the lowest one is zero-filled, except when a first tile starts. The planner's copy of the role logic judges a first tile 6 cycles ahead, counting the zero banks that a last read or a fill gives back by then.
      - ``workload`` (multi-K layers after single-K layers, single-K layers at one result beat a cycle), assertion that a first tile finds a ZERO bank and a distinct FREE or ZERO bank
+   * - 16
+     - With test_mode at 1 a core reset pulse that covers a single core_clk edge resets the egress port registers but not yet the drain and the bands, which take the reset one cycle later. A stale result beat then leaves ahead of the next layer's results, and every later beat is shifted by one.
+     - moderate
+     - The Interface specification requires a core reset in test mode to cover at least two core_clk edges, which the synchronizer already guarantees in functional mode. The RTL is unchanged.
+     - ``test_mode`` (resets of two and three edges, results checked)

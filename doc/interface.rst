@@ -393,6 +393,18 @@ with no wait state. The APB side sees the core's ready level again two apb_clk
 cycles after the release, so a core-side access that starts earlier may end
 with apb_pslverr. Later core-side accesses complete through the handshake.
 
+9.3 Test mode
+-------------
+
+With test_mode at 1 the reset synchronizers are bypassed, and core_rst_n and
+apb_rst_n reset their domains directly. op_tready and desc_ready are high in
+the first core_clk cycle after core_rst_n rises. A core reset in test mode must
+be low across at least two rising edges of core_clk. The egress port registers
+take the reset one cycle earlier than the drain and the bands, so a pulse
+across a single edge can leave a stale result beat in front of the next
+layer's results. In functional mode the synchronizer always stretches the
+reset over at least two edges.
+
 10 Contention
 =============
 
