@@ -7,7 +7,7 @@ no part in it. They worked concrete cases through the plan and reported each
 fault that they could show with its failing case. Every fault was fixed in the
 design, and the fixes stand in the Specification and the Interface
 specification. Finding 14 came from a second reading of the plan, and
-finding 15 from the testbench's workload run.
+finding 15 from the testbench's workload run, and finding 16 from the test-mode run of the testbench.
 
 The findings are listed below with the run or check that covers each. Run
 names in code type are testbench runs.
