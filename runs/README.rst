@@ -1,0 +1,77 @@
+.. ----------------------------------------------------------------------------
+.. README.rst : layout and sign-off runs of the band and the top
+.. ----------------------------------------------------------------------------
+
+====
+Runs
+====
+
+The band and the top are laid out by the Makefile's stages (synthesis,
+floorplan, global placement, placement, clock tree, routing, GDS) and signed
+off by ``make signoff``, the band first. The tools that run each stage are
+listed in ``tools/README.rst``.
+
+1. Table of runs
+================
+
+Each row below is one run, named by the commit that it was made from. Flow
+figures come from the route stage's own extraction: setup at the slow
+corner, hold at the fast corner, both in ps. Sign-off rows give sign-off's
+worst setup and hold over all corners of the functional mode. Area is the
+placed standard-cell area without fill. DRC counts the router's markers for
+flow rows and the deck's for sign-off rows.
+
+============== ======= ===== ============== ====== === ===== ======== === ====== ==========================================
+Run            Commit  Level Reached        WNS    TNS Hold  Overflow DRC Area   Result
+============== ======= ===== ============== ====== === ===== ======== === ====== ==========================================
+band-route-1   4a72a39 band  GDS            +35.0  0   +11.9 0        0   3827   routed, `band-route-1`_
+band-signoff-1 4a72a39 band  full sign-off  +40.0  0   +11.6 0        0   3827   FAIL clocks: slew 66.5 ps, `band-1`_
+top-route-1    4a72a39 top   detailed route --     --  --    0        --  6659   DRT-0073 on 4,206 pins, `top-route-1`_
+band-signoff-2 402dff2 band  full sign-off  +39.1  0   +12.5 0        0   3812   FAIL bench list, structure
+top-route-2    e65a9b1 top   GDS            +29.4  0   +10.5 0        0   6666   band pins 37 ps late, `top-route-2`_
+top-signoff-1  e65a9b1 top   full sign-off  +32.2  0   +8.5  0        0   6403   FAIL shift resets, ports, `top-1`_
+band-signoff-3 eb0b5a3 band  full sign-off  +40.6  0   +10.3 0        0   3827   FAIL ir 0.69 %, gatesim, `band-3`_
+band-route-5   dc90a21 band  GDS            +38.8  0   +10.5 0        0   3878   routed
+top-route-5    dc90a21 top   GDS            +15.9  0   +15.3 0        0   6963   band pins within 10 ps
+band-signoff-4 dc90a21 band  full sign-off  +41.4  0   +11.6 0        0   3840   FAIL gatesim only, `band-4`_
+top-signoff-2  dc90a21 top   full sign-off  +18.5  0   +12.8 0        0   6700   FAIL slew, shift hold, ir, `top-2`_
+band-route-6   9e1313a band  GDS            +37.3  0   +12.9 0        0   3891   new RTL, not signed off
+top-route-6    9e1313a top   GDS            +52.1  0   +11.5 0        0   7107   flat: bands +7 ps, +8 ps
+============== ======= ===== ============== ====== === ===== ======== === ====== ==========================================
+
+.. _band-route-1: band-route-1.rst
+.. _band-1: band-1.rst
+.. _top-route-1: top-route-1.rst
+.. _top-1: top-1.rst
+.. _top-route-2: top-route-2.rst
+.. _band-3: band-3.rst
+.. _band-4: band-4.rst
+.. _top-2: top-2.rst
+
+2. Open items
+=============
+
+2.1 Band
+--------
+
+Every layout, timing, deck and drop check of the band passed in
+band-signoff-4. gatesim fails at 0 ns on the synthesized netlist as well as
+the routed one, at an assertion of the top's drain, which lies outside the
+layout. The RTL of the band changed after that run (mxu_bank_roles.sv), and
+the band of the final build (band-route-6) has had no sign-off of its own.
+
+2.2 Top
+-------
+
+top-signoff-2 failed on the scan enable slew, shift-mode hold across the
+clocks and the static drop. The first two are fixed in the final build and
+checked by top-timing-6 below; the drop is open (see `top-2`_). The
+top's levels check needs a band run that passes on the same GDS and RTL.
+
+2.3 Clocks across the levels
+----------------------------
+
+``make flat-timing`` times the top with the bands' routed netlists and
+parasitics. On the final build the bands' registers see core_clk 6.6 ps
+after the top's at the slow corner and 7.6 ps at the fast one, with 37.3 ps
+of setup and 9.8 ps of hold flat.
