@@ -37,6 +37,7 @@ band-signoff-4 dc90a21 band  full sign-off  +41.4  0   +11.6 0        0   3840  
 top-signoff-2  dc90a21 top   full sign-off  +18.5  0   +12.8 0        0   6700   FAIL slew, shift hold, ir, `top-2`_
 band-route-6   9e1313a band  GDS            +37.3  0   +12.9 0        0   3891   new RTL, not signed off
 top-route-6    9e1313a top   GDS            +52.1  0   +11.5 0        0   7107   flat: bands +7 ps, +8 ps
+top-timing-6   9e1313a top   timing group   +54.4  0   +9.2  --       --  --     PASS all 8 timing checks
 ============== ======= ===== ============== ====== === ===== ======== === ====== ==========================================
 
 .. _band-route-1: band-route-1.rst
@@ -64,8 +65,10 @@ the band of the final build (band-route-6) has had no sign-off of its own.
 -------
 
 top-signoff-2 failed on the scan enable slew, shift-mode hold across the
-clocks and the static drop. The first two are fixed in the final build and
-checked by top-timing-6 below; the drop is open (see `top-2`_). The
+clocks and the static drop. The first two are fixed in the final build:
+its timing group (``--only timing``, out in build/signoff/top-timing) passed
+every check, with 54.4 ps of setup, 9.2 ps of hold, 22.9 ps of skew and
+11.5 ps of port skew. The drop is open (see `top-2`_). The
 top's levels check needs a band run that passes on the same GDS and RTL.
 
 2.3 Clocks across the levels
