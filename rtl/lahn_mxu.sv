@@ -53,29 +53,27 @@ module lahn_mxu
   logic core_rst;
   logic apb_rst;
 
+  // The port units take the synchronizer output, so that a transfer in the
+  // first cycle after the release is kept. The units behind them are
+  // released one cycle later, as each band is, which keeps the first
+  // output's load small.
+  logic unit_rst;
+
   mxu_reset_sync u_core_reset_sync (
     .clk       (core_clk),
     .rst_in_n  (core_rst_n),
     .test_mode (test_mode),
-    .rst_out   (core_rst)
+    .rst_out   (core_rst),
+    .rst_late  (unit_rst)
   );
 
   mxu_reset_sync u_apb_reset_sync (
     .clk       (apb_clk),
     .rst_in_n  (apb_rst_n),
     .test_mode (test_mode),
-    .rst_out   (apb_rst)
+    .rst_out   (apb_rst),
+    .rst_late  ()
   );
-
-  // The port units take the synchronizer output, so that a transfer in the
-  // first cycle after the release is kept. The units behind them reset from
-  // this register one cycle later, as each band does, which keeps the
-  // synchronizer's own load small.
-  logic unit_rst;
-
-  always_ff @(posedge core_clk) begin
-    unit_rst <= core_rst;
-  end
 
   // ==========================================================================
   // Ingress and buffers
