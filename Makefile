@@ -195,11 +195,16 @@ equiv-band: $(BUILD)/band/gpl.odb
 # ----------------------------------------------------------------------------
 # The band's run comes first: the top's levels check reads its verdict. The
 # top runs even where the band fails, and each run writes its figures to
-# runs/signoff.csv.
+# runs/signoff.csv. The own checks follow: flat timing across the levels,
+# and the floorplan, utilization and SLVT rules on the routed DEFs.
 signoff: gds-band gds-top views-band
 	@status=0; \
 	signoff run signoff/band.toml --record || status=1; \
 	signoff run signoff/top.toml --record || status=1; \
+	$(MAKE) --no-print-directory flat-timing || status=1; \
+	$(MAKE) --no-print-directory -f checks/checks.mk CHECK_STAGE=final check-floorplan || status=1; \
+	$(MAKE) --no-print-directory -f checks/checks.mk CHECK_STAGE=final check-utilization || status=1; \
+	$(MAKE) --no-print-directory -f checks/checks.mk CHECK_STAGE=final check-slvt || status=1; \
 	exit $$status
 
 FORCE:
