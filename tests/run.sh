@@ -24,20 +24,22 @@ step() {
 }
 
 # Function, by level
-step band-function signoff run signoff/band.toml --only lock,design,bench,mutants
-step top-function  signoff run signoff/top.toml  --only lock,design,bench,mutants
+step band-function signoff run signoff/band.toml --only lock,design,bench,coverage,mutants
+step top-function  signoff run signoff/top.toml  --only lock,design,bench,coverage,mutants
 
 # Band through global placement, then equivalence with its RTL
 step band-global-place make gpl-band
 step band-equivalence  make equiv-band
 
-# Constraints before routing: the band's placed DEF, the top's netlist
+# Constraints before routing: the band's placed DEF, and the top's netlist
+# on the band's timing views
 step band-early signoff run signoff/band.toml --early build/band/gpl.def
+step band-views    make views-band
 step top-synthesis make synth-top
 step top-early     signoff run signoff/top.toml --early build/top/synth.v
 
 # Floorplan, utilization and SLVT rules of our own
-step floorplan-rules make -f checks/checks.mk CHECK_LEVELS=band CHECK_STAGE=gpl CHECK_NOT_REACHED=scan check-floorplan
+step floorplan-rules make -f checks/checks.mk CHECK_LEVELS=band CHECK_STAGE=gpl check-floorplan
 step utilization     make -f checks/checks.mk CHECK_STAGE=gpl check-utilization
 step slvt-share      make -f checks/checks.mk check-slvt-band
 step checks-selftest make -f checks/checks.mk check-selftest
