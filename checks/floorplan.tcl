@@ -40,7 +40,7 @@ if {$level eq "band"} {
     east  {res_*}
     west  {desc_* apb_* core_clk core_rst_n test_mode scan_en scan_in* scan_out*}
   }
-  set chain_count 9
+  set chain_count 13
 }
 set aspect_tolerance [check_env CHECK_ASPECT_TOLERANCE 0.10]
 set channel_max_um   [check_env CHECK_CHANNEL_MAX_UM 12.0]
@@ -725,10 +725,19 @@ if {$level eq "band"} {
     dict set domain_of $index core_clk
   }
 } else {
-  set own_chains {24 25 26 27 28 29 30 31 32}
+  # Band chains take scan_in[23:0]; the top's own core chains follow, and
+  # the highest scan_in bit is the APB chain.
+  set last_chain 0
+  foreach bterm [$block getBTerms] {
+    if {[regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> index] && $index > $last_chain} {
+      set last_chain $index
+    }
+  }
+  set own_chains {}
   set domain_of {}
-  foreach index $own_chains {
-    dict set domain_of $index [expr {$index == 32 ? "apb_clk" : "core_clk"}]
+  for {set index 24} {$index <= $last_chain} {incr index} {
+    lappend own_chains $index
+    dict set domain_of $index [expr {$index == $last_chain ? "apb_clk" : "core_clk"}]
   }
 }
 
