@@ -176,6 +176,7 @@ module mxu_band
   mxu_band_ctrl u_ctrl (
     .clk              (core_clk),
     .rst              (rst),
+    .check_rst        (core_rst),
     .tile_start       (tile_start_q),
     .first            (first_q),
     .last             (last_q),

@@ -6,6 +6,7 @@ module mxu_band_ctrl
 (
   input  logic             clk,
   input  logic             rst,
+  input  logic             check_rst,
 
   // Registered commands
   input  logic             tile_start,
@@ -54,6 +55,7 @@ module mxu_band_ctrl
   mxu_bank_roles u_roles (
     .clk          (clk),
     .rst          (rst),
+    .check_rst    (check_rst),
     .tile_start   (tile_start),
     .first        (first),
     .last         (last),
@@ -169,24 +171,24 @@ module mxu_band_ctrl
   // ==========================================================================
   for (genvar k = 0; k < 4; k++) begin : g_check
     a_one_access : assert property (
-      @(posedge clk) disable iff (rst)
+      @(posedge clk) disable iff (rst || check_rst)
       $onehot0({read_hit[k], write_hit[k], drain_hit[k], fill[k]})
     );
 
     a_zero_filled : assert property (
-      @(posedge clk) disable iff (rst)
+      @(posedge clk) disable iff (rst || check_rst)
       (read_hit[k] && read_zero) |-> !fill[k]
     );
   end
 
   a_write_has_read : assert property (
-    @(posedge clk) disable iff (rst)
+    @(posedge clk) disable iff (rst || check_rst)
     write_valid |-> $past(read_valid, PSUM_LATENCY) && (write_step == $past(read_step, PSUM_LATENCY))
   );
 
   // A reset between the read and its write cancels the write
   a_read_gets_write : assert property (
-    @(posedge clk) disable iff (rst)
+    @(posedge clk) disable iff (rst || check_rst)
     ($past(read_valid, PSUM_LATENCY) &&
      !$past(rst, 1) && !$past(rst, 2)  && !$past(rst, 3)  && !$past(rst, 4)  &&
      !$past(rst, 5) && !$past(rst, 6)  && !$past(rst, 7)  && !$past(rst, 8)  &&

@@ -9,6 +9,7 @@ module mxu_bank_roles
 (
   input  logic             clk,
   input  logic             rst,
+  input  logic             check_rst,
 
   // Commands, as on the band's ctl pins
   input  logic             tile_start,
@@ -417,13 +418,16 @@ module mxu_bank_roles
   // ==========================================================================
   // Checks
   // ==========================================================================
+  // The checks also stay off while check_rst is high. In the band it is the
+  // reset pin, because the reset register behind the pin starts from any
+  // value in a gate-level simulation.
   a_queue_room : assert property (
-    @(posedge clk) disable iff (rst)
+    @(posedge clk) disable iff (rst || check_rst)
     push |-> (queue_count_q != 2'(QUEUE_DEPTH)) || drain_end
   );
 
   a_first_banks : assert property (
-    @(posedge clk) disable iff (rst)
+    @(posedge clk) disable iff (rst || check_rst)
     (tile_start && first) |-> is_zero[zero_pick] && (is_zero[write_pick] || is_free[write_pick]) &&
                               (write_pick != zero_pick)
   );

@@ -491,6 +491,7 @@ module mxu_tile_planner
   ) u_roles (
     .clk          (clk),
     .rst          (rst),
+    .check_rst    (rst),
     .tile_start   (ctl_tile_start),
     .first        (ctl_first),
     .last         (ctl_last),
