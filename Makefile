@@ -14,7 +14,7 @@ FLOW_HOME ?= /opt/orfs/flow
 ASAP7     := $(FLOW_HOME)/platforms/asap7
 export FLOW_HOME
 
-.PHONY: all FORCE
+.PHONY: all FORCE readme-picture
 .PHONY: synth-band floorplan-band gpl-band place-band cts-band route-band gds-band views-band equiv-band early-band
 .PHONY: synth-top floorplan-top gpl-top place-top cts-top route-top gds-top early-top
 .PHONY: signoff signoff-band signoff-top
@@ -206,5 +206,12 @@ signoff: gds-band gds-top views-band
 	$(MAKE) --no-print-directory -f checks/checks.mk CHECK_STAGE=final check-utilization || status=1; \
 	$(MAKE) --no-print-directory -f checks/checks.mk CHECK_STAGE=final check-slvt || status=1; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# README picture
+# ----------------------------------------------------------------------------
+# The routed top's picture, scaled down for the README (ImageMagick).
+readme-picture: $(BUILD)/top/final.png
+	convert $< -resize 200x doc/top_layout.png
 
 FORCE:

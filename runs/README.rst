@@ -38,6 +38,8 @@ top-signoff-2  dc90a21 top   full sign-off  +18.5  0   +12.8 0        0   6700  
 band-route-6   9e1313a band  GDS            +37.3  0   +12.9 0        0   3891   new RTL, not signed off
 top-route-6    9e1313a top   GDS            +52.1  0   +11.5 0        0   7107   flat: bands +7 ps, +8 ps
 top-timing-6   9e1313a top   timing group   +54.4  0   +9.2  --       --  --     PASS all 8 timing checks
+band-signoff-5 8c203e5 band  full sign-off  +44.5  0   +12.9 0        0   3854   SIGNOFF PASS, `band-5`_
+top-signoff-3  8c203e5 top   full sign-off  +23.5  0   +11.6 0        0   6975   FAIL crossings, gatesim, ir 6.1 %, `top-3`_
 ============== ======= ===== ============== ====== === ===== ======== === ====== ==========================================
 
 .. _band-route-1: band-route-1.rst
@@ -48,6 +50,8 @@ top-timing-6   9e1313a top   timing group   +54.4  0   +9.2  --       --  --    
 .. _band-3: band-3.rst
 .. _band-4: band-4.rst
 .. _top-2: top-2.rst
+.. _band-5: band-5.rst
+.. _top-3: top-3.rst
 
 2. Open items
 =============
@@ -55,26 +59,18 @@ top-timing-6   9e1313a top   timing group   +54.4  0   +9.2  --       --  --    
 2.1 Band
 --------
 
-Every layout, timing, deck and drop check of the band passed in
-band-signoff-4. gatesim fails at 0 ns on the synthesized netlist as well as
-the routed one, at an assertion of the top's drain, which lies outside the
-layout. The RTL of the band changed after that run (mxu_bank_roles.sv), and
-the band of the final build (band-route-6) has had no sign-off of its own.
+The band is signed off (band-signoff-5, SIGNOFF PASS).
 
 2.2 Top
 -------
 
-top-signoff-2 failed on the scan enable slew, shift-mode hold across the
-clocks and the static drop. The first two are fixed in the final build:
-its timing group (``--only timing``, out in build/signoff/top-timing) passed
-every check, with 54.4 ps of setup, 9.2 ps of hold, 22.9 ps of skew and
-11.5 ps of port skew. The drop is open (see `top-2`_). The
-top's levels check needs a band run that passes on the same GDS and RTL.
+top-signoff-3 failed crossings, gatesim and the static drop. The first two
+have fixes in the RTL (commit cb49e97), and the drop is open (see `top-3`_).
+The open items and their figures stand in signoff/pending.
 
 2.3 Clocks across the levels
 ----------------------------
 
 ``make flat-timing`` times the top with the bands' routed netlists and
-parasitics. On the final build the bands' registers see core_clk 6.6 ps
-after the top's at the slow corner and 7.6 ps at the fast one, with 37.3 ps
-of setup and 9.8 ps of hold flat.
+parasitics. In the build of top-signoff-3 it gave 22.1 ps of setup and
+33.6 ps of hold at the slow corner, and 134.7 ps and 12.0 ps at the fast one.
