@@ -476,10 +476,19 @@ outline was corrected to a core of 166.48 x 420.39 um (about 1:2.5), which is
 one band wide plus a 10 um west channel and a 12 um east channel. The six banks
 stand at a pitch of 27.75 um, which leaves an 11 um channel west of each.
 
-The band and top outlines above come from estimates. They are corrected by the
-first synthesis count and frozen at RTL freeze. Floorplan, macro and pin
-placement, power grid and clock structure are scripts that find objects by
-query, and a check in CI holds the placed design to them.
+The outlines were first estimated and then corrected by the first synthesis
+count. They are frozen with the RTL at commit cb49e97, as listed below (um).
+Later RTL changes need a reason from a report, a review or a failing test.
+
+=====  ====================  ====================
+Level  Core                  Die
+=====  ====================  ====================
+band   142.344 x 71.28       144.504 x 73.44
+top    166.48 x 420.39       168.642 x 422.55
+=====  ====================  ====================
+
+Floorplan, macro and pin placement, power grid and clock structure are scripts
+that find objects by query, and a check in CI holds the placed design to them.
 
 8.4 Band port budgets
 ---------------------
