@@ -40,6 +40,8 @@ top-route-6    9e1313a top   GDS            +52.1  0   +11.5 0        0   7107  
 top-timing-6   9e1313a top   timing group   +54.4  0   +9.2  --       --  --     PASS all 8 timing checks
 band-signoff-5 8c203e5 band  full sign-off  +44.5  0   +12.9 0        0   3854   SIGNOFF PASS, `band-5`_
 top-signoff-3  8c203e5 top   full sign-off  +23.5  0   +11.6 0        0   6975   FAIL crossings, gatesim, ir 6.1 %, `top-3`_
+band-signoff-6 cb49e97 band  full sign-off  +44.5  0   +12.9 0        0   3854   SIGNOFF PASS (frozen RTL)
+top-signoff-4  cb49e97 top   all but drc    +12.3  0   +4.1  0        --  7079   ir open 6.1 %, all else PASS
 ============== ======= ===== ============== ====== === ===== ======== === ====== ==========================================
 
 .. _band-route-1: band-route-1.rst
@@ -59,14 +61,15 @@ top-signoff-3  8c203e5 top   full sign-off  +23.5  0   +11.6 0        0   6975  
 2.1 Band
 --------
 
-The band is signed off (band-signoff-5, SIGNOFF PASS).
+The band is signed off (band-signoff-5, and band-signoff-6 on the frozen RTL).
 
 2.2 Top
 -------
 
 top-signoff-3 failed crossings, gatesim and the static drop. The first two
-have fixes in the RTL (commit cb49e97), and the drop is open (see `top-3`_).
-The open items and their figures stand in signoff/pending.
+were fixed in the RTL (commit cb49e97) and passed in top-signoff-4, which ran
+every check but drc. The drop is open (see `top-3`_) and stands with its
+figure in signoff/pending.
 
 2.3 Clocks across the levels
 ----------------------------

@@ -1,0 +1,122 @@
+# lahn-mxu
+
+lahn-mxu is a precision-scalable INT8/INT4/INT2 matrix core for a data-center
+inference accelerator, in ASAP7 at 1.06 GHz. An 8x8 weight-stationary array of
+PEs, each with sixteen 2-bit bricks and a shift-add fusion tree, retires 1,024
+INT2, 256 INT4 or 64 INT8 multiply-accumulates per cycle. The array is cut into
+four identical two-row bands. The band (`mxu_band`, four fakeram7_128x64 psum
+banks) is a hardened partition placed four times in a vertical stack above the
+top level (`lahn_mxu`), which holds six fakeram_256x128 input and weight banks,
+the operand ingress, unpackers, weight loader, tile planner, drain, egress and
+APB registers. Operands arrive on a 256-bit AXI4-Stream port, results leave on
+another, layer descriptors arrive on a 128-bit valid/ready port, and registers
+are reached over APB.
+
+<img src="doc/top_layout.png" alt="Routed top: four bands above the six banks" width="160">
+
+The routed top, with the four band abstracts above the bank row (commit
+cb49e97, `make gds-top`, scaled by `make readme-picture`).
+
+## Status
+
+The band is signed off: `signoff run signoff/band.toml` gave SIGNOFF PASS on
+the routed band of the frozen RTL (band-signoff-6, commit cb49e97). The top is
+**not signed off**: its static IR drop misses the limit, and that item stands
+with its figure in `signoff/pending`. Every other check of the top passed in
+top-signoff-4 (commit cb49e97, all checks but drc, which passed in
+top-signoff-3 on the same floorplan). RTL freeze is declared at commit cb49e97
+(Block specification, section 8.3). The two ECOs are not started.
+
+## Targets and results
+
+Each figure names the run that made it and the commit it was made from. The
+runs are recorded in `runs/`.
+
+| Target | Limit | Band | Top | Run, commit |
+|---|---|---|---|---|
+| core_clk setup, SS 0.63 V 100 C | 943 ps, 28 ps uncertainty, 5% OCV | +44.5 ps | +12.3 ps | band-signoff-6, top-signoff-4, cb49e97 |
+| core_clk hold, FF | 8 ps uncertainty | +12.9 ps | +4.1 ps | band-signoff-6, top-signoff-4, cb49e97 |
+| Flat timing across the levels | as above | | +22.1 ps setup SS, +12.0 ps hold FF | `make flat-timing`, 8c203e5 |
+| apb_clk | 10 ns | n/a | met | top-signoff-4, cb49e97 |
+| Scan shift | 10 ns, both clocks | +4.66 ns setup | +0.73 ns setup | band-signoff-6, top-signoff-4, cb49e97 |
+| Port budgets | op 615 ps, res 425 ps, desc 380 ps, APB 5 ns | derived, Block specification 8.4 | met (sdc, slack) | top-signoff-4, cb49e97 |
+| Static IR drop | band 0.5%, top 2.5% of the 3% | 0.48% | **6.07% (open)** | band-signoff-6, top-signoff-4, cb49e97 |
+| SLVT share | at most 25% of cells | 9.0% | 7.3% | `checks/slvt.py` on the routed DEFs, 8c203e5 |
+| Band utilization | 46% | 44.3% | n/a | `checks/utilization.tcl`, 8c203e5 |
+| Outline | band 2:1 wide, top 1:2.6 tall | 1.97:1 | 1:2.51 | `checks/floorplan.tcl`, cb49e97 |
+| Channels | at most 12 um | n/a | 11.04 um | `checks/floorplan.tcl`, cb49e97 |
+| Scan chains | at most about 1,000 flip-flops | 6 of 793 | 12 of 797, APB 110 | `checks/floorplan.tcl`, cb49e97 |
+| Routing layers | band M1 to M6, top M1 to M7 | M2 to M6 | M2 to M7 | sign-off routing, cb49e97 |
+| INT2 MACs per cycle | 1,024 | 1,024 | 1,024 | bench `workload` in sign-off, cb49e97 |
+| INT8 MACs per cycle | 64 | 64 | 64 | bench `workload` in sign-off, cb49e97 |
+| Cells | about 24,000 a band, 14,000 top | 22,096 | 29,974 own, 118,155 in all | synthesis, `runs/synthesis-1.rst`, top-signoff-4 |
+
+The port budgets, derates, uncertainty, drivers and loads are held to the
+specification's limits by sign-off's sdc check. The static drop is analysed
+with the chip's feeds of the plan, on M9 at 35 um per rail, each a 10 um
+footprint (`signoff/top_power.toml`). Paths that touch the SRAM macros rest on
+their typical-only timing views, so those figures are estimates.
+
+The throughput figures are the block's own MACS and CYCLES counters read over
+APB: the MACs of each precision's tiles over the cycles from each tile's first
+streamed step to its last.
+
+Each layer of the `workload` run (commit 40c822f) is listed below with its sustained rate, the
+MACs over the cycles from its first operand beat to its last result beat. The
+layers overlap, so a layer that waits behind the previous one is limited by
+that queue and not by the array.
+
+| Layer | Shape | Rate (MACs/cycle) | Limit |
+|---|---|---|---|
+| 0 | INT2 M=256 K=256 N=32 | 827 of 1,024 | first fill of the input banks |
+| 1 | INT2 M=128 K=512 N=16 | 352 of 1,024 | ingress, inputs streamed again for each output tile |
+| 2 | INT8 M=128 K=32 N=32 | 53 of 64 | queued behind layer 1 |
+| 3 | INT8 M=128 K=8 N=64 | 20 of 64 | queued, single K tile per output tile |
+| 4 | INT4 M=200 K=96 N=16 | 72 of 256 | queued |
+| 5 | INT2 M=128 K=128 N=32 | 307 of 1,024 | queued |
+| 7 | INT2 M=128 K=256 N=8, split K | 355 of 1,024 | ingress, no input reuse at N = 8 |
+| 8 | INT8 M=256 K=16 N=16 | 45 of 64 | queued |
+
+## Building and testing
+
+The test command, which CI runs, is
+
+    bash tests/run.sh
+
+It runs the function checks of both levels (`signoff run --only
+lock,design,bench,coverage,mutants`), the band through global placement, the
+equivalence of that netlist with the RTL, `signoff run --early` on the band's
+placed DEF and the top's netlist, and the project's own floorplan,
+utilization and SLVT rules, and closes with a line 'N passed, N failed'.
+
+`make signoff` rebuilds both levels from the RTL to GDS, runs the full
+sign-off of the band and then of the top, then flat timing across the levels
+and the own rules on the routed DEFs. Two own scripts run outside it:
+`tools/four_state.sh`, a four-state simulation that checks no control output is
+unknown after either reset (it passes), and `checks/scan_shift.sh`, which
+shifts a pattern through every chain of the routed netlists. The scan shift
+passes on the band's six chains; at the top it has not finished yet, because
+the simulator's build of the flat top did not end in the time given to it. The stages (`make synth-band`,
+`place-band`, `route-band`, `gds-band`, `views-band` and the same for the top)
+each keep their database in `build/LEVEL/` and are redone only when the
+content of their inputs changes.
+
+The project needs the sign-off command `signoff`, which judges every level,
+and the synthesis, layout, simulation and equivalence tools listed with their
+versions and steps in `tools/README.rst`. OpenROAD, KLayout, Verilator and the
+ASAP7 platform of OpenROAD-flow-scripts are used where they stand on the
+machine.
+
+## Repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/`, `sim/` | SystemVerilog RTL, one module per file, and the macro simulation models |
+| `model/`, `tb/` | reference model and self-checking top-level testbench |
+| `constraints/` | SDC by level and mode |
+| `flow/` | Tcl layout flow: `lib/` by stage, `band/` and `top/` by block |
+| `checks/` | the project's own floorplan, utilization and SLVT rules |
+| `signoff/`, `design.json`, `designs/` | sign-off configurations and design descriptions |
+| `doc/` | specification, interface specification, design review, integration notes |
+| `runs/` | run table and records |
+| `tools/` | tool commands, synthesis script, log excerpts and tool versions |
