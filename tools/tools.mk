@@ -9,4 +9,4 @@ EQUIVALENCE  := eqcheck
 SIMULATOR    := poppy
 PICTURE      := openroad -no_init -no_splash -exit
 LOG_CHECK    := tools/check_log.sh
-EQCHECK_RUN  := tools/eqcheck.sh
+EQUIV_RUN    := tools/eqcheck.sh
