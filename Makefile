@@ -188,7 +188,7 @@ flat-timing: $(BUILD)/band/final.odb $(BUILD)/top/final.odb
 # Equivalence of the band's last CI netlist with its RTL
 # ----------------------------------------------------------------------------
 equiv-band: $(BUILD)/band/gpl.odb
-	$(call timed,band,equiv,$(EQCHECK_RUN) band $(band_module) "$(band_rtl)" "$(band_libs)" $(BUILD)/band/gpl.v)
+	$(call timed,band,equiv,$(EQUIV_RUN) band $(band_module) "$(band_rtl)" "$(band_libs)" $(BUILD)/band/gpl.v)
 
 # ----------------------------------------------------------------------------
 # Sign-off of both levels
