@@ -118,11 +118,17 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
 # ----------------------------------------------------------------------------
 # Rails on M1 and M2 and straps on M5 and M6 where the top's own cells
 # stand; M7 straps cross the bands' M6 supply pins; an M8 and M9 mesh over
-# the whole die carries the feeds. The bank row gets straps at half pitch.
+# the whole die carries the feeds. The bank row gets M5 straps at half pitch.
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Each M9 strap lies under one column of the chip's connections, which
+# alternate VSS and VDD every half feed pitch. M8 runs at a quarter pitch.
+set feed_x [feed_origin $die_width]
+set feed_y [feed_origin $die_height]
+set mesh_width 2.0
 
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -130,8 +136,10 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.0   -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.0   -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -pitch [expr {$feed_pitch / 4}] \
+    -spacing [expr {$feed_pitch / 8 - $mesh_width}] -offset [expr {$feed_y - $mesh_width / 2}]
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -pitch $feed_pitch \
+    -spacing [expr {$feed_pitch / 2 - $mesh_width}] -offset [expr {$feed_x - $mesh_width / 2}]
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -140,9 +148,15 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
+# The drop analysis draws each band's current from the middle of every
+# M6 supply pin, so a VSS and VDD strap pair straddles the band's centre
+# line, their edges 64 nm to each side. The macro grid's offset places the
+# first strap's centre. The other straps follow at 5.4 um.
+set band_width  [microns [$band_master getWidth]]
+set band_strap_offset [expr {fmod($band_width / 2 - 0.064 - 0.272, 5.4)}]
 define_pdn_grid -name bands -voltage_domains CORE -macro -cells mxu_band \
     -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
-add_pdn_stripe -grid bands -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid bands -layer M7 -width 0.544 -spacing 0.128 -pitch 5.4 -offset $band_strap_offset
 add_pdn_connect -grid bands -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid bands -layers {M7 M8}
 

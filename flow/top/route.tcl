@@ -70,16 +70,18 @@ proc after_detailed_route {} {
 # ----------------------------------------------------------------------------
 # Feeds for the drop analysis
 # ----------------------------------------------------------------------------
-# The chip feeds the grid on the M9 straps at 35 um per rail, VSS half a
-# pitch from VDD in both directions. Each feed is a 10 um footprint: five
-# points along the nearest strap of its net. The list goes to the sign-off
+# Each feed's footprint is given as points 2.5 um apart along every M9
+# strap of its net under the footprint. The list goes to the sign-off
 # configuration's [power] table.
 proc after_final {} {
     set block [ord::get_db_block]
     set die [$block getDieArea]
+    set width  [microns [$die xMax]]
+    set height [microns [$die yMax]]
+    set half   [expr {$::feed_footprint / 2}]
     set out [open $::build/power_sources.toml w]
     puts $out "\[power\]"
-    foreach net {VDD VSS} offset {17.5 35.0} {
+    foreach net {VSS VDD} shift [list 0 [expr {$::feed_pitch / 2}]] {
         set straps {}
         foreach swire [[$block findNet $net] getSWires] {
             foreach box [$swire getWires] {
@@ -90,17 +92,20 @@ proc after_final {} {
             }
         }
         set points {}
-        for {set y $offset} {$y < [microns [$die yMax]] - 5} {set y [expr {$y + 35}]} {
-            for {set x $offset} {$x < [microns [$die xMax]]} {set x [expr {$x + 35}]} {
-                set nearest [lindex [lsort -real -index 0 [lmap strap $straps {
-                    list [expr {abs([lindex $strap 0] - $x)}] {*}$strap }]] 0]
-                lassign $nearest distance strap_x low high
-                for {set step -2} {$step <= 2} {incr step} {
-                    set point_y [expr {min(max($y + 2.5 * $step, $low), $high)}]
-                    lappend points [format {["M9", %.3f, %.3f]} $strap_x $point_y]
+        for {set y [expr {[feed_origin $height] + $shift}]} {$y + $half <= $height} {set y [expr {$y + $::feed_pitch}]} {
+            for {set x [expr {[feed_origin $width] + $shift}]} {$x + $half <= $width} {set x [expr {$x + $::feed_pitch}]} {
+                foreach strap $straps {
+                    lassign $strap strap_x low high
+                    if {abs($strap_x - $x) > $half} continue
+                    for {set step -2} {$step <= 2} {incr step} {
+                        set point_y [expr {$y + 2.5 * $step}]
+                        if {$point_y < $low || $point_y > $high} continue
+                        lappend points [format {["M9", %.3f, %.3f]} $strap_x $point_y]
+                    }
                 }
             }
         }
+        if {![llength $points]} { error "no feed lies on an M9 strap of $net" }
         puts $out "sources.$net = \[\n    [join $points ",\n    "],\n\]"
     }
     close $out

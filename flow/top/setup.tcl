@@ -39,6 +39,20 @@ set signal_layers M2-M7
 set clock_layers  M4-M7
 
 # ----------------------------------------------------------------------------
+# Chip feeds
+# ----------------------------------------------------------------------------
+# The chip joins the M9 straps at a 35 um pitch per rail, VSS half a pitch
+# from VDD in x and y. Each joint is a 10 um square footprint, and the
+# pattern is centred on the die with every footprint inside it.
+set feed_pitch     35.0
+set feed_footprint 10.0
+
+proc feed_origin {extent} {
+    set steps [expr {floor(($extent - $::feed_footprint) / ($::feed_pitch / 2))}]
+    expr {($extent - $steps * $::feed_pitch / 2) / 2}
+}
+
+# ----------------------------------------------------------------------------
 # Macros and keep-outs
 # ----------------------------------------------------------------------------
 set macro_halo       1.08
