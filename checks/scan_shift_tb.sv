@@ -10,15 +10,16 @@ module scan_shift_tb;
 `else
   localparam int CHAINS = 6;
 `endif
-  localparam int CYCLES = 2048;
-  localparam int WINDOW = 512;
+  localparam int WINDOW = 256;
+  localparam int SLACK  = 256;
 
   logic               clk = 1'b0;
   logic [CHAINS-1:0]  scan_in = '0;
   logic [CHAINS-1:0]  scan_out;
-  logic [CHAINS-1:0]  sent [CYCLES];
-  logic [CHAINS-1:0]  seen [CYCLES];
+  logic [CHAINS-1:0]  sent [];
+  logic [CHAINS-1:0]  seen [];
   int                 expected [CHAINS];
+  int                 cycles;
   int                 failures = 0;
 
   always #5 clk = ~clk;
@@ -89,21 +90,26 @@ module scan_shift_tb;
   );
 `endif
 
-  // Expected lengths
-  initial begin
-    string path;
-    if (!$value$plusargs("lengths=%s", path)) $fatal(1, "no +lengths file");
-    $readmemh(path, expected);
-  end
-
   // Stimulus and capture
   // Each chain gets its own 32-bit LFSR. Sampling and driving both happen at
   // the falling edge, so a chain of N flops returns its input N samples later.
+  // The run lasts SLACK samples beyond the longest expected chain, so that a
+  // chain somewhat too long is still measured.
   initial begin : shift
+    string       path;
+    int          longest = 0;
     logic [31:0] lfsr [CHAINS];
+
+    if (!$value$plusargs("lengths=%s", path)) $fatal(1, "no +lengths file");
+    $readmemh(path, expected);
+    for (int c = 0; c < CHAINS; c++) if (expected[c] > longest) longest = expected[c];
+    cycles = longest + SLACK + WINDOW;
+    sent   = new[cycles];
+    seen   = new[cycles];
+
     for (int c = 0; c < CHAINS; c++) lfsr[c] = 32'h1234_5678 ^ (32'h9E37_79B9 * (c + 1));
 
-    for (int t = 0; t < CYCLES; t++) begin
+    for (int t = 0; t < cycles; t++) begin
       @(negedge clk);
       seen[t] = scan_out;
       for (int c = 0; c < CHAINS; c++) begin
@@ -119,15 +125,15 @@ module scan_shift_tb;
 
   // Delay and polarity search
   // The last WINDOW samples are matched against the input at every delay up
-  // to CYCLES - WINDOW, either polarity. An X never matches.
+  // to cycles - WINDOW, either polarity. An X never matches.
   task automatic check_chains();
     for (int c = 0; c < CHAINS; c++) begin
       int  length = -1;
       bit  inverted = 0;
-      for (int d = 1; d <= CYCLES - WINDOW && length < 0; d++) begin
+      for (int d = 1; d <= cycles - WINDOW && length < 0; d++) begin
         for (int p = 0; p < 2 && length < 0; p++) begin
           bit match = 1;
-          for (int t = CYCLES - WINDOW; t < CYCLES && match; t++) begin
+          for (int t = cycles - WINDOW; t < cycles && match; t++) begin
             if (seen[t][c] !== (sent[t-d][c] ^ p[0])) match = 0;
           end
           if (match) begin
@@ -159,19 +165,21 @@ endmodule
 // Every flop of the netlist copies is mapped to a wrapper of its kit model.
 // The clock tree has no delay in simulation, so a flop whose clock passes
 // more buffers would take its neighbour's new value in the same step. The
-// 10 ps on QN keeps every capture ahead of the launch.
+// wrapper passes QN on with a nonblocking assignment, which puts every
+// capture of an edge ahead of every launch. A delay would do the same, but
+// the simulator cannot compile a band with delays into a separate library.
 `define DELAYED_SCAN_FLOP(CELL) \
-  module delayed_``CELL (output wire QN, input wire D, SE, SI, CLK); \
+  module delayed_``CELL (output logic QN, input wire D, SE, SI, CLK); \
     wire cell_qn; \
     CELL``_ASAP7_75t_R u_cell (.QN(cell_qn), .D(D), .SE(SE), .SI(SI), .CLK(CLK)); \
-    assign #0.01 QN = cell_qn; \
+    always @(cell_qn) QN <= cell_qn; \
   endmodule
 
 `define DELAYED_FLOP(CELL) \
-  module delayed_``CELL (output wire QN, input wire D, CLK); \
+  module delayed_``CELL (output logic QN, input wire D, CLK); \
     wire cell_qn; \
     CELL``_ASAP7_75t_R u_cell (.QN(cell_qn), .D(D), .CLK(CLK)); \
-    assign #0.01 QN = cell_qn; \
+    always @(cell_qn) QN <= cell_qn; \
   endmodule
 
 `DELAYED_SCAN_FLOP(SDFHx1)
@@ -182,17 +190,17 @@ endmodule
 `DELAYED_FLOP(DFFHQNx3)
 
 module delayed_DFFASRHQNx1 (
-  output wire QN,
-  input  wire D,
-  input  wire RESETN,
-  input  wire SETN,
-  input  wire CLK
+  output logic QN,
+  input  wire  D,
+  input  wire  RESETN,
+  input  wire  SETN,
+  input  wire  CLK
 );
 
   wire cell_qn;
 
   DFFASRHQNx1_ASAP7_75t_R u_cell (.QN(cell_qn), .D(D), .RESETN(RESETN), .SETN(SETN), .CLK(CLK));
 
-  assign #0.01 QN = cell_qn;
+  always @(cell_qn) QN <= cell_qn;
 
 endmodule
