@@ -181,8 +181,9 @@ views-band: $(band_views)
 flat-timing: $(BUILD)/band/final.odb $(BUILD)/top/final.odb
 	$(call timed,band,spef,$(band_env) $(LAYOUT) flow/lib/spef.tcl)
 	$(call timed,top,spef,$(top_env) $(LAYOUT) flow/lib/spef.tcl)
-	$(call timed,top,flat,$(top_env) $(LAYOUT) flow/lib/flat.tcl)
-	@cat $(BUILD)/top/flat_slack.rpt $(BUILD)/top/flat_clock.rpt
+	$(call timed,top,flat_func,$(top_env) FLAT_MODE=func $(LAYOUT) flow/lib/flat.tcl)
+	$(call timed,top,flat_shift,$(top_env) FLAT_MODE=shift $(LAYOUT) flow/lib/flat.tcl)
+	@cat $(BUILD)/top/flat_slack_func.rpt $(BUILD)/top/flat_clock.rpt $(BUILD)/top/flat_slack_shift.rpt
 
 # ----------------------------------------------------------------------------
 # Equivalence of the band's last CI netlist with its RTL

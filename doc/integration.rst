@@ -79,11 +79,22 @@ shifts.
 =======
 
 The chip must connect its grid to the block's M9 straps at a pitch of 35 um or
-less for each rail (VDD and VSS). The block's IR analysis models each
-connection as its footprint at that pitch. The block keeps its static IR drop
-within 3% per rail from these connections, shared as 0.5% inside each band and
-2.5% in the top. The drop of the chip's grid above the connections is outside
-this budget.
+less for each rail (VDD and VSS). The block's M9 straps are laid for the
+pattern in the table below, and the block's IR analysis models each connection
+as a 10 um square footprint at these places. The block keeps its static IR
+drop within 3% per rail from these connections, shared as 0.5% inside each
+band and 2.5% in the top. The drop of the chip's grid above the connections is
+outside this budget.
+
+The connection pattern is given by the following table, in um from the
+block's lower left corner.
+
+======  ==============  ==============  =====
+Rail    First x         First y         Pitch
+======  ==============  ==============  =====
+VSS     5.571           10.025          35.0
+VDD     23.071          27.525          35.0
+======  ==============  ==============  =====
 
 The SRAM macros draw 96 mW in the analysis. At most 25% of each level's cells
 are SLVT, to keep within the chip's leakage budget.

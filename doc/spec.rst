@@ -522,6 +522,22 @@ on M8 and M9. The top is fed at the chip's grid connections on the M9 straps,
 at 35 um per rail, and each connection is modelled as its footprint, not as a
 point.
 
+The top's layers are sized as given in the following table. Every M9 strap
+lies under one column of connections, and the M8 straps of its rail cross it
+every 8.75 um, so a connection's current runs only a few micrometres along the
+thin M9. The drop analysis draws a band's current from the
+middle of each of its M6 supply pins, so a VSS and VDD pair of M7 straps
+straddles each band's centre line.
+
+=====  ==========  ====================  ===========================================
+Layer  Width (um)  Pitch per rail (um)   Placement
+=====  ==========  ====================  ===========================================
+M7     0.544       5.4 over the bands,   a pair 64 nm to each side of a band's
+                   10.8 elsewhere        centre line
+M8     2.0         8.75                  a quarter of the feed pitch
+M9     2.0         35.0                  under each column of connections
+=====  ==========  ====================  ===========================================
+
 The static IR limit of 3% per rail is shared between the levels, because their
 drops add. The band gets 0.5% from its pins, and the top gets 2.5% from its
 feeds to the band pins and its own cells. The band's own drop is expected well

@@ -42,6 +42,10 @@ band-signoff-5 8c203e5 band  full sign-off  +44.5  0   +12.9 0        0   3854  
 top-signoff-3  8c203e5 top   full sign-off  +23.5  0   +11.6 0        0   6975   FAIL crossings, gatesim, ir 6.1 %, `top-3`_
 band-signoff-6 cb49e97 band  full sign-off  +44.5  0   +12.9 0        0   3854   SIGNOFF PASS (frozen RTL)
 top-signoff-4  cb49e97 top   all but drc    +12.3  0   +4.1  0        --  7079   ir open 6.1 %, all else PASS
+top-route-7    9a1ba5f top   GDS            +14.4  0   +10.1 0        0   6896   grid matched to the feeds
+top-signoff-5  9a1ba5f top   full sign-off  +22.8  0   +10.7 0        0   6898   FAIL stale pending row only, `top-5`_
+top-signoff-6  eec0179 top   full sign-off  +22.8  0   +10.7 0        0   6898   SIGNOFF PASS, `top-5`_
+top-timing-7   eec0179 top   flat timing    +21.7  0   +10.1 --       --  --     shift +722.8, +10.1
 ============== ======= ===== ============== ====== === ===== ======== === ====== ==========================================
 
 .. _band-route-1: band-route-1.rst
@@ -54,6 +58,7 @@ top-signoff-4  cb49e97 top   all but drc    +12.3  0   +4.1  0        --  7079  
 .. _top-2: top-2.rst
 .. _band-5: band-5.rst
 .. _top-3: top-3.rst
+.. _top-5: top-5.rst
 
 2. Open items
 =============
@@ -66,14 +71,15 @@ The band is signed off (band-signoff-5, and band-signoff-6 on the frozen RTL).
 2.2 Top
 -------
 
-top-signoff-3 failed crossings, gatesim and the static drop. The first two
-were fixed in the RTL (commit cb49e97) and passed in top-signoff-4, which ran
-every check but drc. The drop is open (see `top-3`_) and stands with its
-figure in signoff/pending.
+The top is signed off (top-signoff-6). The static drop, open since
+top-signoff-3, was cured by matching the M8 and M9 mesh to the chip's feeds
+and by M7 straps that straddle each band's centre line (see `top-5`_).
 
 2.3 Clocks across the levels
 ----------------------------
 
 ``make flat-timing`` times the top with the bands' routed netlists and
-parasitics. In the build of top-signoff-3 it gave 22.1 ps of setup and
-33.6 ps of hold at the slow corner, and 134.7 ps and 12.0 ps at the fast one.
+parasitics, in the functional and the shift mode. In the build of
+top-signoff-6 it gave 21.7 ps of setup at the slow corner and 10.1 ps of hold
+at the fast one in the functional mode, and 722.8 ps and 10.1 ps in the shift
+mode. The top's own sign-off read 22.8 ps and 10.7 ps in the functional mode.

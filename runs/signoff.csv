@@ -17,16 +17,16 @@ band,wire_length_um,164546
 top,bench_cycles,11442
 top,bench_int2_macs_per_cycle,1024
 top,bench_int8_macs_per_cycle,64
-top,cell_area_um2,7079
+top,cell_area_um2,6897.71
 top,core_area_um2,69987.4
 top,die_area_um2,71259.7
 top,excepted_endpoints,184
 top,exceptions,16
-top,hold_slack_ns,0.004066
+top,hold_slack_ns,0.010687
 top,max_delays_ns,5.943
 top,period_ns,0.943
-top,power_mw,231.425
-top,setup_slack_ns,0.012265
+top,power_mw,231.139
+top,setup_slack_ns,0.022758
 top,synth_cells,29785
 top,timed_endpoints,45628
-top,wire_length_um,485442
+top,wire_length_um,446843

@@ -36,14 +36,18 @@ foreach instance {u_band_0 u_band_1 u_band_2 u_band_3} {
     read_spef -path $instance $band/final.spef
 }
 
+# One mode a session, named by FLAT_MODE; the clock arrivals are reported
+# in the functional mode only
+set mode $::env(FLAT_MODE)
 set ::clock_tree_built 1
-read_sdc constraints/top_func.sdc
+read_sdc constraints/top_$mode.sdc
 set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
-report_corner_slack $build/flat_slack.rpt $scenes
+report_corner_slack $build/flat_slack_$mode.rpt $scenes
+if {$mode ne "func"} exit
 
 # Mean arrival of core_clk at each level's registers, banks left out
 set head "(core_clk ^) r "

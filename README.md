@@ -15,17 +15,16 @@ are reached over APB.
 <img src="doc/top_layout.png" alt="Routed top: four bands above the six banks" width="160">
 
 The routed top, with the four band abstracts above the bank row (commit
-cb49e97, `make gds-top`, scaled by `make readme-picture`).
+9a1ba5f, `make gds-top`, scaled by `make readme-picture`).
 
 ## Status
 
-The band is signed off: `signoff run signoff/band.toml` gave SIGNOFF PASS on
-the routed band of the frozen RTL (band-signoff-6, commit cb49e97). The top is
-**not signed off**: its static IR drop misses the limit, and that item stands
-with its figure in `signoff/pending`. Every other check of the top passed in
-top-signoff-4 (commit cb49e97, all checks but drc, which passed in
-top-signoff-3 on the same floorplan). RTL freeze is declared at commit cb49e97
-(Block specification, section 8.3). The two ECOs are not started.
+Both levels are signed off. `signoff run signoff/band.toml` gave SIGNOFF PASS
+on the routed band of the frozen RTL (band-signoff-6, commit cb49e97), and
+`signoff run signoff/top.toml` gave SIGNOFF PASS on the routed top built on
+that band (top-signoff-6, commit eec0179). Nothing stands on a pending list.
+RTL freeze is declared at commit cb49e97 (Block specification, section 8.3).
+The two ECOs are not started.
 
 ## Targets and results
 
@@ -34,27 +33,28 @@ runs are recorded in `runs/`.
 
 | Target | Limit | Band | Top | Run, commit |
 |---|---|---|---|---|
-| core_clk setup, SS 0.63 V 100 C | 943 ps, 28 ps uncertainty, 5% OCV | +44.5 ps | +12.3 ps | band-signoff-6, top-signoff-4, cb49e97 |
-| core_clk hold, FF | 8 ps uncertainty | +12.9 ps | +4.1 ps | band-signoff-6, top-signoff-4, cb49e97 |
-| Flat timing across the levels | as above | | +22.1 ps setup SS, +12.0 ps hold FF | `make flat-timing`, 8c203e5 |
-| apb_clk | 10 ns | n/a | met | top-signoff-4, cb49e97 |
+| core_clk setup, SS 0.63 V 100 C | 943 ps, 28 ps uncertainty, 5% OCV | +44.5 ps | +22.8 ps | band-signoff-6 (cb49e97), top-signoff-6 (eec0179) |
+| core_clk hold, FF | 8 ps uncertainty | +12.9 ps | +10.7 ps | band-signoff-6 (cb49e97), top-signoff-6 (eec0179) |
+| Flat timing across the levels | as above | | func: +21.7 ps setup SS, +10.1 ps hold FF; shift: +722.8 ps setup SS, +10.1 ps hold FF | `make flat-timing`, eec0179 |
+| apb_clk | 10 ns | n/a | met | top-signoff-6, eec0179 |
 | Scan shift | 10 ns, both clocks | +4.66 ns setup | +0.73 ns setup | band-signoff-6, top-signoff-4, cb49e97 |
-| Port budgets | op 615 ps, res 425 ps, desc 380 ps, APB 5 ns | derived, Block specification 8.4 | met (sdc, slack) | top-signoff-4, cb49e97 |
-| Static IR drop | band 0.5%, top 2.5% of the 3% | 0.48% | **6.07% (open)** | band-signoff-6, top-signoff-4, cb49e97 |
-| SLVT share | at most 25% of cells | 9.0% | 7.3% | `checks/slvt.py` on the routed DEFs, 8c203e5 |
-| Band utilization | 46% | 44.3% | n/a | `checks/utilization.tcl`, 8c203e5 |
-| Outline | band 2:1 wide, top 1:2.6 tall | 1.97:1 | 1:2.51 | `checks/floorplan.tcl`, cb49e97 |
-| Channels | at most 12 um | n/a | 11.04 um | `checks/floorplan.tcl`, cb49e97 |
-| Scan chains | at most about 1,000 flip-flops | 6 of 793 | 12 of 797, APB 110 | `checks/floorplan.tcl`, cb49e97 |
-| Routing layers | band M1 to M6, top M1 to M7 | M2 to M6 | M2 to M7 | sign-off routing, cb49e97 |
-| INT2 MACs per cycle | 1,024 | 1,024 | 1,024 | bench `workload` in sign-off, cb49e97 |
-| INT8 MACs per cycle | 64 | 64 | 64 | bench `workload` in sign-off, cb49e97 |
-| Cells | about 24,000 a band, 14,000 top | 22,096 | 29,974 own, 118,155 in all | synthesis, `runs/synthesis-1.rst`, top-signoff-4 |
+| Port budgets | op 615 ps, res 425 ps, desc 380 ps, APB 5 ns | derived, Block specification 8.4 | met (sdc, slack) | top-signoff-6, eec0179 |
+| Static IR drop | band 0.5%, top 2.5% of the 3% | 0.48% | 1.63% VSS, 1.58% VDD | band-signoff-6 (cb49e97), top-signoff-6 (eec0179) |
+| SLVT share | at most 25% of cells | 9.0% | 7.2% | `checks/slvt.py` on the routed DEFs, eec0179 |
+| Band utilization | 46% | 44.3% | n/a | `checks/utilization.tcl`, eec0179 |
+| Outline | band 2:1 wide, top 1:2.6 tall | 1.97:1 | 1:2.51 | `checks/floorplan.tcl`, eec0179 |
+| Channels | at most 12 um | n/a | 11.04 um | `checks/floorplan.tcl`, eec0179 |
+| Scan chains | at most about 1,000 flip-flops | 6 of 793 | 12 of 797, APB 110 | `checks/floorplan.tcl`, eec0179 |
+| Scan shift simulation | every chain shifts | 6 of 6 pass | 37 of 37 pass | `checks/scan_shift.sh`, eec0179 |
+| Routing layers | band M1 to M6, top M1 to M7 | M2 to M6 | M2 to M7 | sign-off routing, band-signoff-6, top-signoff-6 |
+| INT2 MACs per cycle | 1,024 | 1,024 | 1,024 | bench `workload` in sign-off, top-signoff-6, eec0179 |
+| INT8 MACs per cycle | 64 | 64 | 64 | bench `workload` in sign-off, top-signoff-6, eec0179 |
+| Cells | about 24,000 a band, 14,000 top | 22,096 | 29,974 own, 118,155 in all | synthesis, `runs/synthesis-1.rst`, top-signoff-6 |
 
 The port budgets, derates, uncertainty, drivers and loads are held to the
 specification's limits by sign-off's sdc check. The static drop is analysed
 with the chip's feeds of the plan, on M9 at 35 um per rail, each a 10 um
-footprint (`signoff/top_power.toml`). Paths that touch the SRAM macros rest on
+square footprint (`signoff/top_power.toml`, Integration notes, section 5). Paths that touch the SRAM macros rest on
 their typical-only timing views, so those figures are estimates.
 
 The throughput figures are the block's own MACS and CYCLES counters read over
@@ -94,9 +94,9 @@ sign-off of the band and then of the top, then flat timing across the levels
 and the own rules on the routed DEFs. Two own scripts run outside it:
 `tools/four_state.sh`, a four-state simulation that checks no control output is
 unknown after either reset (it passes), and `checks/scan_shift.sh`, which
-shifts a pattern through every chain of the routed netlists. The scan shift
-passes on the band's six chains; at the top it has not finished yet, because
-the simulator's build of the flat top did not end in the time given to it. The stages (`make synth-band`,
+shifts a pattern through every chain of the routed netlists (it passes on the
+band's 6 chains and the top's 37, and fails on a chain broken with
+`--break N`). The stages (`make synth-band`,
 `place-band`, `route-band`, `gds-band`, `views-band` and the same for the top)
 each keep their database in `build/LEVEL/` and are redone only when the
 content of their inputs changes.
