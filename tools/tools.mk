@@ -10,3 +10,4 @@ SIMULATOR    := poppy
 PICTURE      := openroad -no_init -no_splash -exit
 LOG_CHECK    := tools/check_log.sh
 EQUIV_RUN    := tools/eqcheck.sh
+FOUR_STATE   := tools/four_state.sh
