@@ -197,7 +197,8 @@ equiv-band: $(BUILD)/band/gpl.odb
 # The band's run comes first: the top's levels check reads its verdict. The
 # top runs even where the band fails, and each run writes its figures to
 # runs/signoff.csv. The own checks follow: flat timing across the levels,
-# and the floorplan, utilization and SLVT rules on the routed DEFs.
+# the floorplan, utilization and SLVT rules on the routed DEFs, the scan
+# shift through every routed chain and the four-state reset simulation.
 signoff: gds-band gds-top views-band
 	@status=0; \
 	signoff run signoff/band.toml --record || status=1; \
@@ -206,6 +207,8 @@ signoff: gds-band gds-top views-band
 	$(MAKE) --no-print-directory -f checks/checks.mk CHECK_STAGE=final check-floorplan || status=1; \
 	$(MAKE) --no-print-directory -f checks/checks.mk CHECK_STAGE=final check-utilization || status=1; \
 	$(MAKE) --no-print-directory -f checks/checks.mk CHECK_STAGE=final check-slvt || status=1; \
+	checks/scan_shift.sh || status=1; \
+	$(FOUR_STATE) || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------

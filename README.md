@@ -91,12 +91,12 @@ utilization and SLVT rules, and closes with a line 'N passed, N failed'.
 
 `make signoff` rebuilds both levels from the RTL to GDS, runs the full
 sign-off of the band and then of the top, then flat timing across the levels
-and the own rules on the routed DEFs. Two own scripts run outside it:
-`tools/four_state.sh`, a four-state simulation that checks no control output is
-unknown after either reset (it passes), and `checks/scan_shift.sh`, which
-shifts a pattern through every chain of the routed netlists (it passes on the
-band's 6 chains and the top's 37, and fails on a chain broken with
-`--break N`). The stages (`make synth-band`,
+and the own rules on the routed DEFs, then two more own scripts:
+`checks/scan_shift.sh`, which shifts a pattern through every chain of the
+routed netlists (it passes on the band's 6 chains and the top's 37, and fails
+on a chain broken with `--break N`), and `tools/four_state.sh`, a four-state
+simulation that checks no control output is unknown after either reset (it
+passes, and fails with `--break`). The stages (`make synth-band`,
 `place-band`, `route-band`, `gds-band`, `views-band` and the same for the top)
 each keep their database in `build/LEVEL/` and are redone only when the
 content of their inputs changes.
