@@ -214,8 +214,10 @@ signoff: gds-band gds-top views-band
 # ----------------------------------------------------------------------------
 # README picture
 # ----------------------------------------------------------------------------
-# The routed top's picture, scaled down for the README (ImageMagick).
-readme-picture: $(BUILD)/top/final.png
-	convert $< -resize 200x doc/top_layout.png
+# The routed top's and band's pictures, scaled down for the README
+# (ImageMagick).
+readme-picture: $(BUILD)/top/final.png $(BUILD)/band/final.png
+	convert $(BUILD)/top/final.png -resize 200x doc/top_layout.png
+	convert $(BUILD)/band/final.png -resize 400x doc/band_layout.png
 
 FORCE:

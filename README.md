@@ -17,6 +17,12 @@ are reached over APB.
 The routed top, with the four band abstracts above the bank row (commit
 9a1ba5f, `make gds-top`, scaled by `make readme-picture`).
 
+<img src="doc/band_layout.png" alt="Routed band: PE columns between the west and east psum banks" width="400">
+
+The routed band, with its mirrored west banks and its east banks at the edges
+and the PE columns between them (commit cb49e97, `make gds-band`, scaled by
+`make readme-picture`).
+
 ## Status
 
 Both levels are signed off. `signoff run signoff/band.toml` gave SIGNOFF PASS
