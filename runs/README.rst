@@ -46,6 +46,7 @@ top-route-7    9a1ba5f top   GDS            +14.4  0   +10.1 0        0   6896  
 top-signoff-5  9a1ba5f top   full sign-off  +22.8  0   +10.7 0        0   6898   FAIL stale pending row only, `top-5`_
 top-signoff-6  eec0179 top   full sign-off  +22.8  0   +10.7 0        0   6898   SIGNOFF PASS, `top-5`_
 top-timing-7   eec0179 top   flat timing    +21.7  0   +10.1 --       --  --     shift +722.8, +10.1
+make-signoff-1 720c36b both  full sign-off  +22.8  0   +10.7 0        0   6898   SIGNOFF PASS both, clean clone, 55 min
 ============== ======= ===== ============== ====== === ===== ======== === ====== ==========================================
 
 .. _band-route-1: band-route-1.rst
@@ -59,6 +60,14 @@ top-timing-7   eec0179 top   flat timing    +21.7  0   +10.1 --       --  --    
 .. _band-5: band-5.rst
 .. _top-3: top-3.rst
 .. _top-5: top-5.rst
+
+make-signoff-1 is ``make signoff`` on a clean clone at commit 720c36b: both
+levels rebuilt from the RTL, both sign-off runs (SIGNOFF PASS for the band and
+for the top), flat timing, the own rules, the scan shift through all 43
+chains and the four-state simulation, in 55 minutes on six threads. Its
+figures equal those of band-signoff-6, top-signoff-6 and top-timing-7. The
+grid's feed list that the route stage wrote equalled the committed
+``signoff/top_power.toml``.
 
 2. Open items
 =============
