@@ -6,12 +6,14 @@
 # eqcheck refuses paths through a symbolic link and inputs in its working
 # folder, so it runs in the real build folder with its inputs in in/.
 # scan_en is held at 0 and the scan outputs are taken off both sides.
+# EQUIV_LIBRARY (default rtl) is the module folder of the RTL, and
+# EQUIV_HINTS (default build/LEVEL/stages) the synthesis stages.
 
 set -e
 level=$1
 top=$2
 rtl=$3
-macros=$4
+macros=$(for lib in $4; do realpath "$lib"; done)
 netlist=$5
 
 work=$(realpath build)/$level/eqcheck
@@ -31,13 +33,13 @@ libs="$libs $macros"
 lib_flags=$(for lib in $libs; do printf -- '--lib %s ' "$lib"; done)
 
 # Reference
-gatesyn ref --top "$top" $lib_flags -y rtl --remove-port scan_out \
+gatesyn ref --top "$top" $lib_flags -y "${EQUIV_LIBRARY:-rtl}" --remove-port scan_out \
     -o "$work/in/ref.v" --findings "$work/findings.txt" $rtl
 
 # Candidate: scan_out becomes an inner wire
 sed -e '/^ *scan_out,$/d' -e 's/^ output \(\[[0-9]*:0\]\) scan_out;/ wire \1 scan_out;/' \
     "$netlist" > "$work/in/net.v"
-cp -r "build/$level/stages" "$work/in/stages"
+cp -r "${EQUIV_HINTS:-build/$level/stages}" "$work/in/stages"
 
 lib_list=$(for lib in $libs; do printf "'%s', " "$lib"; done)
 cat > "$work/job.yaml" <<JOB

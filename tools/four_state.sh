@@ -4,22 +4,25 @@
 # ----------------------------------------------------------------------------
 # Usage: tools/four_state.sh [--break]
 # With --break, the RTL of the APB registers is replaced by a copy whose
-# pready register has no reset, and the check must fail.
+# pready register has no reset, and the check must fail. FOUR_STATE_SOURCES
+# names a folder with rtl/, sim/ and tb/ to read instead of the checkout
+# (build/eco/src for the revision).
 
 set -u
 cd "$(dirname "$0")/.."
 
 cells=$FLOW_HOME/platforms/asap7/verilog/stdcell
-work=build/scan/four_state
+src=${FOUR_STATE_SOURCES:-.}
+work=build/scan/four_state${FOUR_STATE_SOURCES:+_$(basename "$(dirname "$src")")}
 rm -rf "$work"
 mkdir -p "$work"
 
 # Broken copy
-registers=rtl/mxu_apb_regs.sv
+registers=$src/rtl/mxu_apb_regs.sv
 if [ "${1:-}" = "--break" ]; then
   registers=$work/mxu_apb_regs.sv
-  grep -v "pready_q   <= 1'b0;" rtl/mxu_apb_regs.sv > "$registers"
-  if [ $(($(wc -l < rtl/mxu_apb_regs.sv) - $(wc -l < "$registers"))) -ne 1 ]; then
+  grep -v "pready_q   <= 1'b0;" "$src/rtl/mxu_apb_regs.sv" > "$registers"
+  if [ $(($(wc -l < "$src/rtl/mxu_apb_regs.sv") - $(wc -l < "$registers"))) -ne 1 ]; then
     echo "FOUR-STATE FAIL  pready reset line not found once"
     exit 1
   fi
@@ -28,14 +31,14 @@ fi
 
 # File list
 {
-  echo rtl/mxu_pkg.sv
-  ls rtl/*.sv | grep -v -e '^rtl/mxu_pkg.sv$' -e '^rtl/mxu_apb_regs.sv$'
+  echo "$src/rtl/mxu_pkg.sv"
+  ls "$src"/rtl/*.sv | grep -v -e '/rtl/mxu_pkg.sv$' -e '/rtl/mxu_apb_regs.sv$'
   echo "$registers"
-  ls sim/*.sv
+  ls "$src"/sim/*.sv
   echo "$cells/asap7sc7p5t_AO_RVT_TT_201020.v"
   echo "$cells/asap7sc7p5t_INVBUF_RVT_TT_201020.v"
   echo "$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v"
-  echo tb/tb_four_state.sv
+  echo "$src/tb/tb_four_state.sv"
 } > "$work/files.f"
 
 for file in $(cat "$work/files.f"); do
