@@ -2,17 +2,19 @@
 # checks.mk : floorplan, utilization and SLVT rules
 # ----------------------------------------------------------------------------
 # CHECK_NOT_REACHED names stages that a build has not reached yet (scan), so
-# that their items print as NOT RUN without failing.
+# that their items print as NOT RUN without failing. CHECK_BUILD is the
+# folder that holds band/ and top/ (build/eco for the revision).
 
 CHECK_OPENROAD    ?= openroad -no_init -no_splash -exit
 CHECK_PYTHON      ?= python3
 CHECK_STAGE       ?= gpl
 CHECK_LEVELS      ?= band top
 CHECK_NOT_REACHED ?=
+CHECK_BUILD       ?= build
 
-check_def      = build/$(1)/$(CHECK_STAGE).def
+check_def      = $(CHECK_BUILD)/$(1)/$(CHECK_STAGE).def
 CHECK_LEF_band ?=
-CHECK_LEF_top  ?= $(wildcard build/band/*.lef)
+CHECK_LEF_top  ?= $(wildcard $(CHECK_BUILD)/band/*.lef)
 CHECK_SETTINGS_band ?= flow/band/setup.tcl
 CHECK_SETTINGS_top  ?= flow/top/setup.tcl
 SLVT_INPUT_band ?= $(call check_def,band)

@@ -63,8 +63,7 @@ done
 # Chain lengths from the floorplan check
 # Both levels are checked in the background while the netlists compile.
 floorplan() {
-  make -s -f checks/checks.mk CHECK_LEVELS=$1 CHECK_STAGE=final check-floorplan \
-    "check_def=$inputs/\$(1)/\$(CHECK_STAGE).def" "CHECK_LEF_top=$inputs/band/mxu_band.lef" \
+  make -s -f checks/checks.mk CHECK_LEVELS=$1 CHECK_STAGE=final CHECK_BUILD="$inputs" check-floorplan \
     > "$scratch/floorplan_$1.log" 2>&1
 }
 floorplan band &
