@@ -37,8 +37,8 @@ gatesyn ref --top "$top" $lib_flags -y "${EQUIV_LIBRARY:-rtl}" --remove-port sca
     -o "$work/in/ref.v" --findings "$work/findings.txt" $rtl
 
 # Candidate: scan_out becomes an inner wire
-sed -e '/^ *scan_out,$/d' -e 's/^ output \(\[[0-9]*:0\]\) scan_out;/ wire \1 scan_out;/' \
-    "$netlist" > "$work/in/net.v"
+sed -e '/^ *scan_out,$/d' -e 's/^ output \(\[[0-9]*:0\]\) scan_out;/ wire \1 scan_out;/' "$netlist" |
+    sed -z 's/,\n *scan_out);/);/' > "$work/in/net.v"
 cp -r "${EQUIV_HINTS:-build/$level/stages}" "$work/in/stages"
 
 lib_list=$(for lib in $libs; do printf "'%s', " "$lib"; done)
