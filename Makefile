@@ -192,14 +192,19 @@ equiv-band: $(BUILD)/band/gpl.odb
 	$(call timed,band,equiv,$(EQUIV_RUN) band $(band_module) "$(band_rtl)" "$(band_libs)" $(BUILD)/band/gpl.v)
 
 # ----------------------------------------------------------------------------
-# Sign-off of both levels
+# Sign-off of both levels, frozen design and revision
 # ----------------------------------------------------------------------------
 # The band's run comes first: the top's levels check reads its verdict. The
 # top runs even where the band fails, and each run writes its figures to
 # runs/signoff.csv. The own checks follow: flat timing across the levels,
 # the floorplan, utilization and SLVT rules on the routed DEFs, the scan
 # shift through every routed chain and the four-state reset simulation.
-signoff: gds-band gds-top views-band
+# The revision's runs and checks follow the same order, with the proofs of
+# its netlists against the revised RTL.
+signoff: signoff-base signoff-eco
+
+.PHONY: signoff-base
+signoff-base: gds-band gds-top views-band
 	@status=0; \
 	signoff run signoff/band.toml --record || status=1; \
 	signoff run signoff/top.toml --record || status=1; \
@@ -210,6 +215,120 @@ signoff: gds-band gds-top views-band
 	checks/scan_shift.sh || status=1; \
 	$(FOUR_STATE) || status=1; \
 	exit $$status
+
+signoff-eco: eco-band eco-top views-eco-band
+	@status=0; \
+	signoff run signoff/band_eco.toml --record || status=1; \
+	signoff run signoff/top_eco.toml --record || status=1; \
+	$(MAKE) --no-print-directory equiv-eco || status=1; \
+	$(MAKE) --no-print-directory flat-timing-eco || status=1; \
+	$(MAKE) --no-print-directory -f checks/checks.mk CHECK_BUILD=$(ECO) CHECK_STAGE=final check-floorplan || status=1; \
+	$(MAKE) --no-print-directory -f checks/checks.mk CHECK_BUILD=$(ECO) CHECK_STAGE=final check-utilization || status=1; \
+	$(MAKE) --no-print-directory -f checks/checks.mk CHECK_BUILD=$(ECO) CHECK_STAGE=final check-slvt || status=1; \
+	SCAN_INPUTS=$(ECO) checks/scan_shift.sh || status=1; \
+	FOUR_STATE_SOURCES=$(ECO)/src $(FOUR_STATE) || status=1; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Revision: the two ECOs on the frozen databases
+# ----------------------------------------------------------------------------
+# The revised sources are the frozen ones with the patches of eco/ applied,
+# in a copy. Each level's change is a script on its routed database, written
+# to build/eco/<level>. The band's comes first, and the top's is made on the
+# changed band's views.
+ECO         := $(BUILD)/eco
+eco_patches := eco/first_tile_zero.patch eco/weight_hold.patch
+eco_sources := $(sort $(wildcard rtl/*.sv tb/*.sv model/*.sv sim/*.sv))
+
+.PHONY: eco-sources eco-band eco-top views-eco-band equiv-eco flat-timing-eco signoff-eco
+
+$(ECO)/src.stamp: $(eco_sources) $(eco_patches) FORCE
+	$(stamp)
+$(ECO)/src/rtl/lahn_mxu.sv: $(ECO)/src.stamp
+	@rm -rf $(ECO)/src
+	@mkdir -p $(ECO)/src
+	@cp -r rtl tb model sim $(ECO)/src/
+	@for patch in $(eco_patches); do patch -s -d $(ECO)/src -p1 < $$patch || exit 1; done
+	@echo "eco sources: $(eco_patches) applied"
+
+eco-sources: $(ECO)/src/rtl/lahn_mxu.sv
+
+# Revised RTL synthesized on its own, the reference of the equivalence and
+# sign-off checks
+define eco_synth
+$(ECO)/$(1)/synth.stamp: $(ECO)/src.stamp $(ECO)/src/rtl/lahn_mxu.sv $(SYNTH_SCRIPT) constraints/$(1)_func.sdc $$(eco_$(1)_libs) FORCE
+	$$(stamp)
+$(ECO)/$(1)/synth.v: $(ECO)/$(1)/synth.stamp
+	$$(call timed,eco/$(1),synth,SYNTH_TOP=$$($(1)_module) SYNTH_RTL="$$(addprefix $(ECO)/src/,$$($(1)_rtl))" \
+	  SYNTH_LIBRARY=$(ECO)/src/rtl SYNTH_SDC=constraints/$(1)_func.sdc SYNTH_OUT=$(ECO)/$(1) \
+	  SYNTH_VIEWS="$$(eco_$(1)_libs)" SYNTH_BLACKBOXES="$$($(1)_boxes)" THREADS=$(THREADS) $(SYNTHESIS) $(SYNTH_SCRIPT))
+endef
+eco_band_libs := $(band_libs)
+eco_top_libs  := $(ASAP7)/lib/NLDM/fakeram_256x128.lib $(ECO)/band/mxu_band_slow.lib
+$(eval $(call eco_synth,band))
+$(eval $(call eco_synth,top))
+
+# The change on the routed database, its GDS and picture
+define eco_level
+$(ECO)/$(1)/eco.stamp: $(BUILD)/$(1)/final.odb $(flow_common) flow/lib/eco.tcl flow/lib/eco_edit.tcl \
+    flow/lib/clocks.tcl flow/$(1)/setup.tcl flow/$(1)/route.tcl flow/$(1)/eco.tcl constraints/$(1)_func.sdc \
+    $$(eco_$(1)_inputs) FORCE
+	$$(stamp)
+$(ECO)/$(1)/final.odb: $(ECO)/$(1)/eco.stamp
+	$$(call timed,eco/$(1),eco,FLOW_LEVEL=$(1) FLOW_BUILD=$(ECO)/$(1) FLOW_BASE=$(BUILD)/$(1) \
+	  THREADS=$(THREADS) $(LAYOUT) flow/lib/eco.tcl)
+	@$(LOG_CHECK) $(ECO)/$(1)/eco.log
+$(ECO)/$(1)/final.gds: $(ECO)/$(1)/final.odb flow/lib/gds.py $$(eco_$(1)_layouts)
+	$$(call timed,eco/$(1),gds,klayout -zz -r flow/lib/gds.py -rd lyt=$(ASAP7)/KLayout/asap7.lyt \
+	  -rd def=$(ECO)/$(1)/final.def -rd out=$$@ \
+	  -rd lefs="$(kit_lefs) $$(foreach master,$$($(1)_macros),$(ASAP7)/lef/$$(master).lef) $$(eco_$(1)_lefs)" \
+	  -rd layouts="$$(eco_$(1)_layouts) $(kit_layouts)")
+$(ECO)/$(1)/final.png: $(ECO)/$(1)/final.odb flow/lib/picture.tcl
+	$$(call timed,eco/$(1),picture_final,FLOW_LEVEL=$(1) FLOW_BUILD=$(ECO)/$(1) THREADS=$(THREADS) \
+	  FLOW_STAGE=final QT_QPA_PLATFORM=offscreen $(PICTURE) flow/lib/picture.tcl)
+eco-$(1): $(ECO)/$(1)/final.gds $(ECO)/$(1)/final.png $(ECO)/$(1)/synth.v
+endef
+eco_band_inputs  :=
+eco_band_lefs    :=
+eco_band_layouts :=
+eco_top_inputs   := $(ECO)/top/points.tcl $(foreach corner,slow typical fast,$(ECO)/band/mxu_band_$(corner).lib) \
+                    $(ECO)/band/mxu_band.lef
+eco_top_lefs     := $(ECO)/band/mxu_band.lef
+eco_top_layouts  := $(ECO)/band/final.gds
+$(eval $(call eco_level,band))
+$(eval $(call eco_level,top))
+
+# The top's change joins nets that simulation of its netlist finds
+$(ECO)/top/points.tcl: $(BUILD)/top/final.odb flow/eco/netsig.py flow/top/eco.points
+	@mkdir -p $(@D)
+	python3 flow/eco/netsig.py --netlist $(BUILD)/top/final.v --points flow/top/eco.points --tcl $@ \
+	  --liberty '$(ASAP7)/lib/NLDM/asap7sc7p5t_*_TT_nldm_2*.lib*'
+
+# Views of the changed band
+eco_band_views := $(ECO)/band/mxu_band.lef $(foreach corner,slow typical fast,$(ECO)/band/mxu_band_$(corner).lib)
+$(ECO)/band/views.stamp: $(ECO)/band/final.odb $(flow_common) flow/lib/views.tcl flow/lib/clocks.tcl \
+    constraints/band_func.sdc FORCE
+	$(stamp)
+$(ECO)/band/mxu_band.lef: $(ECO)/band/views.stamp
+	$(call timed,eco/band,views_lef,FLOW_LEVEL=band FLOW_BUILD=$(ECO)/band THREADS=$(THREADS) VIEW_CORNER=lef $(LAYOUT) flow/lib/views.tcl)
+$(ECO)/band/mxu_band_%.lib: $(ECO)/band/views.stamp
+	$(call timed,eco/band,views_$*,FLOW_LEVEL=band FLOW_BUILD=$(ECO)/band THREADS=$(THREADS) VIEW_CORNER=$* $(LAYOUT) flow/lib/views.tcl)
+views-eco-band: $(eco_band_views)
+
+# Flat timing of the changed top with the changed bands
+flat-timing-eco: $(ECO)/band/final.odb $(ECO)/top/final.odb
+	$(call timed,eco/band,spef,FLOW_LEVEL=band FLOW_BUILD=$(ECO)/band THREADS=$(THREADS) $(LAYOUT) flow/lib/spef.tcl)
+	$(call timed,eco/top,spef,FLOW_LEVEL=top FLOW_BUILD=$(ECO)/top THREADS=$(THREADS) $(LAYOUT) flow/lib/spef.tcl)
+	$(call timed,eco/top,flat_func,FLOW_LEVEL=top FLOW_BUILD=$(ECO)/top THREADS=$(THREADS) FLAT_MODE=func $(LAYOUT) flow/lib/flat.tcl)
+	$(call timed,eco/top,flat_shift,FLOW_LEVEL=top FLOW_BUILD=$(ECO)/top THREADS=$(THREADS) FLAT_MODE=shift $(LAYOUT) flow/lib/flat.tcl)
+	@cat $(ECO)/top/flat_slack_func.rpt $(ECO)/top/flat_clock.rpt $(ECO)/top/flat_slack_shift.rpt
+
+# Each changed level proved equal to its revised RTL
+equiv-eco: $(ECO)/band/final.odb $(ECO)/top/final.odb $(ECO)/band/synth.v $(ECO)/top/synth.v
+	$(call timed,eco/band,equiv,EQUIV_LIBRARY=$(ECO)/src/rtl EQUIV_HINTS=$(ECO)/band/stages \
+	  $(EQUIV_RUN) eco/band $(band_module) "$(addprefix $(ECO)/src/,$(band_rtl))" "$(band_libs)" $(ECO)/band/final.v)
+	$(call timed,eco/top,equiv,EQUIV_LIBRARY=$(ECO)/src/rtl EQUIV_HINTS=$(ECO)/top/stages \
+	  $(EQUIV_RUN) eco/top $(top_module) "$(addprefix $(ECO)/src/,$(top_rtl))" "$(eco_top_libs)" $(ECO)/top/final.v)
 
 # ----------------------------------------------------------------------------
 # README picture

@@ -1,0 +1,38 @@
+# ----------------------------------------------------------------------------
+# top_eco.toml : sign-off of the top with the weight write hold-off
+# ----------------------------------------------------------------------------
+include = ["signoff/top.limits.toml", "signoff/top_power.toml", "signoff/top_common.toml"]
+name    = "top-eco"
+design  = "designs/top_eco.json"
+
+[files]
+synth = "build/eco/top/synth.v"
+def   = "build/eco/top/final.def"
+gds   = "build/eco/top/final.gds"
+
+# ----------------------------------------------------------------------------
+# Changed band
+# ----------------------------------------------------------------------------
+[[macro]]
+name   = "mxu_band"
+lef    = "build/eco/band/mxu_band.lef"
+gds    = "build/eco/band/final.gds"
+lib    = { slow = "build/eco/band/mxu_band_slow.lib", typical = "build/eco/band/mxu_band_typical.lib", fast = "build/eco/band/mxu_band_fast.lib" }
+report = "build/signoff/band-eco/report.json"
+
+# ----------------------------------------------------------------------------
+# Frozen design
+# ----------------------------------------------------------------------------
+[frozen]
+start  = "build/top/final.def"
+keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+except = ["spare_*", "FILLER*"]
+reason = "spares taken by the change, their tie cells, and fill moved aside by new gates"
+
+# ----------------------------------------------------------------------------
+# Change budget
+# ----------------------------------------------------------------------------
+[[goal]]
+figure = "eco_cells"
+value  = "cells_added + cells_moved"
+max    = 300
