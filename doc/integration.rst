@@ -131,8 +131,8 @@ that breaks the order can stop the ingress until a core reset.
 To reach the stated INT2 rate on layers without input reuse, the neighbour must
 deliver one beat every cycle. The Specification, section 3.3, gives the limit.
 
-In the revision with the first ECO, op_tready is low for up to eight cycles
-before each weight load.
+In the revision with the first ECO, op_tready can be low for up to eight
+cycles during each weight load (Interface specification, section 5.1).
 
 8 Open items
 ============

@@ -147,6 +147,11 @@ A continuing descriptor (FIRST = 0) continues one output tile and must have
 NT = 1. This is not checked, and with NT greater than 1 the sums of its later
 output tiles are undefined.
 
+In the revision with the second ECO, the first K tile of a descriptor with
+FIRST = 1 reads zero in place of its psum bank's words, so its sums start
+from zero whatever the bank holds. The results are the same as in the base
+design.
+
 3.3 Queue
 ---------
 
@@ -232,6 +237,14 @@ free, and a pair is released after the unpacker's last read of the last tile
 that uses it. A weight beat needs a free slot in the 32-slot weight ring, and a
 slot is freed once its tile's weights have been loaded into the array.
 STATUS.INGRESS_WAIT is set while a head beat waits.
+
+In the revision with the first ECO, a weight beat also waits while the weight
+loader reads a slot into the array, from the cycle in which the load starts
+until the cycle of its last read. The load then takes exactly eight cycles.
+A waiting weight beat holds the beats behind it, and op_tready falls once both
+skid entries are full, for at most eight cycles a load. STATUS.INGRESS_WAIT is
+set while the weight beat waits. The results are the same as in the base
+design.
 
 The ingress counts the beats of a segment against its descriptor. When
 op_tlast does not mark the counted last beat, ERROR.TLAST is set and the count

@@ -574,25 +574,92 @@ about 810, and its apb_clk flip-flops one chain. The scan ports stand in the RTL
 flip-flops through a buffer tree, timed in shift mode. The numbering of the
 chains at the top's pins is given in the Integration notes, section 6.
 
-12 ECO provisions
-=================
+12 ECOs
+=======
 
-Two functional changes follow netlist freeze, and both revisions ship.
+12.1 Provisions
+---------------
 
-* ECO 1 (top) holds ingress weight writes, with op_tready low for up to eight
-  cycles, when the next weight load is due within 16 cycles. In the base design
-  the write wins and the load waits. The change takes about 40 gates and a
-  5-bit counter.
-* ECO 2 (band) forces the read data to zero at the column-0 read register when
-  the first-tile flag is set. The base design reads a zero-filled bank instead.
-  The change takes about 70 gates and two flip-flops, which align the flag with
-  the read data.
+Two functional changes follow netlist freeze, and both revisions ship. Spare
+cells are placed near each band's column-0 read register and near the top's
+op_tready logic, with 5% free area around them. At most 300 cells may be added
+or moved per level. New flip-flops join existing clock leaves and scan chains,
+and macros, pins, grid and clock tree stay as frozen. Each change is proved
+equivalent to its revised RTL and signed off again with the same limits.
 
-Spare cells are placed near each band's column-0 read register and near the
-top's op_tready logic, with 5% free area around them. At most 300 cells may be
-added or moved per level. New flip-flops join existing clock leaves and scan
-chains, and macros, pins, grid and clock tree stay as frozen. Each change is
-proved equivalent to its revised RTL and signed off again with the same limits.
+The frozen RTL, scripts and databases stay as they are, and make rebuilds
+them. The revised RTL and testbench are the frozen ones with the patches of
+eco/ applied to a copy. Each change is a script on its level's routed
+database (flow/band/eco.tcl, flow/top/eco.tcl, run by flow/lib/eco.tcl), and
+the revision has its own sign-off configurations (signoff/band_eco.toml,
+signoff/top_eco.toml) with the same limits and a table of what stays frozen.
+
+12.2 Weight write hold-off (ECO 1, top)
+---------------------------------------
+
+In the base design an ingress write to the weight buffer wins over the weight
+loader's read in the same cycle, so a weight beat that arrives during a load
+stretches the load. In the revision the ingress takes no weight beat from its
+skid buffer from the cycle in which the loader starts a load until the cycle
+of its last read. The load starts once the planner's arm counter has run out
+and its slot is filled, so its eight reads fall on eight consecutive cycles.
+A held weight beat also holds the beats behind it, and op_tready falls once
+both skid entries are full, for at most eight cycles a load.
+
+The plan asked for a hold when the next load is due within 16 cycles, from a
+5-bit counter. The hold starts with the load instead, because the skid buffer
+and the write register hold only three beats, so a write that is taken before
+the load starts is written before its first read, and an earlier hold would
+only keep op_tready low for longer. The loader's row counter bounds the hold
+at eight cycles, so no counter is added.
+
+12.3 First-tile read forcing (ECO 2, band)
+------------------------------------------
+
+In the base design a layer's first K tile reads a psum bank that the band
+controller has zero-filled. In the revision each band forces the read data to
+zero at its column-0 read register for every step of a tile whose first-tile
+flag is set, so a first tile's sums start from zero whatever the bank holds.
+The flag comes with the tile command at the band's west edge and is valid
+only with the tile start, so two flip-flops hold it for the tile, one for each
+row's half of the read register. They load when the tile starts, which is the
+cycle of the step 0 read, and so change in the same edge as the read data.
+The controller still fills the banks as before.
+
+12.4 Implementation
+-------------------
+
+Each change is made on the routed database in one incremental round. Its
+cells are taken from the spares where one of the master lies within 30 um of
+the cell's place, and made new otherwise. New cells are legalized with every
+other cell locked, the fill gives way only around them, only the nets whose
+pins changed are routed again, and the fill is placed again.
+
+The band's change gates the D input of each read register bit. In the top's
+netlist no wire carries the RTL's ring_full, which synthesis merged into the
+ingress's blocked term, so the change joins the net that carries blocked. A
+simulation of the frozen netlist on random register values finds that net by
+its function (flow/eco/netsig.py, with the function in flow/top/eco.points).
+The netlist's own load start arrives late at the ingress, behind buffers for
+its far readers, so the change forms the load start again from the loader's
+flip-flops and places those gates beside them.
+
+The following table gives the cells of each change.
+
+=========  ===================================================  =====  ======
+Change     Cells                                                Total  Spares
+=========  ===================================================  =====  ======
+ECO 2      2 flag flip-flops, 2 AO22, 4 INV, 4 BUFx4 and 64     76     16
+           AND2, one for each read register bit
+ECO 1      6 XOR2, 3 NOR2, 2 NAND3, 1 NAND2, 1 AND4, 1 AOI21,   17     0
+           2 INV and 1 OAI21
+=========  ===================================================  =====  ======
+
+The band's spares lie beside the read register, and the change takes 2
+flip-flops, 2 AO22, 2 INV and 10 AND2 from them. The top's spares lie beside
+the ingress ready register, 35 to 60 um from the loader's flip-flops and from
+the readers of blocked, and gates there would lengthen the pop path, so the
+top's change uses new cells.
 
 13 Main sizes and margins
 =========================
