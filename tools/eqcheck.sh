@@ -7,7 +7,10 @@
 # folder, so it runs in the real build folder with its inputs in in/.
 # scan_en is held at 0 and the scan outputs are taken off both sides.
 # EQUIV_LIBRARY (default rtl) is the module folder of the RTL, and
-# EQUIV_HINTS (default build/LEVEL/stages) the synthesis stages.
+# EQUIV_HINTS (default build/LEVEL/stages) the synthesis stages. A level
+# with a second clock and asynchronous resets names them in EQUIV_CLOCKS
+# and EQUIV_RESETS (NAME=LEVEL ...); the control rule is then off, so
+# glitches and crossings are left to sign-off.
 
 set -e
 level=$1
@@ -42,6 +45,13 @@ sed -e '/^ *scan_out,$/d' -e 's/^ output \(\[[0-9]*:0\]\) scan_out;/ wire \1 sca
 cp -r "${EQUIV_HINTS:-build/$level/stages}" "$work/in/stages"
 
 lib_list=$(for lib in $libs; do printf "'%s', " "$lib"; done)
+
+# Resets held for the first cycles of both designs
+resets() {
+    [ -n "${EQUIV_RESETS:-}" ] || return 0
+    printf '\nreset: {%s}\nreset_cycles: 8\ncontrol_rule: off' \
+        "$(for reset in $EQUIV_RESETS; do printf '%s: %s, ' "${reset%=*}" "${reset#*=}"; done | sed 's/, $//')"
+}
 cat > "$work/job.yaml" <<JOB
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
@@ -52,8 +62,8 @@ liberty_files: [${lib_list%, }]
 mode: replace
 golden_x: free
 coarse_cells: true
-clock: ['core_clk']
-constants: {scan_en: 0}
+clock: [$(printf "'%s', " ${EQUIV_CLOCKS:-core_clk} | sed 's/, $//')]
+constants: {scan_en: 0}$(resets)
 ignored_cells: ['TAPCELL_ASAP7_75t_R']
 hints: ['in/stages']
 report_json: 'report.json'
