@@ -240,7 +240,7 @@ ECO         := $(BUILD)/eco
 eco_patches := eco/first_tile_zero.patch eco/weight_hold.patch
 eco_sources := $(sort $(wildcard rtl/*.sv tb/*.sv model/*.sv sim/*.sv))
 
-.PHONY: eco-sources eco-band eco-top views-eco-band equiv-eco flat-timing-eco signoff-eco
+.PHONY: eco-sources eco-band eco-top views-eco-band equiv-eco equiv-eco-band equiv-eco-top flat-timing-eco signoff-eco
 
 $(ECO)/src.stamp: $(eco_sources) $(eco_patches) FORCE
 	$(stamp)
@@ -323,11 +323,17 @@ flat-timing-eco: $(ECO)/band/final.odb $(ECO)/top/final.odb
 	$(call timed,eco/top,flat_shift,FLOW_LEVEL=top FLOW_BUILD=$(ECO)/top THREADS=$(THREADS) FLAT_MODE=shift $(LAYOUT) flow/lib/flat.tcl)
 	@cat $(ECO)/top/flat_slack_func.rpt $(ECO)/top/flat_clock.rpt $(ECO)/top/flat_slack_shift.rpt
 
-# Each changed level proved equal to its revised RTL
-equiv-eco: $(ECO)/band/final.odb $(ECO)/top/final.odb $(ECO)/band/synth.v $(ECO)/top/synth.v
+# Each changed level proved equal to its revised RTL. The top has two clocks
+# and asynchronous resets, which the proof starts from.
+equiv-eco: equiv-eco-band equiv-eco-top
+
+equiv-eco-band: $(ECO)/band/final.odb $(ECO)/band/synth.v
 	$(call timed,eco/band,equiv,EQUIV_LIBRARY=$(ECO)/src/rtl EQUIV_HINTS=$(ECO)/band/stages \
 	  $(EQUIV_RUN) eco/band $(band_module) "$(addprefix $(ECO)/src/,$(band_rtl))" "$(band_libs)" $(ECO)/band/final.v)
+
+equiv-eco-top: $(ECO)/top/final.odb $(ECO)/top/synth.v
 	$(call timed,eco/top,equiv,EQUIV_LIBRARY=$(ECO)/src/rtl EQUIV_HINTS=$(ECO)/top/stages \
+	  EQUIV_CLOCKS="core_clk apb_clk" EQUIV_RESETS="core_rst_n=0 apb_rst_n=0" \
 	  $(EQUIV_RUN) eco/top $(top_module) "$(addprefix $(ECO)/src/,$(top_rtl))" "$(eco_top_libs)" $(ECO)/top/final.v)
 
 # ----------------------------------------------------------------------------

@@ -14,13 +14,12 @@ gds   = "build/eco/band/final.gds"
 # Frozen design
 # ----------------------------------------------------------------------------
 # The change adds gates and two flag flops to the routed band. Spares that
-# it takes are renamed and lose their tie cells, and fill gives way where
-# the new gates land.
+# it takes are renamed and lose their tie cells.
 [frozen]
 start  = "build/band/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["spare_*", "FILLER*", "zero_q*"]
-reason = "spares taken by the change, their tie cells, fill moved aside by new gates, and the two new flag flops on existing clock leaves"
+except = ["spare_*", "zero_q*"]
+reason = "spares taken by the change and their tie cells, and the two flag flops, spares on existing clock leaves"
 
 # ----------------------------------------------------------------------------
 # Change budget

@@ -23,11 +23,10 @@ report = "build/signoff/band-eco/report.json"
 # ----------------------------------------------------------------------------
 # Frozen design
 # ----------------------------------------------------------------------------
+# The change only adds cells, so nothing frozen is excepted.
 [frozen]
 start  = "build/top/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["spare_*", "FILLER*"]
-reason = "spares taken by the change, their tie cells, and fill moved aside by new gates"
 
 # ----------------------------------------------------------------------------
 # Change budget
