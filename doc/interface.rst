@@ -467,11 +467,13 @@ below with their outcome.
 ============
 
 Both revisions of the design ship. The first ECO changes the operand ingress.
-When the next weight load is due within 16 cycles, it holds ingress weight
-writes and keeps op_tready low for up to eight cycles. op_tready is decided
-before the next beat is seen, so input beats are held too. A weight load then
-never waits for an ingress write. The stream order is unchanged.
+From the cycle in which a weight load starts until its last read, the ingress
+takes no weight beat from its skid buffer (section 5.1). A held weight beat
+holds the beats behind it, input beats included, and op_tready falls for up
+to eight cycles a load. A weight load then never waits for an ingress write
+and takes exactly eight cycles. The stream order is unchanged.
 
 The second ECO forces the psum read data to zero at the column-0 read register
-of a first K tile. It changes nothing at the ports or registers, and every
-result is the same as in the base design.
+for every step of a first K tile (section 3.1). It changes nothing at the
+ports or registers while the banks hold what the band controller wrote, and
+every result is the same as in the base design.
