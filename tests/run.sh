@@ -27,6 +27,13 @@ step() {
 step band-function signoff run signoff/band.toml --only lock,design,bench,coverage,mutants
 step top-function  signoff run signoff/top.toml  --only lock,design,bench,coverage,mutants
 
+# Revision: the ECO patches on a copy of the sources, its function, and the
+# runs with the internal probes, each seen to fail without its change
+step revision-sources   make eco-sources
+step revision-function  signoff run signoff/top_eco.toml --only lock,design,bench,coverage,mutants
+step revision-probes    checks/eco_probes.sh
+step revision-selftest  checks/eco_probes.sh --selftest
+
 # Band through global placement, then equivalence with its RTL
 step band-global-place make gpl-band
 step band-equivalence  make equiv-band
