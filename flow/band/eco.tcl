@@ -45,7 +45,7 @@ for {set row 0} {$row < 2} {incr row} {
     eco::connect $cell A $enable
     eco::connect $cell Y $flag_net
     set next [eco::new_net eco_zero_next_$row]
-    set cell [eco::cell AO22x1_ASAP7_75t_R eco_zero_next_$row $place]
+    set cell [eco::cell AO22x1_ASAP7_75t_R eco_zero_select_$row $place]
     eco::connect $cell A1 $start_net
     eco::connect $cell A2 $first_net
     eco::connect $cell B1 [eco::net_of $tile_start QN]

@@ -21,10 +21,10 @@ proc qn {register} {
     eco::net_of [eco::register $register] QN
 }
 
-# A gate with its output on a new net of the same name
+# A gate with its output on a new net of its name and _y
 proc gate {master name place pins} {
     set cell [eco::cell $master $name $place]
-    set net [eco::new_net $name]
+    set net [eco::new_net ${name}_y]
     dict for {pin input} $pins { eco::connect $cell $pin $input }
     eco::connect $cell Y $net
     return $net
@@ -68,7 +68,7 @@ set readers [lmap iterm [$blocked getITerms] {
     expr {[[$iterm getMTerm] getIoType] eq "INPUT" ? $iterm : [continue]}
 }]
 set place [eco::middle [lmap iterm $readers { $iterm getInst }]]
-set held [eco::new_net eco_blocked]
+set held [eco::new_net eco_blocked_y]
 foreach iterm $readers {
     eco::connect [$iterm getInst] [[$iterm getMTerm] getName] $held
 }
