@@ -21,33 +21,39 @@ worst setup and hold over all corners of the functional mode. Area is the
 placed standard-cell area without fill. DRC counts the router's markers for
 flow rows and the deck's for sign-off rows.
 
-============== ======= ===== ============== ====== === ===== ======== === ====== ==========================================
-Run            Commit  Level Reached        WNS    TNS Hold  Overflow DRC Area   Result
-============== ======= ===== ============== ====== === ===== ======== === ====== ==========================================
-band-route-1   4a72a39 band  GDS            +35.0  0   +11.9 0        0   3827   routed, `band-route-1`_
-band-signoff-1 4a72a39 band  full sign-off  +40.0  0   +11.6 0        0   3827   FAIL clocks: slew 66.5 ps, `band-1`_
-top-route-1    4a72a39 top   detailed route --     --  --    0        --  6659   DRT-0073 on 4,206 pins, `top-route-1`_
-band-signoff-2 402dff2 band  full sign-off  +39.1  0   +12.5 0        0   3812   FAIL bench list, structure
-top-route-2    e65a9b1 top   GDS            +29.4  0   +10.5 0        0   6666   band pins 37 ps late, `top-route-2`_
-top-signoff-1  e65a9b1 top   full sign-off  +32.2  0   +8.5  0        0   6403   FAIL shift resets, ports, `top-1`_
-band-signoff-3 eb0b5a3 band  full sign-off  +40.6  0   +10.3 0        0   3827   FAIL ir 0.69 %, gatesim, `band-3`_
-band-route-5   dc90a21 band  GDS            +38.8  0   +10.5 0        0   3878   routed
-top-route-5    dc90a21 top   GDS            +15.9  0   +15.3 0        0   6963   band pins within 10 ps
-band-signoff-4 dc90a21 band  full sign-off  +41.4  0   +11.6 0        0   3840   FAIL gatesim only, `band-4`_
-top-signoff-2  dc90a21 top   full sign-off  +18.5  0   +12.8 0        0   6700   FAIL slew, shift hold, ir, `top-2`_
-band-route-6   9e1313a band  GDS            +37.3  0   +12.9 0        0   3891   new RTL, not signed off
-top-route-6    9e1313a top   GDS            +52.1  0   +11.5 0        0   7107   flat: bands +7 ps, +8 ps
-top-timing-6   9e1313a top   timing group   +54.4  0   +9.2  --       --  --     PASS all 8 timing checks
-band-signoff-5 8c203e5 band  full sign-off  +44.5  0   +12.9 0        0   3854   SIGNOFF PASS, `band-5`_
-top-signoff-3  8c203e5 top   full sign-off  +23.5  0   +11.6 0        0   6975   FAIL crossings, gatesim, ir 6.1 %, `top-3`_
-band-signoff-6 cb49e97 band  full sign-off  +44.5  0   +12.9 0        0   3854   SIGNOFF PASS (frozen RTL)
-top-signoff-4  cb49e97 top   all but drc    +12.3  0   +4.1  0        --  7079   ir open 6.1 %, all else PASS
-top-route-7    9a1ba5f top   GDS            +14.4  0   +10.1 0        0   6896   grid matched to the feeds
-top-signoff-5  9a1ba5f top   full sign-off  +22.8  0   +10.7 0        0   6898   FAIL stale pending row only, `top-5`_
-top-signoff-6  eec0179 top   full sign-off  +22.8  0   +10.7 0        0   6898   SIGNOFF PASS, `top-5`_
-top-timing-7   eec0179 top   flat timing    +21.7  0   +10.1 --       --  --     shift +722.8, +10.1
-make-signoff-1 720c36b both  full sign-off  +22.8  0   +10.7 0        0   6898   SIGNOFF PASS both, clean clone, 55 min
-============== ======= ===== ============== ====== === ===== ======== === ====== ==========================================
+==================== ======= ===== ============== ====== ====== ===== ======== === ====== ==========================================
+Run                  Commit  Level Reached        WNS    TNS    Hold  Overflow DRC Area   Result
+==================== ======= ===== ============== ====== ====== ===== ======== === ====== ==========================================
+band-route-1         4a72a39 band  GDS            +35.0  0      +11.9 0        0   3827   routed, `band-route-1`_
+band-signoff-1       4a72a39 band  full sign-off  +40.0  0      +11.6 0        0   3827   FAIL clocks: slew 66.5 ps, `band-1`_
+top-route-1          4a72a39 top   detailed route --     --     --    0        --  6659   DRT-0073 on 4,206 pins, `top-route-1`_
+band-signoff-2       402dff2 band  full sign-off  +39.1  0      +12.5 0        0   3812   FAIL bench list, structure
+top-route-2          e65a9b1 top   GDS            +29.4  0      +10.5 0        0   6666   band pins 37 ps late, `top-route-2`_
+top-signoff-1        e65a9b1 top   full sign-off  +32.2  0      +8.5  0        0   6403   FAIL shift resets, ports, `top-1`_
+band-signoff-3       eb0b5a3 band  full sign-off  +40.6  0      +10.3 0        0   3827   FAIL ir 0.69 %, gatesim, `band-3`_
+band-route-5         dc90a21 band  GDS            +38.8  0      +10.5 0        0   3878   routed
+top-route-5          dc90a21 top   GDS            +15.9  0      +15.3 0        0   6963   band pins within 10 ps
+band-signoff-4       dc90a21 band  full sign-off  +41.4  0      +11.6 0        0   3840   FAIL gatesim only, `band-4`_
+top-signoff-2        dc90a21 top   full sign-off  +18.5  0      +12.8 0        0   6700   FAIL slew, shift hold, ir, `top-2`_
+band-route-6         9e1313a band  GDS            +37.3  0      +12.9 0        0   3891   new RTL, not signed off
+top-route-6          9e1313a top   GDS            +52.1  0      +11.5 0        0   7107   flat: bands +7 ps, +8 ps
+top-timing-6         9e1313a top   timing group   +54.4  0      +9.2  --       --  --     PASS all 8 timing checks
+band-signoff-5       8c203e5 band  full sign-off  +44.5  0      +12.9 0        0   3854   SIGNOFF PASS, `band-5`_
+top-signoff-3        8c203e5 top   full sign-off  +23.5  0      +11.6 0        0   6975   FAIL crossings, gatesim, ir 6.1 %, `top-3`_
+band-signoff-6       cb49e97 band  full sign-off  +44.5  0      +12.9 0        0   3854   SIGNOFF PASS (frozen RTL)
+top-signoff-4        cb49e97 top   all but drc    +12.3  0      +4.1  0        --  7079   ir open 6.1 %, all else PASS
+top-route-7          9a1ba5f top   GDS            +14.4  0      +10.1 0        0   6896   grid matched to the feeds
+top-signoff-5        9a1ba5f top   full sign-off  +22.8  0      +10.7 0        0   6898   FAIL stale pending row only, `top-5`_
+top-signoff-6        eec0179 top   full sign-off  +22.8  0      +10.7 0        0   6898   SIGNOFF PASS, `top-5`_
+top-timing-7         eec0179 top   flat timing    +21.7  0      +10.1 --       --  --     shift +722.8, +10.1
+make-signoff-1       720c36b both  full sign-off  +22.8  0      +10.7 0        0   6898   SIGNOFF PASS both, clean clone, 55 min
+band-eco-1           9b5c666 band  GDS, ECO 2     +37.3  0      +13.0 0        0   3858   76 cells, 16 of them spares, `eco-1`_
+top-eco-1            4c1b987 top   GDS, ECO 1     -182.6 -8106  +10.0 0        0   6896   start from the netlist, spares, `eco-1`_
+top-eco-2            9b5c666 top   GDS, ECO 1     +14.4  0      +10.0 0        0   6898   17 new cells beside the loader, `eco-1`_
+band-eco-signoff-1   9b5c666 band  full sign-off  +44.5  0      +13.4 0        0   3859   SIGNOFF PASS, revision, `eco-1`_
+top-eco-signoff-1    9b5c666 top   full sign-off  +21.9  0      +10.7 0        0   6900   SIGNOFF PASS, revision, `eco-1`_
+top-eco-timing-1     9b5c666 top   flat timing    +21.5  0      +10.0 --       --  --     revision, shift +722.8, +10.0
+==================== ======= ===== ============== ====== ====== ===== ======== === ====== ==========================================
 
 .. _band-route-1: band-route-1.rst
 .. _band-1: band-1.rst
@@ -60,6 +66,7 @@ make-signoff-1 720c36b both  full sign-off  +22.8  0   +10.7 0        0   6898  
 .. _band-5: band-5.rst
 .. _top-3: top-3.rst
 .. _top-5: top-5.rst
+.. _eco-1: eco-1.rst
 
 make-signoff-1 is ``make signoff`` on a clean clone at commit 720c36b: both
 levels rebuilt from the RTL, both sign-off runs (SIGNOFF PASS for the band and
@@ -68,6 +75,10 @@ chains and the four-state simulation, in 55 minutes on six threads. Its
 figures equal those of band-signoff-6, top-signoff-6 and top-timing-7. The
 grid's feed list that the route stage wrote equalled the committed
 ``signoff/top_power.toml``.
+
+The revision's rows are the two ECOs made on the routed databases of
+band-signoff-6 and top-signoff-6 (``make eco-band eco-top``), and their
+sign-off runs with ``signoff/band_eco.toml`` and ``signoff/top_eco.toml``.
 
 2. Open items
 =============

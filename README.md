@@ -30,7 +30,14 @@ on the routed band of the frozen RTL (band-signoff-6, commit cb49e97), and
 `signoff run signoff/top.toml` gave SIGNOFF PASS on the routed top built on
 that band (top-signoff-6, commit eec0179). Nothing stands on a pending list.
 RTL freeze is declared at commit cb49e97 (Block specification, section 8.3).
-The two ECOs are not started.
+
+The revision with both ECOs is signed off too. Each change is a script on
+its level's routed database, and the revised RTL and bench are the frozen
+ones with the patches of `eco/` applied (Block specification, section 12).
+`signoff run signoff/band_eco.toml` gave SIGNOFF PASS on the band with the
+first-tile read forcing (band-eco-signoff-1), and `signoff run
+signoff/top_eco.toml` gave SIGNOFF PASS on the top with the weight write
+hold-off, built on that band (top-eco-signoff-1), both from commit 9b5c666.
 
 ## Targets and results
 
@@ -56,6 +63,25 @@ runs are recorded in `runs/`.
 | INT2 MACs per cycle | 1,024 | 1,024 | 1,024 | bench `workload` in sign-off, top-signoff-6, eec0179 |
 | INT8 MACs per cycle | 64 | 64 | 64 | bench `workload` in sign-off, top-signoff-6, eec0179 |
 | Cells | about 24,000 a band, 14,000 top | 22,096 | 29,974 own, 118,155 in all | synthesis, `runs/synthesis-1.rst`, top-signoff-6 |
+
+The revision meets the same targets, as the table below gives. The frozen
+table of each revision's sign-off holds the macros, pins, outline, clock tree
+and placement of the frozen design, with the spares and flag flops that the
+band's change takes as its only exceptions.
+
+| Target | Limit | Band | Top | Run, commit |
+|---|---|---|---|---|
+| core_clk setup, SS | as above | +44.5 ps | +21.9 ps | band-eco-signoff-1, top-eco-signoff-1 (9b5c666) |
+| core_clk hold, FF | as above | +13.4 ps | +10.7 ps | band-eco-signoff-1, top-eco-signoff-1 (9b5c666) |
+| Flat timing across the levels | as above | | func: +21.5 ps setup SS, +10.0 ps hold FF; shift: +722.8 ps, +10.0 ps | `make flat-timing-eco`, 9b5c666 |
+| Static IR drop | band 0.5%, top 2.5% | 0.48% | 1.63% | band-eco-signoff-1, top-eco-signoff-1 (9b5c666) |
+| Cells added or moved | at most 300 a level | 76, 16 of them spares | 17 | sign-off figure eco_cells, same runs |
+| Macros, pins, grid, clock tree | frozen | unchanged | unchanged | sign-off check frozen, same runs |
+| Equivalence with the revised RTL | proved | equivalent, 126 s | equivalent, 16 s | `make equiv-eco`, 9b5c666 |
+| Scan shift simulation | every chain shifts | 6 of 6 pass | 37 of 37 pass | `checks/scan_shift.sh` on `build/eco`, 9b5c666 |
+| SLVT share, utilization | 25%, 46% | 9.0%, 44.3% | 7.2% | `checks/` rules on `build/eco`, 9b5c666 |
+| Revision runs with probes | pass, and fail without the change | stale_bank passes, fails without the band's change | weight_hold passes, fails without the top's change | `checks/eco_probes.sh`, 979322b |
+| Power, typical workload | none | 36.0 mW | 231.3 mW | band-eco-signoff-1, top-eco-signoff-1 (9b5c666) |
 
 The port budgets, derates, uncertainty, drivers and loads are held to the
 specification's limits by sign-off's sdc check. The static drop is analysed
@@ -90,10 +116,14 @@ The test command, which CI runs, is
     bash tests/run.sh
 
 It runs the function checks of both levels (`signoff run --only
-lock,design,bench,coverage,mutants`), the band through global placement, the
-equivalence of that netlist with the RTL, `signoff run --early` on the band's
-placed DEF and the top's netlist, and the project's own floorplan,
-utilization and SLVT rules, and closes with a line 'N passed, N failed'.
+lock,design,bench,coverage,mutants`), the same for the revised top after
+`make eco-sources` has applied the ECO patches to a copy of the sources, the
+revision's probe runs (`checks/eco_probes.sh`, and `--selftest`, in which
+each run fails on a copy that lacks its change), the band through global
+placement, the equivalence of that netlist with the RTL, `signoff run
+--early` on the band's placed DEF and the top's netlist, and the project's
+own floorplan, utilization and SLVT rules, and closes with a line 'N passed,
+N failed'.
 
 `make signoff` rebuilds both levels from the RTL to GDS, runs the full
 sign-off of the band and then of the top, then flat timing across the levels
@@ -106,6 +136,14 @@ passes, and fails with `--break`). The stages (`make synth-band`,
 `place-band`, `route-band`, `gds-band`, `views-band` and the same for the top)
 each keep their database in `build/LEVEL/` and are redone only when the
 content of their inputs changes.
+
+The revision with both ECOs is built from the frozen databases:
+`make eco-band eco-top` runs each level's change (`flow/band/eco.tcl`,
+`flow/top/eco.tcl`) on its routed database into `build/eco/LEVEL/`,
+`make equiv-eco` proves each changed netlist equal to the revised RTL, and
+`make signoff` goes on after the frozen design with the revision's sign-off
+(`signoff/band_eco.toml`, `signoff/top_eco.toml`) and the same own scripts
+on the changed databases.
 
 The project needs the sign-off command `signoff`, which judges every level,
 and the synthesis, layout, simulation and equivalence tools listed with their
@@ -121,7 +159,8 @@ machine.
 | `model/`, `tb/` | reference model and self-checking top-level testbench |
 | `constraints/` | SDC by level and mode |
 | `flow/` | Tcl layout flow: `lib/` by stage, `band/` and `top/` by block |
-| `checks/` | the project's own floorplan, utilization and SLVT rules |
+| `checks/` | the project's own floorplan, utilization and SLVT rules, scan shift and revision probe runs |
+| `eco/` | the two ECOs' RTL and bench changes, as patches to the frozen sources |
 | `signoff/`, `design.json`, `designs/` | sign-off configurations and design descriptions |
 | `doc/` | specification, interface specification, design review, integration notes |
 | `runs/` | run table and records |
