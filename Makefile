@@ -337,6 +337,43 @@ equiv-eco-top: $(ECO)/top/final.odb $(ECO)/top/synth.v
 	  $(EQUIV_RUN) eco/top $(top_module) "$(addprefix $(ECO)/src/,$(top_rtl))" "$(eco_top_libs)" $(ECO)/top/final.v)
 
 # ----------------------------------------------------------------------------
+# Hand-off views of the block
+# ----------------------------------------------------------------------------
+# For the frozen design (build/handoff/base) and the revision
+# (build/handoff/revision): the merged GDS, the top's abstract LEF and one
+# Liberty model a corner, each corner in its own session, both levels'
+# netlists and parasitics, and the constraints by mode.
+.PHONY: handoff handoff-base handoff-revision
+handoff: handoff-base handoff-revision
+
+define handoff_rules
+$(2)/top/lahn_mxu.lef: $(2)/top/final.odb flow/lib/views.tcl
+	$$(call timed,$(patsubst $(BUILD)/%,%,$(2)/top),views_lef,FLOW_LEVEL=top FLOW_BUILD=$(2)/top THREADS=$(THREADS) \
+	  VIEW_CORNER=lef $(LAYOUT) flow/lib/views.tcl)
+$(2)/top/lahn_mxu_%.lib: $(2)/top/final.odb flow/lib/views.tcl
+	$$(call timed,$(patsubst $(BUILD)/%,%,$(2)/top),views_$$*,FLOW_LEVEL=top FLOW_BUILD=$(2)/top THREADS=$(THREADS) \
+	  VIEW_CORNER=$$* $(LAYOUT) flow/lib/views.tcl)
+$(2)/%/final.spef: $(2)/%/final.odb flow/lib/spef.tcl
+	$$(call timed,$(patsubst $(BUILD)/%,%,$(2)/$$*),spef,FLOW_LEVEL=$$* FLOW_BUILD=$(2)/$$* THREADS=$(THREADS) \
+	  $(LAYOUT) flow/lib/spef.tcl)
+
+handoff-$(1): $(2)/top/final.gds $(2)/top/lahn_mxu.lef $(foreach corner,slow typical fast,$(2)/top/lahn_mxu_$(corner).lib) \
+    $(2)/top/final.spef $(2)/band/final.spef
+	@rm -rf $(BUILD)/handoff/$(1)
+	@mkdir -p $(BUILD)/handoff/$(1)
+	cp $(2)/top/final.gds $(BUILD)/handoff/$(1)/lahn_mxu.gds
+	cp $(2)/top/lahn_mxu.lef $(2)/top/lahn_mxu_*.lib $(BUILD)/handoff/$(1)/
+	cp $(2)/top/final.v $(BUILD)/handoff/$(1)/lahn_mxu.v
+	cp $(2)/band/final.v $(BUILD)/handoff/$(1)/mxu_band.v
+	cp $(2)/top/final.spef $(BUILD)/handoff/$(1)/lahn_mxu.spef
+	cp $(2)/band/final.spef $(BUILD)/handoff/$(1)/mxu_band.spef
+	cp constraints/top_func.sdc constraints/top_shift.sdc $(BUILD)/handoff/$(1)/
+	@ls $(BUILD)/handoff/$(1)
+endef
+$(eval $(call handoff_rules,base,$(BUILD)))
+$(eval $(call handoff_rules,revision,$(ECO)))
+
+# ----------------------------------------------------------------------------
 # README picture
 # ----------------------------------------------------------------------------
 # The routed top's and band's pictures, scaled down for the README

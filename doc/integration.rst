@@ -14,7 +14,11 @@ descriptor, APB, clock, reset and test pins on the west edge.
 
 The hand-off holds GDS, LEF, Liberty, netlist, SPEF and SDC views of the base
 design and of the revision with both ECOs, with the ECO scripts and their
-equivalence results.
+equivalence results. ``make handoff`` writes them to build/handoff/base and
+build/handoff/revision. The Liberty model of each corner is written in a
+session with that corner alone, from the constraints without their port
+drivers, and the netlist and parasitics come for both levels, since the
+four band instances are hard macros inside the block.
 
 2 Ports and budgets
 ===================

@@ -145,6 +145,12 @@ The revision with both ECOs is built from the frozen databases:
 (`signoff/band_eco.toml`, `signoff/top_eco.toml`) and the same own scripts
 on the changed databases.
 
+`make handoff` writes the block's hand-off views for the frozen design and
+for the revision to `build/handoff/base/` and `build/handoff/revision/`: the
+merged GDS, the top's abstract LEF, a Liberty model for each corner (each
+written in a session of its own, from constraints without port drivers),
+both levels' netlists and parasitics, and the constraints by mode.
+
 The project needs the sign-off command `signoff`, which judges every level,
 and the synthesis, layout, simulation and equivalence tools listed with their
 versions and steps in `tools/README.rst`. OpenROAD, KLayout, Verilator and the
