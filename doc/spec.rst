@@ -607,11 +607,12 @@ A held weight beat also holds the beats behind it, and op_tready falls once
 both skid entries are full, for at most eight cycles a load.
 
 The plan asked for a hold when the next load is due within 16 cycles, from a
-5-bit counter. The hold starts with the load instead, because the skid buffer
-and the write register hold only three beats, so a write that is taken before
-the load starts is written before its first read, and an earlier hold would
-only keep op_tready low for longer. The loader's row counter bounds the hold
-at eight cycles, so no counter is added.
+5-bit counter. The hold starts with the load instead. A weight beat taken
+before the load starts is written to the buffer no later than the cycle in
+which the load starts, before its first read, so a hold that started earlier
+would only keep op_tready low for longer. The loader's row counter bounds the
+hold at eight cycles, so no counter is added, and the change takes 17 cells
+against the plan's estimate of about 40 gates and a 5-bit counter.
 
 12.3 First-tile read forcing (ECO 2, band)
 ------------------------------------------
@@ -622,9 +623,10 @@ zero at its column-0 read register for every step of a tile whose first-tile
 flag is set, so a first tile's sums start from zero whatever the bank holds.
 The flag comes with the tile command at the band's west edge and is valid
 only with the tile start, so two flip-flops hold it for the tile, one for each
-row's half of the read register. They load when the tile starts, which is the
-cycle of the step 0 read, and so change in the same edge as the read data.
-The controller still fills the banks as before.
+row's half of the read register. They load at the edge that ends the tile
+start cycle, in which step 0 is read, so they hold the tile's flag from the
+cycle in which step 0's data reaches the read register until the next tile
+starts. The controller still fills the banks as before.
 
 12.4 Implementation
 -------------------
