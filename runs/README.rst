@@ -53,6 +53,7 @@ top-eco-2            9b5c666 top   GDS, ECO 1     +14.4  0      +10.0 0        0
 band-eco-signoff-1   9b5c666 band  full sign-off  +44.5  0      +13.4 0        0   3859   SIGNOFF PASS, revision, `eco-1`_
 top-eco-signoff-1    9b5c666 top   full sign-off  +21.9  0      +10.7 0        0   6900   SIGNOFF PASS, revision, `eco-1`_
 top-eco-timing-1     9b5c666 top   flat timing    +21.5  0      +10.0 --       --  --     revision, shift +722.8, +10.0
+make-signoff-2       b05432f all   full sign-off  +21.9  0      +10.7 0        0   6900   SIGNOFF PASS all four, clean clone, 103 min
 ==================== ======= ===== ============== ====== ====== ===== ======== === ====== ==========================================
 
 .. _band-route-1: band-route-1.rst
@@ -75,6 +76,15 @@ chains and the four-state simulation, in 55 minutes on six threads. Its
 figures equal those of band-signoff-6, top-signoff-6 and top-timing-7. The
 grid's feed list that the route stage wrote equalled the committed
 ``signoff/top_power.toml``.
+
+make-signoff-2 is ``make signoff`` on a clean clone at commit b05432f, with
+the revision: the frozen levels rebuilt from the RTL and signed off (SIGNOFF
+PASS for the band and the top), then both ECOs made on those databases and
+signed off (SIGNOFF PASS for band-eco and top-eco), with flat timing, the own
+rules, the scan shift and the four-state simulation for each, and the
+equivalence of the changed netlists with the revised RTL, in 103 minutes on
+six threads. The changed databases equal those of band-eco-1 and top-eco-2
+byte for byte, and the revision's sign-off figures equal those recorded.
 
 The revision's rows are the two ECOs made on the routed databases of
 band-signoff-6 and top-signoff-6 (``make eco-band eco-top``), and their

@@ -38,6 +38,9 @@ ones with the patches of `eco/` applied (Block specification, section 12).
 first-tile read forcing (band-eco-signoff-1), and `signoff run
 signoff/top_eco.toml` gave SIGNOFF PASS on the top with the weight write
 hold-off, built on that band (top-eco-signoff-1), both from commit 9b5c666.
+`make signoff` on a clean clone at commit b05432f rebuilt and signed off all
+four (SIGNOFF PASS for band, top, band-eco and top-eco) with every own script
+passing, in 103 minutes (make-signoff-2 in `runs/`).
 
 ## Targets and results
 
