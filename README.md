@@ -67,6 +67,12 @@ runs are recorded in `runs/`.
 | INT8 MACs per cycle | 64 | 64 | 64 | bench `workload` in sign-off, top-signoff-6, eec0179 |
 | Cells | about 24,000 a band, 14,000 top | 22,096 | 29,974 own, 118,155 in all | synthesis, `runs/synthesis-1.rst`, top-signoff-6 |
 
+<img src="doc/band_eco.png" alt="Changed band: the ECO cells marked in green along the read register" width="500">
+
+The changed band, with the 76 cells of its first-tile read change marked
+(commit 9b5c666, `make eco-band`, picture by `flow/lib/picture_eco.tcl`,
+scaled by `make readme-picture`).
+
 The revision meets the same targets, as the table below gives. The frozen
 table of each revision's sign-off holds the macros, pins, outline, clock tree
 and placement of the frozen design, with the spares and flag flops that the
