@@ -283,9 +283,9 @@ $(ECO)/$(1)/final.gds: $(ECO)/$(1)/final.odb flow/lib/gds.py $$(eco_$(1)_layouts
 	  -rd def=$(ECO)/$(1)/final.def -rd out=$$@ \
 	  -rd lefs="$(kit_lefs) $$(foreach master,$$($(1)_macros),$(ASAP7)/lef/$$(master).lef) $$(eco_$(1)_lefs)" \
 	  -rd layouts="$$(eco_$(1)_layouts) $(kit_layouts)")
-$(ECO)/$(1)/eco.png: $(ECO)/$(1)/final.odb flow/lib/picture_eco.tcl
-	$$(call timed,eco/$(1),picture_eco,FLOW_LEVEL=$(1) FLOW_BUILD=$(ECO)/$(1) THREADS=$(THREADS) \
-	  QT_QPA_PLATFORM=offscreen $(PICTURE_GUI) flow/lib/picture_eco.tcl)
+$(ECO)/$(1)/final_marked.png: $(ECO)/$(1)/final.odb flow/lib/picture.tcl
+	$$(call timed,eco/$(1),picture_marked,FLOW_LEVEL=$(1) FLOW_BUILD=$(ECO)/$(1) THREADS=$(THREADS) \
+	  FLOW_STAGE=final FLOW_MARK="eco_* zero_q*" QT_QPA_PLATFORM=offscreen $(PICTURE_GUI) flow/lib/picture.tcl)
 $(ECO)/$(1)/final.png: $(ECO)/$(1)/final.odb flow/lib/picture.tcl
 	$$(call timed,eco/$(1),picture_final,FLOW_LEVEL=$(1) FLOW_BUILD=$(ECO)/$(1) THREADS=$(THREADS) \
 	  FLOW_STAGE=final QT_QPA_PLATFORM=offscreen $(PICTURE) flow/lib/picture.tcl)
@@ -381,9 +381,9 @@ $(eval $(call handoff_rules,revision,$(ECO)))
 # ----------------------------------------------------------------------------
 # The routed top's and band's pictures, scaled down for the README
 # (ImageMagick), and the changed band with its ECO cells marked.
-readme-picture: $(BUILD)/top/final.png $(BUILD)/band/final.png $(ECO)/band/eco.png
+readme-picture: $(BUILD)/top/final.png $(BUILD)/band/final.png $(ECO)/band/final_marked.png
 	convert $(BUILD)/top/final.png -resize 200x doc/top_layout.png
 	convert $(BUILD)/band/final.png -resize 400x doc/band_layout.png
-	convert $(ECO)/band/eco.png -resize 500x doc/band_eco.png
+	convert $(ECO)/band/final_marked.png -resize 500x doc/band_eco.png
 
 FORCE:

@@ -21,5 +21,22 @@ foreach view $block_lefs {
 read_def $build/$stage.def
 
 # Cells and macros only: the supply grid hides the placement.
-save_image -width [expr {$stage eq "final" ? 800 : 1200}] -display_option {Nets/Power false} \
-    -display_option {Nets/Ground false} $build/$stage.png
+if {![info exists ::env(FLOW_MARK)]} {
+    save_image -width [expr {$stage eq "final" ? 800 : 1200}] -display_option {Nets/Power false} \
+        -display_option {Nets/Ground false} $build/$stage.png
+    exit
+}
+
+# Cells that FLOW_MARK names (patterns) are marked, in the GUI's session,
+# since selection needs it, and the picture takes the die alone.
+foreach pattern $::env(FLOW_MARK) {
+    select -type Inst -name $pattern -highlight 0
+}
+gui::set_display_controls "Nets/*" visible false
+gui::set_display_controls "Instances/Physical/*" visible false
+set block [ord::get_db_block]
+set die   [$block getDieArea]
+set units [$block getDbUnitsPerMicron]
+save_image -area [list 0 0 [expr {[$die xMax] / double($units)}] [expr {[$die yMax] / double($units)}]] \
+    -width 1000 $build/${stage}_marked.png
+exit

@@ -70,8 +70,8 @@ runs are recorded in `runs/`.
 <img src="doc/band_eco.png" alt="Changed band: the ECO cells marked in green along the read register" width="500">
 
 The changed band, with the 76 cells of its first-tile read change marked
-(commit 9b5c666, `make eco-band`, picture by `flow/lib/picture_eco.tcl`,
-scaled by `make readme-picture`).
+(commit 9b5c666, `make eco-band`, marked and scaled by `make
+readme-picture`).
 
 The revision meets the same targets, as the table below gives. The frozen
 table of each revision's sign-off holds the macros, pins, outline, clock tree
