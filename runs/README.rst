@@ -113,3 +113,13 @@ parasitics, in the functional and the shift mode. In the build of
 top-signoff-6 it gave 21.7 ps of setup at the slow corner and 10.1 ps of hold
 at the fast one in the functional mode, and 722.8 ps and 10.1 ps in the shift
 mode. The top's own sign-off read 22.8 ps and 10.7 ps in the functional mode.
+
+2.4 Revision
+------------
+
+The revision with both ECOs is signed off at both levels (band-eco-signoff-1
+and top-eco-signoff-1, and again in make-signoff-2), and nothing is open. Its
+flat timing read 21.5 ps of setup and 10.0 ps of hold in the functional mode
+(top-eco-timing-1). The top's spares beside the ingress ready register were
+not used, since gates there put the late load start on the pop path
+(`eco-1`_).
