@@ -24,3 +24,8 @@ name           = ["*"]
 modes          = ["shift"]
 period_ns      = 10.0                  # scan shift at 100 MHz
 uncertainty_ns = [0.008, 0.028]
+
+# Outline fixed at RTL freeze: die 144.504 x 73.44 um
+[[goal]]
+figure = "die_area_um2"
+max    = 10612.4

@@ -76,3 +76,8 @@ min    = 1024
 [[goal]]
 figure = "bench_int8_macs_per_cycle"
 min    = 64
+
+# Outline fixed at RTL freeze: die 168.642 x 422.55 um
+[[goal]]
+figure = "die_area_um2"
+max    = 71259.7
