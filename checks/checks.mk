@@ -46,7 +46,7 @@ check-floorplan-top:
 # Band utilization
 # ----------------------------------------------------------------------------
 check-utilization:
-	CHECK_LEVEL=band CHECK_DEF=$(call check_def,band) CHECK_LEF="$(CHECK_LEF_band)" \
+	CHECK_LEVEL=band CHECK_STAGE=$(CHECK_STAGE) CHECK_DEF=$(call check_def,band) CHECK_LEF="$(CHECK_LEF_band)" \
 	$(CHECK_OPENROAD) checks/utilization.tcl
 
 # ----------------------------------------------------------------------------

@@ -42,7 +42,7 @@ if {$level eq "band"} {
   }
   set chain_count 13
 }
-set aspect_tolerance [check_env CHECK_ASPECT_TOLERANCE 0.10]
+set aspect_tolerance [check_env CHECK_ASPECT_TOLERANCE 0.05]
 set channel_max_um   [check_env CHECK_CHANNEL_MAX_UM 12.0]
 set pin_align_um     [check_env CHECK_PIN_ALIGN_UM 0.5]
 set chain_flops_max  [check_env CHECK_CHAIN_FLOPS_MAX 1000]

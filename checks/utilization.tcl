@@ -8,9 +8,13 @@ set level [check_env CHECK_LEVEL band]
 set name "utilization $level"
 set block [check_read_design $name]
 
-# Window around the floorplan's 46%, wide enough for growth after placement
-set low  [check_env CHECK_UTIL_MIN 0.40]
-set high [check_env CHECK_UTIL_MAX 0.52]
+# Windows of the Block specification, section 8.2: the scan netlist's
+# 3,474 um2 with 10 to 20% growth once routed, and with none to 20% while
+# placed, over the free core of 8,701.7 um2
+set stage [check_env CHECK_STAGE final]
+set window [expr {$stage eq "final" ? {0.439 0.479} : {0.399 0.479}}]
+set low  [check_env CHECK_UTIL_MIN [lindex $window 0]]
+set high [check_env CHECK_UTIL_MAX [lindex $window 1]]
 
 # Core less macros
 set core [$block getCoreArea]
@@ -48,7 +52,7 @@ if {$free_area > 0} {
   set ratio [expr {$cell_area / $free_area}]
   check_result [expr {$ratio >= $low && $ratio <= $high}] "utilization" \
     [format "%.1f%% (%.1f um2 of cells)" [expr {100 * $ratio}] $cell_area] \
-    [format "%.0f%% to %.0f%%, floorplan 46%%" [expr {100 * $low}] [expr {100 * $high}]]
+    [format "%.1f%% to %.1f%% at %s, floorplan 46%%" [expr {100 * $low}] [expr {100 * $high}] $stage]
 }
 
 check_finish $name

@@ -434,6 +434,17 @@ With 15% growth for the tree, repair and hold buffers at 46%, the free core is
 3,474 x 1.15 / 0.46 = 8,685 um2, and 10,130 um2 with the banks. The band core is
 therefore 142.344 x 71.28 um (264 rows), with a 1.08 um margin to the die.
 
+At RTL freeze the outline estimate knew the scan netlist's 3,474 um2 exactly,
+and the growth only as planned. The six band layouts before freeze grew by
+9.7 to 12.0% from the scan netlist to routing, against the 15% planned, so the
+growth is taken as 15% with a tolerance of 5 points. Over the rows' free core
+of 8,701.7 um2 this gives a window of 3,474 x 1.10 / 8,701.7 = 43.9% to
+3,474 x 1.20 / 8,701.7 = 47.9% for the routed band. While placed, before the
+tree and the repairs, the band may lie between the scan netlist alone (39.9%)
+and the same upper bound. The routed band uses 44.3%, low in the window,
+because its growth came out near 11%, so the outline is about 3% larger than
+the logic needs.
+
 The west banks are mirrored, so their pins face east, and stacked against the
 west edge. The east banks are unmirrored, with their pins facing west, against
 the east edge. The eight PE columns stand between them, each at the x position
@@ -486,6 +497,13 @@ Level  Core                  Die
 band   142.344 x 71.28       144.504 x 73.44
 top    166.48 x 420.39       168.642 x 422.55
 =====  ====================  ====================
+
+The frozen dies are 1.97:1 (band) and 1:2.51 (top). The band's height is a
+whole number of rows for the utilization above, and the top's follows from
+four band heights, the bank row and the strip between them, so neither ratio
+is free. The floorplan rule holds each die within 5% of its planned ratio,
+which takes both frozen outlines (1.6% and 3.5% from 2:1 and 1:2.6) and refuses
+a band or top that is laid out differently.
 
 Floorplan, macro and pin placement, power grid and clock structure are scripts
 that find objects by query, and a check in CI holds the placed design to them.
