@@ -435,9 +435,10 @@ With 15% growth for the tree, repair and hold buffers at 46%, the free core is
 therefore 142.344 x 71.28 um (264 rows), with a 1.08 um margin to the die.
 
 At RTL freeze the outline estimate knew the scan netlist's 3,474 um2 exactly,
-and the growth only as planned. The six band layouts before freeze grew by
-9.7 to 12.0% from the scan netlist to routing, against the 15% planned, so the
-growth is taken as 15% with a tolerance of 5 points. Over the rows' free core
+and the growth only as planned. The band layouts up to freeze (band-route-1
+to band-signoff-6) grew by 9.7 to 12.0% from the scan netlist to routing,
+against the 15% planned, so the growth is taken as 15% with a tolerance of 5
+points. Over the rows' free core
 of 8,701.7 um2 this gives a window of 3,474 x 1.10 / 8,701.7 = 43.9% to
 3,474 x 1.20 / 8,701.7 = 47.9% for the routed band. While placed, before the
 tree and the repairs, the band may lie between the scan netlist alone (39.9%)
