@@ -625,13 +625,13 @@ and its slot is filled, so its eight reads fall on eight consecutive cycles.
 A held weight beat also holds the beats behind it, and op_tready falls once
 both skid entries are full, for at most eight cycles a load.
 
-The plan asked for a hold when the next load is due within 16 cycles, from a
-5-bit counter. The hold starts with the load instead. A weight beat taken
+The change request asked for a hold when the next load is due within 16
+cycles, from a 5-bit counter. The hold starts with the load instead. A weight beat taken
 before the load starts is written to the buffer no later than the cycle in
 which the load starts, before its first read, so a hold that started earlier
 would only keep op_tready low for longer. The loader's row counter bounds the
 hold at eight cycles, so no counter is added, and the change takes 17 cells
-against the plan's estimate of about 40 gates and a 5-bit counter.
+against the change request's estimate of about 40 gates and a 5-bit counter.
 
 12.3 First-tile read forcing (ECO 2, band)
 ------------------------------------------
