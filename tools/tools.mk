@@ -12,3 +12,4 @@ PICTURE_GUI  := openroad -gui -no_init -no_splash
 LOG_CHECK    := tools/check_log.sh
 EQUIV_RUN    := tools/eqcheck.sh
 FOUR_STATE   := tools/four_state.sh
+EQUIV_SUMMARY := tools/equiv_summary.sh
