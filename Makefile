@@ -9,6 +9,7 @@
 include tools/tools.mk
 
 THREADS   ?= 6
+SIGNOFF_FLAGS ?=
 BUILD     := build
 FLOW_HOME ?= /opt/orfs/flow
 ASAP7     := $(FLOW_HOME)/platforms/asap7
@@ -197,18 +198,20 @@ equiv-band: $(BUILD)/band/gpl.odb
 # The band's run comes first: the top's levels check reads its verdict. The
 # top runs even where the band fails, and each run writes its figures to
 # runs/signoff.csv. The own checks follow: flat timing across the levels,
-# the floorplan, utilization and SLVT rules on the routed DEFs, the scan
-# shift through every routed chain and the four-state reset simulation.
-# The revision's runs and checks follow the same order, with the proofs of
-# its netlists against the revised RTL.
+# the worst paths of each level, the floorplan, utilization and SLVT rules
+# on the routed DEFs, the scan shift through every routed chain and the
+# four-state reset simulation. The revision's runs and checks follow the
+# same order, with the proofs of its netlists against the revised RTL.
+# SIGNOFF_FLAGS=--release applies the release bars to the four runs.
 signoff: signoff-base signoff-eco
 
 .PHONY: signoff-base
 signoff-base: gds-band gds-top views-band
 	@status=0; \
-	signoff run signoff/band.toml --record || status=1; \
-	signoff run signoff/top.toml --record || status=1; \
+	signoff run signoff/band.toml --record $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/top.toml --record $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory flat-timing || status=1; \
+	$(MAKE) --no-print-directory worst-paths || status=1; \
 	$(MAKE) --no-print-directory -f checks/checks.mk CHECK_STAGE=final check-floorplan || status=1; \
 	$(MAKE) --no-print-directory -f checks/checks.mk CHECK_STAGE=final check-utilization || status=1; \
 	$(MAKE) --no-print-directory -f checks/checks.mk CHECK_STAGE=final check-slvt || status=1; \
@@ -218,10 +221,11 @@ signoff-base: gds-band gds-top views-band
 
 signoff-eco: eco-band eco-top views-eco-band
 	@status=0; \
-	signoff run signoff/band_eco.toml --record || status=1; \
-	signoff run signoff/top_eco.toml --record || status=1; \
+	signoff run signoff/band_eco.toml --record $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/top_eco.toml --record $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory equiv-eco || status=1; \
 	$(MAKE) --no-print-directory flat-timing-eco || status=1; \
+	$(MAKE) --no-print-directory worst-paths-eco || status=1; \
 	$(MAKE) --no-print-directory -f checks/checks.mk CHECK_BUILD=$(ECO) CHECK_STAGE=final check-floorplan || status=1; \
 	$(MAKE) --no-print-directory -f checks/checks.mk CHECK_BUILD=$(ECO) CHECK_STAGE=final check-utilization || status=1; \
 	$(MAKE) --no-print-directory -f checks/checks.mk CHECK_BUILD=$(ECO) CHECK_STAGE=final check-slvt || status=1; \
@@ -340,14 +344,63 @@ equiv-eco-top: $(ECO)/top/final.odb $(ECO)/top/synth.v
 	  $(EQUIV_RUN) eco/top $(top_module) "$(addprefix $(ECO)/src/,$(top_rtl))" "$(eco_top_libs)" $(ECO)/top/final.v)
 
 # ----------------------------------------------------------------------------
+# Worst paths
+# ----------------------------------------------------------------------------
+# The five worst setup paths at the slow corner and hold paths at the fast
+# corner of the functional mode, and the worst hold path of the shift mode,
+# for both levels of the frozen design (build/paths.rst) and the revision
+# (build/eco/paths.rst), with a report in each level's folder. Each mode and
+# corner is a timer session of its own on the routed database, the top with
+# the band's timing views.
+# No rule here names final.odb as a prerequisite, because make would then
+# run the hash stamps of every stage before it and could rebuild them. The
+# sessions only check that make signoff has left their inputs.
+.PHONY: worst-paths worst-paths-eco
+
+# $(call paths_rule,mode,scene,corner,check,count)
+define paths_rule
+$(BUILD)/%/paths_$(1)_$(2).tsv: FORCE
+	@test -f $(BUILD)/$$*/final.odb || { echo "paths: no $(BUILD)/$$*/final.odb, make signoff writes it"; exit 1; }
+	$$(call timed,$$*,paths_$(1)_$(2),FLOW_LEVEL=$$(notdir $$*) FLOW_BUILD=$(BUILD)/$$* THREADS=$(THREADS) \
+	  PATHS_MODE=$(1) FLOW_CORNER=$(3) PATHS_CHECK=$(4) PATHS_COUNT=$(5) $(LAYOUT) flow/lib/paths.tcl)
+	@$(LOG_CHECK) $(BUILD)/$$*/paths_$(1)_$(2).log
+endef
+$(eval $(call paths_rule,func,slow,SS,setup,5))
+$(eval $(call paths_rule,func,fast,FF,hold,5))
+$(eval $(call paths_rule,shift,fast,FF,hold,1))
+
+paths_files = $(foreach level,band top,$(foreach session,func_slow func_fast shift_fast,$(1)/$(level)/paths_$(session).tsv))
+
+worst-paths: $(call paths_files,$(BUILD))
+	python3 flow/lib/paths.py --rst $(BUILD)/paths.rst $(BUILD)/band $(BUILD)/top
+
+worst-paths-eco: $(call paths_files,$(ECO))
+	python3 flow/lib/paths.py --rst $(ECO)/paths.rst $(ECO)/band $(ECO)/top
+
+# ----------------------------------------------------------------------------
 # Hand-off views of the block
 # ----------------------------------------------------------------------------
 # For the frozen design (build/handoff/base) and the revision
-# (build/handoff/revision): the merged GDS, the top's abstract LEF and one
-# Liberty model a corner, each corner in its own session, both levels'
-# netlists and parasitics, and the constraints by mode.
+# (build/handoff/revision): both levels' GDS, abstract LEF, netlists,
+# parasitics and routed databases, the top's Liberty model of each corner,
+# each corner in its own session, and the top's constraints by mode with the
+# port delays resolved. The revision adds the proofs of its two changes. The
+# folder is then timed flat from its own files, compared with sign-off and
+# flat timing, and listed in a manifest with its commit and sign-off runs.
 .PHONY: handoff handoff-base handoff-revision
 handoff: handoff-base handoff-revision
+
+handoff_base_runs       := band top
+handoff_revision_runs   := band-eco top-eco
+handoff_revision_proofs := $(ECO)/band/equiv.log $(ECO)/band/final.v $(ECO)/top/equiv.log $(ECO)/top/final.v
+
+# Flat session on a hand-off folder: $(call handoff_check,name,build,mode,corner,scene)
+define handoff_check
+	$(call timed,$(patsubst $(BUILD)/%,%,$(2)/top),handoff_check_$(3)_$(5),HANDOFF_DIR=$(BUILD)/handoff/$(1) \
+	  HANDOFF_MODE=$(3) HANDOFF_CORNER=$(4) HANDOFF_REPORT=$(2)/top/handoff_check_$(3)_$(5).rpt THREADS=$(THREADS) \
+	  $(LAYOUT) flow/lib/handoff_check.tcl)
+	@$(LOG_CHECK) $(2)/top/handoff_check_$(3)_$(5).log
+endef
 
 define handoff_rules
 $(2)/top/lahn_mxu.lef: $(2)/top/final.odb flow/lib/views.tcl
@@ -360,18 +413,38 @@ $(2)/%/final.spef: $(2)/%/final.odb flow/lib/spef.tcl
 	$$(call timed,$(patsubst $(BUILD)/%,%,$(2)/$$*),spef,FLOW_LEVEL=$$* FLOW_BUILD=$(2)/$$* THREADS=$(THREADS) \
 	  $(LAYOUT) flow/lib/spef.tcl)
 
+# Constraints of one mode written by the timer, at the slow corner
+$(2)/top/handoff_%.sdc: $(2)/top/final.odb $(2)/band/mxu_band.lef $(2)/band/mxu_band_slow.lib $(flow_common) \
+    flow/lib/clocks.tcl flow/lib/handoff_sdc.tcl constraints/top_%.sdc
+	$$(call timed,$(patsubst $(BUILD)/%,%,$(2)/top),handoff_sdc_$$*,FLOW_LEVEL=top FLOW_BUILD=$(2)/top THREADS=$(THREADS) \
+	  HANDOFF_MODE=$$* HANDOFF_SDC=$$@ HANDOFF_REPORT=$(2)/top/handoff_sdc_$$*.rpt $(LAYOUT) flow/lib/handoff_sdc.tcl)
+	@$(LOG_CHECK) $(2)/top/handoff_sdc_$$*.log
+
 handoff-$(1): $(2)/top/final.gds $(2)/top/lahn_mxu.lef $(foreach corner,slow typical fast,$(2)/top/lahn_mxu_$(corner).lib) \
-    $(2)/top/final.spef $(2)/band/final.spef
+    $(2)/top/final.spef $(2)/band/final.spef $(2)/band/final.gds $(2)/band/mxu_band.lef \
+    $(2)/top/handoff_func.sdc $(2)/top/handoff_shift.sdc
 	@rm -rf $(BUILD)/handoff/$(1)
 	@mkdir -p $(BUILD)/handoff/$(1)
 	cp $(2)/top/final.gds $(BUILD)/handoff/$(1)/lahn_mxu.gds
-	cp $(2)/top/lahn_mxu.lef $(2)/top/lahn_mxu_*.lib $(BUILD)/handoff/$(1)/
+	cp $(2)/band/final.gds $(BUILD)/handoff/$(1)/mxu_band.gds
+	cp $(2)/top/lahn_mxu.lef $(2)/top/lahn_mxu_*.lib $(2)/band/mxu_band.lef $(BUILD)/handoff/$(1)/
 	cp $(2)/top/final.v $(BUILD)/handoff/$(1)/lahn_mxu.v
 	cp $(2)/band/final.v $(BUILD)/handoff/$(1)/mxu_band.v
 	cp $(2)/top/final.spef $(BUILD)/handoff/$(1)/lahn_mxu.spef
 	cp $(2)/band/final.spef $(BUILD)/handoff/$(1)/mxu_band.spef
-	cp constraints/top_func.sdc constraints/top_shift.sdc $(BUILD)/handoff/$(1)/
-	@ls $(BUILD)/handoff/$(1)
+	cp $(2)/top/final.odb $(BUILD)/handoff/$(1)/lahn_mxu.odb
+	cp $(2)/band/final.odb $(BUILD)/handoff/$(1)/mxu_band.odb
+	cp $(2)/top/handoff_func.sdc $(BUILD)/handoff/$(1)/top_func.sdc
+	cp $(2)/top/handoff_shift.sdc $(BUILD)/handoff/$(1)/top_shift.sdc
+	$(if $(handoff_$(1)_proofs),$(EQUIV_SUMMARY) $(BUILD)/handoff/$(1)/equivalence.txt $(handoff_$(1)_proofs))
+	$$(call handoff_check,$(1),$(2),func,SS,slow)
+	$$(call handoff_check,$(1),$(2),func,FF,fast)
+	$$(call handoff_check,$(1),$(2),shift,SS,slow)
+	$$(call handoff_check,$(1),$(2),shift,FF,fast)
+	python3 flow/handoff/timing.py --name $(1) --build $(2) \
+	  --signoff $(BUILD)/signoff/$(lastword $(handoff_$(1)_runs))/report.json --out $(BUILD)/handoff/$(1)/timing.rpt
+	python3 flow/handoff/manifest.py --name $(1) --folder $(BUILD)/handoff/$(1) --signoff $(BUILD)/signoff \
+	  --runs $(join $(handoff_$(1)_runs),$(addprefix =$(2)/,band top))
 endef
 $(eval $(call handoff_rules,base,$(BUILD)))
 $(eval $(call handoff_rules,revision,$(ECO)))

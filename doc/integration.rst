@@ -6,19 +6,93 @@ lahn-mxu integration notes
 =======
 
 lahn_mxu is delivered as one hard block that contains four instances of the
-hardened band. Its outline is about 158 x 410 um. The outline is an estimate
-until the first synthesis count corrects it, and it is frozen at RTL freeze.
+hardened band. Its die is 168.642 x 422.55 um, as frozen at RTL freeze.
 The block routes signals on M1 to M7 and carries its power mesh on M8 and M9.
 Ingress pins are on the south edge, egress pins on the east edge, and
 descriptor, APB, clock, reset and test pins on the west edge.
 
-The hand-off holds GDS, LEF, Liberty, netlist, SPEF and SDC views of the base
-design and of the revision with both ECOs, with the ECO scripts and their
-equivalence results. ``make handoff`` writes them to build/handoff/base and
-build/handoff/revision. The Liberty model of each corner is written in a
-session with that corner alone, from the constraints without their port
-drivers, and the netlist and parasitics come for both levels, since the
-four band instances are hard macros inside the block.
+The hand-off holds the views of the base design and of the revision with both
+ECOs. ``make handoff`` writes them to build/handoff/base and
+build/handoff/revision, and section 1.1 lists what each folder contains. The
+netlist, parasitics and layout come for both levels, since the four band
+instances are hard macros inside the block.
+
+1.1 Hand-off files
+------------------
+
+Each hand-off folder contains the files in the table below.
+
+========================  ======================================================
+File                      Contents and use
+========================  ======================================================
+lahn_mxu.gds              layout of the block with the bands merged in, for the
+                          chip's GDS
+mxu_band.gds              layout of the band alone, for checks level by level
+lahn_mxu.lef              abstract of the block, for the chip's floorplan and
+                          routing
+mxu_band.lef              abstract of the band, for the top timed or checked
+                          with the band as a macro
+lahn_mxu_slow.lib,        timing model of the block at each corner, for the
+lahn_mxu_typical.lib,     chip's timing
+lahn_mxu_fast.lib
+lahn_mxu.v, mxu_band.v    routed netlists of both levels, for flat timing,
+                          simulation and equivalence checks
+lahn_mxu.spef,            parasitics of both levels. The band's file is read
+mxu_band.spef             once for each of u_band_0 to u_band_3
+                          (``read_spef -path``).
+lahn_mxu.odb,             routed databases, for a later change on the layout
+mxu_band.odb
+top_func.sdc,             constraints of the functional and scan shift modes,
+top_shift.sdc             for timing with the netlists and parasitics
+equivalence.txt           summary lines of the proof of each ECO against the
+                          revised RTL (revision only)
+timing.rpt                worst slack of the folder read back flat, against
+                          the sign-off and flat timing of the same build
+manifest.txt              size and SHA-256 of every file, the commit that the
+                          folder was built from and the verdicts of its
+                          sign-off runs
+========================  ======================================================
+
+Each Liberty model is written in a session with its corner alone, from the
+constraints without their port drivers. The constraints are written by the
+timer from the routed top with the band's timing views at the slow corner,
+so they need no script beyond SDC. Every port delay counts from the clock
+arrival at a named register clock pin (``-reference_pin``), the register
+nearest the mean arrival of its clock at the slow corner. That register
+stands for every corner. The sign-off picks it again at each corner, so a
+port's hold at the fast corner can differ from the sign-off figure by about
+1 ps. The files set their units (ps and fF) and give each derate its type.
+
+``make handoff`` reads each folder back in one session for each mode and
+corner, from its netlists, parasitics and constraints and the kit's
+Liberty, and writes the worst slack to timing.rpt. The table below gives the
+figures in ps of the run on the revision that passed sign-off as top-eco.
+
+=====  =====  ======  ========  ========  ====
+Mode   Check  Corner  Hand-off  Sign-off  Flat
+=====  =====  ======  ========  ========  ====
+func   setup  slow        17.5      21.9  21.5
+func   hold   fast        10.0      10.7  10.0
+shift  setup  slow       722.8     723.9  722.8
+shift  hold   fast        10.0      10.7  10.0
+=====  =====  ======  ========  ========  ====
+
+The worst setup path runs from res_tready into u_egress.occupied, and its
+slack depends on the clock arrival at the reference register. With the
+sign-off's own extraction, core_clk reaches the capturing register 54 ps
+before the reference register, and in the hand-off session 58 ps before it,
+which accounts for 4 of the 4.4 ps. Flat timing picks its reference register
+among the registers of both levels and both corners, and core_clk reaches
+that register 4 ps earlier.
+
+The SRAM macros have a typical timing view only, which every corner reads.
+Every setup or hold figure of a path that starts or ends at an SRAM pin is
+therefore an estimate at the slow and fast corners, in the sign-off reports
+as in timing.rpt. The top's constraints derate its banks (fakeram_256x128)
+by 10%, twice the OCV derate. The band's macros (fakeram7_128x64) carry the
+same 10% in the band's own constraints and timing views, but the top's
+constraints do not name them, so flat timing derates them by the OCV derate
+of 5% alone.
 
 2 Ports and budgets
 ===================
