@@ -38,6 +38,7 @@ fi
   echo "$cells/asap7sc7p5t_AO_RVT_TT_201020.v"
   echo "$cells/asap7sc7p5t_INVBUF_RVT_TT_201020.v"
   echo "$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v"
+  echo "$cells/asap7sc7p5t_SIMPLE_RVT_TT_201020.v"
   echo "$src/tb/tb_four_state.sv"
 } > "$work/files.f"
 
