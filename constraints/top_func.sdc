@@ -47,10 +47,11 @@ set_max_delay 943 -ignore_clock_latency -from [get_clocks apb_clk]  -to [get_clo
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
 set_false_path -hold -from [get_clocks apb_clk]  -to [get_clocks core_clk]
 
-# The reset pins assert asynchronously through the reset synchronizers.
-# Assertion must reach every register of its domain within one period of
-# the faster clock that it resets (the APB registers within half of theirs);
-# release is synchronous, so there is no hold to keep.
+# Each reset pin reaches its synchronizer's first stage, and both together
+# set both synchronizers at power-up. The bound keeps a pin's edge within one
+# period of the faster clock (the APB side within half of its own), so that
+# the reset takes two or three edges of its clock. The first stage samples
+# an asynchronous pin, so there is no hold to keep.
 set_max_delay 943  -ignore_clock_latency -from [get_ports core_rst_n]
 set_max_delay 5000 -ignore_clock_latency -from [get_ports apb_rst_n]
 set_false_path -hold -from [get_ports {core_rst_n apb_rst_n}]

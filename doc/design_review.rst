@@ -6,8 +6,9 @@ The design review took the plan before any design work, with reviewers who had
 no part in it. They worked concrete cases through the plan and reported each
 fault that they could show with its failing case. Every fault was fixed in the
 design, and the fixes stand in the Specification and the Interface
-specification. Finding 14 came from a second reading of the plan, and
-finding 15 from the testbench's workload run, and finding 16 from the test-mode run of the testbench.
+specification. Findings 14 and 17 to 20 came from a second reading of the
+plan, finding 15 from the testbench's workload run, and finding 16 from the
+test-mode run of the testbench.
 
 The findings are listed below with the run or check that covers each. Run
 names in code type are testbench runs.
@@ -101,3 +102,23 @@ names in code type are testbench runs.
      - moderate
      - The Interface specification requires a core reset in test mode to cover at least two core_clk edges, which the synchronizer already guarantees in functional mode. The RTL is unchanged.
      - ``test_mode`` (resets of two and three edges, results checked)
+   * - 17
+     - Sums that no descriptor continues. One-tile descriptors with FIRST = 1 and LAST = 0 arrive three in a row, each holding banks for a continuation, then a valid continuation, then the same again ended by a core reset. If each opener held its banks, the fourth output tile would find none free and the core would hang.
+     - serious
+     - Already handled by the refusal rules (Interface specification, section 3.2). Only the first opener is accepted. The next two are refused (ERROR.REFUSED, REFUSED_COUNT up by 2) and their segments discarded, the continuation's results hold the first opener's sums plus its own, and a core reset frees the banks held by an opener with no continuation.
+     - ``refused`` (three openers and a continuation twice, the second round ended by a core reset, then a FIRST = 0 descriptor refused and a split-K pair on the freed banks)
+   * - 18
+     - Leftover operand beats after a core reset alone. The sender does not restart, and offers the rest of the interrupted segment after the release, ahead of the next descriptor's segment.
+     - moderate
+     - Still open and listed. The restart is the sender's rule, and the outcome of a breach is now specified (Interface specification, section 9.1): nothing is refused, the next descriptor counts the leftover beats as its own and sets ERROR.TLAST, every later segment is shifted and its results computed from shifted beats, and the ingress stops with op_tready low until a core reset. The block does not realign on op_tlast.
+     - ``core_reset`` (leftover beats of an interrupted segment, then two descriptors, with ERROR, STATUS, the results and the stop checked exactly)
+   * - 19
+     - A core reset alone, asserted while the neighbours run. op_tready, desc_ready and res_tvalid fell with core_rst_n at any point of the cycle. A neighbour's core_clk register that samples op_tready can go metastable, or two of its registers can disagree about whether a beat was sent. The port budgets start from a clock edge and do not cover this path, and zero-delay simulation shows a clean fall.
+     - serious
+     - Fixed in the RTL for release 1.0. The reset synchronizers assert on the second edge of their clock after the pin falls, so the outputs fall on a path from a register, timed against their budgets. Both pins low together stay an asynchronous power-up reset. A chip rule that asserts a core reset alone from a core_clk register was timed first and missed op_tready's 615 ps budget by 3.7 ps with no delay outside the block.
+     - ``core_reset`` (outputs low exactly from the second edge after the pin falls, at several phases of the cycle), sign-off slack on the output budgets, run reset-path-1
+   * - 20
+     - Band port budgets. A band port group without a budget in the band's own sign-off lets the band close with an input or output path that leaves the top's channel no time, which only flat timing would show.
+     - moderate
+     - Already handled. Block specification, section 8.4, budgets every band port group (column buses 470 ps, control 550 ps, core_rst 600 ps, sums 700 ps, scan 470 ps, 5 ns in shift mode), and the band's sign-off configuration holds each one.
+     - sign-off sdc and slack checks of band-signoff-6 and band-eco-signoff-1, flat timing of the top

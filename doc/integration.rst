@@ -143,11 +143,20 @@ at every corner.
 4 Resets
 ========
 
-core_rst_n and apb_rst_n are active low and asserted asynchronously. Each is
-released inside the block by a two-stage synchronizer, so the chip may release
-them at any point of the clock cycle. Either reset can be asserted alone, at
-any time and for as little as one core cycle. The effect of each is given in
-the Specification, section 7.2.
+core_rst_n and apb_rst_n are active low. In functional mode each passes a
+two-stage synchronizer inside the block in both directions, so the chip may
+assert and release either of them alone at any point of the clock cycle.
+op_tready, desc_ready and res_tvalid fall on the second rising edge of
+core_clk after core_rst_n falls, and apb_pready and apb_pslverr on the third
+edge of apb_clk after apb_rst_n falls. Each falls on a path from a register
+that is timed against the port budgets, so a neighbour that keeps running sees
+a clean fall. A reset of one domain alone must be low across at least two
+rising edges of that domain's clock, so that the synchronizer's first stage
+samples it low once outside its setup and hold window. Both pins low together
+are the power-up reset: it acts at once and asynchronously, and the chip
+asserts it only while the block's neighbours are in reset too, since the
+handshake outputs then fall between clock edges. The effect of each reset is
+given in the Specification, section 7.2.
 
 In shift mode test_mode bypasses both synchronizers, so the reset pins act
 directly on the logic. The test controller holds both resets high while it
@@ -219,8 +228,14 @@ Both revisions are delivered, because neither change is approved yet. The DMA
 neighbour has not accepted the ingress hold-off of the first ECO, and the
 descriptor change behind the second ECO awaits the customer.
 
-The outline and the cell counts rest on estimates until the first synthesis
-count. The SRAM macros have typical timing views only, so every timing figure
+The first ECO differs from its change request in one point that the neighbour
+must accept. The change request holds weight writes from up to 16 cycles
+before the next load is due. The revision holds them from the cycle in which
+the load starts to its last read, so op_tready falls only during a load, for
+at most eight cycles. The Interface specification, section 11, gives when
+op_tready can fall and for how long.
+
+The SRAM macros have typical timing views only, so every timing figure
 that rests on them is an estimate.
 
 The sign-off status of each level is kept in the README.

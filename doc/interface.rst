@@ -19,9 +19,9 @@ The top's ports are listed below.
 Port         Dir  Width  Clock     Edge   Description
 ===========  ===  =====  ========  =====  ================================================
 core_clk     in   1                west   core clock, 1.06 GHz
-core_rst_n   in   1                west   core reset, active low, asserted asynchronously
+core_rst_n   in   1                west   core reset, active low (section 9.1)
 apb_clk      in   1                west   APB clock, 100 MHz, asynchronous to core_clk
-apb_rst_n    in   1                west   APB reset, active low, asserted asynchronously
+apb_rst_n    in   1                west   APB reset, active low (section 9.2)
 test_mode    in   1                west   0 in functional operation
 scan_en      in   1                west   0 in functional operation
 scan_in      in   37               west   scan chain inputs (Integration notes, section 6)
@@ -141,7 +141,7 @@ produces no tiles and no results, is not counted in DONE_COUNT, and does not
 become the previous accepted descriptor. The ingress discards its segment of
 operand beats up to and including the beat with op_tlast, so the sender must
 still send that segment. The banks held by an earlier descriptor with LAST = 0
-stay held until a valid continuation arrives.
+stay held until a valid continuation arrives or a core reset.
 
 A continuing descriptor (FIRST = 0) continues one output tile and must have
 NT = 1. This is not checked, and with NT greater than 1 the sums of its later
@@ -356,8 +356,8 @@ acknowledge when it sees the request low. The number of wait states depends on
 the phase of the two clocks and on the previous access, and is normally two to
 four.
 
-The core side also holds a ready level low from the asynchronous assertion of
-its reset until 32 core cycles after the release. The APB side synchronizes it.
+The core side also holds a ready level low from the second core_clk edge after
+core_rst_n falls until 32 core cycles after the release. The APB side synchronizes it.
 While it is low, a pending or new core-side access ends with apb_pslverr and
 the request is withdrawn. The core side acts on a request only after it has
 seen the request line low since its reset, so a request from before a core
@@ -375,13 +375,21 @@ An access ends with apb_pslverr in exactly these cases:
 9.1 Core reset
 --------------
 
-From the asynchronous assertion of core_rst_n, op_tready, desc_ready and
-res_tvalid are low, so no operand beat, descriptor or result beat is
-transferred. Every beat in the skid buffer and the input and weight banks,
-every queued descriptor, every tile and partial sum, and every result beat not
-yet transferred is discarded. The sender starts again after the reset with a
-new descriptor and its whole segment. The core-side registers return to their
-reset values, and there is no previous accepted descriptor.
+In functional mode a core reset alone (core_rst_n low while apb_rst_n is high)
+passes the two-stage reset synchronizer. The core side is reset at the second
+rising edge of core_clk after core_rst_n falls, and op_tready, desc_ready and
+res_tvalid are low after that edge until the release. Up to and including that
+edge the core works normally and transfers can take place. A descriptor or
+operand beat transferred there is lost in the reset, and a result beat
+transferred there holds a correct result. The three outputs change only on
+rising edges of core_clk, also when core_rst_n falls between edges. Every beat
+in the skid buffer and the input and weight banks, every queued descriptor,
+every tile and partial sum, and every result beat not yet transferred is
+discarded. The sender starts again after the reset with a new descriptor and
+its whole segment. The core-side registers return to their reset values, and
+there is no previous accepted descriptor. Both reset pins low together is the
+power-up reset, which resets both domains asynchronously at once, because the
+clocks may not run.
 
 The reset synchronizer releases the core two core_clk edges after core_rst_n
 rises. op_tready and desc_ready are high no later than the third core_clk cycle
@@ -391,14 +399,36 @@ psum banks have been filled, 128 cycles after the release. Core-side APB
 accesses end with apb_pslverr until the APB side sees the core's ready level
 high, at least 32 core cycles after the release.
 
+The ingress keeps no record of a segment that the reset interrupted. If the
+sender sends the rest of that segment after the release, and the next
+descriptor is accepted, the ingress counts those beats as the first beats of
+that descriptor's segment, input and weight beats separately (section 5.1). A
+beat for a destination whose count is complete is discarded while the other
+count is still open. The descriptor ends on its count and not on op_tlast, and
+its results are computed from the beats it counted. The interrupted segment's
+op_tlast then marks a beat inside the counted segment, which sets ERROR.TLAST.
+The last beats of the descriptor's own segment are counted into the next
+descriptor in the same way, so every later segment is shifted alike and its
+results are computed from shifted beats. The beats left after the last
+descriptor wait at the head of the skid buffer. op_tready stays low once both
+skid entries are full, and STATUS.BUSY and STATUS.INGRESS_WAIT stay set. Only a
+core reset realigns the stream.
+
 9.2 APB reset
 -------------
 
-From the asynchronous assertion of apb_rst_n, apb_pready and apb_pslverr are
-low and no access completes. ID and SCRATCH return to their reset values. An
-access that was pending ends without a response. Whether a core-side write
-whose request had reached the core is performed is free. The core, its
-registers and the operand, descriptor and result ports are not affected.
+In functional mode an APB reset alone (apb_rst_n low while core_rst_n is high)
+passes its own two-stage synchronizer on apb_clk. The APB side is reset at the
+second rising edge of apb_clk after apb_rst_n falls. apb_pready and apb_pslverr
+come straight from registers that take the reset one edge later. They change
+only on rising edges of apb_clk, and they are low after the third edge after
+apb_rst_n falls until the third edge after it rises. An access can therefore
+still complete at any of the first three edges. ID and SCRATCH return to their
+reset values. An access still pending at the third edge ends without a
+response. Whether a core-side write whose request had reached the core is
+performed is free. The core, its registers and the operand, descriptor and
+result ports are not affected. Both reset pins low together is the power-up
+reset of section 9.1.
 
 The reset synchronizer releases the APB side two apb_clk edges after apb_rst_n
 rises. An access to an APB-side register in the next cycle completes normally
@@ -414,9 +444,11 @@ apb_rst_n reset their domains directly. op_tready and desc_ready are high in
 the first core_clk cycle after core_rst_n rises. A core reset in test mode must
 be low across at least two rising edges of core_clk. The egress port registers
 take the reset one cycle earlier than the drain and the bands, so a pulse
-across a single edge can leave a stale result beat in front of the next
-layer's results. In functional mode the synchronizer always stretches the
-reset over at least two edges.
+across a single edge can leave a stale result beat in front of the next layer's
+results. In functional mode the synchronizer holds the units behind the ports
+in reset over at least two edges. There, a reset of one domain alone must be
+low across at least two rising edges of its clock, so that the synchronizer's
+first stage samples it low once outside its setup and hold window.
 
 10 Contention
 =============

@@ -350,12 +350,33 @@ wrappers: mxu_clock_gate (ICGx1_ASAP7_75t_R), mxu_sync and mxu_reset_sync.
 7.2 Resets
 ----------
 
-Each domain has its own active-low reset pin (core_rst_n, apb_rst_n). The reset
-is asserted asynchronously and released synchronously by a two-stage reset
-synchronizer in its domain. The reset synchronizers hold the only
-asynchronously reset flip-flops, because the ASAP7 scan flip-flop has none.
+Each domain has its own active-low reset pin (core_rst_n, apb_rst_n). In
+functional mode a reset of one domain alone is asserted and released
+synchronously, through a two-stage reset synchronizer in its domain. The
+domain is reset from the second rising edge of its clock after the pin falls,
+and released two edges after the pin rises. Both pins low together are the
+power-up reset, which sets both synchronizers asynchronously, because the
+clocks may not yet run. The reset synchronizers hold the only asynchronously
+set flip-flops, because the ASAP7 scan flip-flop has no set or reset pin.
 Every other control and state register has a synchronous reset, and datapath
 registers have no reset.
+
+The handshake outputs op_tready, desc_ready and res_tvalid are gated low by
+the reset. Before release 1.0 a reset of one domain alone was asserted
+asynchronously, so these outputs fell at any point of the clock cycle. A
+neighbour that keeps running samples them on its own core_clk edge, so an edge
+of core_rst_n in that register's setup or hold window could make it metastable,
+or make two of its registers disagree about whether a beat was sent. A chip
+rule was considered in place of the change: a core reset alone asserted from a
+core_clk register, with the path from core_rst_n through the synchronizer's
+clear to each handshake output timed against the port's output budget. On the
+routed frozen top that path takes 250 ps to op_tready at the slow corner, which
+misses the 615 ps output budget by 3.7 ps with no delay at all outside the
+block, and leaves nothing for the launching register (run reset-path-1). The
+synchronizer therefore asserts the reset on a clock edge. The outputs then
+fall on a path from a register of the domain, which sign-off times against
+their budgets in every mode and corner, and the logic behind them is cleared
+by its synchronous reset on the next edge, while they are already low.
 
 No port accepts a transfer while the logic behind it is in reset. The effect of
 a reset of one domain alone is listed below.
@@ -365,14 +386,16 @@ Reset    Effect
 =======  =========================================================================
 core     Every descriptor, tile, operand beat, result beat and partial sum in
          flight is discarded. op_tready, desc_ready and res_tvalid are low from
-         the asynchronous assertion on. The core-side registers return to their
-         reset values. APB accesses to them end with an error until 32 core
-         cycles after the release. After the release each band fills all four
-         psum banks before the first tile, and the first chunk goes to input
-         pair 0.
+         the second core_clk edge after the pin falls. The core-side registers
+         return to their reset values. APB accesses to them end with an error
+         until 32 core cycles after the release. After the release each band
+         fills all four psum banks before the first tile, and the first chunk
+         goes to input pair 0.
 APB      The core keeps running its current work, and results stay correct.
-         apb_pready is low while the APB domain is in reset. ID and SCRATCH
-         return to their reset values. A pending access ends without a response.
+         apb_pready and apb_pslverr are registers with a synchronous reset, so
+         they are low from the third apb_clk edge after the pin falls until
+         the release. ID and SCRATCH return to their reset values. An access
+         still pending at that edge ends without a response.
 =======  =========================================================================
 
 The timing of these effects at the ports is given in the Interface
@@ -505,6 +528,10 @@ four band heights, the bank row and the strip between them, so neither ratio
 is free. The floorplan rule holds each die within 5% of its planned ratio,
 which takes both frozen outlines (1.6% and 3.5% from 2:1 and 1:2.6) and refuses
 a band or top that is laid out differently.
+
+The reset synchronizers were changed after the freeze, for release 1.0, from
+a review of the reset at the ports (section 7.2). The change adds one gate to
+each of the top's two synchronizers and leaves the outlines as frozen.
 
 Floorplan, macro and pin placement, power grid and clock structure are scripts
 that find objects by query, and a check in CI holds the placed design to them.

@@ -60,19 +60,21 @@ module lahn_mxu
   logic unit_rst;
 
   mxu_reset_sync u_core_reset_sync (
-    .clk       (core_clk),
-    .rst_in_n  (core_rst_n),
-    .test_mode (test_mode),
-    .rst_out   (core_rst),
-    .rst_late  (unit_rst)
+    .clk        (core_clk),
+    .rst_in_n   (core_rst_n),
+    .peer_rst_n (apb_rst_n),
+    .test_mode  (test_mode),
+    .rst_out    (core_rst),
+    .rst_late   (unit_rst)
   );
 
   mxu_reset_sync u_apb_reset_sync (
-    .clk       (apb_clk),
-    .rst_in_n  (apb_rst_n),
-    .test_mode (test_mode),
-    .rst_out   (apb_rst),
-    .rst_late  ()
+    .clk        (apb_clk),
+    .rst_in_n   (apb_rst_n),
+    .peer_rst_n (core_rst_n),
+    .test_mode  (test_mode),
+    .rst_out    (apb_rst),
+    .rst_late   ()
   );
 
   // ==========================================================================

@@ -1,28 +1,42 @@
 // ----------------------------------------------------------------------------
-// mxu_reset_sync.sv : reset synchronizer, asynchronous assert
+// mxu_reset_sync.sv : reset synchronizer, synchronous assert and release
 // ----------------------------------------------------------------------------
 module mxu_reset_sync (
   input  logic clk,
   input  logic rst_in_n,
+  input  logic peer_rst_n,
   input  logic test_mode,
   output logic rst_out,
   output logic rst_late
 );
 
-  logic release_meta;
-  logic release_q;
-  logic release_late;
+  // Power-up reset
+  // Both reset pins low is the power-up reset. Only then is the domain
+  // reset asynchronously, because its clock may not yet run. A reset of
+  // this domain alone passes the stages below, so that the handshake
+  // outputs fall on a clock edge together with the logic behind them.
+  logic power_up_n;
 
-  // Release stages
-  always_ff @(posedge clk or negedge rst_in_n) begin
-    if (!rst_in_n) begin
-      release_meta <= 1'b0;
-      release_q    <= 1'b0;
-      release_late <= 1'b0;
+  OR2x2_ASAP7_75t_R u_power_up (
+    .A (rst_in_n),
+    .B (peer_rst_n),
+    .Y (power_up_n)
+  );
+
+  // Assertion and release stages
+  logic reset_meta;
+  logic reset_q;
+  logic reset_late;
+
+  always_ff @(posedge clk or negedge power_up_n) begin
+    if (!power_up_n) begin
+      reset_meta <= 1'b1;
+      reset_q    <= 1'b1;
+      reset_late <= 1'b1;
     end else begin
-      release_meta <= 1'b1;
-      release_q    <= release_meta;
-      release_late <= release_q;
+      reset_meta <= ~rst_in_n;
+      reset_q    <= reset_meta;
+      reset_late <= reset_q;
     end
   end
 
@@ -32,11 +46,9 @@ module mxu_reset_sync (
   // that kept the pin on that path whatever test_mode was.
   logic test_mode_n;
   logic pin_reset;
-  logic held_reset;
   logic held_reset_late;
 
-  assign held_reset      = ~release_q;
-  assign held_reset_late = ~release_late;
+  assign held_reset_late = reset_q | reset_late;
 
   INVx1_ASAP7_75t_R u_test_mode_inv (
     .A (test_mode),
@@ -52,12 +64,12 @@ module mxu_reset_sync (
     .A1 (test_mode),
     .A2 (pin_reset),
     .B1 (test_mode_n),
-    .B2 (held_reset),
+    .B2 (reset_q),
     .Y  (rst_out)
   );
 
   // Released one edge later for the units behind the ports, but asserted
-  // with the pin like the first output.
+  // on the same edge as the first output.
   AO22x1_ASAP7_75t_R u_late_select (
     .A1 (test_mode),
     .A2 (pin_reset),

@@ -31,7 +31,7 @@ model = ["sim/fakeram7_128x64.sv"]
 scheme = "reset"
 from   = ["core_rst_n", "apb_rst_n"]
 modes  = ["func"]
-reason = "asynchronous reset pins, released through a two-stage synchronizer per domain"
+reason = "asynchronous reset pins, asserted and released through a two-stage synchronizer per domain; both pins low together set both synchronizers at once (power-up)"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -43,9 +43,9 @@ reason = "four-phase APB to core handshake: the request and acknowledge levels a
 
 [[crossing]]
 scheme = "reset"
-from   = ["u_core_reset_sync.release_q"]
+from   = ["u_core_reset_sync.reset_q"]
 modes  = ["func"]
-reason = "the core's ready level falls with the core reset's asynchronous assertion, so that the APB side ends pending core accesses; it reaches the APB side only through the ready synchronizer"
+reason = "the core's ready level falls with the core reset, so that the APB side ends pending core accesses; it reaches the APB side only through the ready synchronizer"
 
 # ----------------------------------------------------------------------------
 # Scan

@@ -188,6 +188,95 @@ package mxu_tb_pkg;
       end
       return "";
     endfunction
+
+    // Counted segment
+
+    // Operands as the ingress counts them from a stream: the first input and
+    // weight beats by destination, beats of a destination already complete
+    // dropped, the descriptor ended on its count. The beats taken are removed
+    // from the stream and unpacked into the layer, whose inputs and weights
+    // must each be sent once (one m tile, resident inputs). Returns 1 where
+    // op_tlast disagrees with the count.
+    static function bit take_counted(mxu_layer layer, ref beat_t stream[$]);
+      int inputs_total;
+      int weights_total;
+      int inputs;
+      int weights;
+      bit mismatch;
+      layer.plan();
+      if (layer.m_tiles() != 1 || !layer.resident(0))
+        $fatal(1, "counted segment: %s sends an operand twice", layer.describe());
+      layer.x = new[layer.m * layer.k_total()];
+      layer.w = new[layer.n_total() * layer.k_total()];
+      inputs_total  = layer.chunks[0].words;
+      weights_total = 8 * layer.tiles.size();
+      inputs        = 0;
+      weights       = 0;
+      mismatch      = 0;
+      while (inputs < inputs_total || weights < weights_total) begin
+        beat_t beat;
+        if (stream.size() == 0)
+          $fatal(1, "counted segment: %s runs past the stream", layer.describe());
+        beat = stream.pop_front();
+        if (!beat.dest && inputs < inputs_total) begin
+          unpack_input(layer, 0, inputs, beat.data);
+          inputs++;
+        end
+        else if (beat.dest && weights < weights_total) begin
+          unpack_weight(layer, weights / 8, weights % 8, beat.data);
+          weights++;
+        end
+        else
+          mismatch = 1;
+        if (beat.last != (inputs == inputs_total && weights == weights_total))
+          mismatch = 1;
+      end
+      return mismatch;
+    endfunction
+
+    static function int element(logic [255:0] value, int bits, int position);
+      logic [31:0] field;
+      field = 32'((value >> position) & ((256'(1) << bits) - 1));
+      if (field[bits - 1])
+        return int'(field) - (1 << bits);
+      return int'(field);
+    endfunction
+
+    static function void unpack_input(mxu_layer layer, int chunk, int word, logic [255:0] value);
+      int wpt;
+      int spw;
+      int e;
+      int b;
+      int k;
+      wpt = layer.words_per_tile(layer.chunks[chunk].m);
+      spw = steps_per_word(layer.prec);
+      e   = elements(layer.prec);
+      b   = element_bits(layer.prec);
+      k   = layer.chunks[chunk].k_first + word / wpt;
+      for (int q = 0; q < spw; q++) begin
+        int s;
+        s = (word % wpt) * spw + q;
+        if (s < layer.tile_steps(layer.chunks[chunk].m))
+          for (int c = 0; c < COLUMNS; c++)
+            for (int i = 0; i < e; i++)
+              layer.x[s * layer.k_total() + k * k_per_tile(layer.prec) + c * e + i] =
+                byte'(element(value, b, q * (256 / spw) + c * (32 / spw) + b * i));
+      end
+    endfunction
+
+    static function void unpack_weight(mxu_layer layer, int tile, int r, logic [255:0] beat);
+      int e;
+      int b;
+      int output_index;
+      int k_base;
+      e            = elements(layer.prec);
+      b            = element_bits(layer.prec);
+      output_index = layer.tiles[tile].n * ROWS + r;
+      k_base       = layer.tiles[tile].k * k_per_tile(layer.prec);
+      for (int c = 0; c < COLUMNS; c++)
+        for (int i = 0; i < e; i++)
+          layer.w[output_index * layer.k_total() + k_base + c * e + i] = byte'(element(beat, b, 32 * c + b * i));
+    endfunction
   endclass
 
   // ==========================================================================
@@ -304,6 +393,30 @@ package mxu_tb_pkg;
     function void send_layer(logic [1:0] prec, bit first, bit last, int m, int kt, int nt,
                              order_t order = ORDER_NATURAL, int fill_mode = FILL_RANDOM);
       void'(send(make_layer(prec, first, last, m, kt, nt, fill_mode), order));
+    endfunction
+
+    // Queues a descriptor and its segment behind beats that the ingress will
+    // count first. The model takes the operands as counted, and the beats
+    // left over stay in the stream for the next descriptor.
+    function void send_behind(mxu_layer layer, ref beat_t stream[$]);
+      beat_t    segment[$];
+      mxu_layer counted;
+      layer.plan();
+      mxu_segments::build_segment(layer, 1, ORDER_NATURAL, random, segment);
+      foreach (segment[i])
+        stream.push_back(segment[i]);
+      counted = new(layer.prec, layer.first, layer.last, layer.m, layer.kt, layer.nt);
+      if (mxu_segments::take_counted(counted, stream))
+        model.error_tlast = 1;
+      if (!model.submit(counted))
+        complain($sformatf("bench: %s was meant to be accepted", counted.describe()));
+      layer.id            = counted.id;
+      layers[counted.id]  = counted;
+      desc_queue.push_back('{data: layer.desc(), layer: counted.id});
+      foreach (segment[i]) begin
+        segment[i].layer = counted.id;
+        op_queue.push_back(segment[i]);
+      end
     endfunction
 
     function void send_refused(mxu_layer layer, int beats = 1);

@@ -30,6 +30,8 @@ module tb_lahn_mxu;
   int              errors       = 0;
   longint unsigned cycle        = 0;
   longint unsigned results_seen = 0;
+  realtime         core_rise_time = 0;
+  realtime         apb_rise_time  = 0;
 
   // ==========================================================================
   // Device under test
@@ -147,13 +149,17 @@ module tb_lahn_mxu;
       forever begin
         if ($realtime < CLOCK_START_NS)
           #(CLOCK_START_NS);
-        #(core_low_ns) core_clk = 1;
+        #(core_low_ns);
+        core_rise_time = $realtime;
+        core_clk       = 1;
         #(core_high_ns) core_clk = 0;
       end
       forever begin
         if ($realtime < CLOCK_START_NS)
           #(CLOCK_START_NS);
-        #(APB_HALF_NS) apb_clk = 1;
+        #(APB_HALF_NS);
+        apb_rise_time = $realtime;
+        apb_clk       = 1;
         #(APB_HALF_NS) apb_clk = 0;
       end
     join_none
@@ -182,10 +188,14 @@ module tb_lahn_mxu;
   bit              core_checks         = 0;
   int              core_reset_request  = 0;
   int              core_reset_left     = 0;
+  real             core_fall_delay_ns  = 0.0;
   realtime         core_assert_time    = 0;
   realtime         core_release_time   = 0;
   int              since_release       = 1000;
   bit              ready_check         = 0;
+  logic [1:0]      core_reset_stage    = 2'b11;
+  int              core_fall_edges     = 3;
+  logic [2:0]      fall_outputs        = '0;
 
   int              op_gap_percent      = 0;
   int              desc_gap_percent    = 0;
@@ -194,6 +204,7 @@ module tb_lahn_mxu;
 
   bit              desc_fire           = 0;
   bit              op_fire             = 0;
+  bit              result_fire         = 0;
   bit              result_stalled      = 0;
   logic [255:0]    stalled_data        = '0;
   logic            stalled_last        = 0;
@@ -205,6 +216,7 @@ module tb_lahn_mxu;
   longint          first_beat_cycle[int];
   longint          last_result_cycle[int];
   longint          first_result_cycle[int];
+  result_t         draining[$];
 
   initial begin
     #(2 * APB_HALF_NS);
@@ -218,24 +230,37 @@ module tb_lahn_mxu;
     end
   end
 
+  // Core reset at the ports
+  // A core reset alone passes two core_clk stages, so the ports are held low
+  // from the second edge after the pin falls to the second edge after it
+  // rises. Both pins low (power-up) and test mode act at once.
+  always @(posedge core_clk) begin
+    core_reset_stage <= {core_reset_stage[0], !core_rst_n};
+    if (core_fall_edges < 3)
+      core_fall_edges <= core_fall_edges + 1;
+  end
+
+  function automatic bit core_in_reset();
+    if (!core_rst_n && !apb_rst_n)
+      return 1;
+    if (test_mode)
+      return !core_rst_n;
+    return core_reset_stage[1];
+  endfunction
+
+  // A neighbour samples these on its own core_clk edge, so in functional
+  // mode they may change on a rising edge only.
+  always @(op_tready or desc_ready or res_tvalid)
+    if (core_checks && !test_mode && (core_rst_n || apb_rst_n) && $realtime != core_rise_time)
+      fail($sformatf("op_tready %b desc_ready %b res_tvalid %b changed between core_clk edges",
+                     op_tready, desc_ready, res_tvalid));
+
   // Outputs for the coming edge, read mid-cycle
   task automatic core_sample();
     desc_fire = 0;
     op_fire   = 0;
     if (!core_checks)
       return;
-
-    if (!core_rst_n) begin
-      if (op_tready !== 1'b0 || desc_ready !== 1'b0 || res_tvalid !== 1'b0)
-        fail($sformatf("core reset: op_tready %b desc_ready %b res_tvalid %b, wanted 0",
-                       op_tready, desc_ready, res_tvalid));
-      result_stalled = 0;
-      return;
-    end
-
-    if ($isunknown({op_tready, desc_ready, res_tvalid}))
-      fail($sformatf("unknown handshake: op_tready %b desc_ready %b res_tvalid %b",
-                     op_tready, desc_ready, res_tvalid));
 
     // Ready after a core reset. In test mode the pin bypasses the
     // synchronizer, so the ports are ready in the first cycle.
@@ -246,6 +271,30 @@ module tb_lahn_mxu;
         fail($sformatf("cycle %0d after core reset: op_tready %b desc_ready %b",
                        since_release, op_tready, desc_ready));
     end
+
+    if (core_in_reset()) begin
+      if (op_tready !== 1'b0 || desc_ready !== 1'b0 || res_tvalid !== 1'b0)
+        fail($sformatf("core reset, %0d edges after the pin fell: op_tready %b desc_ready %b res_tvalid %b, wanted 0",
+                       core_fall_edges, op_tready, desc_ready, res_tvalid));
+      result_stalled = 0;
+      result_fire    = 0;
+      draining.delete();
+      return;
+    end
+
+    if ($isunknown({op_tready, desc_ready, res_tvalid}))
+      fail($sformatf("unknown handshake: op_tready %b desc_ready %b res_tvalid %b",
+                     op_tready, desc_ready, res_tvalid));
+
+    // Edge after the fall
+    // The block still runs up to the second edge. The bench sends nothing
+    // once the pin is low, so a ready that was high stays high, and
+    // res_tvalid falls only with a transfer.
+    if (core_fall_edges == 1 && !test_mode &&
+        ((fall_outputs[2] && op_tready !== 1'b1) || (fall_outputs[1] && desc_ready !== 1'b1) ||
+         (fall_outputs[0] && !result_fire && res_tvalid !== 1'b1)))
+      fail($sformatf("first edge after the core reset fell: op_tready %b desc_ready %b res_tvalid %b, were %b %b %b",
+                     op_tready, desc_ready, res_tvalid, fall_outputs[2], fall_outputs[1], fall_outputs[0]));
 
     desc_fire = desc_valid && desc_ready === 1'b1;
     op_fire   = op_tvalid && op_tready === 1'b1;
@@ -258,7 +307,8 @@ module tb_lahn_mxu;
     stalled_data   = res_tdata;
     stalled_last   = res_tlast;
 
-    if (res_tvalid === 1'b1 && res_tready)
+    result_fire = res_tvalid === 1'b1 && res_tready;
+    if (result_fire)
       check_result();
 
     op_blocked   = (op_tvalid && op_tready !== 1'b1) ? op_blocked + 1 : 0;
@@ -284,11 +334,12 @@ module tb_lahn_mxu;
     if (core_reset_request > 0) begin
       core_reset_left    = core_reset_request;
       core_reset_request = 0;
-      if (core_rst_n) begin
-        core_rst_n       = 0;
-        core_assert_time = $realtime;
-        discard_traffic();
-      end
+      if (core_rst_n && core_fall_delay_ns > 0.0)
+        fork
+          #(core_fall_delay_ns) assert_core_reset();
+        join_none
+      else if (core_rst_n)
+        assert_core_reset();
     end
     else if (core_reset_left > 0) begin
       core_reset_left--;
@@ -334,11 +385,24 @@ module tb_lahn_mxu;
       res_tready = timing_random.chance(ready_percent);
   endtask
 
+  // Results already on their way may still be transferred up to the second
+  // edge, so they are kept apart until the reset takes hold.
+  function automatic void assert_core_reset();
+    fall_outputs     = {op_tready, desc_ready, res_tvalid};
+    core_rst_n       = 0;
+    core_assert_time = $realtime;
+    core_fall_edges  = 0;
+    foreach (model.expected[i])
+      draining.push_back(model.expected[i]);
+    discard_traffic();
+  endfunction
+
   function automatic void discard_traffic();
     stimulus.discard();
-    desc_valid     = 0;
-    op_tvalid      = 0;
-    result_stalled = 0;
+    desc_valid = 0;
+    op_tvalid  = 0;
+    desc_fire  = 0;
+    op_fire    = 0;
   endfunction
 
   // ==========================================================================
@@ -349,11 +413,14 @@ module tb_lahn_mxu;
     result_t wanted;
     results_seen++;
     last_progress = cycle;
-    if (model.expected.size() == 0) begin
+    if (draining.size() > 0)
+      wanted = draining.pop_front();
+    else if (model.expected.size() > 0)
+      wanted = model.expected.pop_front();
+    else begin
       fail($sformatf("unexpected result beat: last %b data %h", res_tlast, res_tdata));
       return;
     end
-    wanted = model.expected.pop_front();
     if (!first_result_cycle.exists(wanted.layer))
       first_result_cycle[wanted.layer] = longint'(cycle);
     results_of[wanted.layer]++;
@@ -380,7 +447,19 @@ module tb_lahn_mxu;
       @(posedge core_clk);
   endtask
 
-  task automatic core_reset_pulse(int width);
+  // Points of the cycle at which a core reset pin falls: the bench's drive
+  // point just after the rising edge, as a core_clk register would drive it,
+  // then before and after the falling edge and just ahead of the next rising
+  // edge. The value is the delay after the drive point.
+  function automatic real fall_point(int index);
+    real fractions[4] = '{0.0, 0.3, 0.7, 0.98};
+    if (index % 4 == 0)
+      return 0.0;
+    return fractions[index % 4] * period_ns - DRIVE_NS;
+  endfunction
+
+  task automatic core_reset_pulse(int width, real fall_ns = 0.0);
+    core_fall_delay_ns = fall_ns;
     core_reset_request = width;
     while (core_reset_request != 0)
       @(posedge core_clk);
@@ -460,9 +539,31 @@ module tb_lahn_mxu;
 
   bit apb_checks = 0;
 
+  // APB reset at the ports
+  // An APB reset alone reaches the APB side two apb_clk edges after the pin,
+  // as the core reset does. apb_pready and apb_pslverr come straight from
+  // registers with a synchronous reset, so they are held low one edge later,
+  // from the third edge after the pin falls to the third after it rises.
+  logic [2:0] apb_reset_stage = 3'b111;
+
+  always @(posedge apb_clk)
+    apb_reset_stage <= {apb_reset_stage[1:0], !apb_rst_n};
+
+  function automatic bit apb_in_reset();
+    if (!core_rst_n && !apb_rst_n)
+      return 1;
+    if (test_mode)
+      return !apb_rst_n;
+    return apb_reset_stage[2];
+  endfunction
+
   always @(negedge apb_clk)
-    if (apb_checks && !apb_rst_n && (apb_pready !== 1'b0 || apb_pslverr !== 1'b0))
+    if (apb_checks && apb_in_reset() && (apb_pready !== 1'b0 || apb_pslverr !== 1'b0))
       fail($sformatf("APB reset: apb_pready %b apb_pslverr %b, wanted 0", apb_pready, apb_pslverr));
+
+  always @(apb_pready or apb_pslverr)
+    if (apb_checks && !test_mode && (core_rst_n || apb_rst_n) && $realtime != apb_rise_time)
+      fail($sformatf("apb_pready %b apb_pslverr %b changed between apb_clk edges", apb_pready, apb_pslverr));
 
   typedef struct {
     bit          write;
@@ -790,14 +891,94 @@ module tb_lahn_mxu;
     stimulus.send_layer(INT4, 1, 1, 96, 1, 1);
     wait_idle("after a core reset with sums open");
 
+    // Pin falling at other points of the cycle, results moving and stalled
+    for (int point = 1; point < 4; point++) begin
+      stimulus.send_layer(INT8, 1, 1, 128, 1, 3);
+      while (results_of[model.next_id - 1] < 30 * point)
+        core_cycles(1);
+      ready_percent = 50;
+      core_reset_pulse(point, fall_point(point));
+      ready_percent = 100;
+      stimulus.send_layer(INT2, 1, 1, 40, 1, 1);
+      wait_idle($sformatf("after a core reset falling %0.3f ns after the edge", fall_point(point) + DRIVE_NS));
+    end
+
     reset_sweep();
     apb_expect(REG_SCRATCH, 32'h5A5A_0001, "SCRATCH after the sweep");
+
+    leftover_beats();
+  endtask
+
+  // Rest of an interrupted segment sent after the release
+  // The ingress counts the rest into the next descriptor, input and weight
+  // beats apart, and ends that descriptor on its count. Every later segment
+  // is shifted the same way, and the beats left at the end wait at the head
+  // until a core reset.
+  task automatic leftover_beats();
+    beat_t           segment[$];
+    beat_t           stream[$];
+    longint unsigned start;
+    longint unsigned released;
+    longint unsigned stuck;
+    int              sent;
+    int              inputs;
+    int              waited;
+    logic [31:0]     value;
+
+    wait_traffic("before the interrupted segment");
+    apb_write(REG_ERROR, 32'h3);
+    start = op_beats;
+    void'(stimulus.send(stimulus.make_layer(INT8, 1, 1, 64, 2, 1)));
+    segment = stimulus.op_queue;
+    while (op_beats < start + 20)
+      core_cycles(1);
+    core_reset_pulse(2);
+    wait_released();
+    released = cycle;
+
+    // The rest, then two descriptors with their own segments
+    sent   = int'(op_beats - start);
+    inputs = 0;
+    for (int i = sent; i < segment.size(); i++) begin
+      segment[i].layer_start = 0;
+      inputs += !segment[i].dest;
+      stream.push_back(segment[i]);
+      stimulus.op_queue.push_back(segment[i]);
+    end
+    $display("NOTE leftover: %0d of %0d beats sent before the core reset, %0d inputs and %0d weights sent after it",
+             sent, segment.size(), inputs, stream.size() - inputs);
+    stimulus.send_behind(stimulus.make_layer(INT8, 1, 1, 64, 2, 1), stream);
+    stimulus.send_behind(stimulus.make_layer(INT8, 1, 1, 64, 1, 2), stream);
+
+    // Results as counted, then the tail stuck behind a full skid buffer
+    for (waited = 0; waited < 5000 && (model.expected.size() > 0 || op_blocked < 200); waited++)
+      core_cycles(1);
+    stuck = cycle - op_blocked;
+    if (model.expected.size() > 0 || op_blocked < 200)
+      fail($sformatf("leftover: %0d result beats missing, op_tready low for %0d cycles",
+                     model.expected.size(), op_blocked));
+    if (stimulus.op_queue.size() + op_tvalid != stream.size() - 2)
+      fail($sformatf("leftover: %0d beats unsent, wanted %0d", stimulus.op_queue.size() + op_tvalid,
+                     stream.size() - 2));
+    apb_read(REG_STATUS, value);
+    if (value != (32'h1 << STATUS_BUSY | 32'h1 << STATUS_INGRESS_WAIT))
+      fail($sformatf("leftover: STATUS %h with the tail at the head", value));
+    check_registers("leftover");
+    $display("NOTE leftover: op_tready low from cycle %0d after the release, %0d beats left",
+             stuck - released, stream.size());
+
+    // Recovery
+    core_reset_pulse(2);
+    stimulus.send_layer(INT8, 1, 1, 64, 2, 1);
+    stimulus.send_layer(INT4, 1, 1, 30, 1, 2);
+    wait_idle("after the shifted stream");
   endtask
 
   // Core reset pulses of 1, 2 and 5 cycles at every phase of a core-side
-  // access. A read of REFUSED_COUNT (1 before the reset) must end with
-  // pslverr or with 1; a write of ERROR must not be performed after the
-  // reset, so the REFUSED bit set by the next refused descriptor stays.
+  // access, the pin falling at each point of the cycle in turn. A read of
+  // REFUSED_COUNT (1 before the reset) must end with pslverr or with 1; a
+  // write of ERROR must not be performed after the reset, so the REFUSED bit
+  // set by the next refused descriptor stays.
   task automatic reset_sweep();
     int          widths[3] = '{1, 2, 5};
     logic [31:0] prior;
@@ -828,7 +1009,7 @@ module tb_lahn_mxu;
             begin
               if (offset > 0)
                 core_cycles(offset);
-              core_reset_pulse(widths[w]);
+              core_reset_pulse(widths[w], fall_point(cases));
               asserted = core_assert_time;
               wait_released();
               released = core_release_time;
@@ -945,6 +1126,23 @@ module tb_lahn_mxu;
     apb_access(0, REG_REFUSED_COUNT, '0, result);
     if (result.error || result.data != 1)
       fail($sformatf("REFUSED_COUNT after an APB reset: pslverr %b data %h", result.error, result.data));
+
+    // Reset at every phase of a core-side read. The read either completes
+    // before the pin falls or is abandoned with the reset.
+    for (int offset = 0; offset < 8; offset++) begin
+      fork
+        apb_access(0, REG_REFUSED_COUNT, '0, result);
+        begin
+          repeat (offset)
+            @(posedge apb_clk);
+          apb_reset_pulse(1 + offset % 3);
+        end
+      join
+      if (!result.aborted && (result.error || result.data != 1))
+        fail($sformatf("REFUSED_COUNT with an APB reset %0d cycles in: pslverr %b data %h",
+                       offset, result.error, result.data));
+      apb_read_retry(REG_REFUSED_COUNT, value);
+    end
 
     // Reset while idle, between accesses
     stimulus.send_layer(INT8, 1, 1, 64, 1, 3);
@@ -1176,7 +1374,74 @@ module tb_lahn_mxu;
     check_registers("COUNT_CLEAR");
     stimulus.send_layer(INT4, 1, 1, 8, 1, 1);
     wait_idle("after COUNT_CLEAR");
+
+    unclosed_sums();
   endtask
+
+  // Sums that no descriptor continues
+  // While sums are open, a descriptor with FIRST = 1 is refused and leaves
+  // them alone, so the continuation adds to the first opener's sums only. A
+  // core reset ends open sums.
+  task automatic unclosed_sums();
+    mxu_layer    opener;
+    mxu_layer    closer;
+    logic [31:0] refused;
+    logic [31:0] done;
+    logic [31:0] value;
+
+    apb_write(REG_ERROR, 32'h3);
+    refused = model.refused_count;
+    done    = model.done_count;
+    opener  = stimulus.make_layer(INT8, 1, 0, 100, 1, 1);
+    closer  = stimulus.make_layer(INT8, 0, 1, 100, 1, 1);
+    expect_verdict(opener, 1);
+    expect_verdict(stimulus.make_layer(INT8, 1, 0, 100, 1, 1), 0);
+    expect_verdict(stimulus.make_layer(INT4, 1, 0, 64, 1, 1), 0);
+    expect_verdict(closer, 1);
+    foreach (model.expected[i]) begin
+      result_t wanted;
+      wanted = model.expected[i];
+      if (wanted.layer == closer.id)
+        for (int r = 0; r < ROWS; r++)
+          if (wanted.data[32*r +: 32] != opener.dot(wanted.step, r) + closer.dot(wanted.step, r))
+            fail($sformatf("bench: continuation sum of step %0d row %0d", wanted.step, r));
+    end
+    wait_idle("continuation after refused openers");
+    apb_expect(REG_REFUSED_COUNT, refused + 2, "REFUSED_COUNT after two refused openers");
+    apb_expect(REG_DONE_COUNT, done + 2, "DONE_COUNT after an opener and its continuation");
+    apb_expect(REG_ERROR, 32'h1, "ERROR after refused openers");
+
+    // Again, left open and ended by a core reset
+    apb_write(REG_ERROR, 32'h1);
+    expect_verdict(stimulus.make_layer(INT2, 1, 0, 128, 1, 1), 1);
+    expect_verdict(stimulus.make_layer(INT2, 1, 0, 128, 1, 1), 0);
+    expect_verdict(stimulus.make_layer(INT8, 1, 0, 20, 1, 1), 0);
+    wait_traffic("openers left open");
+    poll(REG_DONE_COUNT, done + 3, "DONE_COUNT with sums left open");
+    apb_expect(REG_REFUSED_COUNT, refused + 4, "REFUSED_COUNT with sums left open");
+    apb_expect(REG_ERROR, 32'h1, "ERROR with sums left open");
+    core_reset_pulse(2);
+    apb_read_retry(REG_REFUSED_COUNT, value);
+    if (value != 0)
+      fail($sformatf("REFUSED_COUNT %0d after the core reset", value));
+    apb_expect(REG_ERROR, 32'h0, "ERROR after the core reset");
+
+    // Normal traffic, the banks free again
+    expect_verdict(stimulus.make_layer(INT2, 0, 1, 128, 1, 1), 0);
+    expect_verdict(stimulus.make_layer(INT2, 1, 0, 128, 1, 1), 1);
+    expect_verdict(stimulus.make_layer(INT2, 0, 1, 128, 2, 1), 1);
+    stimulus.send_layer(INT8, 1, 1, 100, 2, 2);
+    stimulus.send_layer(INT4, 1, 1, 60, 1, 1);
+    wait_idle("after open sums and a core reset");
+    apb_expect(REG_REFUSED_COUNT, 32'h1, "REFUSED_COUNT after the core reset");
+  endtask
+
+  // Every descriptor here comes with a whole segment, as a sender that does
+  // not foresee the refusal would send it.
+  function automatic void expect_verdict(mxu_layer layer, bit accepted);
+    if (stimulus.send(layer, ORDER_NATURAL, 1) != accepted)
+      fail($sformatf("bench: %s was meant to be %s", layer.describe(), accepted ? "accepted" : "refused"));
+  endfunction
 
   // ==========================================================================
   // short_tiles
@@ -1302,7 +1567,7 @@ module tb_lahn_mxu;
       // Now and then a core reset at a random point
       if (random.chance(6)) begin
         core_cycles(random.range(0, 1500));
-        core_reset_pulse(random.range(1, 6));
+        core_reset_pulse(random.range(1, 6), fall_point(timing_random.range(0, 3)));
         open = 0;
         resets++;
       end

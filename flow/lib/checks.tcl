@@ -11,11 +11,31 @@ proc check_gate {{placed 0}} {
 
     # Constraints
     with_output_to_variable text {
-        check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
+        check_setup -verbose -no_clock -multiple_clock -loops -generated_clocks
     }
     if {[string trim $text] ne ""} {
         puts $text
         lappend failures "timing setup"
+    }
+
+    # The timer lists the reset synchronizers' first stages as unconstrained,
+    # because their pins have no clock. A set_max_delay bounds them, so an
+    # endpoint with a timed path is taken off the list.
+    with_output_to_variable text {
+        check_setup -verbose -unconstrained_endpoints
+    }
+    foreach line [split $text "\n"] {
+        if {![regexp {^  (\S+)$} $line -> name]} continue
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} { set pin [get_ports -quiet $name] }
+        set path ""
+        if {$pin ne ""} {
+            with_output_to_variable path { report_checks -to $pin -format end }
+        }
+        if {![regexp {\((MET|VIOLATED)\)} $path]} {
+            puts "unconstrained endpoint: $name"
+            lappend failures "unconstrained endpoint $name"
+        }
     }
 
     # Macros
