@@ -505,6 +505,25 @@ holds the beats behind it, input beats included, and op_tready falls for up
 to eight cycles a load. A weight load then never waits for an ingress write
 and takes exactly eight cycles. The stream order is unchanged.
 
+The revision's behaviour at op_tready is given in the table below, with the
+figures that the testbench run weight_hold measured on the revised RTL. That
+run streams weight beats while the loader fills the array, in layer pairs and
+in chains of tiles at the smallest tile spacing, and counts every cycle in
+which op_tready is low, whatever its cause.
+
+================================  ===========================================  ===========
+Figure                            Revision                                     weight_hold
+================================  ===========================================  ===========
+When op_tready can fall for the   from the cycle in which a weight load        68 low runs,
+hold                              starts to its last read, once both skid      448 cycles
+                                  entries are full
+Largest number of consecutive     8                                            8
+low cycles
+Smallest number of high cycles    not bounded by the hold: loads start at      7
+between two low runs              least 23 cycles apart, but op_tready also
+                                  falls for the reasons of section 5.1
+================================  ===========================================  ===========
+
 The second ECO forces the psum read data to zero at the column-0 read register
 for every step of a first K tile (section 3.1). It changes nothing at the
 ports or registers while the banks hold what the band controller wrote, and

@@ -4,7 +4,7 @@ with the bench run weight_hold and a probe of the loader's denied reads.
 
 --- a/rtl/lahn_mxu.sv
 +++ b/rtl/lahn_mxu.sv
-@@ -90,6 +90,7 @@
+@@ -92,6 +92,7 @@
    logic                 pair_release_index;
    logic [5:0]           slot_filled;
    logic [5:0]           slot_loaded;
@@ -12,7 +12,7 @@ with the bench run weight_hold and a probe of the loader's denied reads.
    logic [1:0]           input_write;
    logic                 weight_write;
    logic [7:0]           write_addr;
-@@ -118,6 +119,7 @@
+@@ -120,6 +121,7 @@
      .pair_release_index (pair_release_index),
      .slot_filled        (slot_filled),
      .slot_loaded        (slot_loaded),
@@ -20,7 +20,7 @@ with the bench run weight_hold and a probe of the loader's denied reads.
      .input_write        (input_write),
      .weight_write       (weight_write),
      .write_addr         (write_addr),
-@@ -273,6 +275,7 @@
+@@ -275,6 +277,7 @@
      .load_arm        (load_arm),
      .tile_issue      (tile_issue),
      .weights_ready   (weights_ready),
@@ -28,7 +28,6 @@ with the bench run weight_hold and a probe of the loader's denied reads.
      .read_request    (weight_request),
      .read_addr       (weight_read_addr),
      .read_grant      (weight_grant),
-
 --- a/rtl/mxu_ingress.sv
 +++ b/rtl/mxu_ingress.sv
 @@ -31,6 +31,7 @@
@@ -48,7 +47,6 @@ with the bench run weight_hold and a probe of the loader's denied reads.
    assign pop         = head_valid & active & (refused | excess | ~blocked);
    assign take_input  = pop & ~refused & ~head_dest & ~in_done;
    assign take_weight = pop & ~refused & head_dest & ~wt_done;
-
 --- a/rtl/mxu_weight_loader.sv
 +++ b/rtl/mxu_weight_loader.sv
 @@ -15,6 +15,7 @@
@@ -74,7 +72,6 @@ with the bench run weight_hold and a probe of the loader's denied reads.
    // Tags aligned with the read data register
    // ==========================================================================
    logic                valid_q [2];
-
 --- a/tb/probe_weight_load.sv
 +++ b/tb/probe_weight_load.sv
 @@ -0,0 +1,35 @@
@@ -113,10 +110,9 @@ with the bench run weight_hold and a probe of the loader's denied reads.
 +  .read_request (read_request),
 +  .read_grant   (read_grant)
 +);
-
 --- a/tb/tb_lahn_mxu.sv
 +++ b/tb/tb_lahn_mxu.sv
-@@ -163,6 +163,7 @@
+@@ -169,6 +169,7 @@
        "core_reset":   watchdog_us = 150.0;
        "random":       watchdog_us = 80.0;
        "stream_order": watchdog_us = 50.0;
@@ -124,7 +120,7 @@ with the bench run weight_hold and a probe of the loader's denied reads.
        default:        watchdog_us = 40.0;
      endcase
      #(watchdog_us * 1000.0);
-@@ -637,6 +638,7 @@
+@@ -738,6 +739,7 @@
        "split_k":      run_split_k();
        "random":       run_random();
        "test_mode":    run_test_mode();
@@ -132,7 +128,7 @@ with the bench run weight_hold and a probe of the loader's denied reads.
        "stale_bank":   run_stale_bank();
        default:        fail($sformatf("no run named %s", test_name));
      endcase
-@@ -1378,6 +1380,109 @@
+@@ -1643,6 +1645,120 @@
    endtask
  
    // ==========================================================================
@@ -143,11 +139,21 @@ with the bench run weight_hold and a probe of the loader's denied reads.
 +  int ready_low     = 0;
 +  int ready_low_max = 0;
 +  int ready_lows    = 0;
++  int ready_runs    = 0;
++  int ready_high    = 0;
++  int ready_gap_min = 0;
 +
 +  // op_tready, sampled mid-cycle like the other ports
 +  always @(negedge core_clk)
 +    if (ready_watch && core_rst_n) begin
-+      ready_low = (op_tready !== 1'b1) ? ready_low + 1 : 0;
++      // High cycles between two runs of low ones
++      if (op_tready !== 1'b1 && ready_low == 0) begin
++        if (ready_runs != 0 && (ready_gap_min == 0 || ready_high < ready_gap_min))
++          ready_gap_min = ready_high;
++        ready_runs++;
++      end
++      ready_high = (op_tready === 1'b1) ? ready_high + 1 : 0;
++      ready_low  = (op_tready !== 1'b1) ? ready_low + 1 : 0;
 +      ready_lows += ready_low != 0;
 +      if (ready_low > ready_low_max)
 +        ready_low_max = ready_low;
@@ -235,7 +241,8 @@ with the bench run weight_hold and a probe of the loader's denied reads.
 +    chain_round(INT8, 128, 8);
 +    ready_watch = 0;
 +
-+    $display("NOTE weight hold: op_tready low in %0d cycles, at most %0d in a row", ready_lows, ready_low_max);
++    $display("NOTE weight hold: op_tready low in %0d cycles, %0d runs, at most %0d in a row, at least %0d high between two runs",
++             ready_lows, ready_runs, ready_low_max, ready_gap_min);
 +  endtask
 +
 +  // ==========================================================================
