@@ -54,6 +54,15 @@ band-eco-signoff-1   9b5c666 band  full sign-off  +44.5  0      +13.4 0        0
 top-eco-signoff-1    9b5c666 top   full sign-off  +21.9  0      +10.7 0        0   6900   SIGNOFF PASS, revision, `eco-1`_
 top-eco-timing-1     9b5c666 top   flat timing    +21.5  0      +10.0 --       --  --     revision, shift +722.8, +10.0
 make-signoff-2       b05432f all   full sign-off  +21.9  0      +10.7 0        0   6900   SIGNOFF PASS all four, clean clone, 103 min
+reset-path-1         8d56266 top   flat timing    -3.7   --     --    --       --  --     chip rule for the reset misses op_tready, `reset-1`_
+top-route-8          cac8b6d top   GDS            +34.7  0      +11.8 0        0   6909   synchronous reset assertion, `reset-1`_
+band-signoff-7       cac8b6d band  full sign-off  +44.5  0      +12.9 0        0   3854   SIGNOFF PASS, band unchanged
+top-signoff-7        cac8b6d top   full sign-off  +26.1  0      +11.8 0        0   6909   SIGNOFF PASS, ir 1.79 %
+top-eco-3            cac8b6d top   GDS, ECO 1     +34.7  0      +11.8 0        0   6911   17 cells, on top-route-8
+band-eco-signoff-2   cac8b6d band  full sign-off  +44.5  0      +13.4 0        0   3859   SIGNOFF PASS, revision
+top-eco-signoff-2    cac8b6d top   full sign-off  +26.1  0      +11.8 0        0   6911   SIGNOFF PASS, revision
+top-timing-8         cac8b6d top   flat timing    +37.3  0      +12.0 --       --  --     shift +689.0, +12.0
+top-eco-timing-2     cac8b6d top   flat timing    +37.3  0      +12.0 --       --  --     revision, shift +689.0, +12.0
 ==================== ======= ===== ============== ====== ====== ===== ======== === ====== ==========================================
 
 .. _band-route-1: band-route-1.rst
@@ -68,6 +77,7 @@ make-signoff-2       b05432f all   full sign-off  +21.9  0      +10.7 0        0
 .. _top-3: top-3.rst
 .. _top-5: top-5.rst
 .. _eco-1: eco-1.rst
+.. _reset-1: reset-1.rst
 
 make-signoff-1 is ``make signoff`` on a clean clone at commit 720c36b: both
 levels rebuilt from the RTL, both sign-off runs (SIGNOFF PASS for the band and
@@ -101,25 +111,31 @@ The band is signed off (band-signoff-5, and band-signoff-6 on the frozen RTL).
 2.2 Top
 -------
 
-The top is signed off (top-signoff-6). The static drop, open since
-top-signoff-3, was cured by matching the M8 and M9 mesh to the chip's feeds
-and by M7 straps that straddle each band's centre line (see `top-5`_).
+The top is signed off (top-signoff-6 on the frozen RTL, and top-signoff-7
+after the reset synchronizers were changed for release 1.0). The static drop,
+open since top-signoff-3, was cured by matching the M8 and M9 mesh to the
+chip's feeds and by M7 straps that straddle each band's centre line (see
+`top-5`_). The reset change relaid the top out from synthesis (`reset-1`_),
+and the band is unchanged.
 
 2.3 Clocks across the levels
 ----------------------------
 
 ``make flat-timing`` times the top with the bands' routed netlists and
 parasitics, in the functional and the shift mode. In the build of
-top-signoff-6 it gave 21.7 ps of setup at the slow corner and 10.1 ps of hold
-at the fast one in the functional mode, and 722.8 ps and 10.1 ps in the shift
-mode. The top's own sign-off read 22.8 ps and 10.7 ps in the functional mode.
+top-signoff-7 it gave 37.3 ps of setup at the slow corner and 12.0 ps of hold
+at the fast one in the functional mode, and 689.0 ps and 12.0 ps in the shift
+mode (top-timing-8). The top's own sign-off read 26.1 ps and 11.8 ps in the
+functional mode. Its worst setup path is an input port's (res_tready), whose
+budget counts from a reference register that each timer picks from its own
+clock arrivals, and flat timing picks one among the bands' registers too.
 
 2.4 Revision
 ------------
 
 The revision with both ECOs is signed off at both levels (band-eco-signoff-1
-and top-eco-signoff-1, and again in make-signoff-2), and nothing is open. Its
-flat timing read 21.5 ps of setup and 10.0 ps of hold in the functional mode
-(top-eco-timing-1). The top's spares beside the ingress ready register were
-not used, since gates there put the late load start on the pop path
-(`eco-1`_).
+and top-eco-signoff-1 on the frozen RTL, band-eco-signoff-2 and
+top-eco-signoff-2 on the top of top-signoff-7), and nothing is open. Its flat
+timing read the same figures as the base (top-eco-timing-2). The top's spares beside the ingress
+ready register were not used, since gates there put the late load start on
+the pop path (`eco-1`_).

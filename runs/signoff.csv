@@ -33,33 +33,33 @@ band-eco,wire_length_um,165319
 top,bench_cycles,11442
 top,bench_int2_macs_per_cycle,1024
 top,bench_int8_macs_per_cycle,64
-top,cell_area_um2,6897.71
+top,cell_area_um2,6908.81
 top,core_area_um2,69987.4
 top,die_area_um2,71259.7
-top,excepted_endpoints,184
+top,excepted_endpoints,193
 top,exceptions,16
-top,hold_slack_ns,0.010687
+top,hold_slack_ns,0.011768
 top,max_delays_ns,5.943
 top,period_ns,0.943
-top,power_mw,231.139
-top,setup_slack_ns,0.022758
-top,synth_cells,29785
-top,timed_endpoints,45628
-top,wire_length_um,446843
+top,power_mw,231.176
+top,setup_slack_ns,0.026066
+top,synth_cells,29911
+top,timed_endpoints,45630
+top,wire_length_um,454988
 top-eco,bench_cycles,11379
 top-eco,bench_int2_macs_per_cycle,1024
 top-eco,bench_int8_macs_per_cycle,64
-top-eco,cell_area_um2,6899.85
+top-eco,cell_area_um2,6910.95
 top-eco,core_area_um2,69987.4
 top-eco,die_area_um2,71259.7
 top-eco,eco_cells,17
-top-eco,excepted_endpoints,184
+top-eco,excepted_endpoints,193
 top-eco,exceptions,16
-top-eco,hold_slack_ns,0.01069
+top-eco,hold_slack_ns,0.011768
 top-eco,max_delays_ns,5.943
 top-eco,period_ns,0.943
-top-eco,power_mw,231.298
-top-eco,setup_slack_ns,0.021944
-top-eco,synth_cells,29936
-top-eco,timed_endpoints,45628
-top-eco,wire_length_um,447230
+top-eco,power_mw,231.335
+top-eco,setup_slack_ns,0.026062
+top-eco,synth_cells,29895
+top-eco,timed_endpoints,45630
+top-eco,wire_length_um,455143

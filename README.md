@@ -135,8 +135,9 @@ own floorplan, utilization and SLVT rules, and closes with a line 'N passed,
 N failed'.
 
 `make signoff` rebuilds both levels from the RTL to GDS, runs the full
-sign-off of the band and then of the top, then flat timing across the levels
-and the own rules on the routed DEFs, then two more own scripts:
+sign-off of the band and then of the top, then flat timing across the levels,
+the five worst setup and hold paths of each level (`make worst-paths`) and
+the own rules on the routed DEFs, then two more own scripts:
 `checks/scan_shift.sh`, which shifts a pattern through every chain of the
 routed netlists (it passes on the band's 6 chains and the top's 37, and fails
 on a chain broken with `--break N`), and `tools/four_state.sh`, a four-state
@@ -144,7 +145,8 @@ simulation that checks no control output is unknown after either reset (it
 passes, and fails with `--break`). The stages (`make synth-band`,
 `place-band`, `route-band`, `gds-band`, `views-band` and the same for the top)
 each keep their database in `build/LEVEL/` and are redone only when the
-content of their inputs changes.
+content of their inputs changes. `make signoff SIGNOFF_FLAGS=--release` runs
+the four sign-offs with the release bars, under which no item may be open.
 
 The revision with both ECOs is built from the frozen databases:
 `make eco-band eco-top` runs each level's change (`flow/band/eco.tcl`,
@@ -155,10 +157,13 @@ The revision with both ECOs is built from the frozen databases:
 on the changed databases.
 
 `make handoff` writes the block's hand-off views for the frozen design and
-for the revision to `build/handoff/base/` and `build/handoff/revision/`: the
-merged GDS, the top's abstract LEF, a Liberty model for each corner (each
-written in a session of its own, from constraints without port drivers),
-both levels' netlists and parasitics, and the constraints by mode.
+for the revision to `build/handoff/base/` and `build/handoff/revision/`: both
+levels' GDS, abstract LEF, netlists, parasitics and routed databases, a
+Liberty model of the top for each corner (each written in a session of its
+own, from constraints without port drivers), the constraints of each mode as
+written by the timer with the port delays resolved, the summary of each ECO's
+equivalence proof, a flat read-back of the folder's timing against sign-off
+and a manifest (Integration notes, section 1.1).
 
 The project needs the sign-off command `signoff`, which judges every level,
 and the synthesis, layout, simulation and equivalence tools listed with their
