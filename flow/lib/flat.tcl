@@ -6,35 +6,16 @@
 
 set build    $::env(FLOW_BUILD)
 set band     [file dirname $build]/band
-set platform $::env(FLOW_HOME)/platforms/asap7
 set_thread_count $::env(THREADS)
 source flow/lib/procs.tcl
 source flow/lib/clocks.tcl
+source flow/lib/flat_read.tcl
 
 # ----------------------------------------------------------------------------
 # Libraries, netlists and parasitics
 # ----------------------------------------------------------------------------
 set scenes {slow fast}
-define_corners {*}$scenes
-foreach corner {SS FF} scene $scenes {
-    foreach vt {RVT LVT SLVT} {
-        foreach file [list AO_${vt}_${corner}_nldm_211120.lib.gz INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
-                          OA_${vt}_${corner}_nldm_211120.lib.gz SIMPLE_${vt}_${corner}_nldm_211120.lib.gz \
-                          SEQ_${vt}_${corner}_nldm_220123.lib] {
-            read_liberty -corner $scene $platform/lib/NLDM/asap7sc7p5t_$file
-        }
-    }
-    foreach master {fakeram_256x128 fakeram7_128x64} {
-        read_liberty -corner $scene $platform/lib/NLDM/$master.lib
-    }
-}
-read_verilog $band/final.v
-read_verilog $build/final.v
-link_design lahn_mxu
-read_spef $build/final.spef
-foreach instance {u_band_0 u_band_1 u_band_2 u_band_3} {
-    read_spef -path $instance $band/final.spef
-}
+read_flat {SS FF} $scenes $band/final.v $build/final.v $band/final.spef $build/final.spef
 
 # One mode a session, named by FLAT_MODE; the clock arrivals are reported
 # in the functional mode only
