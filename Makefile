@@ -9,7 +9,7 @@
 include tools/tools.mk
 
 THREADS   ?= 6
-SIGNOFF_FLAGS ?=
+SIGNOFF_FLAGS ?= --record
 BUILD     := build
 FLOW_HOME ?= /opt/orfs/flow
 ASAP7     := $(FLOW_HOME)/platforms/asap7
@@ -202,14 +202,15 @@ equiv-band: $(BUILD)/band/gpl.odb
 # on the routed DEFs, the scan shift through every routed chain and the
 # four-state reset simulation. The revision's runs and checks follow the
 # same order, with the proofs of its netlists against the revised RTL.
-# SIGNOFF_FLAGS=--release applies the release bars to the four runs.
+# SIGNOFF_FLAGS=--release applies the release bars to the four runs, which
+# then compare their figures with runs/signoff.csv in place of writing it.
 signoff: signoff-base signoff-eco
 
 .PHONY: signoff-base
 signoff-base: gds-band gds-top views-band
 	@status=0; \
-	signoff run signoff/band.toml --record $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/top.toml --record $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/band.toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/top.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory flat-timing || status=1; \
 	$(MAKE) --no-print-directory worst-paths || status=1; \
 	$(MAKE) --no-print-directory -f checks/checks.mk CHECK_STAGE=final check-floorplan || status=1; \
@@ -221,8 +222,8 @@ signoff-base: gds-band gds-top views-band
 
 signoff-eco: eco-band eco-top views-eco-band
 	@status=0; \
-	signoff run signoff/band_eco.toml --record $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/top_eco.toml --record $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/band_eco.toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/top_eco.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory equiv-eco || status=1; \
 	$(MAKE) --no-print-directory flat-timing-eco || status=1; \
 	$(MAKE) --no-print-directory worst-paths-eco || status=1; \

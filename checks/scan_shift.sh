@@ -25,7 +25,7 @@ scratch=build/scan
 status=0
 mkdir -p "$scratch"
 
-cells=$FLOW_HOME/platforms/asap7/verilog/stdcell
+cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 models="$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v $cells/asap7sc7p5t_AO_RVT_TT_201020.v
   $cells/asap7sc7p5t_INVBUF_RVT_TT_201020.v $cells/asap7sc7p5t_OA_RVT_TT_201020.v
   $cells/asap7sc7p5t_SIMPLE_RVT_TT_201020.v $cells/empty.v"
