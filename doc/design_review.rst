@@ -116,9 +116,9 @@ names in code type are testbench runs.
      - A core reset alone, asserted while the neighbours run. op_tready, desc_ready and res_tvalid fell with core_rst_n at any point of the cycle. A neighbour's core_clk register that samples op_tready can go metastable, or two of its registers can disagree about whether a beat was sent. The port budgets start from a clock edge and do not cover this path, and zero-delay simulation shows a clean fall.
      - serious
      - Fixed in the RTL for release 1.0. The reset synchronizers assert on the second edge of their clock after the pin falls, so the outputs fall on a path from a register, timed against their budgets. Both pins low together stay an asynchronous power-up reset. A chip rule that asserts a core reset alone from a core_clk register was timed first and missed op_tready's 615 ps budget by 3.7 ps with no delay outside the block.
-     - ``core_reset`` (outputs low exactly from the second edge after the pin falls, at several phases of the cycle), sign-off slack on the output budgets, run reset-path-1
+     - ``core_reset`` (outputs low exactly from the second edge after the pin falls, at four phases of the cycle, and changing only on clock edges), sign-off slack on the output budgets in release-1, run reset-path-1
    * - 20
      - Band port budgets. A band port group without a budget in the band's own sign-off lets the band close with an input or output path that leaves the top's channel no time, which only flat timing would show.
      - moderate
      - Already handled. Block specification, section 8.4, budgets every band port group (column buses 470 ps, control 550 ps, core_rst 600 ps, sums 700 ps, scan 470 ps, 5 ns in shift mode), and the band's sign-off configuration holds each one.
-     - sign-off sdc and slack checks of band-signoff-6 and band-eco-signoff-1, flat timing of the top
+     - sign-off sdc and slack checks of the band and band-eco runs in release-1, flat timing of the top

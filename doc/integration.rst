@@ -66,24 +66,27 @@ port's hold at the fast corner can differ from the sign-off figure by about
 ``make handoff`` reads each folder back in one session for each mode and
 corner, from its netlists, parasitics and constraints and the kit's
 Liberty, and writes the worst slack to timing.rpt. The table below gives the
-figures in ps of the run on the revision that passed sign-off as top-eco.
+figures in ps of release 1.0 (run release-1) against the sign-off of the top
+and flat timing.
 
-=====  =====  ======  ========  ========  ====
-Mode   Check  Corner  Hand-off  Sign-off  Flat
-=====  =====  ======  ========  ========  ====
-func   setup  slow        17.5      21.9  21.5
-func   hold   fast        10.0      10.7  10.0
-shift  setup  slow       722.8     723.9  722.8
-shift  hold   fast        10.0      10.7  10.0
-=====  =====  ======  ========  ========  ====
+========  =====  =====  ======  ========  ========  =====
+Variant   Mode   Check  Corner  Hand-off  Sign-off  Flat
+========  =====  =====  ======  ========  ========  =====
+base      func   setup  slow        33.1      26.1   37.3
+base      func   hold   fast        12.1      11.8   12.0
+revision  func   setup  slow        30.5      26.1   37.3
+revision  func   hold   fast        12.1      11.8   12.0
+both      shift  setup  slow       689.0     691.6  689.0
+both      shift  hold   fast        12.1      11.8   12.0
+========  =====  =====  ======  ========  ========  =====
 
-The worst setup path runs from res_tready into u_egress.occupied, and its
-slack depends on the clock arrival at the reference register. With the
-sign-off's own extraction, core_clk reaches the capturing register 54 ps
-before the reference register, and in the hand-off session 58 ps before it,
-which accounts for 4 of the 4.4 ps. Flat timing picks its reference register
-among the registers of both levels and both corners, and core_clk reaches
-that register 4 ps earlier.
+Hold agrees with sign-off within 0.3 ps. The worst setup paths run from
+op_tdata into the ingress's skid registers, and their budget counts from the
+clock arrival at a reference register. The hand-off parasitics are the
+flow's extraction, while sign-off extracts the layout again with its own
+settings and picks its reference register from its own arrivals, so the
+hand-off reads 4.4 to 7.0 ps more setup slack. Flat timing picks its
+reference register among the registers of both levels.
 
 The SRAM macros have a typical timing view only, which every corner reads.
 Every setup or hold figure of a path that starts or ends at an SRAM pin is
@@ -239,3 +242,21 @@ The SRAM macros have typical timing views only, so every timing figure
 that rests on them is an estimate.
 
 The sign-off status of each level is kept in the README.
+
+9 Release history
+=================
+
+Release 1.0 is the first release of the block. The table below lists it with
+the earlier sign-off points that it builds on.
+
+=========  =========  ===========================================================
+Release    Commit     Contents
+=========  =========  ===========================================================
+           cb49e97    RTL freeze, both outlines frozen, band signed off
+           eec0179    top signed off on the frozen band
+           9b5c666    revision with both ECOs signed off at both levels
+1.0        fb20300    reset of one domain alone asserted on a clock edge (top
+                      relaid out, band unchanged), complete hand-off views with
+                      stand-alone constraints and a manifest, base and revision
+                      signed off under the release bars
+=========  =========  ===========================================================

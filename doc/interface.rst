@@ -506,7 +506,8 @@ to eight cycles a load. A weight load then never waits for an ingress write
 and takes exactly eight cycles. The stream order is unchanged.
 
 The revision's behaviour at op_tready is given in the table below, with the
-figures that the testbench run weight_hold measured on the revised RTL. That
+figures that the testbench run weight_hold measured on the revised RTL in the
+release 1.0 sign-off (release-1). That
 run streams weight beats while the loader fills the array, in layer pairs and
 in chains of tiles at the smallest tile spacing, and counts every cycle in
 which op_tready is low, whatever its cause.

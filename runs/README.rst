@@ -63,6 +63,8 @@ band-eco-signoff-2   cac8b6d band  full sign-off  +44.5  0      +13.4 0        0
 top-eco-signoff-2    cac8b6d top   full sign-off  +26.1  0      +11.8 0        0   6911   SIGNOFF PASS, revision
 top-timing-8         cac8b6d top   flat timing    +37.3  0      +12.0 --       --  --     shift +689.0, +12.0
 top-eco-timing-2     cac8b6d top   flat timing    +37.3  0      +12.0 --       --  --     revision, shift +689.0, +12.0
+release-try-1        15b9ed4 all   own checks     --     --     --    --       --  --     SIGNOFF ERROR, --record refused with --release
+release-1            fb20300 all   full sign-off  +26.1  0      +11.8 0        0   6909   SIGNOFF PASS all four, release bars, 90 min, `release-1`_
 ==================== ======= ===== ============== ====== ====== ===== ======== === ====== ==========================================
 
 .. _band-route-1: band-route-1.rst
@@ -78,6 +80,7 @@ top-eco-timing-2     cac8b6d top   flat timing    +37.3  0      +12.0 --       -
 .. _top-5: top-5.rst
 .. _eco-1: eco-1.rst
 .. _reset-1: reset-1.rst
+.. _release-1: release-1.rst
 
 make-signoff-1 is ``make signoff`` on a clean clone at commit 720c36b: both
 levels rebuilt from the RTL, both sign-off runs (SIGNOFF PASS for the band and
@@ -95,6 +98,14 @@ rules, the scan shift and the four-state simulation for each, and the
 equivalence of the changed netlists with the revised RTL, in 103 minutes on
 six threads. The changed databases equal those of band-eco-1 and top-eco-2
 byte for byte, and the revision's sign-off figures equal those recorded.
+
+release-1 is ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone at
+commit fb20300, the commit of release 1.0: both levels rebuilt from the RTL,
+both ECOs made on those databases, the four sign-off runs under the release
+bars (no open item, every figure within 2% of runs/signoff.csv) and every own
+script, followed by ``make handoff``. release-try-1, the same at 15b9ed4,
+stopped at each sign-off run, because signoff refuses to write the record in
+a release run.
 
 The revision's rows are the two ECOs made on the routed databases of
 band-signoff-6 and top-signoff-6 (``make eco-band eco-top``), and their

@@ -15,62 +15,89 @@ are reached over APB.
 <img src="doc/top_layout.png" alt="Routed top: four bands above the six banks" width="160">
 
 The routed top, with the four band abstracts above the bank row (commit
-9a1ba5f, `make gds-top`, scaled by `make readme-picture`).
+fb20300, `make gds-top`, scaled by `make readme-picture`).
 
 <img src="doc/band_layout.png" alt="Routed band: PE columns between the west and east psum banks" width="400">
 
 The routed band, with its mirrored west banks and its east banks at the edges
-and the PE columns between them (commit cb49e97, `make gds-band`, scaled by
-`make readme-picture`).
+and the PE columns between them (commit cb49e97, unchanged since, `make
+gds-band`, scaled by `make readme-picture`).
 
 ## Status
 
-Both levels are signed off. `signoff run signoff/band.toml` gave SIGNOFF PASS
-on the routed band of the frozen RTL (band-signoff-6, commit cb49e97), and
-`signoff run signoff/top.toml` gave SIGNOFF PASS on the routed top built on
-that band (top-signoff-6, commit eec0179). Nothing stands on a pending list.
-RTL freeze is declared at commit cb49e97 (Block specification, section 8.3).
+Release 1.0 is commit fb20300. On a clean clone of that commit, `make signoff
+SIGNOFF_FLAGS=--release` rebuilt both levels and both revisions to GDS and
+gave SIGNOFF PASS under the release bars for band, top, band-eco and top-eco,
+with every own script passing (release-1 in `runs/`, 90 minutes). Nothing
+stands on a pending list. CI passed at that commit, on a clean clone with an
+empty HOME (16 passed, 0 failed).
 
-The revision with both ECOs is signed off too. Each change is a script on
-its level's routed database, and the revised RTL and bench are the frozen
-ones with the patches of `eco/` applied (Block specification, section 12).
-`signoff run signoff/band_eco.toml` gave SIGNOFF PASS on the band with the
-first-tile read forcing (band-eco-signoff-1), and `signoff run
-signoff/top_eco.toml` gave SIGNOFF PASS on the top with the weight write
-hold-off, built on that band (top-eco-signoff-1), both from commit 9b5c666.
-`make signoff` on a clean clone at commit b05432f rebuilt and signed off all
-four (SIGNOFF PASS for band, top, band-eco and top-eco) with every own script
-passing, in 103 minutes (make-signoff-2 in `runs/`).
+Release 1.0 closes the second review of the plan (Design review, findings 17
+to 20), completes the hand-off views (Integration notes, section 1.1),
+narrows the utilization and aspect rules to derived windows, and records the
+worst paths of each level (`runs/release-1.rst`). The reset synchronizers
+were changed after RTL freeze (commit cb49e97), for a reason from that
+review: a reset of one domain alone is now asserted on a clock edge, so the
+handshake outputs never fall between edges (Block specification, section
+7.2). The top was laid out again, and the band is unchanged.
+
+Open at release 1.0, each with its figure and cause:
+
+- The top's own logic is 29,911 cells against the plan's 14,000, because the
+  16-entry egress buffer (4,128 flip-flops), the port registers and the
+  banks' read registers were not in the estimate (`runs/synthesis-1.rst`).
+- The band's utilization is 44.3%, inside the derived window of 43.9% to
+  47.9% but 1.7 points under the 46% target, because its growth from the
+  scan netlist came out near 11% against the 15% planned, so the outline is
+  about 3% larger than the logic needs (Block specification, section 8.2).
+- A sender that does not restart after a core reset shifts every later
+  segment and stops the ingress until the next core reset, because the block
+  does not realign on op_tlast (Interface specification, section 9.1).
+- The first ECO's hold-off starts with the load, not up to 16 cycles before
+  it as its change request asks, which the DMA neighbour has yet to accept
+  (Integration notes, section 8).
+- Four mutants survive the bench (13, 20, 98 and 100 of the draw), within the
+  bars (28 of 30, 18 of 20). Three sit behind conditions that the reset
+  already clears, and one adds an idle SRAM read whose data no output uses.
+  Each was simulated beside the design in every run and eight more random
+  seeds with no output difference, in a scratch build that is not part of
+  the repository, so no test was added.
+- Timing figures of paths through the SRAM macros rest on their typical-only
+  views and are estimates.
 
 ## Targets and results
 
 Each figure names the run that made it and the commit it was made from. The
-runs are recorded in `runs/`.
+runs are recorded in `runs/`. release-1 is the clean-clone run at commit
+fb20300. Its databases equal those of band-signoff-7 to top-eco-signoff-2
+(commit cac8b6d, the same layout sources) byte for byte, and so do its
+figures.
 
 | Target | Limit | Band | Top | Run, commit |
 |---|---|---|---|---|
-| core_clk setup, SS 0.63 V 100 C | 943 ps, 28 ps uncertainty, 5% OCV | +44.5 ps | +22.8 ps | band-signoff-6 (cb49e97), top-signoff-6 (eec0179) |
-| core_clk hold, FF | 8 ps uncertainty | +12.9 ps | +10.7 ps | band-signoff-6 (cb49e97), top-signoff-6 (eec0179) |
-| Flat timing across the levels | as above | | func: +21.7 ps setup SS, +10.1 ps hold FF; shift: +722.8 ps setup SS, +10.1 ps hold FF | `make flat-timing`, eec0179 |
-| apb_clk | 10 ns | n/a | met | top-signoff-6, eec0179 |
-| Scan shift | 10 ns, both clocks | +4.66 ns setup | +0.73 ns setup | band-signoff-6, top-signoff-4, cb49e97 |
-| Port budgets | op 615 ps, res 425 ps, desc 380 ps, APB 5 ns | derived, Block specification 8.4 | met (sdc, slack) | top-signoff-6, eec0179 |
-| Static IR drop | band 0.5%, top 2.5% of the 3% | 0.48% | 1.63% VSS, 1.58% VDD | band-signoff-6 (cb49e97), top-signoff-6 (eec0179) |
-| SLVT share | at most 25% of cells | 9.0% | 7.2% | `checks/slvt.py` on the routed DEFs, eec0179 |
-| Band utilization | 46% | 44.3% | n/a | `checks/utilization.tcl`, eec0179 |
-| Outline | band 2:1 wide, top 1:2.6 tall | 1.97:1 | 1:2.51 | `checks/floorplan.tcl`, eec0179 |
-| Channels | at most 12 um | n/a | 11.04 um | `checks/floorplan.tcl`, eec0179 |
-| Scan chains | at most about 1,000 flip-flops | 6 of 793 | 12 of 797, APB 110 | `checks/floorplan.tcl`, eec0179 |
-| Scan shift simulation | every chain shifts | 6 of 6 pass | 37 of 37 pass | `checks/scan_shift.sh`, eec0179 |
-| Routing layers | band M1 to M6, top M1 to M7 | M2 to M6 | M2 to M7 | sign-off routing, band-signoff-6, top-signoff-6 |
-| INT2 MACs per cycle | 1,024 | 1,024 | 1,024 | bench `workload` in sign-off, top-signoff-6, eec0179 |
-| INT8 MACs per cycle | 64 | 64 | 64 | bench `workload` in sign-off, top-signoff-6, eec0179 |
-| Cells | about 24,000 a band, 14,000 top | 22,096 | 29,974 own, 118,155 in all | synthesis, `runs/synthesis-1.rst`, top-signoff-6 |
+| core_clk setup, SS 0.63 V 100 C | 943 ps, 28 ps uncertainty, 5% OCV | +44.5 ps | +26.1 ps | release-1 (fb20300) |
+| core_clk hold, FF | 8 ps uncertainty | +12.9 ps | +11.8 ps | release-1 (fb20300) |
+| Flat timing across the levels | as above | | func: +37.3 ps setup SS, +12.0 ps hold FF; shift: +689.0 ps setup SS, +12.0 ps hold FF | `make flat-timing` in release-1 |
+| apb_clk | 10 ns | n/a | met | release-1 |
+| Scan shift | 10 ns, both clocks | +4.66 ns setup | +0.69 ns setup | release-1 |
+| Port budgets | op 615 ps, res 425 ps, desc 380 ps, APB 5 ns | derived, Block specification 8.4 | met (sdc, slack) | release-1 |
+| Static IR drop | band 0.5%, top 2.5% of the 3% | 0.48% | 1.79% | release-1 |
+| Outline | die area at most 10,612.4 and 71,259.7 um2 | 10,612.4 um2 | 71,259.7 um2 | sign-off goal die_area_um2, release-1 |
+| SLVT share | at most 25% of cells | 9.0% | 7.3% | `checks/slvt.py` on the routed DEFs, release-1 |
+| Band utilization | 46% (43.9% to 47.9%) | 44.3%, growth near 11% against 15% planned | n/a | `checks/utilization.tcl`, release-1 |
+| Aspect | band 2:1 wide, top 1:2.6 tall, within 5% | 1.97:1 | 1:2.51 | `checks/floorplan.tcl`, release-1 |
+| Channels | at most 12 um | n/a | 11.04 um | `checks/floorplan.tcl`, release-1 |
+| Scan chains | at most about 1,000 flip-flops | 6 of 793 | 12 of 797, APB 110 | `checks/floorplan.tcl`, release-1 |
+| Scan shift simulation | every chain shifts | 6 of 6 pass | 37 of 37 pass | `checks/scan_shift.sh`, release-1 |
+| Routing layers | band M1 to M6, top M1 to M7 | M2 to M6 | M2 to M7 | sign-off routing, release-1 |
+| INT2 MACs per cycle | 1,024 | 1,024 | 1,024 | bench `workload` in sign-off, release-1 |
+| INT8 MACs per cycle | 64 | 64 | 64 | bench `workload` in sign-off, release-1 |
+| Cells | about 24,000 a band, 14,000 top | 22,102 | 29,911 own (miss, see Status), 118,281 in all | sign-off figures synth_cells and all_levels_cells, release-1 |
 
 <img src="doc/band_eco.png" alt="Changed band: the ECO cells marked in green along the read register" width="500">
 
 The changed band, with the 76 cells of its first-tile read change marked
-(commit 9b5c666, `make eco-band`, marked and scaled by `make
+(commit 9b5c666, unchanged since, `make eco-band`, marked and scaled by `make
 readme-picture`).
 
 The revision meets the same targets, as the table below gives. The frozen
@@ -80,17 +107,17 @@ band's change takes as its only exceptions.
 
 | Target | Limit | Band | Top | Run, commit |
 |---|---|---|---|---|
-| core_clk setup, SS | as above | +44.5 ps | +21.9 ps | band-eco-signoff-1, top-eco-signoff-1 (9b5c666) |
-| core_clk hold, FF | as above | +13.4 ps | +10.7 ps | band-eco-signoff-1, top-eco-signoff-1 (9b5c666) |
-| Flat timing across the levels | as above | | func: +21.5 ps setup SS, +10.0 ps hold FF; shift: +722.8 ps, +10.0 ps | `make flat-timing-eco`, 9b5c666 |
-| Static IR drop | band 0.5%, top 2.5% | 0.48% | 1.63% | band-eco-signoff-1, top-eco-signoff-1 (9b5c666) |
-| Cells added or moved | at most 300 a level | 76, 16 of them spares | 17 | sign-off figure eco_cells, same runs |
-| Macros, pins, grid, clock tree | frozen | unchanged | unchanged | sign-off check frozen, same runs |
-| Equivalence with the revised RTL | proved | equivalent, 126 s | equivalent, 16 s | `make equiv-eco`, 9b5c666 |
-| Scan shift simulation | every chain shifts | 6 of 6 pass | 37 of 37 pass | `checks/scan_shift.sh` on `build/eco`, 9b5c666 |
-| SLVT share, utilization | 25%, 46% | 9.0%, 44.3% | 7.2% | `checks/` rules on `build/eco`, 9b5c666 |
-| Revision runs with probes | pass, and fail without the change | stale_bank passes, fails without the band's change | weight_hold passes, fails without the top's change | `checks/eco_probes.sh`, 979322b |
-| Power, typical workload | none | 36.0 mW | 231.3 mW | band-eco-signoff-1, top-eco-signoff-1 (9b5c666) |
+| core_clk setup, SS | as above | +44.5 ps | +26.1 ps | release-1 (fb20300) |
+| core_clk hold, FF | as above | +13.4 ps | +11.8 ps | release-1 (fb20300) |
+| Flat timing across the levels | as above | | func: +37.3 ps setup SS, +12.0 ps hold FF; shift: +689.0 ps, +12.0 ps | `make flat-timing-eco` in release-1 |
+| Static IR drop | band 0.5%, top 2.5% | 0.48% | 1.79% | release-1 |
+| Cells added or moved | at most 300 a level | 76, 16 of them spares | 17 | sign-off figure eco_cells, release-1 |
+| Macros, pins, grid, clock tree | frozen | unchanged | unchanged | sign-off check frozen, release-1 |
+| Equivalence with the revised RTL | proved | equivalent | equivalent | `make equiv-eco` in release-1 |
+| Scan shift simulation | every chain shifts | 6 of 6 pass | 37 of 37 pass | `checks/scan_shift.sh` on `build/eco`, release-1 |
+| SLVT share, utilization | 25%, 43.9% to 47.9% | 9.0%, 44.3% | 7.3% | `checks/` rules on `build/eco`, release-1 |
+| Revision runs with probes | pass, and fail without the change | stale_bank passes, fails without the band's change | weight_hold passes, fails without the top's change | `checks/eco_probes.sh` in CI at fb20300 |
+| Power, typical workload | none | 36.0 mW | 231.3 mW | release-1 |
 
 The port budgets, derates, uncertainty, drivers and loads are held to the
 specification's limits by sign-off's sdc check. The static drop is analysed
@@ -145,8 +172,10 @@ simulation that checks no control output is unknown after either reset (it
 passes, and fails with `--break`). The stages (`make synth-band`,
 `place-band`, `route-band`, `gds-band`, `views-band` and the same for the top)
 each keep their database in `build/LEVEL/` and are redone only when the
-content of their inputs changes. `make signoff SIGNOFF_FLAGS=--release` runs
-the four sign-offs with the release bars, under which no item may be open.
+content of their inputs changes. Each sign-off run writes its figures to
+`runs/signoff.csv`. `make signoff SIGNOFF_FLAGS=--release` runs the four
+sign-offs with the release bars instead, under which no item may be open and
+every figure must lie within 2% of that record.
 
 The revision with both ECOs is built from the frozen databases:
 `make eco-band eco-top` runs each level's change (`flow/band/eco.tcl`,
