@@ -5,7 +5,9 @@
 # that their items print as NOT RUN without failing. CHECK_BUILD is the
 # folder that holds band/ and top/ (build/eco for the revision).
 
-CHECK_OPENROAD    ?= openroad -no_init -no_splash -exit
+include tools/tools.mk
+
+CHECK_LAYOUT      ?= $(LAYOUT)
 CHECK_PYTHON      ?= python3
 CHECK_STAGE       ?= gpl
 CHECK_LEVELS      ?= band top
@@ -29,7 +31,7 @@ SLVT_INPUT_top  ?= $(call check_def,top)
 # Every level runs, and the target fails after the last one if any failed.
 check_floorplan = CHECK_LEVEL=$(1) CHECK_STAGE=$(CHECK_STAGE) CHECK_DEF=$(call check_def,$(1)) CHECK_LEF="$(CHECK_LEF_$(1))" \
 	CHECK_SETTINGS="$(CHECK_SETTINGS_$(1))" CHECK_NOT_REACHED="$(CHECK_NOT_REACHED)" \
-	$(CHECK_OPENROAD) checks/floorplan.tcl
+	$(CHECK_LAYOUT) checks/floorplan.tcl
 
 check-floorplan:
 	@status=0; \
@@ -47,7 +49,7 @@ check-floorplan-top:
 # ----------------------------------------------------------------------------
 check-utilization:
 	CHECK_LEVEL=band CHECK_STAGE=$(CHECK_STAGE) CHECK_DEF=$(call check_def,band) CHECK_LEF="$(CHECK_LEF_band)" \
-	$(CHECK_OPENROAD) checks/utilization.tcl
+	$(CHECK_LAYOUT) checks/utilization.tcl
 
 # ----------------------------------------------------------------------------
 # SLVT share per level
@@ -71,4 +73,4 @@ check-slvt-top:
 # ----------------------------------------------------------------------------
 check-selftest:
 	mkdir -p build/checks/selftest
-	CHECK_OPENROAD="$(CHECK_OPENROAD)" $(CHECK_PYTHON) checks/selftest.py build/checks/selftest
+	CHECK_LAYOUT="$(CHECK_LAYOUT)" $(CHECK_PYTHON) checks/selftest.py build/checks/selftest

@@ -9,7 +9,8 @@ import subprocess
 import sys
 
 CASES = "tests/cases/checks"
-OPENROAD = os.environ.get("CHECK_OPENROAD", "openroad -no_init -no_splash -exit").split()
+# The layout tool that runs the Tcl rules, named by checks.mk
+LAYOUT = os.environ.get("CHECK_LAYOUT", "").split()
 
 # name, check, level, base design, design patch, settings patch, item expected to fail
 BAD_INPUTS = [
@@ -90,13 +91,16 @@ def run_check(check, level, design, settings, not_reached=""):
     if check == "slvt":
         command = [sys.executable, "checks/slvt.py", "--level", level, design]
     else:
-        command = OPENROAD + [f"checks/{check}.tcl"]
+        command = LAYOUT + [f"checks/{check}.tcl"]
     done = subprocess.run(command, env=environment, capture_output=True, text=True)
     report = [row for row in done.stdout.splitlines() if re.match(r"(PASS|FAIL|NOT RUN|INFO) ", row)]
     return done.returncode, report, done.stdout + done.stderr
 
 
 def main():
+    if not LAYOUT:
+        print("FAIL     selftest: CHECK_LAYOUT names no layout tool (make -f checks/checks.mk check-selftest sets it)")
+        sys.exit(1)
     scratch = os.path.realpath(sys.argv[1] if len(sys.argv) > 1 else "build/checks/selftest")
     os.makedirs(scratch, exist_ok=True)
     failures = 0
