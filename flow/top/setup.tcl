@@ -14,21 +14,19 @@ set block_libs    [list SS [list $band_build/mxu_band_slow.lib] \
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
-# Width: a band (144.504 um) between a 10 um west channel for the command
-# bundles and a 12 um east channel for the sums, 166.48 um (3,083 sites).
-# The six banks share it at a 27.75 um pitch, leaving an 11 um channel
-# west of each bank for its pins.
+# Width: a band (144.234 um) between an 8 um west channel for the command
+# bundles and a 12 um east channel for the sums, 164.214 um (3,041 sites).
+# The six banks share it at a 27.37 um pitch, leaving a 10.65 um channel
+# west of each bank for its pins and read data registers. The west channel
+# is the narrower, because the sums keep the east one busier.
 # Height: the bank row (84 um), a 34 um strip for ingress, unpackers, skew
-# registers and loader, four bands of 73.44 um with 2.16 um channels, and
-# 2.16 um above: 420.39 um (1,557 rows).
-# Synthesis gives 4,559 um2 of the top's own cells (28,777 cells, 9,717
-# flops), 5,268 um2 with scan and 6,058 um2 with 15% growth, against
-# 19,111 um2 left free between the bands and banks.
-set core_width   166.482
-set core_height  420.39
+# registers and loader, four bands of 71.28 um with 2.16 um channels, and
+# 2.16 um above: 411.75 um (1,525 rows). The die is 1:2.49.
+set core_width   164.214
+set core_height  411.75
 set core_margin    1.08
 
-set west_channel  10.0
+set west_channel   8.0
 set band_gap       2.16
 set strip_height  34.0
 
