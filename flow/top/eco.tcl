@@ -8,14 +8,17 @@
 #   blocked' = blocked | (head_dest & hold)
 # The netlist's own start arrives late, after buffers for its far loads, so
 # the change forms start again from the loader's flops, beside them. The
-# flops hold QN only, and the slot compare takes both sides inverted. The
-# net that carries blocked comes from the points file, as simulation of the
-# netlist found it.
+# flops hold QN only, and the slot compare takes both sides inverted.
+#
+# The netlist has no net for blocked alone. It forms the head's wait,
+#   stalled  = !refused & !excess & blocked,  excess = head_dest ? wt_done : in_done
+# so the change takes that net, as simulation of the netlist found it:
+#   stalled' = (!refused & head_dest & !wt_done & hold) | stalled
 
 source $build/points.tcl
-if {$eco_inverted(blocked)} { error "eco: blocked found only inverted" }
+if {$eco_inverted(stalled)} { error "eco: stalled found only inverted" }
 set block   [ord::get_db_block]
-set blocked [$block findNet $eco_point(blocked)]
+set stalled [$block findNet $eco_point(stalled)]
 
 proc qn {register} {
     eco::net_of [eco::register $register] QN
@@ -58,23 +61,25 @@ set start [gate AND4x1_ASAP7_75t_R eco_load_start $loader [list \
 set request [gate INVx1_ASAP7_75t_R eco_read_request $loader [list A [qn u_weight_loader.read_request]]]
 set row_left [gate NAND3x1_ASAP7_75t_R eco_row_left $loader [list \
     A [qn "u_weight_loader.row\[0\]"] B [qn "u_weight_loader.row\[1\]"] C [qn "u_weight_loader.row\[2\]"]]]
-set hold_n [gate AOI21x1_ASAP7_75t_R eco_hold_n $loader [list A1 $request A2 $row_left B $start]]
+set hold [gate AO21x2_ASAP7_75t_R eco_hold $loader [list A1 $request A2 $row_left B $start]]
 
 # ----------------------------------------------------------------------------
-# New blocked, beside its readers
+# New stalled, beside its readers
 # ----------------------------------------------------------------------------
-#   blocked' = OAI21(head_dest_n, hold_n, blocked_n)
-set readers [lmap iterm [$blocked getITerms] {
+set readers [lmap iterm [$stalled getITerms] {
     expr {[[$iterm getMTerm] getIoType] eq "INPUT" ? $iterm : [continue]}
 }]
 set place [eco::middle [lmap iterm $readers { $iterm getInst }]]
-set held [eco::new_net eco_blocked_y]
+set held [eco::new_net eco_stalled_y]
 foreach iterm $readers {
     eco::connect [$iterm getInst] [[$iterm getMTerm] getName] $held
 }
-set blocked_n [gate INVx1_ASAP7_75t_R eco_blocked_n $place [list A $blocked]]
-set cell [eco::cell OAI21x1_ASAP7_75t_R eco_blocked $place]
-eco::connect $cell A1 [qn u_ingress.head_dest]
-eco::connect $cell A2 $hold_n
-eco::connect $cell B  $blocked_n
+# hold arrives last, so it meets the others in the final gate
+set weight_head [gate INVx1_ASAP7_75t_R eco_weight_head $place [list A [qn u_ingress.head_dest]]]
+set weight_wait [gate AND3x1_ASAP7_75t_R eco_weight_wait $place [list \
+    A [qn u_ingress.refused] B $weight_head C [qn u_ingress.wt_done]]]
+set cell [eco::cell AO21x2_ASAP7_75t_R eco_stalled $place]
+eco::connect $cell A1 $weight_wait
+eco::connect $cell A2 $hold
+eco::connect $cell B  $stalled
 eco::connect $cell Y  $held
