@@ -16,8 +16,8 @@ ASAP7     := $(FLOW_HOME)/platforms/asap7
 export FLOW_HOME
 
 .PHONY: all FORCE readme-picture
-.PHONY: synth-band floorplan-band gpl-band place-band cts-band route-band gds-band views-band equiv-band early-band
-.PHONY: synth-top floorplan-top gpl-top place-top cts-top route-top gds-top early-top
+.PHONY: synth-band floorplan-band gpl-band place-band cts-band route-band gds-band views-band equiv-band early-band congestion-band
+.PHONY: synth-top floorplan-top gpl-top place-top cts-top route-top gds-top early-top congestion-top
 .PHONY: signoff signoff-band signoff-top
 
 all: gds-top
@@ -130,6 +130,12 @@ $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb flow/lib/gds.py $$($(1)_layouts
 	  -rd lefs="$(kit_lefs) $$(foreach master,$$($(1)_macros),$(ASAP7)/lef/$$(master).lef) $$($(1)_lefs)" \
 	  -rd layouts="$$($(1)_layouts) $(kit_layouts)")
 
+# Congestion map of the first global route over M3 to M7, from its guides
+$(BUILD)/$(1)/congestion.png: $(BUILD)/$(1)/final.odb flow/lib/congestion.py
+	python3 flow/lib/congestion.py --guide $(BUILD)/$(1)/route.guide --def $(BUILD)/$(1)/final.def \
+	  --layers M3 M4 M5 M6 $$(if $$(filter top,$(1)),M7) --scale $$(if $$(filter top,$(1)),1,2) \
+	  --png $$@ --report $(BUILD)/$(1)/congestion.rpt
+
 # Pictures of the placed and routed level
 $(BUILD)/$(1)/%.png: $(BUILD)/$(1)/%.odb flow/lib/picture.tcl
 	$$(call timed,$(1),picture_$$*,$$($(1)_env) FLOW_STAGE=$$* QT_QPA_PLATFORM=offscreen $(PICTURE) flow/lib/picture.tcl)
@@ -141,6 +147,7 @@ place-$(1):     $(BUILD)/$(1)/place.odb $(BUILD)/$(1)/place.png
 cts-$(1):       $(BUILD)/$(1)/cts.odb
 route-$(1):     $(BUILD)/$(1)/final.odb
 gds-$(1):       $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/final.png
+congestion-$(1): $(BUILD)/$(1)/congestion.png
 
 # Full sign-off of the level, one run at a time
 signoff-$(1): gds-$(1)

@@ -17,8 +17,9 @@ source flow/$level/route.tcl
 # ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
-# A route that overflows stops the stage, with its congestion report.
-global_route -congestion_report_file $build/route_congestion.rpt
+# A route that overflows stops the stage, with its congestion report. The
+# guides of this first route give the congestion map (make congestion-LEVEL).
+global_route -congestion_report_file $build/route_congestion.rpt -guide_file $build/route.guide
 estimate_parasitics -global_routing
 report_corner_slack $build/groute_slack.rpt $scenes
 
