@@ -9,10 +9,10 @@ set name "utilization $level"
 set block [check_read_design $name]
 
 # Windows of the Block specification, section 8.2: the scan netlist's
-# 3,474 um2 with 10 to 20% growth once routed, and with none to 20% while
-# placed, over the free core of 8,701.7 um2
+# 3,474 um2 with 8.7 to 13.0% growth once routed, and with none to 13.0%
+# while placed, over the free core of 8,375.5 um2
 set stage [check_env CHECK_STAGE final]
-set window [expr {$stage eq "final" ? {0.439 0.479} : {0.399 0.479}}]
+set window [expr {$stage eq "final" ? {0.451 0.469} : {0.415 0.469}}]
 set low  [check_env CHECK_UTIL_MIN [lindex $window 0]]
 set high [check_env CHECK_UTIL_MAX [lindex $window 1]]
 
