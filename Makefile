@@ -213,10 +213,11 @@ equiv-band: $(BUILD)/band/gpl.odb
 # then compare their figures with runs/signoff.csv in place of writing it.
 signoff: signoff-base signoff-eco
 
-.PHONY: signoff-base
+.PHONY: signoff-base check-feeds
 signoff-base: gds-band gds-top views-band
 	@status=0; \
 	signoff run signoff/band.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory check-feeds || status=1; \
 	signoff run signoff/top.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory flat-timing || status=1; \
 	$(MAKE) --no-print-directory worst-paths || status=1; \
@@ -240,6 +241,14 @@ signoff-eco: eco-band eco-top views-eco-band
 	SCAN_INPUTS=$(ECO) checks/scan_shift.sh || status=1; \
 	FOUR_STATE_SOURCES=$(ECO)/src $(FOUR_STATE) || status=1; \
 	exit $$status
+
+# The drop analysis reads the chip's feeds from signoff/top_power.toml, a
+# copy of the list that the top's route stage writes for its own grid. A
+# copy left from another outline puts the feeds beside the straps.
+check-feeds: $(BUILD)/top/final.odb
+	@tail -n +6 signoff/top_power.toml | cmp -s - $(BUILD)/top/power_sources.toml \
+	  && echo "feeds: signoff/top_power.toml equals the routed top's list" \
+	  || { echo "feeds: signoff/top_power.toml differs from $(BUILD)/top/power_sources.toml; copy it after its 5-line header"; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Revision: the two ECOs on the frozen databases
