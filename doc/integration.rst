@@ -6,7 +6,8 @@ lahn-mxu integration notes
 =======
 
 lahn_mxu is delivered as one hard block that contains four instances of the
-hardened band. Its die is 168.642 x 422.55 um, as frozen at RTL freeze.
+hardened band. Its die is 166.374 x 413.91 um in release 1.1 (168.642 x
+422.55 um in release 1.0), and the band's die is 144.234 x 71.28 um.
 The block routes signals on M1 to M7 and carries its power mesh on M8 and M9.
 Ingress pins are on the south edge, egress pins on the east edge, and
 descriptor, APB, clock, reset and test pins on the west edge.
@@ -97,6 +98,32 @@ same 10% in the band's own constraints and timing views, but the top's
 constraints do not name them, so flat timing derates them by the OCV derate
 of 5% alone.
 
+1.2 Outline and pins of release 1.1
+-----------------------------------
+
+Release 1.1 makes the band 2.16 um lower and the top 2.27 um narrower and
+8.64 um lower than release 1.0, with the same RTL, function and pin list. The
+die's lower left corner stays the origin. The table below gives where the
+pins of each group lie in release 1.1 and how far they moved, in um along
+their edge, as read from the routed DEFs of both releases.
+
+=====================================  ======  ======  ====================  ==============
+Pins                                   Edge    Layer   Along edge            Moved
+=====================================  ======  ======  ====================  ==============
+op_tdata, op_tvalid, op_tlast,         south   M5      x 1.740 to 146.412    -0.19 to -2.11
+op_tdest, op_tready
+res_tdata, res_tvalid, res_tlast,      east    M4, M6  y 85.584 to 118.608   none
+res_tready
+desc_*, apb_*, core_clk, core_rst_n,   west    M4, M6  y 88.400 to 115.792   none
+apb_clk, apb_rst_n
+test_mode, scan_en, scan_in, scan_out  west    M4      y 147.228 to 161.628  -1.10
+=====================================  ======  ======  ====================  ==============
+
+The ingress pins are spread over the bank channels, which follow the bank
+pitch of 27.37 um (27.75 um before). The test pins stand beside band 0, whose
+centre line is 1.08 um lower. The east edge, and with it the egress pins,
+lies at x = 166.374 um. The block's supply pins are its M9 straps (section 5).
+
 2 Ports and budgets
 ===================
 
@@ -177,14 +204,16 @@ band and 2.5% in the top. The drop of the chip's grid above the connections is
 outside this budget.
 
 The connection pattern is given by the following table, in um from the
-block's lower left corner.
+block's lower left corner. It is centred on the die with every footprint
+inside it, so the die of release 1.1 takes nine columns of connections (five
+of VSS and four of VDD, ten before) and twelve rows of each rail.
 
-======  ==============  ==============  =====
-Rail    First x         First y         Pitch
-======  ==============  ==============  =====
-VSS     5.571           10.025          35.0
-VDD     23.071          27.525          35.0
-======  ==============  ==============  =====
+======  ==============  ==============  =====  ===========================
+Rail    First x         First y         Pitch  Release 1.0 first x, y
+======  ==============  ==============  =====  ===========================
+VSS     13.187          5.705           35.0   5.571, 10.025
+VDD     30.687          23.205          35.0   23.071, 27.525
+======  ==============  ==============  =====  ===========================
 
 The SRAM macros draw 96 mW in the analysis. At most 25% of each level's cells
 are SLVT, to keep within the chip's leakage budget.
