@@ -65,6 +65,15 @@ top-timing-8         cac8b6d top   flat timing    +37.3  0      +12.0 --       -
 top-eco-timing-2     cac8b6d top   flat timing    +37.3  0      +12.0 --       --  --     revision, shift +689.0, +12.0
 release-try-1        15b9ed4 all   own checks     --     --     --    --       --  --     SIGNOFF ERROR, --record refused with --release
 release-1            fb20300 all   full sign-off  +26.1  0      +11.8 0        0   6909   SIGNOFF PASS all four, release bars, 90 min, `release-1`_
+band-route-7         018ee5b band  GDS            +43.9  0      +13.0 0        0   3843   core at 46%: 45.9%, `band-7`_
+band-partial-1       018ee5b band  ir, slack, ... +52.3  0      +11.9 0        --  3843   ir 0.485 %, grid kept, `band-7`_
+top-route-9          1ee8792 top   GDS            +22.6  0      +12.8 0        0   7039   west channel 8 um, 1:2.49, `top-9`_
+top-eco-4            1ee8792 top   ECO 1          --     --     --    --       --  --     no net for blocked, `eco-2`_
+top-eco-5            1ee8792 top   GDS, ECO 1     +11.4  0      +12.8 0        0   7041   stalled net, AND4 and OR2, `eco-2`_
+top-eco-6            dbbfac1 top   GDS, ECO 1     +22.6  0      +12.8 0        0   7042   18 cells, proved equal, `eco-2`_
+band-eco-3           018ee5b band  GDS, ECO 2     +43.9  0      +13.0 0        0   3848   script unchanged, proved equal, `eco-2`_
+band-signoff-8       8dc439e band  full sign-off  +52.3  0      +11.9 0        0   3843   SIGNOFF PASS, ir 0.485 %
+top-signoff-8        8dc439e top   full sign-off  +16.1  0      +13.4 0        0   7041   SIGNOFF PASS, ir 1.88 %
 ==================== ======= ===== ============== ====== ====== ===== ======== === ====== ==========================================
 
 .. _band-route-1: band-route-1.rst
@@ -81,6 +90,9 @@ release-1            fb20300 all   full sign-off  +26.1  0      +11.8 0        0
 .. _eco-1: eco-1.rst
 .. _reset-1: reset-1.rst
 .. _release-1: release-1.rst
+.. _band-7: band-7.rst
+.. _top-9: top-9.rst
+.. _eco-2: eco-2.rst
 
 make-signoff-1 is ``make signoff`` on a clean clone at commit 720c36b: both
 levels rebuilt from the RTL, both sign-off runs (SIGNOFF PASS for the band and
