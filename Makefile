@@ -470,10 +470,12 @@ $(eval $(call handoff_rules,revision,$(ECO)))
 # README picture
 # ----------------------------------------------------------------------------
 # The routed top's and band's pictures, scaled down for the README
-# (ImageMagick), and the changed band with its ECO cells marked.
-readme-picture: $(BUILD)/top/final.png $(BUILD)/band/final.png $(ECO)/band/final_marked.png
+# (ImageMagick), and each changed level with its ECO cells marked, the top
+# cut to the west end of its strip, where the change lies.
+readme-picture: $(BUILD)/top/final.png $(BUILD)/band/final.png $(ECO)/band/final_marked.png $(ECO)/top/final_marked.png
 	convert $(BUILD)/top/final.png -resize 200x doc/top_layout.png
 	convert $(BUILD)/band/final.png -resize 400x doc/band_layout.png
 	convert $(ECO)/band/final_marked.png -resize 500x doc/band_eco.png
+	convert $(ECO)/top/final_marked.png -crop 400x240+0+1750 +repage -resize 500x doc/top_eco.png
 
 FORCE:
