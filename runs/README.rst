@@ -74,6 +74,10 @@ top-eco-6            dbbfac1 top   GDS, ECO 1     +22.6  0      +12.8 0        0
 band-eco-3           018ee5b band  GDS, ECO 2     +43.9  0      +13.0 0        0   3848   script unchanged, proved equal, `eco-2`_
 band-signoff-8       8dc439e band  full sign-off  +52.3  0      +11.9 0        0   3843   SIGNOFF PASS, ir 0.485 %
 top-signoff-8        8dc439e top   full sign-off  +16.1  0      +13.4 0        0   7041   SIGNOFF PASS, ir 1.88 %
+top-timing-9         8dc439e top   flat timing    +12.9  0      +12.8 --       --  --     shift +711.0, +12.8; reset to op_tready
+band-eco-signoff-3   8dc439e band  full sign-off  +52.3  0      +11.9 0        0   3848   SIGNOFF PASS, revision, 76 cells
+top-eco-signoff-3    8dc439e top   full sign-off  +16.1  0      +13.4 0        0   7043   SIGNOFF PASS, revision, 18 cells
+top-eco-timing-3     8dc439e top   flat timing    +12.8  0      +12.7 --       --  --     revision, shift +711.0, +12.7
 ==================== ======= ===== ============== ====== ====== ===== ======== === ====== ==========================================
 
 .. _band-route-1: band-route-1.rst
