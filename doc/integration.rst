@@ -59,35 +59,47 @@ constraints without their port drivers. The constraints are written by the
 timer from the routed top with the band's timing views at the slow corner,
 so they need no script beyond SDC. Every port delay counts from the clock
 arrival at a named register clock pin (``-reference_pin``), the register
-nearest the mean arrival of its clock at the slow corner. That register
-stands for every corner. The sign-off picks it again at each corner, so a
-port's hold at the fast corner can differ from the sign-off figure by about
-1 ps. The files set their units (ps and fF) and give each derate its type.
+nearest the mean arrival of its clock at the slow corner on the flow's
+extraction. That register stands for every corner, while the sign-off picks
+it again at each corner on its own extraction. The files set their units
+(ps and fF) and give each derate its type.
 
 ``make handoff`` reads each folder back in one session for each mode and
 corner, from its netlists, parasitics and constraints and the kit's
 Liberty, and writes the worst slack to timing.rpt. The table below gives the
-figures in ps of release 1.0 (run release-1) against the sign-off of the top
-and flat timing.
+figures in ps of release 1.1 (working build of runs top-signoff-8 and
+top-eco-signoff-3) against the sign-off of the top and flat timing.
 
 ========  =====  =====  ======  ========  ========  =====
 Variant   Mode   Check  Corner  Hand-off  Sign-off  Flat
 ========  =====  =====  ======  ========  ========  =====
-base      func   setup  slow        33.1      26.1   37.3
-base      func   hold   fast        12.1      11.8   12.0
-revision  func   setup  slow        30.5      26.1   37.3
-revision  func   hold   fast        12.1      11.8   12.0
-both      shift  setup  slow       689.0     691.6  689.0
-both      shift  hold   fast        12.1      11.8   12.0
+base      func   setup  slow        22.0      16.0   12.9
+base      func   hold   fast         9.6      13.4   12.8
+revision  func   setup  slow        22.1      16.0   12.8
+revision  func   hold   fast         9.1      13.4   12.7
+both      shift  setup  slow       711.0     713.3  711.0
+both      shift  hold   fast    9.6, 9.1      13.4   12.7
 ========  =====  =====  ======  ========  ========  =====
 
-Hold agrees with sign-off within 0.3 ps. The worst setup paths run from
-op_tdata into the ingress's skid registers, and their budget counts from the
-clock arrival at a reference register. The hand-off parasitics are the
-flow's extraction, while sign-off extracts the layout again with its own
-settings and picks its reference register from its own arrivals, so the
-hand-off reads 4.4 to 7.0 ps more setup slack. Flat timing picks its
-reference register among the registers of both levels.
+The read-back's worst setup paths are those of sign-off, op_tdata into the
+ingress's skid registers, and its worst hold path runs from desc_data into the
+tile planner's port register. Both budgets count from the reference register,
+and a port path gets no reconvergence credit between that register and the
+capturing one, so any difference in the reference's clock arrival goes
+straight into slack. The hand-off's reference (u_egress.entry_data[3][128])
+arrives 3.9 ps before the mean on sign-off's extraction at the slow corner and
+5.5 ps before it at the fast one. That adds 3.2 ps of setup slack and takes
+5.7 ps of hold slack. The flow's extraction gives the clock trunk about 15%
+less capacitance than sign-off's, which adds 2.8 ps of setup and 1.4 ps of
+hold. A copy of the base folder with sign-off's parasitics and sign-off's
+reference registers reads sign-off's figures exactly (16.0 and 13.4 ps). With
+these constraints an integrator therefore reads port setup up to 6.0 ps better
+and port hold up to 3.8 ps worse than sign-off. Picking the reference register
+again at each corner, as sign-off does, removes most of it (17.0 and 13.8 ps
+on the flow's parasitics). Flat timing picks its reference register among the
+registers of both levels, and its worst setup path, the core reset
+synchronizer to op_tready, counts from a band register whose clock branch
+shares only the port with the top's.
 
 The SRAM macros have a typical timing view only, which every corner reads.
 Every setup or hold figure of a path that starts or ends at an SRAM pin is
@@ -275,8 +287,9 @@ The sign-off status of each level is kept in the README.
 9 Release history
 =================
 
-Release 1.0 is the first release of the block. The table below lists it with
-the earlier sign-off points that it builds on.
+Release 1.0 is the first release of the block, and release 1.1 recovers the
+band's area. The table below lists both with the earlier sign-off points
+that they build on.
 
 =========  =========  ===========================================================
 Release    Commit     Contents
@@ -288,4 +301,9 @@ Release    Commit     Contents
                       relaid out, band unchanged), complete hand-off views with
                       stand-alone constraints and a manifest, base and revision
                       signed off under the release bars
+1.1        863abb7    band core derived again for 46% (die 144.234 x 71.28 um),
+                      top following it (die 166.374 x 413.91 um), feed pattern
+                      and pins moved (section 1.2), both ECOs made again on the
+                      new databases, RTL and testbench as in 1.0, base and
+                      revision signed off under the release bars
 =========  =========  ===========================================================

@@ -72,11 +72,11 @@ top-eco-4            1ee8792 top   ECO 1          --     --     --    --       -
 top-eco-5            1ee8792 top   GDS, ECO 1     +11.4  0      +12.8 0        0   7041   stalled net, AND4 and OR2, `eco-2`_
 top-eco-6            dbbfac1 top   GDS, ECO 1     +22.6  0      +12.8 0        0   7042   18 cells, proved equal, `eco-2`_
 band-eco-3           018ee5b band  GDS, ECO 2     +43.9  0      +13.0 0        0   3848   script unchanged, proved equal, `eco-2`_
-band-signoff-8       8dc439e band  full sign-off  +52.3  0      +11.9 0        0   3843   SIGNOFF PASS, ir 0.485 %
-top-signoff-8        8dc439e top   full sign-off  +16.1  0      +13.4 0        0   7041   SIGNOFF PASS, ir 1.88 %
+band-signoff-8       8dc439e band  full sign-off  +52.3  0      +11.9 0        0   3843   SIGNOFF PASS, ir 0.485 %, `signoff-8`_
+top-signoff-8        8dc439e top   full sign-off  +16.0  0      +13.4 0        0   7041   SIGNOFF PASS, ir 1.88 %, `signoff-8`_
 top-timing-9         8dc439e top   flat timing    +12.9  0      +12.8 --       --  --     shift +711.0, +12.8; reset to op_tready
 band-eco-signoff-3   8dc439e band  full sign-off  +52.3  0      +11.9 0        0   3848   SIGNOFF PASS, revision, 76 cells
-top-eco-signoff-3    8dc439e top   full sign-off  +16.1  0      +13.4 0        0   7043   SIGNOFF PASS, revision, 18 cells
+top-eco-signoff-3    8dc439e top   full sign-off  +16.0  0      +13.4 0        0   7043   SIGNOFF PASS, revision, 18 cells
 top-eco-timing-3     8dc439e top   flat timing    +12.8  0      +12.7 --       --  --     revision, shift +711.0, +12.7
 ==================== ======= ===== ============== ====== ====== ===== ======== === ====== ==========================================
 
@@ -94,6 +94,8 @@ top-eco-timing-3     8dc439e top   flat timing    +12.8  0      +12.7 --       -
 .. _eco-1: eco-1.rst
 .. _reset-1: reset-1.rst
 .. _release-1: release-1.rst
+.. _release-2: release-2.rst
+.. _signoff-8: signoff-8.rst
 .. _band-7: band-7.rst
 .. _top-9: top-9.rst
 .. _eco-2: eco-2.rst
@@ -133,36 +135,41 @@ sign-off runs with ``signoff/band_eco.toml`` and ``signoff/top_eco.toml``.
 2.1 Band
 --------
 
-The band is signed off (band-signoff-5, and band-signoff-6 on the frozen RTL).
+The band is signed off (band-signoff-5, band-signoff-6 on the frozen RTL,
+and band-signoff-8 on the 46% core of release 1.1, `band-7`_).
 
 2.2 Top
 -------
 
-The top is signed off (top-signoff-6 on the frozen RTL, and top-signoff-7
-after the reset synchronizers were changed for release 1.0). The static drop,
-open since top-signoff-3, was cured by matching the M8 and M9 mesh to the
-chip's feeds and by M7 straps that straddle each band's centre line (see
-`top-5`_). The reset change relaid the top out from synthesis (`reset-1`_),
-and the band is unchanged.
+The top is signed off (top-signoff-6 on the frozen RTL, top-signoff-7 after
+the reset synchronizers were changed for release 1.0, and top-signoff-8 on
+the outline of release 1.1, `top-9`_). The static drop, open since
+top-signoff-3, was cured by matching the M8 and M9 mesh to the chip's feeds
+and by M7 straps that straddle each band's centre line (see `top-5`_). The
+feed list follows the die, and ``make check-feeds`` holds the sign-off's copy
+to the routed top's.
 
 2.3 Clocks across the levels
 ----------------------------
 
 ``make flat-timing`` times the top with the bands' routed netlists and
 parasitics, in the functional and the shift mode. In the build of
-top-signoff-7 it gave 37.3 ps of setup at the slow corner and 12.0 ps of hold
-at the fast one in the functional mode, and 689.0 ps and 12.0 ps in the shift
-mode (top-timing-8). The top's own sign-off read 26.1 ps and 11.8 ps in the
-functional mode. Its worst setup path is an input port's (res_tready), whose
-budget counts from a reference register that each timer picks from its own
-clock arrivals, and flat timing picks one among the bands' registers too.
+top-signoff-8 it gave 12.9 ps of setup at the slow corner and 12.8 ps of hold
+at the fast one in the functional mode, and 711.0 ps and 12.8 ps in the shift
+mode (top-timing-9). The top's own sign-off read 16.0 ps and 13.4 ps in the
+functional mode. Flat timing's worst setup path is the core reset
+synchronizer to op_tready, an output port whose budget counts from a
+reference register that flat timing picks among the registers of both
+levels, here a band register (`release-2`_, section 3.3).
 
 2.4 Revision
 ------------
 
 The revision with both ECOs is signed off at both levels (band-eco-signoff-1
 and top-eco-signoff-1 on the frozen RTL, band-eco-signoff-2 and
-top-eco-signoff-2 on the top of top-signoff-7), and nothing is open. Its flat
-timing read the same figures as the base (top-eco-timing-2). The top's spares beside the ingress
+top-eco-signoff-2 on the top of top-signoff-7, band-eco-signoff-3 and
+top-eco-signoff-3 on the layouts of release 1.1, `eco-2`_), and nothing is
+open. Its flat timing read the base's figures within 0.1 ps
+(top-eco-timing-2 and top-eco-timing-3). The top's spares beside the ingress
 ready register were not used, since gates there put the late load start on
-the pop path (`eco-1`_).
+the pop path (`eco-1`_, `eco-2`_).
