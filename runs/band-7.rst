@@ -76,7 +76,20 @@ release 1.0 (0.48%), and the drop stays under the band's 0.5% share, so the
 grid was kept. Setup read +52.3 ps and hold +11.9 ps there. The six-thread
 route ran while that sign-off read the band, and wrote the same files.
 
-3. Not tried
+3. Utilization rule
+===================
+
+The rule's window was narrowed to 45.1% to 46.9% (commit 7d90f6d, Block
+specification, section 8.2). On release 1.0's routed band DEF it fails, and
+on band-route-7's it passes::
+
+    FAIL     utilization    44.3% (3853.7 um2 of cells)    45.1% to 46.9% at final, floorplan 46%
+    PASS     utilization    45.9% (3843.4 um2 of cells)    45.1% to 46.9% at final, floorplan 46%
+
+The placed band of band-route-7 reads 42.4% at global placement, inside the
+placed window of 41.5% to 46.9% that CI applies.
+
+4. Not tried
 ============
 
 Only this outline was tried. Narrower outlines of the same height, or 264
