@@ -78,6 +78,7 @@ top-timing-9         8dc439e top   flat timing    +12.9  0      +12.8 --       -
 band-eco-signoff-3   8dc439e band  full sign-off  +52.3  0      +11.9 0        0   3848   SIGNOFF PASS, revision, 76 cells
 top-eco-signoff-3    8dc439e top   full sign-off  +16.0  0      +13.4 0        0   7043   SIGNOFF PASS, revision, 18 cells
 top-eco-timing-3     8dc439e top   flat timing    +12.8  0      +12.7 --       --  --     revision, shift +711.0, +12.7
+release-2            863abb7 all   full sign-off  +16.0  0      +11.9 0        0   7041   SIGNOFF PASS all four, release bars, 80 min, `release-2`_
 ==================== ======= ===== ============== ====== ====== ===== ======== === ====== ==========================================
 
 .. _band-route-1: band-route-1.rst
