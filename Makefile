@@ -117,7 +117,7 @@ $(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.stamp
 
 # Global and detailed routing, fill
 $(BUILD)/$(1)/route.stamp: $(BUILD)/$(1)/cts.odb $(flow_common) flow/lib/route.tcl flow/lib/clocks.tcl \
-    flow/$(1)/setup.tcl flow/$(1)/route.tcl constraints/$(1)_func.sdc FORCE
+    flow/$(1)/setup.tcl flow/$(1)/route.tcl constraints/$(1)_func.sdc tools/tools.mk FORCE
 	$$(stamp)
 $(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/route.stamp
 	$$(call timed,$(1),route,$$($(1)_env) $(LAYOUT) flow/lib/route.tcl)

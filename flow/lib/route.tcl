@@ -14,6 +14,13 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 source flow/$level/route.tcl
 
+# A level may turn off the padding of ends that already meet the hold
+# margin. The options for it are the layout tool's own (tools/tools.mk).
+set hold_options {}
+if {[info exists hold_padding] && !$hold_padding} {
+    set hold_options $::env(LAYOUT_HOLD_EXACT)
+}
+
 # ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
@@ -33,7 +40,7 @@ foreach port $case_ports { set_case_analysis 0 [get_ports $port] }
 if {[worst_slack -max] < $setup_margin} {
     repair_timing -setup -setup_margin $setup_margin
 }
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin {*}$hold_options
 detailed_placement
 check_placement
 global_route -end_incremental

@@ -8,6 +8,14 @@ set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47e-1
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47e-1
 
 # ----------------------------------------------------------------------------
+# Hold repair
+# ----------------------------------------------------------------------------
+# Hold repair on global-routed and routed wires brings the ends that miss
+# the margin up to it and pads no others. Padded, the op_tdata and cycle
+# counter paths took hold buffers that cost them 12 to 17 ps of setup.
+set hold_padding 0
+
+# ----------------------------------------------------------------------------
 # Trunk to the bands on the routed clock
 # ----------------------------------------------------------------------------
 # The routed register tree came out 44 ps faster than its estimate at the
@@ -48,7 +56,7 @@ proc after_detailed_route {} {
     set places {}
     foreach inst [$block getInsts] { dict set places [$inst getName] [$inst getLocation] }
     global_route -start_incremental
-    repair_timing -hold -hold_margin $::hold_margin -setup_margin $::setup_margin
+    repair_timing -hold -hold_margin $::hold_margin -setup_margin $::setup_margin {*}$::hold_options
     detailed_placement
     set touched {}
     foreach inst [$block getInsts] {
