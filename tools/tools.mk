@@ -13,3 +13,6 @@ LOG_CHECK    := tools/check_log.sh
 EQUIV_RUN    := tools/eqcheck.sh
 FOUR_STATE   := tools/four_state.sh
 EQUIV_SUMMARY := tools/equiv_summary.sh
+
+# Hold repair that lifts missed ends to the margin and pads none that meet it
+export LAYOUT_HOLD_EXACT := -hold_missed_only -hold_beyond 0
