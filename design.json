@@ -71,6 +71,7 @@
       "+test=short_tiles",
       "+test=split_k",
       "+test=random +seed=1",
+      "+test=random +seeds=53125392,1890429096,131,21,25,34,38,55,33,62,85,92",
       "+test=test_mode"
     ],
     "timescale": "1ns/1ps"

@@ -70,7 +70,7 @@
       "+test=refused",
       "+test=short_tiles",
       "+test=split_k",
-      "+test=random +seed=1",
+      "+test=random +seeds=1,53125392,1890429096,131,21,25,34,38,55,33,62,85,92",
       "+test=test_mode",
       "+test=weight_hold"
     ],

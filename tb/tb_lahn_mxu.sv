@@ -17,6 +17,7 @@ module tb_lahn_mxu;
 
   string       test_name   = "workload";
   int unsigned seed        = 1;
+  int unsigned seed_list[$];
   real         period_ns   = 0.943;
   real         core_high_ns;
   real         core_low_ns;
@@ -130,8 +131,11 @@ module tb_lahn_mxu;
   // ==========================================================================
 
   initial begin
+    string seed_text;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    if ($value$plusargs("seeds=%s", seed_text))
+      read_seeds(seed_text);
     void'($value$plusargs("period_ns=%f", period_ns));
     $timeformat(-9, 3, " ns", 12);
     stimulus      = new(seed);
@@ -172,10 +176,31 @@ module tb_lahn_mxu;
       default:        watchdog_us = 40.0;
     endcase
     #(watchdog_us * 1000.0);
-    $display("[%0t] ERROR watchdog: %s still running after %0.0f us", $realtime, test_name, watchdog_us);
+    repeat ((seed_list.size() > 1) ? seed_list.size() - 1 : 0)
+      #(watchdog_us * 1000.0);
+    $display("[%0t] ERROR watchdog: %s still running after %0.0f us", $realtime, test_name, $realtime / 1000.0);
     $display("BENCH FAIL: watchdog");
     $finish;
   end
+
+  // Comma-separated seeds of +seeds, the first one taking the place of +seed
+  function automatic void read_seeds(string text);
+    int start;
+    int value;
+    start = 0;
+    for (int i = 0; i <= text.len(); i++)
+      if (i == text.len() || text[i] == ",") begin
+        if (i == start || $sscanf(text.substr(start, i - 1), "%d", value) != 1 || value < 0)
+          fail($sformatf("+seeds=%s: no seed at character %0d", text, start));
+        else
+          seed_list.push_back(value);
+        start = i + 1;
+      end
+    if (test_name != "random")
+      fail($sformatf("+seeds is read by the random run only, not by %s", test_name));
+    if (seed_list.size() > 0)
+      seed = seed_list[0];
+  endfunction
 
   // ==========================================================================
   // Core-side ports
@@ -703,9 +728,8 @@ module tb_lahn_mxu;
   // Start
   // ==========================================================================
 
-  initial begin
-    #(1.0);
-    test_mode  = test_name == "test_mode";
+  // Both pins low together, then the APB side and the core released in turn
+  task automatic power_up();
     core_rst_n = 0;
     apb_rst_n  = 0;
     repeat (3)
@@ -724,6 +748,12 @@ module tb_lahn_mxu;
     // The APB side leaves reset two apb_clk edges after the pin.
     repeat (3)
       @(posedge apb_clk);
+  endtask
+
+  initial begin
+    #(1.0);
+    test_mode = test_name == "test_mode";
+    power_up();
 
     $display("[%0t] %s, seed %0d, core_clk %0.3f ns", $realtime, test_name, seed, period_ns);
     case (test_name)
@@ -1509,7 +1539,50 @@ module tb_lahn_mxu;
   // random
   // ==========================================================================
 
+  // One run for each seed of +seeds, each from a power-up reset, else one
+  // for +seed
   task automatic run_random();
+    bit final_reset;
+    int final_resets;
+    random_one_seed(final_reset);
+    final_resets = final_reset;
+    for (int i = 1; i < seed_list.size(); i++) begin
+      core_cycles(200);
+      if (model.expected.size() != 0)
+        fail($sformatf("seed %0d: %0d result beats never came", seed, model.expected.size()));
+      next_seed(seed_list[i]);
+      random_one_seed(final_reset);
+      final_resets += final_reset;
+    end
+    if (seed_list.size() > 0) begin
+      $display("NOTE random: %0d seeds, %0d with a core reset in the last pass", seed_list.size(), final_resets);
+      if (final_resets == 0)
+        fail("random: no seed of the list draws a core reset in its last pass, so the ready window went unchecked");
+    end
+  endtask
+
+  task automatic next_seed(int unsigned value);
+    errors += stimulus.errors;
+    #(DRIVE_NS);
+    seed             = value;
+    stimulus         = new(seed);
+    model            = stimulus.model;
+    random           = stimulus.random;
+    timing_random    = new(seed + 1000);
+    desc_current     = -1;
+    last_desc_sent   = -1;
+    op_gap_percent   = 0;
+    desc_gap_percent = 0;
+    ready_percent    = 100;
+    results_of.delete();
+    first_beat_cycle.delete();
+    last_result_cycle.delete();
+    first_result_cycle.delete();
+    power_up();
+    $display("[%0t] %s, seed %0d, core_clk %0.3f ns", $realtime, test_name, seed, period_ns);
+  endtask
+
+  task automatic random_one_seed(output bit final_reset);
     int         budget;
     int         resets;
     int         open_m;
@@ -1523,6 +1596,7 @@ module tb_lahn_mxu;
       order_t   order;
       logic [1:0] prec;
       int         m;
+      final_reset = 0;
       prec  = 2'(random.range(0, 2));
       order = order_t'(random.range(0, 3));
       m     = random.chance(30) ? random.range(1, 30) : random.range(1, 300);
@@ -1568,16 +1642,78 @@ module tb_lahn_mxu;
       if (random.chance(6)) begin
         core_cycles(random.range(0, 1500));
         core_reset_pulse(random.range(1, 6), fall_point(timing_random.range(0, 3)));
-        open = 0;
+        open        = 0;
+        final_reset = 1;
         resets++;
       end
     end
     if (open)
       stimulus.send_layer(open_prec, 0, 1, open_m, 1, 1);
     wait_traffic("random");
+
+    // Nothing follows a core reset in the last pass, so the registers are
+    // read while the core side may still answer with pslverr.
+    if (final_reset)
+      ready_window();
     ready_percent = 100;
     wait_idle("random");
     $display("NOTE random: %0d layers, %0d core resets", model.next_id, resets);
+  endtask
+
+  // DONE_COUNT across the window after a core reset's release in which
+  // core-side accesses end with pslverr. The APB side sees the ready level
+  // 32 core cycles after the synchronizer releases the core plus two to
+  // three apb_clk edges. A read that ends before the earliest of these must
+  // err, one that starts after the latest must return the count, and one in
+  // between may do either.
+  task automatic ready_window();
+    real     period;
+    realtime released;
+    realtime seen_first;
+    realtime seen_last;
+    string   reads;
+    wait_released();
+    period     = core_high_ns + core_low_ns;
+    released   = core_release_time - DRIVE_NS + 2.0 * period;
+    seen_first = released + 32.0 * period + 4.0 * APB_HALF_NS;
+    seen_last  = released + 32.0 * period + 6.0 * APB_HALF_NS;
+    reads      = "";
+
+    // At once, then at a random point in or just after the window, then
+    // after it
+    window_read(released, seen_first, seen_last, 1, reads);
+    core_cycles(timing_random.range(0, 24));
+    window_read(released, seen_first, seen_last, 0, reads);
+    while ($realtime < seen_last)
+      @(posedge core_clk);
+    window_read(released, seen_first, seen_last, 0, reads);
+    $display("NOTE random: final core reset, DONE_COUNT reads in core cycles after the release:%s", reads);
+  endtask
+
+  task automatic window_read(realtime released, realtime seen_first, realtime seen_last, bit first,
+                             inout string reads);
+    apb_result_t result;
+    real         period;
+    real         began;
+    real         ended;
+    string       span;
+    period = core_high_ns + core_low_ns;
+    apb_access(0, REG_DONE_COUNT, '0, result);
+    began = (result.start - released) / period;
+    ended = (result.finish - released) / period;
+    span  = $sformatf("DONE_COUNT read %0.1f to %0.1f core cycles after a core reset's release", began, ended);
+    reads = {reads, $sformatf(" %0.1f-%0.1f %s", began, ended,
+                              result.error ? "pslverr" : $sformatf("%0d", result.data))};
+    if (first && result.finish >= seen_first)
+      fail($sformatf("bench: %s, too late to fall inside the window", span));
+    if (result.aborted)
+      fail($sformatf("%s: aborted", span));
+    else if (result.error && result.start >= seen_last)
+      fail($sformatf("%s: pslverr after the window", span));
+    else if (!result.error && result.finish < seen_first)
+      fail($sformatf("%s: no pslverr inside the window, data %h", span, result.data));
+    else if (!result.error && result.data != model.done_count)
+      fail($sformatf("%s: DONE_COUNT %0d, wanted %0d", span, result.data, model.done_count));
   endtask
 
   // ==========================================================================
