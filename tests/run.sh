@@ -4,52 +4,72 @@
 # ----------------------------------------------------------------------------
 set -u
 cd "$(dirname "$0")/.."
+rm -rf build/ci
 mkdir -p build/ci
-passed=0
-failed=0
 
+# Each lane runs its steps in order and writes one line a step to its
+# own list. Lanes run side by side, each sign-off run into its own folder.
 step() {
-  local name=$1
-  shift
+  local lane=$1 name=$2
+  shift 2
   local log=build/ci/$name.log
   local start=$SECONDS
   if "$@" >"$log" 2>&1; then
-    passed=$((passed + 1))
-    echo "PASS  $name  ($((SECONDS - start)) s)"
+    echo "PASS  $name  ($((SECONDS - start)) s)" >>"build/ci/$lane.lane"
   else
-    failed=$((failed + 1))
-    echo "FAIL  $name  ($((SECONDS - start)) s), last lines of $log:"
-    tail -n 25 "$log" | sed 's/^/      /'
+    {
+      echo "FAIL  $name  ($((SECONDS - start)) s), last lines of $log:"
+      tail -n 25 "$log" | sed 's/^/      /'
+    } >>"build/ci/$lane.lane"
   fi
 }
 
 # Function, by level
-step band-function signoff run signoff/band.toml --only lock,design,bench,coverage,mutants
-step top-function  signoff run signoff/top.toml  --only lock,design,bench,coverage,mutants
+function_lane() {
+  step function band-function signoff run signoff/band.toml --only lock,design,bench,coverage,mutants
+  step function top-function  signoff run signoff/top.toml  --only lock,design,bench,coverage,mutants
+}
 
 # Revision: the ECO patches on a copy of the sources, its function, and the
 # runs with the internal probes, each seen to fail without its change
-step revision-sources   make eco-sources
-step revision-function  signoff run signoff/top_eco.toml --only lock,design,bench,coverage,mutants
-step revision-probes    checks/eco_probes.sh
-step revision-selftest  checks/eco_probes.sh --selftest
+revision_lane() {
+  step revision revision-function signoff run signoff/top_eco.toml --only lock,design,bench,coverage,mutants
+}
+probe_lane() {
+  step probes revision-probes   checks/eco_probes.sh
+  step probes revision-selftest checks/eco_probes.sh --selftest
+}
 
-# Band through global placement, then equivalence with its RTL
-step band-global-place make gpl-band
-step band-equivalence  make equiv-band
+# Band through global placement and equivalence with its RTL, constraints
+# before routing (the band's placed DEF, the top's netlist on the band's
+# timing views), and the floorplan, utilization and SLVT rules of our own
+layout_lane() {
+  step layout band-global-place make gpl-band
+  step layout band-equivalence  make equiv-band
+  step layout band-early signoff run signoff/band.toml --early build/band/gpl.def --out build/signoff/band-early
+  step layout band-views    make views-band
+  step layout top-synthesis make synth-top
+  step layout top-early     signoff run signoff/top.toml --early build/top/synth.v --out build/signoff/top-early
+  step layout floorplan-rules make -f checks/checks.mk CHECK_LEVELS=band CHECK_STAGE=gpl check-floorplan
+  step layout utilization     make -f checks/checks.mk CHECK_STAGE=gpl check-utilization
+  step layout slvt-share      make -f checks/checks.mk check-slvt-band
+  step layout checks-selftest make -f checks/checks.mk check-selftest
+}
 
-# Constraints before routing: the band's placed DEF, and the top's netlist
-# on the band's timing views
-step band-early signoff run signoff/band.toml --early build/band/gpl.def
-step band-views    make views-band
-step top-synthesis make synth-top
-step top-early     signoff run signoff/top.toml --early build/top/synth.v
+step sources revision-sources make eco-sources
+function_lane &
+revision_lane &
+probe_lane &
+layout_lane &
+wait
 
-# Floorplan, utilization and SLVT rules of our own
-step floorplan-rules make -f checks/checks.mk CHECK_LEVELS=band CHECK_STAGE=gpl check-floorplan
-step utilization     make -f checks/checks.mk CHECK_STAGE=gpl check-utilization
-step slvt-share      make -f checks/checks.mk check-slvt-band
-step checks-selftest make -f checks/checks.mk check-selftest
-
+cat build/ci/sources.lane build/ci/function.lane build/ci/revision.lane build/ci/probes.lane build/ci/layout.lane
+passed=$(cat build/ci/*.lane | grep -c '^PASS')
+failed=$(cat build/ci/*.lane | grep -c '^FAIL')
+expected=16
+if [ $((passed + failed)) -ne $expected ]; then
+  echo "FAIL  lanes  ($((passed + failed)) of $expected steps reported)"
+  failed=$((failed + 1))
+fi
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
