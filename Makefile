@@ -185,13 +185,59 @@ views-band: $(band_views)
 # ----------------------------------------------------------------------------
 # Flat timing of the top with the bands' routed netlists and parasitics
 # ----------------------------------------------------------------------------
+# One session for each mode and corner, on the parasitics that sign-off
+# extracted at both levels, with the top's hand-off constraints of that mode
+# and corner, whose port delays count from sign-off's reference registers.
+# The functional sessions also report the clock arrival at each level.
 .PHONY: flat-timing
-flat-timing: $(BUILD)/band/final.odb $(BUILD)/top/final.odb
-	$(call timed,band,spef,$(band_env) $(LAYOUT) flow/lib/spef.tcl)
-	$(call timed,top,spef,$(top_env) $(LAYOUT) flow/lib/spef.tcl)
-	$(call timed,top,flat_func,$(top_env) FLAT_MODE=func $(LAYOUT) flow/lib/flat.tcl)
-	$(call timed,top,flat_shift,$(top_env) FLAT_MODE=shift $(LAYOUT) flow/lib/flat.tcl)
-	@cat $(BUILD)/top/flat_slack_func.rpt $(BUILD)/top/flat_clock.rpt $(BUILD)/top/flat_slack_shift.rpt
+flat_corners := SS TT FF
+scene_SS     := slow
+scene_TT     := typical
+scene_FF     := fast
+
+# Sign-off's outputs are read here, never made: a missing file, or one older
+# than the layout that it belongs to, stops the rule that needs it.
+# $(call signoff_outputs,sign-off run,level build)
+define signoff_outputs
+$(BUILD)/signoff/$(1)/parasitics/%.spef: $(2)/final.odb
+	@echo "$$@ is missing or older than $(2)/final.odb: sign-off of this layout writes it"; exit 1
+$(BUILD)/signoff/$(1)/timing/%/effective.sdc: $(2)/final.odb
+	@echo "$$@ is missing or older than $(2)/final.odb: sign-off of this layout writes it"; exit 1
+endef
+$(eval $(call signoff_outputs,band,$(BUILD)/band))
+$(eval $(call signoff_outputs,top,$(BUILD)/top))
+$(eval $(call signoff_outputs,band-eco,$(ECO)/band))
+$(eval $(call signoff_outputs,top-eco,$(ECO)/top))
+
+# Inputs of the sessions: $(call flat_inputs,build,band run,top run)
+flat_inputs = $(1)/band/final.odb $(1)/top/final.odb \
+  $(foreach run,$(2) $(3),$(foreach corner,$(flat_corners),$(BUILD)/signoff/$(run)/parasitics/$(corner).spef)) \
+  $(foreach mode,func shift,$(foreach corner,$(flat_corners),$(1)/top/handoff_$(mode)_$(corner).sdc))
+
+# One session: $(call flat_session,build,band run,top run,mode,corner)
+define flat_session
+	$(call timed,$(patsubst $(BUILD)/%,%,$(1)/top),flat_$(4)_$(scene_$(5)),FLOW_LEVEL=top FLOW_BUILD=$(1)/top \
+	  THREADS=$(THREADS) FLAT_MODE=$(4) FLOW_CORNER=$(5) FLAT_BAND_SPEF=$(BUILD)/signoff/$(2)/parasitics/$(5).spef \
+	  FLAT_TOP_SPEF=$(BUILD)/signoff/$(3)/parasitics/$(5).spef $(LAYOUT) flow/lib/flat.tcl)
+endef
+
+# All sessions of one build and their reports: $(call flat_sessions,build,band run,top run)
+define flat_sessions
+	$(call flat_session,$(1),$(2),$(3),func,SS)
+	$(call flat_session,$(1),$(2),$(3),func,TT)
+	$(call flat_session,$(1),$(2),$(3),func,FF)
+	$(call flat_session,$(1),$(2),$(3),shift,SS)
+	$(call flat_session,$(1),$(2),$(3),shift,TT)
+	$(call flat_session,$(1),$(2),$(3),shift,FF)
+	@printf '%-6s ' mode; head -1 $(1)/top/flat_slack_func_slow.rpt
+	@for mode in func shift; do for scene in slow typical fast; do \
+	  printf '%-6s ' $$mode; tail -n 1 $(1)/top/flat_slack_$${mode}_$$scene.rpt; done; done
+	@head -1 $(1)/top/flat_clock_slow.rpt
+	@for scene in slow typical fast; do tail -n +2 $(1)/top/flat_clock_$$scene.rpt; done
+endef
+
+flat-timing: $(call flat_inputs,$(BUILD),band,top)
+	$(call flat_sessions,$(BUILD),band,top)
 
 # ----------------------------------------------------------------------------
 # Equivalence of the band's last CI netlist with its RTL
@@ -340,12 +386,8 @@ $(ECO)/band/mxu_band_%.lib: $(ECO)/band/views.stamp
 views-eco-band: $(eco_band_views)
 
 # Flat timing of the changed top with the changed bands
-flat-timing-eco: $(ECO)/band/final.odb $(ECO)/top/final.odb
-	$(call timed,eco/band,spef,FLOW_LEVEL=band FLOW_BUILD=$(ECO)/band THREADS=$(THREADS) $(LAYOUT) flow/lib/spef.tcl)
-	$(call timed,eco/top,spef,FLOW_LEVEL=top FLOW_BUILD=$(ECO)/top THREADS=$(THREADS) $(LAYOUT) flow/lib/spef.tcl)
-	$(call timed,eco/top,flat_func,FLOW_LEVEL=top FLOW_BUILD=$(ECO)/top THREADS=$(THREADS) FLAT_MODE=func $(LAYOUT) flow/lib/flat.tcl)
-	$(call timed,eco/top,flat_shift,FLOW_LEVEL=top FLOW_BUILD=$(ECO)/top THREADS=$(THREADS) FLAT_MODE=shift $(LAYOUT) flow/lib/flat.tcl)
-	@cat $(ECO)/top/flat_slack_func.rpt $(ECO)/top/flat_clock.rpt $(ECO)/top/flat_slack_shift.rpt
+flat-timing-eco: $(call flat_inputs,$(ECO),band-eco,top-eco)
+	$(call flat_sessions,$(ECO),band-eco,top-eco)
 
 # Each changed level proved equal to its revised RTL. The top has two clocks
 # and asynchronous resets, which the proof starts from.
@@ -398,12 +440,14 @@ worst-paths-eco: $(call paths_files,$(ECO))
 # Hand-off views of the block
 # ----------------------------------------------------------------------------
 # For the frozen design (build/handoff/base) and the revision
-# (build/handoff/revision): both levels' GDS, abstract LEF, netlists,
-# parasitics and routed databases, the top's Liberty model of each corner,
-# each corner in its own session, and the top's constraints by mode with the
-# port delays resolved. The revision adds the proofs of its two changes. The
-# folder is then timed flat from its own files, compared with sign-off and
-# flat timing, and listed in a manifest with its commit and sign-off runs.
+# (build/handoff/revision): both levels' GDS, abstract LEF, netlists and
+# routed databases, the parasitics that sign-off extracted at each level, the
+# top's Liberty model of each corner, each corner in its own session, and the
+# top's constraints of each mode and corner with the port delays resolved.
+# The revision adds the proofs of its two changes. The folder is then timed
+# flat from its own files at each mode and corner, compared with sign-off,
+# which it must equal within half a ps, and listed in a manifest with its
+# commit and sign-off runs.
 .PHONY: handoff handoff-base handoff-revision
 handoff: handoff-base handoff-revision
 
@@ -411,14 +455,33 @@ handoff_base_runs       := band top
 handoff_revision_runs   := band-eco top-eco
 handoff_revision_proofs := $(ECO)/band/equiv.log $(ECO)/band/final.v $(ECO)/top/equiv.log $(ECO)/top/final.v
 
-# Flat session on a hand-off folder: $(call handoff_check,name,build,mode,corner,scene)
+# Constraints of one mode and corner, written by the timer on sign-off's
+# parasitics of that corner: $(call handoff_sdc,build,top run,mode,corner)
+define handoff_sdc
+$(1)/top/handoff_$(3)_$(4).sdc: $(1)/top/final.odb $(1)/band/mxu_band.lef $(1)/band/mxu_band_$(scene_$(4)).lib \
+    $(BUILD)/signoff/$(2)/parasitics/$(4).spef $(BUILD)/signoff/$(2)/timing/$(3)/$(4)/effective.sdc \
+    $(flow_common) flow/lib/clocks.tcl flow/lib/handoff_sdc.tcl constraints/top_$(3).sdc
+	$$(call timed,$(patsubst $(BUILD)/%,%,$(1)/top),handoff_sdc_$(3)_$(4),FLOW_LEVEL=top FLOW_BUILD=$(1)/top \
+	  FLOW_CORNER=$(4) THREADS=$(THREADS) HANDOFF_MODE=$(3) HANDOFF_SPEF=$(BUILD)/signoff/$(2)/parasitics/$(4).spef \
+	  HANDOFF_SIGNOFF_SDC=$(BUILD)/signoff/$(2)/timing/$(3)/$(4)/effective.sdc HANDOFF_SDC=$$@ \
+	  HANDOFF_REPORT=$(1)/top/handoff_sdc_$(3)_$(4).rpt $(LAYOUT) flow/lib/handoff_sdc.tcl)
+	@$(LOG_CHECK) $(1)/top/handoff_sdc_$(3)_$(4).log
+endef
+$(foreach mode,func shift,$(foreach corner,$(flat_corners), \
+  $(eval $(call handoff_sdc,$(BUILD),top,$(mode),$(corner))) \
+  $(eval $(call handoff_sdc,$(ECO),top-eco,$(mode),$(corner)))))
+
+# Flat session on a hand-off folder: $(call handoff_check,name,build,mode,corner)
 define handoff_check
-	$(call timed,$(patsubst $(BUILD)/%,%,$(2)/top),handoff_check_$(3)_$(5),HANDOFF_DIR=$(BUILD)/handoff/$(1) \
-	  HANDOFF_MODE=$(3) HANDOFF_CORNER=$(4) HANDOFF_REPORT=$(2)/top/handoff_check_$(3)_$(5).rpt THREADS=$(THREADS) \
-	  $(LAYOUT) flow/lib/handoff_check.tcl)
-	@$(LOG_CHECK) $(2)/top/handoff_check_$(3)_$(5).log
+	$(call timed,$(patsubst $(BUILD)/%,%,$(2)/top),handoff_check_$(3)_$(scene_$(4)),HANDOFF_DIR=$(BUILD)/handoff/$(1) \
+	  HANDOFF_MODE=$(3) HANDOFF_CORNER=$(4) HANDOFF_REPORT=$(2)/top/handoff_check_$(3)_$(scene_$(4)).rpt \
+	  THREADS=$(THREADS) $(LAYOUT) flow/lib/handoff_check.tcl)
+	@$(LOG_CHECK) $(2)/top/handoff_check_$(3)_$(scene_$(4)).log
 endef
 
+# The folder holds one parasitics file for each level, which serves every
+# corner: ASAP7 has one set of extraction rules, and sign-off's files of
+# the three corners are the same. The rule stops where they differ.
 define handoff_rules
 $(2)/top/lahn_mxu.lef: $(2)/top/final.odb flow/lib/views.tcl
 	$$(call timed,$(patsubst $(BUILD)/%,%,$(2)/top),views_lef,FLOW_LEVEL=top FLOW_BUILD=$(2)/top THREADS=$(THREADS) \
@@ -426,20 +489,11 @@ $(2)/top/lahn_mxu.lef: $(2)/top/final.odb flow/lib/views.tcl
 $(2)/top/lahn_mxu_%.lib: $(2)/top/final.odb flow/lib/views.tcl
 	$$(call timed,$(patsubst $(BUILD)/%,%,$(2)/top),views_$$*,FLOW_LEVEL=top FLOW_BUILD=$(2)/top THREADS=$(THREADS) \
 	  VIEW_CORNER=$$* $(LAYOUT) flow/lib/views.tcl)
-$(2)/%/final.spef: $(2)/%/final.odb flow/lib/spef.tcl
-	$$(call timed,$(patsubst $(BUILD)/%,%,$(2)/$$*),spef,FLOW_LEVEL=$$* FLOW_BUILD=$(2)/$$* THREADS=$(THREADS) \
-	  $(LAYOUT) flow/lib/spef.tcl)
-
-# Constraints of one mode written by the timer, at the slow corner
-$(2)/top/handoff_%.sdc: $(2)/top/final.odb $(2)/band/mxu_band.lef $(2)/band/mxu_band_slow.lib $(flow_common) \
-    flow/lib/clocks.tcl flow/lib/handoff_sdc.tcl constraints/top_%.sdc
-	$$(call timed,$(patsubst $(BUILD)/%,%,$(2)/top),handoff_sdc_$$*,FLOW_LEVEL=top FLOW_BUILD=$(2)/top THREADS=$(THREADS) \
-	  HANDOFF_MODE=$$* HANDOFF_SDC=$$@ HANDOFF_REPORT=$(2)/top/handoff_sdc_$$*.rpt $(LAYOUT) flow/lib/handoff_sdc.tcl)
-	@$(LOG_CHECK) $(2)/top/handoff_sdc_$$*.log
 
 handoff-$(1): $(2)/top/final.gds $(2)/top/lahn_mxu.lef $(foreach corner,slow typical fast,$(2)/top/lahn_mxu_$(corner).lib) \
-    $(2)/top/final.spef $(2)/band/final.spef $(2)/band/final.gds $(2)/band/mxu_band.lef \
-    $(2)/top/handoff_func.sdc $(2)/top/handoff_shift.sdc
+    $(2)/band/final.gds $(2)/band/mxu_band.lef \
+    $(foreach run,$(handoff_$(1)_runs),$(foreach corner,$(flat_corners),$(BUILD)/signoff/$(run)/parasitics/$(corner).spef)) \
+    $(foreach mode,func shift,$(foreach corner,$(flat_corners),$(2)/top/handoff_$(mode)_$(corner).sdc))
 	@rm -rf $(BUILD)/handoff/$(1)
 	@mkdir -p $(BUILD)/handoff/$(1)
 	cp $(2)/top/final.gds $(BUILD)/handoff/$(1)/lahn_mxu.gds
@@ -447,17 +501,22 @@ handoff-$(1): $(2)/top/final.gds $(2)/top/lahn_mxu.lef $(foreach corner,slow typ
 	cp $(2)/top/lahn_mxu.lef $(2)/top/lahn_mxu_*.lib $(2)/band/mxu_band.lef $(BUILD)/handoff/$(1)/
 	cp $(2)/top/final.v $(BUILD)/handoff/$(1)/lahn_mxu.v
 	cp $(2)/band/final.v $(BUILD)/handoff/$(1)/mxu_band.v
-	cp $(2)/top/final.spef $(BUILD)/handoff/$(1)/lahn_mxu.spef
-	cp $(2)/band/final.spef $(BUILD)/handoff/$(1)/mxu_band.spef
 	cp $(2)/top/final.odb $(BUILD)/handoff/$(1)/lahn_mxu.odb
 	cp $(2)/band/final.odb $(BUILD)/handoff/$(1)/mxu_band.odb
-	cp $(2)/top/handoff_func.sdc $(BUILD)/handoff/$(1)/top_func.sdc
-	cp $(2)/top/handoff_shift.sdc $(BUILD)/handoff/$(1)/top_shift.sdc
+	@for run in $(handoff_$(1)_runs); do for corner in $(filter-out SS,$(flat_corners)); do \
+	  cmp -s $(BUILD)/signoff/$$$$run/parasitics/SS.spef $(BUILD)/signoff/$$$$run/parasitics/$$$$corner.spef || \
+	  { echo "handoff: $(BUILD)/signoff/$$$$run/parasitics/$$$$corner.spef differs from SS.spef"; exit 1; }; done; done
+	cp $(BUILD)/signoff/$(lastword $(handoff_$(1)_runs))/parasitics/SS.spef $(BUILD)/handoff/$(1)/lahn_mxu.spef
+	cp $(BUILD)/signoff/$(firstword $(handoff_$(1)_runs))/parasitics/SS.spef $(BUILD)/handoff/$(1)/mxu_band.spef
+	@for mode in func shift; do for corner in $(flat_corners); do \
+	  cp $(2)/top/handoff_$$$${mode}_$$$$corner.sdc $(BUILD)/handoff/$(1)/top_$$$${mode}_$$$$corner.sdc || exit 1; done; done
 	$(if $(handoff_$(1)_proofs),$(EQUIV_SUMMARY) $(BUILD)/handoff/$(1)/equivalence.txt $(handoff_$(1)_proofs))
-	$$(call handoff_check,$(1),$(2),func,SS,slow)
-	$$(call handoff_check,$(1),$(2),func,FF,fast)
-	$$(call handoff_check,$(1),$(2),shift,SS,slow)
-	$$(call handoff_check,$(1),$(2),shift,FF,fast)
+	$$(call handoff_check,$(1),$(2),func,SS)
+	$$(call handoff_check,$(1),$(2),func,TT)
+	$$(call handoff_check,$(1),$(2),func,FF)
+	$$(call handoff_check,$(1),$(2),shift,SS)
+	$$(call handoff_check,$(1),$(2),shift,TT)
+	$$(call handoff_check,$(1),$(2),shift,FF)
 	python3 flow/handoff/timing.py --name $(1) --build $(2) \
 	  --signoff $(BUILD)/signoff/$(lastword $(handoff_$(1)_runs))/report.json --out $(BUILD)/handoff/$(1)/timing.rpt
 	python3 flow/handoff/manifest.py --name $(1) --folder $(BUILD)/handoff/$(1) --signoff $(BUILD)/signoff \

@@ -38,68 +38,107 @@ lahn_mxu_typical.lib,     chip's timing
 lahn_mxu_fast.lib
 lahn_mxu.v, mxu_band.v    routed netlists of both levels, for flat timing,
                           simulation and equivalence checks
-lahn_mxu.spef,            parasitics of both levels. The band's file is read
-mxu_band.spef             once for each of u_band_0 to u_band_3
-                          (``read_spef -path``).
+lahn_mxu.spef,            parasitics that sign-off extracted at each level. The
+mxu_band.spef             top's file holds the nets of the top alone, and the
+                          band's file is read once for each of u_band_0 to
+                          u_band_3 (``read_spef -path``).
 lahn_mxu.odb,             routed databases, for a later change on the layout
 mxu_band.odb
-top_func.sdc,             constraints of the functional and scan shift modes,
-top_shift.sdc             for timing with the netlists and parasitics
+top_func_SS.sdc,          constraints of the functional and scan shift modes,
+top_func_TT.sdc,          one file for each corner, for timing with the
+top_func_FF.sdc,          netlists and parasitics
+top_shift_SS.sdc,
+top_shift_TT.sdc,
+top_shift_FF.sdc
 equivalence.txt           summary lines of the proof of each ECO against the
                           revised RTL (revision only)
-timing.rpt                worst slack of the folder read back flat, against
-                          the sign-off and flat timing of the same build
+timing.rpt                worst slack of the folder read back flat at each mode
+                          and corner, against the sign-off of the top
 manifest.txt              size and SHA-256 of every file, the commit that the
                           folder was built from and the verdicts of its
                           sign-off runs
 ========================  ======================================================
 
+A timing session reads the files of one corner only, as listed in the table
+below. The flat netlists take the kit's standard-cell Liberty of that corner.
+ASAP7 has one set of extraction rules, so sign-off's parasitics are the same
+at every corner and one file for each level serves all three.
+
+=======  ==================  ====================  ===================  ==============
+Corner   Kit Liberty         Block model           Constraints          Parasitics
+=======  ==================  ====================  ===================  ==============
+slow     asap7sc7p5t_*_SS_*  lahn_mxu_slow.lib     top_func_SS.sdc,     lahn_mxu.spef,
+                                                   top_shift_SS.sdc     mxu_band.spef
+typical  asap7sc7p5t_*_TT_*  lahn_mxu_typical.lib  top_func_TT.sdc,     lahn_mxu.spef,
+                                                   top_shift_TT.sdc     mxu_band.spef
+fast     asap7sc7p5t_*_FF_*  lahn_mxu_fast.lib     top_func_FF.sdc,     lahn_mxu.spef,
+                                                   top_shift_FF.sdc     mxu_band.spef
+=======  ==================  ====================  ===================  ==============
+
 Each Liberty model is written in a session with its corner alone, from the
 constraints without their port drivers. The constraints are written by the
-timer from the routed top with the band's timing views at the slow corner,
-so they need no script beyond SDC. Every port delay counts from the clock
-arrival at a named register clock pin (``-reference_pin``), the register
-nearest the mean arrival of its clock at the slow corner on the flow's
-extraction. That register stands for every corner, while the sign-off picks
-it again at each corner on its own extraction. The files set their units
-(ps and fF) and give each derate its type.
+timer from the routed top with the band's timing view of the corner and
+sign-off's parasitics, so they need no script beyond SDC. Every port delay
+counts from the clock arrival at a named register clock pin
+(``-reference_pin``), the register that sign-off picks nearest the mean
+arrival of its clock at that corner. The files of one mode differ only in
+these registers, which the table below lists for both modes and both
+variants. A port path gets no reconvergence credit between the reference
+register and the register at the other end, so a file read at another
+corner moves port slack by the whole difference in arrival. The files set
+their units (ps and fF) and give each derate its type.
+
+=======  =============================================  ============================================
+Corner   core_clk reference register                    apb_clk reference register
+=======  =============================================  ============================================
+slow     ``u_ingress.entry_data[1][134]$_DFFE_PP_``     ``u_apb_regs.u_rdata_sync.q[4]$_DFF_P_``
+typical  ``u_input_buffer.u_bank_3.rdata[31]$_DFF_P_``  ``u_apb_regs.u_rdata_sync.meta[30]$_DFF_P_``
+fast     ``u_ingress.entry_data[1][12]$_DFFE_PP_``      ``u_apb_regs.scratch[10]$_DFFE_PP_``
+=======  =============================================  ============================================
 
 ``make handoff`` reads each folder back in one session for each mode and
 corner, from its netlists, parasitics and constraints and the kit's
-Liberty, and writes the worst slack to timing.rpt. The table below gives the
-figures in ps of release 1.1 (working build of runs top-signoff-8 and
-top-eco-signoff-3) against the sign-off of the top and flat timing.
+Liberty, and writes the worst slack to timing.rpt. The rule fails if any
+figure differs from the sign-off of the top by more than 0.5 ps, and also if
+sign-off's parasitics or constraints as read are missing or older than the
+layout. The table below gives the figures in ps of run handoff-dev on the
+working build of release 1.1 (sign-off runs top-signoff-8 and
+top-eco-signoff-3) at commit 0b7899a.
 
-========  =====  =====  ======  ========  ========  =====
-Variant   Mode   Check  Corner  Hand-off  Sign-off  Flat
-========  =====  =====  ======  ========  ========  =====
-base      func   setup  slow        22.0      16.0   12.9
-base      func   hold   fast         9.6      13.4   12.8
-revision  func   setup  slow        22.1      16.0   12.8
-revision  func   hold   fast         9.1      13.4   12.7
-both      shift  setup  slow       711.0     713.3  711.0
-both      shift  hold   fast    9.6, 9.1      13.4   12.7
-========  =====  =====  ======  ========  ========  =====
+========  =====  =======  =============  =============  ============  ============
+Variant   Mode   Corner   Setup,         Setup,         Hold,         Hold,
+                          hand-off       sign-off       hand-off      sign-off
+========  =====  =======  =============  =============  ============  ============
+base      func   slow     16.03          16.05          35.97         35.98
+base      func   typical  106.33         106.50         22.99         22.99
+base      func   fast     143.78         143.91         13.41         13.41
+base      shift  slow     713.36         713.31         35.97         35.98
+base      shift  typical  791.84         791.82         22.99         22.99
+base      shift  fast     834.99         835.02         13.41         13.41
+revision  func   slow     16.03          16.05          35.97         35.98
+revision  func   typical  106.39         106.56         22.99         22.99
+revision  func   fast     143.82         143.95         13.41         13.41
+revision  shift  slow     713.36         713.31         35.97         35.98
+revision  shift  typical  791.84         791.82         22.99         22.99
+revision  shift  fast     834.99         835.02         13.41         13.41
+========  =====  =======  =============  =============  ============  ============
 
-The read-back's worst setup paths are those of sign-off, op_tdata into the
-ingress's skid registers, and its worst hold path runs from desc_data into the
-tile planner's port register. Both budgets count from the reference register,
-and a port path gets no reconvergence credit between that register and the
-capturing one, so any difference in the reference's clock arrival goes
-straight into slack. The hand-off's reference (u_egress.entry_data[3][128])
-arrives 3.9 ps before the mean on sign-off's extraction at the slow corner and
-5.5 ps before it at the fast one. That adds 3.2 ps of setup slack and takes
-5.7 ps of hold slack. The flow's extraction gives the clock trunk about 15%
-less capacitance than sign-off's, which adds 2.8 ps of setup and 1.4 ps of
-hold. A copy of the base folder with sign-off's parasitics and sign-off's
-reference registers reads sign-off's figures exactly (16.0 and 13.4 ps). With
-these constraints an integrator therefore reads port setup up to 6.0 ps better
-and port hold up to 3.8 ps worse than sign-off. Picking the reference register
-again at each corner, as sign-off does, removes most of it (17.0 and 13.8 ps
-on the flow's parasitics). Flat timing picks its reference register among the
-registers of both levels, and its worst setup path, the core reset
-synchronizer to op_tready, counts from a band register whose clock branch
-shares only the port with the top's.
+The read-back's worst paths are those of sign-off: op_tdata into the
+ingress's skid registers at the slow corner, op_tvalid into
+u_ingress.head_last at the typical and fast corners, the APB command
+synchronizer's bounded crossing in shift mode, and the register path into
+u_ingress.err_tlast for hold. Read flat by OpenSTA, the timer that sign-off
+runs, the folder gives sign-off's figures to 0.001 ps at every mode and
+corner of both variants. The layout tool's timer, which the read-back uses, differs by up
+to 0.17 ps, because it computes a few slews and library setup times
+slightly otherwise (the AO332x1 stage ahead of u_ingress.head_last leaves
+0.47 ps more slew at the typical corner). That timer also counts an output
+budget from the reference register's arrival on the pessimistic side (early
+for setup, late for hold) with reconvergence credit, where OpenSTA takes the
+other side without credit. Output ports therefore read less slack in the
+read-back than in sign-off, by up to 43 ps where the top launches them
+(op_tready 15 to 27 ps) and 62 ps for the band scan outputs, and none comes
+within 23 ps of a worst path.
 
 The SRAM macros have a typical timing view only, which every corner reads.
 Every setup or hold figure of a path that starts or ends at an SRAM pin is

@@ -9,9 +9,11 @@ import os
 import sys
 
 MODES = ("func", "shift")
+CORNERS = (("SS", "slow"), ("TT", "typical"), ("FF", "fast"))
+CHECKS = ("setup", "hold")
 
-# Setup is read at the slow corner and hold at the fast one.
-CHECKS = (("setup", "slow", "SS"), ("hold", "fast", "FF"))
+# Largest difference to sign-off in ps that the read-back may show
+TOLERANCE = 0.5
 
 
 def read_corner_slack(path):
@@ -31,46 +33,38 @@ def read_corner_slack(path):
     return rows
 
 
-def handoff_figure(build, mode, check, scene):
+def handoff_figures(build, mode, scene):
     path = os.path.join(build, "top", f"handoff_check_{mode}_{scene}.rpt")
     rows = read_corner_slack(path)
     if scene not in rows:
         raise ValueError(f"{path}: no row for the {scene} corner")
-    return rows[scene][check]
+    return rows[scene]
 
 
-def optional_figure(path, scene, check, notes, netlist=None):
+def flat_figures(build, mode, scene, notes):
+    path = os.path.join(build, "top", f"flat_slack_{mode}_{scene}.rpt")
+    netlist = os.path.join(build, "top", "final.v")
     if not os.path.exists(path):
         notes.add(f"{path} is missing")
-        return None
-    if netlist and os.path.getmtime(path) < os.path.getmtime(netlist):
-        notes.add(f"{path} is older than {netlist}")
-        return None
-    rows = read_corner_slack(path)
-    if scene not in rows:
-        notes.add(f"{path} has no {scene} row")
-        return None
-    return rows[scene][check]
-
-
-def signoff_figures(path, notes, netlist):
-    if not os.path.exists(path):
-        notes.add(f"{path} is missing")
-        return {}, "no report"
+        return {}
     if os.path.getmtime(path) < os.path.getmtime(netlist):
         notes.add(f"{path} is older than {netlist}")
-        return {}, "not of this build"
+        return {}
+    return read_corner_slack(path).get(scene, {})
+
+
+def signoff_figures(path, netlist):
+    if not os.path.exists(path):
+        raise ValueError(f"{path} is missing, so the read-back has nothing to meet")
+    if os.path.getmtime(path) < os.path.getmtime(netlist):
+        raise ValueError(f"{path} is older than {netlist}, so it did not judge this build")
     with open(path) as handle:
         report = json.load(handle)
-    verdict = report.get("verdict", "none")
-    figures = report.get("figures", {})
-    if not any(key.startswith("setup_slack_") for key in figures):
-        notes.add(f"{path} (verdict {verdict}) holds no slack figures")
-    return figures, verdict
+    return report.get("figures", {}), report.get("verdict", "none")
 
 
-def cell(value):
-    return "n/a" if value is None else f"{value:.1f}"
+def cell(value, form=".3f"):
+    return "n/a" if value is None else f"{value:{form}}"
 
 
 def main():
@@ -82,51 +76,60 @@ def main():
     args = parser.parse_args()
 
     notes = set()
-    netlist = os.path.join(args.build, "top", "final.v")
-    figures, verdict = signoff_figures(args.signoff, notes, netlist)
+    figures, verdict = signoff_figures(args.signoff, os.path.join(args.build, "top", "final.v"))
     rows = []
+    misses = []
     for mode in MODES:
-        views = os.path.join(args.build, "top", f"handoff_sdc_{mode}.rpt")
-        flat = os.path.join(args.build, "top", f"flat_slack_{mode}.rpt")
-        for check, scene, corner in CHECKS:
-            handoff = handoff_figure(args.build, mode, check, scene)
-            key = f"{check}_slack_{mode}_{corner}_ns"
-            signoff = figures[key] * 1000 if key in figures else None
-            # The constraints session runs at the slow corner alone.
-            written = optional_figure(views, scene, check, notes) if scene == "slow" else None
-            rows.append((mode, check, scene, handoff, written, signoff,
-                         optional_figure(flat, scene, check, notes, netlist)))
+        for corner, scene in CORNERS:
+            handoff = handoff_figures(args.build, mode, scene)
+            flat = flat_figures(args.build, mode, scene, notes)
+            for check in CHECKS:
+                key = f"{check}_slack_{mode}_{corner}_ns"
+                if key not in figures:
+                    raise ValueError(f"{args.signoff} (verdict {verdict}) has no figure {key}")
+                signoff = figures[key] * 1000
+                difference = handoff[check] - signoff
+                result = "ok" if abs(difference) <= TOLERANCE else "MISS"
+                if result == "MISS":
+                    misses.append(f"{mode} {check} {scene}")
+                rows.append((mode, check, scene, handoff[check], signoff, difference, flat.get(check), result))
 
     lines = [
-        f"Worst slack of the {args.name} hand-off in ps, setup at the slow corner and",
-        "hold at the fast one, one corner and one mode a session.",
+        f"Worst slack of the {args.name} hand-off in ps, one mode and one corner a",
+        "session, against the top's sign-off. The read-back must lie within",
+        f"{TOLERANCE} ps of sign-off at every mode, corner and check.",
         "",
-        "  hand-off  the hand-off netlists linked flat, their SPEF and SDC, and the",
-        "            kit's Liberty, as an integrator reads them",
-        "  views     the session that wrote the SDC, the routed top with the band's",
-        "            timing views and extracted parasitics, slow corner only",
+        "  hand-off  the hand-off netlists linked flat, their SPEF, the SDC of the",
+        "            mode and corner and the kit's Liberty, as an integrator reads them",
         "  sign-off  the top with the band's timing views, from",
         f"            {args.signoff} (verdict {verdict})",
-        "  flat      the bands flat from their netlists, both corners in one",
-        "            session, with constraints that pick their own reference",
-        f"            registers, from {os.path.join(args.build, 'top')}/flat_slack_MODE.rpt",
+        "  flat      flat timing of the same build, from",
+        f"            {os.path.join(args.build, 'top')}/flat_slack_MODE_CORNER.rpt",
         "",
-        f"{'mode':<6} {'check':<6} {'corner':<7} {'hand-off':>9} {'views':>9} {'sign-off':>9} {'flat':>9}",
+        f"{'mode':<6} {'check':<6} {'corner':<8} {'hand-off':>9} {'sign-off':>9} {'diff':>7} {'flat':>9}  result",
     ]
-    for mode, check, scene, *values in rows:
-        lines.append(f"{mode:<6} {check:<6} {scene:<7} " + " ".join(f"{cell(value):>9}" for value in values))
+    for mode, check, scene, handoff, signoff, difference, flat, result in rows:
+        lines.append(f"{mode:<6} {check:<6} {scene:<8} {cell(handoff):>9} {cell(signoff):>9} "
+                     f"{cell(difference, '+.3f'):>7} {cell(flat, '.1f'):>9}  {result}")
     if notes:
         lines.append("")
         lines.extend(f"n/a: {note}" for note in sorted(notes))
+    lines.append("")
+    if misses:
+        lines.append(f"timing: FAIL, {len(misses)} of {len(rows)} figures differ from sign-off by more "
+                     f"than {TOLERANCE} ps: {', '.join(misses)}")
+    else:
+        lines.append(f"timing: PASS, all {len(rows)} figures within {TOLERANCE} ps of sign-off")
 
     with open(args.out + ".tmp", "w") as handle:
         handle.write("\n".join(lines) + "\n")
     os.replace(args.out + ".tmp", args.out)
     print("\n".join(lines))
+    return 1 if misses else 0
 
 
 if __name__ == "__main__":
     try:
-        main()
+        sys.exit(main())
     except (OSError, ValueError, KeyError) as error:
         sys.exit(f"timing: {error}")

@@ -14,16 +14,24 @@ source flow/lib/clocks.tcl
 source flow/lib/flat_read.tcl
 
 # ----------------------------------------------------------------------------
-# Libraries, netlists and parasitics
+# Libraries, netlists, parasitics and constraints of the corner
 # ----------------------------------------------------------------------------
 set scene [dict get {SS slow TT typical FF fast} $corner]
 read_flat $corner $scene $folder/mxu_band.v $folder/lahn_mxu.v $folder/mxu_band.spef $folder/lahn_mxu.spef
 
-read_sdc $folder/top_$mode.sdc
+read_sdc $folder/top_${mode}_$corner.sdc
 
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
-report_corner_slack $::env(HANDOFF_REPORT) [list $scene]
-report_checks -path_delay max -format full_clock -digits 1
-report_checks -path_delay min -format full_clock -digits 1
+# Slack to the thousandth of a ps, since the comparison with sign-off allows
+# half a ps
+set out [open $::env(HANDOFF_REPORT) w]
+puts $out [format "%-8s %10s %10s %10s %10s" corner setup_wns setup_tns hold_wns hold_tns]
+puts $out [format "%-8s %10.3f %10.3f %10.3f %10.3f" $scene \
+    [worst_slack -max] [total_negative_slack -max] [worst_slack -min] [total_negative_slack -min]]
+close $out
+puts [read_file $::env(HANDOFF_REPORT)]
+
+report_checks -path_delay max -format full_clock -digits 2
+report_checks -path_delay min -format full_clock -digits 2
