@@ -8,7 +8,10 @@ fault that they could show with its failing case. Every fault was fixed in the
 design, and the fixes stand in the Specification and the Interface
 specification. Findings 14 and 17 to 20 came from a second reading of the
 plan, finding 15 from the testbench's workload run, and finding 16 from the
-test-mode run of the testbench.
+test-mode run of the testbench. Findings 21 to 26 are weaknesses of the
+verification, the hand-off views and the top's layout that the records of
+release 1.1 listed. Each is closed in release 1.2 except where the row says
+otherwise.
 
 The findings are listed below with the run or check that covers each. Run
 names in code type are testbench runs.
@@ -122,3 +125,28 @@ names in code type are testbench runs.
      - moderate
      - Already handled. Block specification, section 8.4, budgets every band port group (column buses 470 ps, control 550 ps, core_rst 600 ps, sums 700 ps, scan 470 ps, 5 ns in shift mode), and the band's sign-off configuration holds each one.
      - sign-off sdc and slack checks of the band and band-eco runs in release-1, flat timing of the top
+   * - 21
+     - The testbench's random run read DONE_COUNT right after a final core reset, inside the window in which core-side accesses end with apb_pslverr (Interface specification, section 9.1). It failed at 16 of 221 seeds in the simulator and 32 in Verilator, and did not check the window at all.
+     - moderate
+     - The bench reads DONE_COUNT at once after the release (must end with apb_pslverr), again within 24 core cycles (either legal outcome) and after the window (must return the model's count), with the bounds of the Block specification, section 7.2. The design is unchanged.
+     - ``random +seed=1``, ``random +seeds=`` (twelve seeds that failed before, seven with a final reset in each simulator); seeds 1 to 200 and the 46 failing seeds pass in both simulators
+   * - 22
+     - Band mutants 90 and 94 (no reset on one PE's wt_here_q or act_start_q) survived, because no top-level run shows them: the top reloads every weight before a tile, and a stray start tag climbs a column with valid low.
+     - minor
+     - A band-level bench checks every band output in every cycle against a reference that it computes, and cuts a start tag or a row-1 weight word with a core reset one edge long. It is an extra bench of the band's sign-off, which counts it outside a release only.
+     - band bench ``reset_in_flight`` (catches both), ``tiles``; band mutants 30 of 30 and 20 of 20 with it, 30 of 30 and 18 of 20 at a release
+   * - 24
+     - The hand-off constraints counted every port delay from one reference register picked at the slow corner on the flow's extraction, so the integrator read port setup up to 6.0 ps better and hold up to 3.8 ps worse than sign-off.
+     - moderate
+     - One constraints file per mode and corner, each on sign-off's parasitics with sign-off's reference register of that corner, and sign-off's parasitics in the folder (Integration notes, section 1.1).
+     - ``make handoff``: the read-back of each mode and corner must equal the top's sign-off within 0.5 ps, base and revision
+   * - 25
+     - Flat timing counted the top's output budgets from a register of either level, and its worst path (+12.9 ps, reset synchronizer to op_tready) counted from a band register that shares only the clock port with the launch.
+     - minor
+     - Flat timing reads the hand-off constraints of each corner, whose references are the top's sign-off picks, on sign-off's parasitics of both levels, one corner a session.
+     - ``make flat-timing`` and ``flat-timing-eco`` in the release run
+   * - 26
+     - The top lost 10.1 ps of setup in release 1.1. Its route stage's hold repairs also padded ends that met the margin: after the band trunk change the routed repair added 499 buffers to ends at 7.2 ps or more, 83 of them on op_tdata paths, and the global-route repair put four buffers into a cycle counter's carry path.
+     - moderate
+     - The top's route stage lifts only the ends that miss the hold margin and pads none (``hold_padding 0``). The band keeps its setting and its layout.
+     - top-route-10 (run record top-10) and the top's sign-off in the release run

@@ -33,33 +33,33 @@ band-eco,wire_length_um,169795
 top,bench_cycles,11442
 top,bench_int2_macs_per_cycle,1024
 top,bench_int8_macs_per_cycle,64
-top,cell_area_um2,7040.92
+top,cell_area_um2,6912.44
 top,core_area_um2,67615.1
 top,die_area_um2,68863.9
 top,excepted_endpoints,193
 top,exceptions,16
-top,hold_slack_ns,0.01341
+top,hold_slack_ns,0.008891
 top,max_delays_ns,5.943
 top,period_ns,0.943
-top,power_mw,231.333
-top,setup_slack_ns,0.01605
+top,power_mw,231.187
+top,setup_slack_ns,0.03483
 top,synth_cells,29542
 top,timed_endpoints,45630
-top,wire_length_um,471647
+top,wire_length_um,469954
 top-eco,bench_cycles,11379
 top-eco,bench_int2_macs_per_cycle,1024
 top-eco,bench_int8_macs_per_cycle,64
-top-eco,cell_area_um2,7043.12
+top-eco,cell_area_um2,6914.64
 top-eco,core_area_um2,67615.1
 top-eco,die_area_um2,68863.9
 top-eco,eco_cells,18
 top-eco,excepted_endpoints,193
 top-eco,exceptions,16
-top-eco,hold_slack_ns,0.01341
+top-eco,hold_slack_ns,0.008891
 top-eco,max_delays_ns,5.943
 top-eco,period_ns,0.943
-top-eco,power_mw,231.489
-top-eco,setup_slack_ns,0.01605
+top-eco,power_mw,231.342
+top-eco,setup_slack_ns,0.034905
 top-eco,synth_cells,29787
 top-eco,timed_endpoints,45630
-top-eco,wire_length_um,471821
+top-eco,wire_length_um,470127
