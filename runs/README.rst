@@ -79,6 +79,11 @@ band-eco-signoff-3   8dc439e band  full sign-off  +52.3  0      +11.9 0        0
 top-eco-signoff-3    8dc439e top   full sign-off  +16.0  0      +13.4 0        0   7043   SIGNOFF PASS, revision, 18 cells
 top-eco-timing-3     8dc439e top   flat timing    +12.8  0      +12.7 --       --  --     revision, shift +711.0, +12.7
 release-2            863abb7 all   full sign-off  +16.0  0      +11.9 0        0   7041   SIGNOFF PASS all four, release bars, 80 min, `release-2`_
+top-route-10a        8273514 top   GDS            +22.9  0      +10.3 0        0   --     routed repair unpadded, uncommitted, `top-10`_
+top-route-10         fe96da3 top   GDS            +39.9  0      +10.1 0        0   6912   both route repairs unpadded, `top-10`_
+top-timing-10        fe96da3 top   timing group   +34.8  0      +8.9  --       --  --     sign-off timing, 1,985 hold buffers
+signoff-9            964ab95 all   full sign-off  +34.8  0      +8.9  0        0   6912   SIGNOFF PASS all four, 39 min, `signoff-9`_
+handoff-9            964ab95 top   hand-off       +34.6  0      +8.9  --       --  --     FAIL typical hold 0.707 ps off, `signoff-9`_
 ==================== ======= ===== ============== ====== ====== ===== ======== === ====== ==========================================
 
 .. _band-route-1: band-route-1.rst
@@ -100,6 +105,8 @@ release-2            863abb7 all   full sign-off  +16.0  0      +11.9 0        0
 .. _band-7: band-7.rst
 .. _top-9: top-9.rst
 .. _eco-2: eco-2.rst
+.. _top-10: top-10.rst
+.. _signoff-9: signoff-9.rst
 
 make-signoff-1 is ``make signoff`` on a clean clone at commit 720c36b: both
 levels rebuilt from the RTL, both sign-off runs (SIGNOFF PASS for the band and

@@ -25,6 +25,54 @@ gds-band`, scaled by `make readme-picture`).
 
 ## Status
 
+Release 1.2 is in preparation and not yet released: no clean-clone run
+under the release bars has been made of its sources. The working build of
+commit 964ab95 (signoff-9 in `runs/`, `make signoff`, 39 minutes on six
+threads) gave SIGNOFF PASS for band, top, band-eco and top-eco with every
+own script passing. Against release 1.1 (release-2):
+
+| Figure | Release 1.1 (release-2) | 1.2 sources (signoff-9, 964ab95) |
+|---|---|---|
+| Setup, band / top (sign-off, SS) | +52.3 / +16.0 ps | +52.3 / +34.8 ps |
+| Hold, band / top (sign-off, FF) | +11.9 / +13.4 ps | +11.9 / +8.9 ps |
+| Flat timing, functional setup / hold | +12.9 / +12.8 ps | +34.6 / +8.9 ps |
+| Flat timing, shift setup / hold | +711.0 / +12.8 ps | +710.4 / +8.9 ps |
+| Top hold buffers | 3,460 | 1,985 (`runs/top-10.rst`) |
+| Top wire length | 471,647 um | 469,954 um |
+| Hand-off read-back against sign-off | up to 6.0 ps setup, 3.8 ps hold | within 0.25 ps except typical hold, 0.707 ps |
+| Mutants, band / top | 30 of 30, 18 of 20 / 28 of 30, 18 of 20 | 30 of 30, 20 of 20 with the band bench (18 of 20 at a release, where it does not count) / 28 of 30, 18 of 20 |
+| Random bench seeds passing | 194 of 200 (simulator), 187 of 200 (Verilator) | 200 of 200 and the 46 failed seeds, both simulators |
+
+Changed for release 1.2, each in the records named:
+
+- The bench's `random` run checks the access window after a final core
+  reset (pslverr inside it, the count after it) and runs the seeds that
+  failed before as fixed runs (`doc/design_review.rst`, finding 21).
+- A band-level bench (`tests/tb_mxu_band.sv`) checks every band output each
+  cycle and cuts a start tag or row-1 weight word with a one-edge core
+  reset; it catches band survivors 90 and 94 (finding 22).
+- Hand-off constraints are written per mode and corner from sign-off's
+  references and parasitics, and flat timing reads them (findings 24 and
+  25, Integration notes, section 1.1).
+- The top's route stage repairs hold without padding ends that meet the
+  margin; top setup is back to +34.8 ps from +16.0 ps, above release 1.0's
+  +26.1 ps (finding 26, `runs/top-10.rst`).
+
+Open for release 1.2:
+
+- The release run (`make signoff SIGNOFF_FLAGS=--release` on a clean clone,
+  then `make handoff`) has not been made.
+- `make handoff` fails on typical-corner hold, which reads 0.707 ps worse in
+  the read-back and flat timing than in the top's sign-off, in both modes
+  (`runs/signoff-9.rst`, section 2). Not traced.
+- The top's survivors 13, 20, 98 and 100 stay survivors: each was simulated
+  in all bench runs with no failure, and no equivalence proof was run
+  (`runs/signoff-9.rst`, section 3).
+- The remaining items of release 1.1 below (op_tlast realignment, the first
+  ECO's hold-off start, typical-only SRAM views) are unchanged.
+
+The tables below still give release 1.1's figures.
+
 Release 1.1 is commit 863abb7. It recovers the band's area: the band core is
 derived again from release 1.0's routed cell area for the specified 46%
 utilization (Block specification, section 8.2), and the top follows it
