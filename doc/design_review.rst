@@ -10,8 +10,7 @@ specification. Findings 14 and 17 to 20 came from a second reading of the
 plan, finding 15 from the testbench's workload run, and finding 16 from the
 test-mode run of the testbench. Findings 21 to 26 are weaknesses of the
 verification, the hand-off views and the top's layout that the records of
-release 1.1 listed. Each is closed in release 1.2 except where the row says
-otherwise.
+release 1.1 listed. Each row says whether it is closed.
 
 The findings are listed below with the run or check that covers each. Run
 names in code type are testbench runs.
@@ -135,6 +134,11 @@ names in code type are testbench runs.
      - minor
      - A band-level bench checks every band output in every cycle against a reference that it computes, and cuts a start tag or a row-1 weight word with a core reset one edge long. It is an extra bench of the band's sign-off, which counts it outside a release only.
      - band bench ``reset_in_flight`` (catches both), ``tiles``; band mutants 30 of 30 and 20 of 20 with it, 30 of 30 and 18 of 20 at a release
+   * - 23
+     - Top mutants 13 (drain_step without reset), 20 (input pair 1 enabled while idle), 98 (one PE's act_valid_q without reset) and 100 (weight load start while a load is in flight) survive the bench.
+     - minor
+     - Open. Each was simulated in every bench run with the RTL's assertions on and none failed; by reading the RTL, each is masked by a reset of at least two edges, by reads that no output uses, or by the planner arming a load only after a tile issue. No equivalence proof has been run.
+     - top mutants in the sign-off runs (28 of 30, 18 of 20 in signoff-9)
    * - 24
      - The hand-off constraints counted every port delay from one reference register picked at the slow corner on the flow's extraction, so the integrator read port setup up to 6.0 ps better and hold up to 3.8 ps worse than sign-off.
      - moderate
