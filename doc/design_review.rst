@@ -143,7 +143,7 @@ names in code type are testbench runs.
      - The hand-off constraints counted every port delay from one reference register picked at the slow corner on the flow's extraction, so the integrator read port setup up to 6.0 ps better and hold up to 3.8 ps worse than sign-off.
      - moderate
      - One constraints file per mode and corner, each on sign-off's parasitics with sign-off's reference register of that corner, and sign-off's parasitics in the folder (Integration notes, section 1.1).
-     - ``make handoff``: the read-back of each mode and corner must equal the top's sign-off within 0.5 ps, base and revision
+     - ``make handoff``: the read-back of each mode and corner must equal the top's sign-off within 0.5 ps, base and revision. Open: in signoff-9 typical-corner hold reads 0.707 ps worse than sign-off in both modes, not traced; the other ten figures are within 0.25 ps
    * - 25
      - Flat timing counted the top's output budgets from a register of either level, and its worst path (+12.9 ps, reset synchronizer to op_tready) counted from a band register that shares only the clock port with the launch.
      - minor
