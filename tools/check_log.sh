@@ -4,14 +4,15 @@
 # ----------------------------------------------------------------------------
 # laypnr only warns where an SDC name matches nothing (STA-0366 ports,
 # STA-0363 pins, STA-0364 nets, STA-0365 instances, STA-0367 cells,
-# STA-0471 an exception left empty).
+# STA-0471 an exception left empty). OpenSTA 3.1 numbers the same warnings
+# 366, 363, 361, 349, 354 and 471.
 
 log=$1
 if [ ! -s "$log" ]; then
     echo "check_log: no log $log" >&2
     exit 1
 fi
-if grep -E '\[WARNING STA-0(36[3-7]|471)\]' "$log"; then
+if grep -E '\[WARNING STA-0(36[3-7]|471)\]|^Warning (36[136]|349|354|471):' "$log"; then
     echo "check_log: $log has constraints that match nothing" >&2
     exit 1
 fi
