@@ -471,12 +471,20 @@ $(foreach mode,func shift,$(foreach corner,$(flat_corners), \
   $(eval $(call handoff_sdc,$(BUILD),top,$(mode),$(corner))) \
   $(eval $(call handoff_sdc,$(ECO),top-eco,$(mode),$(corner)))))
 
-# Flat session on a hand-off folder: $(call handoff_check,name,build,mode,corner)
-define handoff_check
-	$(call timed,$(patsubst $(BUILD)/%,%,$(2)/top),handoff_check_$(3)_$(scene_$(4)),HANDOFF_DIR=$(BUILD)/handoff/$(1) \
-	  HANDOFF_MODE=$(3) HANDOFF_CORNER=$(4) HANDOFF_REPORT=$(2)/top/handoff_check_$(3)_$(scene_$(4)).rpt \
-	  THREADS=$(THREADS) $(LAYOUT) flow/lib/handoff_check.tcl)
-	@$(LOG_CHECK) $(2)/top/handoff_check_$(3)_$(scene_$(4)).log
+# Flat sessions on a hand-off folder, in the timer of sign-off, the six
+# modes and corners side by side: $(call handoff_checks,name,build)
+define handoff_checks
+	@pids=""; for mode in func shift; do for corner in SS TT FF; do \
+	  case $$corner in SS) scene=slow;; TT) scene=typical;; FF) scene=fast;; esac; \
+	  name=$(2)/top/handoff_check_$${mode}_$$scene; \
+	  ( start=$$(date +%s); \
+	    HANDOFF_DIR=$(BUILD)/handoff/$(1) HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_REPORT=$$name.rpt \
+	      $(TIMER) flow/lib/handoff_check.tcl > $$name.log 2>&1 || { tail -30 $$name.log; exit 1; }; \
+	    $(LOG_CHECK) $$name.log || exit 1; \
+	    echo "$(patsubst $(BUILD)/%,%,$(2)/top) handoff_check_$${mode}_$$scene $$(( $$(date +%s) - start )) s" | tee $$name.seconds \
+	  ) & pids="$$pids $$!"; \
+	done; done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; exit $$status
 endef
 
 # The folder holds one parasitics file for each level, which serves every
@@ -511,12 +519,7 @@ handoff-$(1): $(2)/top/final.gds $(2)/top/lahn_mxu.lef $(foreach corner,slow typ
 	@for mode in func shift; do for corner in $(flat_corners); do \
 	  cp $(2)/top/handoff_$$$${mode}_$$$$corner.sdc $(BUILD)/handoff/$(1)/top_$$$${mode}_$$$$corner.sdc || exit 1; done; done
 	$(if $(handoff_$(1)_proofs),$(EQUIV_SUMMARY) $(BUILD)/handoff/$(1)/equivalence.txt $(handoff_$(1)_proofs))
-	$$(call handoff_check,$(1),$(2),func,SS)
-	$$(call handoff_check,$(1),$(2),func,TT)
-	$$(call handoff_check,$(1),$(2),func,FF)
-	$$(call handoff_check,$(1),$(2),shift,SS)
-	$$(call handoff_check,$(1),$(2),shift,TT)
-	$$(call handoff_check,$(1),$(2),shift,FF)
+	$$(call handoff_checks,$(1),$(2))
 	python3 flow/handoff/timing.py --name $(1) --build $(2) \
 	  --signoff $(BUILD)/signoff/$(lastword $(handoff_$(1)_runs))/report.json --out $(BUILD)/handoff/$(1)/timing.rpt
 	python3 flow/handoff/manifest.py --name $(1) --folder $(BUILD)/handoff/$(1) --signoff $(BUILD)/signoff \

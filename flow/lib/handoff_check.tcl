@@ -5,11 +5,15 @@
 # database, layout script or constraints helper, as an integrator would. One
 # corner a session, because with several loaded a propagated clock's latency
 # can mix corners.
+#
+# It runs in OpenSTA, the timer of sign-off. The layout tool's timer gave the
+# typical corner's worst hold path 0.7 ps less than sign-off, from a lower
+# output slew of one AO32x1 cell (8.24 against 9.56 ps) on the same
+# parasitics; OpenSTA reads that path as sign-off does.
 
 set folder   $::env(HANDOFF_DIR)
 set mode     $::env(HANDOFF_MODE)
 set corner   $::env(HANDOFF_CORNER)
-set_thread_count $::env(THREADS)
 source flow/lib/clocks.tcl
 source flow/lib/flat_read.tcl
 
