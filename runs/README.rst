@@ -84,6 +84,9 @@ top-route-10         fe96da3 top   GDS            +39.9  0      +10.1 0        0
 top-timing-10        fe96da3 top   timing group   +34.8  0      +8.9  --       --  --     sign-off timing, 1,985 hold buffers
 signoff-9            964ab95 all   full sign-off  +34.8  0      +8.9  0        0   6912   SIGNOFF PASS all four, 39 min, `signoff-9`_
 handoff-9            964ab95 top   hand-off       +34.6  0      +8.9  --       --  --     FAIL typical hold 0.707 ps off, `signoff-9`_
+signoff-10           f02656b all   full sign-off  +34.8  0      +8.9  0        0   6912   SIGNOFF PASS all four, figures of signoff-9
+handoff-10           0bcf7df top   hand-off       +34.8  0      +8.9  --       --  --     PASS, read back in OpenSTA, equal to sign-off
+release-3            0bcf7df all   full sign-off  +34.8  0      +8.9  0        0   6912   SIGNOFF PASS all four, release bars, 44 min, `release-3`_
 ==================== ======= ===== ============== ====== ====== ===== ======== === ====== ==========================================
 
 .. _band-route-1: band-route-1.rst
@@ -107,6 +110,7 @@ handoff-9            964ab95 top   hand-off       +34.6  0      +8.9  --       -
 .. _eco-2: eco-2.rst
 .. _top-10: top-10.rst
 .. _signoff-9: signoff-9.rst
+.. _release-3: release-3.rst
 
 make-signoff-1 is ``make signoff`` on a clean clone at commit 720c36b: both
 levels rebuilt from the RTL, both sign-off runs (SIGNOFF PASS for the band and
@@ -133,6 +137,19 @@ script, followed by ``make handoff``. release-try-1, the same at 15b9ed4,
 stopped at each sign-off run, because signoff refuses to write the record in
 a release run.
 
+signoff-10 is ``make signoff THREADS=6`` in an empty working build on a new
+build machine at commit f02656b. It gave SIGNOFF PASS for all four runs
+with the figures of signoff-9. A change to ``tools/tools.mk`` during the run
+made the revision's stage route both levels again, to byte-equal databases
+but newer files, so the base's sign-off was run again (``make
+signoff-base``, SIGNOFF PASS for band and top) before handoff-10, which is
+``make handoff`` on those databases with the read-back in OpenSTA.
+
+release-3 is ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone at
+commit 0bcf7df, the commit of release 1.2, followed by ``make handoff``.
+Its databases, GDS and read-backs equal those of signoff-10 and handoff-10
+byte for byte.
+
 The revision's rows are the two ECOs made on the routed databases of
 band-signoff-6 and top-signoff-6 (``make eco-band eco-top``), and their
 sign-off runs with ``signoff/band_eco.toml`` and ``signoff/top_eco.toml``.
@@ -144,14 +161,15 @@ sign-off runs with ``signoff/band_eco.toml`` and ``signoff/top_eco.toml``.
 --------
 
 The band is signed off (band-signoff-5, band-signoff-6 on the frozen RTL,
-and band-signoff-8 on the 46% core of release 1.1, `band-7`_).
+band-signoff-8 on the 46% core of release 1.1, `band-7`_, and release-3).
 
 2.2 Top
 -------
 
 The top is signed off (top-signoff-6 on the frozen RTL, top-signoff-7 after
 the reset synchronizers were changed for release 1.0, and top-signoff-8 on
-the outline of release 1.1, `top-9`_). The static drop, open since
+the outline of release 1.1, `top-9`_, and release-3 with the route stage's
+unpadded hold repair, `top-10`_). The static drop, open since
 top-signoff-3, was cured by matching the M8 and M9 mesh to the chip's feeds
 and by M7 straps that straddle each band's centre line (see `top-5`_). The
 feed list follows the die, and ``make check-feeds`` holds the sign-off's copy
@@ -161,14 +179,13 @@ to the routed top's.
 ----------------------------
 
 ``make flat-timing`` times the top with the bands' routed netlists and
-parasitics, in the functional and the shift mode. In the build of
-top-signoff-8 it gave 12.9 ps of setup at the slow corner and 12.8 ps of hold
-at the fast one in the functional mode, and 711.0 ps and 12.8 ps in the shift
-mode (top-timing-9). The top's own sign-off read 16.0 ps and 13.4 ps in the
-functional mode. Flat timing's worst setup path is the core reset
-synchronizer to op_tready, an output port whose budget counts from a
-reference register that flat timing picks among the registers of both
-levels, here a band register (`release-2`_, section 3.3).
+parasitics, in the functional and the shift mode, with the hand-off
+constraints of each corner, whose port budgets count from sign-off's
+reference registers. In release-3 it gave 34.6 ps of setup at the slow
+corner and 8.9 ps of hold at the fast one in the functional mode, and 710.4
+ps and 8.9 ps in the shift mode, against the top's own sign-off at 34.8 ps
+and 8.9 ps. Its worst paths are those of the top's sign-off (`release-3`_,
+section 3).
 
 2.4 Revision
 ------------
@@ -176,8 +193,8 @@ levels, here a band register (`release-2`_, section 3.3).
 The revision with both ECOs is signed off at both levels (band-eco-signoff-1
 and top-eco-signoff-1 on the frozen RTL, band-eco-signoff-2 and
 top-eco-signoff-2 on the top of top-signoff-7, band-eco-signoff-3 and
-top-eco-signoff-3 on the layouts of release 1.1, `eco-2`_), and nothing is
-open. Its flat timing read the base's figures within 0.1 ps
+top-eco-signoff-3 on the layouts of release 1.1, `eco-2`_, and release-3),
+and nothing is open. Its flat timing read the base's figures within 0.1 ps
 (top-eco-timing-2 and top-eco-timing-3). The top's spares beside the ingress
 ready register were not used, since gates there put the late load start on
 the pop path (`eco-1`_, `eco-2`_).
