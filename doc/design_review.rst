@@ -137,13 +137,13 @@ names in code type are testbench runs.
    * - 23
      - Top mutants 13 (drain_step without reset), 20 (input pair 1 enabled while idle), 98 (one PE's act_valid_q without reset) and 100 (weight load start while a load is in flight) survive the bench.
      - minor
-     - Open. Each was simulated in every bench run with the RTL's assertions on and none failed; by reading the RTL, each is masked by a reset of at least two edges, by reads that no output uses, or by the planner arming a load only after a tile issue. No equivalence proof has been run.
-     - top mutants in the sign-off runs (28 of 30, 18 of 20 in signoff-9)
+     - The design is unchanged. 13 and 98 are proved equal to the RTL from reset: 13 on the core control unit (reset synchronizer, planner, weight loader and drain, connected as in the top, every other driver free), 98 in two parts, band 0's operand valid low whenever the band's reset register is high, and the mutated PE behind that register under that rule. 20 and 100 stay open. 20 differs at the bank's enable pin and in operands that reach band 0 with their valid low, which no port or stated register shows. 100 gave no answer in 7 to 9 minutes at the top and on the control unit; by reading the RTL, read_request is never high when a load can start.
+     - ``tools/mutant_proof.sh`` 13-unit, 98-valid-env and 98-pe (EQUIVALENT, exit 0), 15-unit (a mutant that the bench kills: NOT-EQUIVALENT, exit 1); top mutants in the release run (release-3)
    * - 24
      - The hand-off constraints counted every port delay from one reference register picked at the slow corner on the flow's extraction, so the integrator read port setup up to 6.0 ps better and hold up to 3.8 ps worse than sign-off.
      - moderate
      - One constraints file per mode and corner, each on sign-off's parasitics with sign-off's reference register of that corner, and sign-off's parasitics in the folder (Integration notes, section 1.1).
-     - ``make handoff``: the read-back of each mode and corner must equal the top's sign-off within 0.5 ps, base and revision. Open: in signoff-9 typical-corner hold reads 0.707 ps worse than sign-off in both modes, not traced; the other ten figures are within 0.25 ps
+     - ``make handoff``: the read-back of each mode and corner must equal the top's sign-off within 0.5 ps, base and revision. The read-back runs in OpenSTA, since the layout tool's timer read typical hold 0.707 ps low from one cell's output slew; all 24 figures then equal sign-off to 0.001 ps (release-3)
    * - 25
      - Flat timing counted the top's output budgets from a register of either level, and its worst path (+12.9 ps, reset synchronizer to op_tready) counted from a band register that shares only the clock port with the launch.
      - minor

@@ -6,8 +6,8 @@ lahn-mxu integration notes
 =======
 
 lahn_mxu is delivered as one hard block that contains four instances of the
-hardened band. Its die is 166.374 x 413.91 um in release 1.1 (168.642 x
-422.55 um in release 1.0), and the band's die is 144.234 x 71.28 um.
+hardened band. Its die is 166.374 x 413.91 um in releases 1.1 and 1.2
+(168.642 x 422.55 um in release 1.0), and the band's die is 144.234 x 71.28 um.
 The block routes signals on M1 to M7 and carries its power mesh on M8 and M9.
 Ingress pins are on the south edge, egress pins on the east edge, and
 descriptor, APB, clock, reset and test pins on the west edge.
@@ -82,63 +82,55 @@ sign-off's parasitics, so they need no script beyond SDC. Every port delay
 counts from the clock arrival at a named register clock pin
 (``-reference_pin``), the register that sign-off picks nearest the mean
 arrival of its clock at that corner. The files of one mode differ only in
-these registers, which the table below lists for both modes and both
-variants. A port path gets no reconvergence credit between the reference
-register and the register at the other end, so a file read at another
-corner moves port slack by the whole difference in arrival. The files set
-their units (ps and fF) and give each derate its type.
+these registers, which the table below lists for both modes. The revision
+picks the same registers except at the typical corner, where its core_clk
+reference is ``g_command_delay[2].u_delay.data_q[2][2]$_DFF_P_``.
 
-=======  =============================================  ============================================
-Corner   core_clk reference register                    apb_clk reference register
-=======  =============================================  ============================================
-slow     ``u_ingress.entry_data[1][134]$_DFFE_PP_``     ``u_apb_regs.u_rdata_sync.q[4]$_DFF_P_``
-typical  ``u_input_buffer.u_bank_3.rdata[31]$_DFF_P_``  ``u_apb_regs.u_rdata_sync.meta[30]$_DFF_P_``
-fast     ``u_ingress.entry_data[1][12]$_DFFE_PP_``      ``u_apb_regs.scratch[10]$_DFFE_PP_``
-=======  =============================================  ============================================
+=======  ==============================================  ==============================================
+Corner   core_clk reference register                     apb_clk reference register
+=======  ==============================================  ==============================================
+slow     ``u_egress.entry_data[6][103]$_DFFE_PP_``       ``u_apb_regs.pready_q$_DFFE_PP_``
+typical  ``u_input_buffer.u_bank_2.rdata[20]$_DFF_P_``   ``u_apb_regs.u_rdata_sync.q[4]$_DFF_P_``
+fast     ``u_input_buffer.u_bank_2.rdata[17]$_DFF_P_``   ``u_apb_regs.u_rdata_sync.meta[26]$_DFF_P_``
+=======  ==============================================  ==============================================
 
-``make handoff`` reads each folder back in one session for each mode and
-corner, from its netlists, parasitics and constraints and the kit's
-Liberty, and writes the worst slack to timing.rpt. The rule fails if any
-figure differs from the sign-off of the top by more than 0.5 ps, and also if
-sign-off's parasitics or constraints as read are missing or older than the
-layout. The table below gives the figures in ps of run handoff-dev on the
-working build of release 1.1 (sign-off runs top-signoff-8 and
-top-eco-signoff-3) at commit 0b7899a.
+``make handoff`` reads each folder back in one OpenSTA session for each mode
+and corner, from its netlists, parasitics and constraints and the kit's
+Liberty, and writes the worst slack to timing.rpt. OpenSTA is the timer
+that sign-off runs. The rule fails if any figure differs from the sign-off
+of the top by more than 0.5 ps, and also if sign-off's parasitics or
+constraints as read are missing or older than the layout. The table below
+gives the figures in ps of the release run of release 1.2 (release-3).
 
 ========  =====  =======  =============  =============  ============  ============
 Variant   Mode   Corner   Setup,         Setup,         Hold,         Hold,
                           hand-off       sign-off       hand-off      sign-off
 ========  =====  =======  =============  =============  ============  ============
-base      func   slow     16.03          16.05          35.97         35.98
-base      func   typical  106.33         106.50         22.99         22.99
-base      func   fast     143.78         143.91         13.41         13.41
-base      shift  slow     713.36         713.31         35.97         35.98
-base      shift  typical  791.84         791.82         22.99         22.99
-base      shift  fast     834.99         835.02         13.41         13.41
-revision  func   slow     16.03          16.05          35.97         35.98
-revision  func   typical  106.39         106.56         22.99         22.99
-revision  func   fast     143.82         143.95         13.41         13.41
-revision  shift  slow     713.36         713.31         35.97         35.98
-revision  shift  typical  791.84         791.82         22.99         22.99
-revision  shift  fast     834.99         835.02         13.41         13.41
+base      func   slow     34.830         34.830         28.727        28.727
+base      func   typical  106.373        106.373        19.775        19.775
+base      func   fast     143.764        143.764        8.891         8.891
+base      shift  slow     710.432        710.432        28.727        28.727
+base      shift  typical  790.225        790.225        19.775        19.775
+base      shift  fast     834.138        834.138        8.891         8.891
+revision  func   slow     34.905         34.905         28.728        28.728
+revision  func   typical  106.414        106.414        19.761        19.761
+revision  func   fast     143.804        143.804        8.891         8.891
+revision  shift  slow     710.432        710.432        28.728        28.728
+revision  shift  typical  790.225        790.225        19.761        19.761
+revision  shift  fast     834.138        834.138        8.891         8.891
 ========  =====  =======  =============  =============  ============  ============
 
-The read-back's worst paths are those of sign-off: op_tdata into the
-ingress's skid registers at the slow corner, op_tvalid into
-u_ingress.head_last at the typical and fast corners, the APB command
-synchronizer's bounded crossing in shift mode, and the register path into
-u_ingress.err_tlast for hold. Read flat by OpenSTA, the timer that sign-off
-runs, the folder gives sign-off's figures to 0.001 ps at every mode and
-corner of both variants. The layout tool's timer, which the read-back uses, differs by up
-to 0.17 ps, because it computes a few slews and library setup times
-slightly otherwise (the AO332x1 stage ahead of u_ingress.head_last leaves
-0.47 ps more slew at the typical corner). That timer also counts an output
-budget from the reference register's arrival on the pessimistic side (early
-for setup, late for hold) with reconvergence credit, where OpenSTA takes the
-other side without credit. Output ports therefore read less slack in the
-read-back than in sign-off, by up to 43 ps where the top launches them
-(op_tready 15 to 27 ps) and 62 ps for the band scan outputs, and none comes
-within 23 ps of a worst path.
+Every figure equals sign-off's to 0.001 ps. The worst setup path is
+op_tvalid into u_ingress.head_last at the slow and fast corners, and the
+worst hold paths are op_tdata into the ingress's skid registers at the
+typical corner and between two stages of the drain's alignment registers
+for band 2 at the fast corner. In shift mode the setup figure is the APB command
+synchronizer's bounded crossing. The layout tool's timer, which flat timing
+(``make flat-timing``) runs, reads the typical hold path 0.7 ps lower on
+the same files, because it gives the AO32x1 cell ahead of the skid register
+a lower output slew (8.24 against 9.56 ps), and it counts output budgets
+from the reference register on the pessimistic side, so it reads some
+output ports with less slack than sign-off.
 
 The SRAM macros have a typical timing view only, which every corner reads.
 Every setup or hold figure of a path that starts or ends at an SRAM pin is
@@ -326,9 +318,10 @@ The sign-off status of each level is kept in the README.
 9 Release history
 =================
 
-Release 1.0 is the first release of the block, and release 1.1 recovers the
-band's area. The table below lists both with the earlier sign-off points
-that they build on.
+Release 1.0 is the first release of the block, release 1.1 recovers the
+band's area, and release 1.2 recovers the top's setup margin and makes the
+hand-off read back as sign-off. The table below lists the three with the
+earlier sign-off points that they build on.
 
 =========  =========  ===========================================================
 Release    Commit     Contents
@@ -345,4 +338,12 @@ Release    Commit     Contents
                       and pins moved (section 1.2), both ECOs made again on the
                       new databases, RTL and testbench as in 1.0, base and
                       revision signed off under the release bars
+1.2        0bcf7df    top's route-stage hold repair pads no end that meets the
+                      margin (top setup +34.8 ps), hand-off constraints for
+                      each mode and corner from sign-off's reference registers
+                      and parasitics, read back in OpenSTA (section 1.1),
+                      testbench checks of the access window after a core reset
+                      and a band-level bench; RTL, outline, pins and ECO
+                      patches as in 1.1, base and revision signed off under
+                      the release bars
 =========  =========  ===========================================================
