@@ -173,18 +173,19 @@ listed below in ps.
 ======================================  ============  ===========  ==========
 Term                                    Layout tool   OpenSTA      Sign-off
 ======================================  ============  ===========  ==========
-reference register clock arrival        277.457       277.457      277.3
+reference register clock arrival        277.457       277.349      277.3
 data arrival at D                       348.415       348.306      348.3
 AO32x1 output slew                      8.24          9.56         9.6
-capture clock arrival                   309.768       309.768      309.7
+capture clock arrival                   309.768       309.706      309.7
 library hold time                       11.579        10.825       10.8
 slack                                   19.068        19.775       19.775
 ======================================  ============  ===========  ==========
 
-Sign-off's report gives four decimals in ns. Only the slew at the AO32x1
-output ahead of the skid register differs, by 1.3 ps, and the register's
-hold time follows it. Parasitics, constraints and clock arrivals are the
-same. The read-back now runs in OpenSTA, the timer that sign-off runs
+Sign-off's report gives four decimals in ns. The slew at the AO32x1
+output ahead of the skid register differs by 1.3 ps, and the register's
+hold time follows it (0.754 ps). The clock arrivals differ by 0.06 to 0.11
+ps, which gives the data 0.05 ps more against the capture edge in the
+layout tool's timer. Parasitics and constraints are the same files. The read-back now runs in OpenSTA, the timer that sign-off runs
 (``tools/README.rst``), and every figure equals sign-off's to 0.001 ps:
 
 ======  =====  =======  ==========  ==========  ==========  ==========
