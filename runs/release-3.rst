@@ -250,8 +250,10 @@ shows. 100 stays open: a load starts only with ``armed`` or ``load_arm``,
 and ``load_arm`` follows a tile issue, which needs weights_ready, set by
 the same last read that clears read_request, so read_request is never high
 when a load can start. The checker found no relation between the loader's
-and planner's registers within its budget, on the unit with both settings
-of its unset registers. The run at the top held the reset for one edge
+and planner's registers within its budget, on the unit with each of three
+settings of its unset registers (the default, chosen after reset, and
+coupled); the last run, on eight threads, also found no run in which the
+designs part, and left 205 registers of the RTL unrelated. The run at the top held the reset for one edge
 only and was not repeated with two. Neither has a test that kills
 it.
 
