@@ -3,8 +3,8 @@
 # mutant_proof.sh : prove a mutant equal to the RTL after reset
 # ----------------------------------------------------------------------------
 # Usage: tools/mutant_proof.sh NAME, from the project's root.
-# tools/mutants/NAME.patch is a diff against rtl/. Its header names the level
-# (top, band or unit) and may name a wrapper in tools/mutants/ that stands as
+# tests/mutants/NAME.patch is a diff against rtl/. Its header names the level
+# (top, band or unit) and may name a wrapper in tests/mutants/ that stands as
 # the top of both designs, and the reset of a unit. A unit is a wrapper of
 # some top-level units alone. The mutant is synthesized with tools/synth.tcl
 # and checked against the reference of the unchanged RTL, both after the
@@ -16,9 +16,10 @@
 set -e
 name=$1
 root=$(pwd)
-patch_file=$root/tools/mutants/$name.patch
+mutants=$root/tests/mutants
+patch_file=$mutants/$name.patch
 if [ -z "$name" ] || [ ! -f "$patch_file" ]; then
-    echo "mutant_proof.sh: no mutant '$name' in tools/mutants" >&2
+    echo "mutant_proof.sh: no mutant '$name' in tests/mutants" >&2
     exit 4
 fi
 
@@ -91,8 +92,8 @@ cp -r "$root/rtl" "$work/original"
 cp -r "$root/rtl" "$work/mutant"
 top=$module
 if [ -n "$wrapper" ]; then
-    cp "$root/tools/mutants/$wrapper" "$work/original/"
-    cp "$root/tools/mutants/$wrapper" "$work/mutant/"
+    cp "$mutants/$wrapper" "$work/original/"
+    cp "$mutants/$wrapper" "$work/mutant/"
     top=${wrapper%.sv}
     sources="$sources $wrapper"
 fi
@@ -101,6 +102,11 @@ patch -d "$work/mutant" -p1 --no-backup-if-mismatch < "$patch_file"
 # ----------------------------------------------------------------------------
 # Synthesis of the mutant
 # ----------------------------------------------------------------------------
+# The constraints stop without a speed grade. The proofs were made at the
+# 1.06 GHz grade, which sets only the clock target of synthesis, not the
+# function.
+GRADE=${GRADE:-1060}
+export GRADE
 cd "$work/mutant"
 SYNTH_TOP=$top SYNTH_RTL="$sources" SYNTH_LIBRARY=. SYNTH_SDC=$sdc \
     SYNTH_OUT="$work/synth" SYNTH_VIEWS="$macros" SYNTH_BLACKBOXES=$boxes THREADS=4 \
