@@ -8,6 +8,7 @@ LAYOUT       := laypnr -exit
 EQUIVALENCE  := eqcheck
 SIMULATOR    := poppy
 PICTURE      := openroad -no_init -no_splash -exit
+EXTRACTION   := openroad -no_init -no_splash -exit
 TIMER        := sta -no_splash -exit
 PICTURE_GUI  := openroad -gui -no_init -no_splash
 LOG_CHECK    := tools/check_log.sh
