@@ -4,9 +4,25 @@
 # Units are ps and fF, as in the slow-corner Liberty.
 
 # ----------------------------------------------------------------------------
+# Speed grade
+# ----------------------------------------------------------------------------
+# GRADE selects the part: 1060 runs core_clk at 943 ps and 1150 at 869 ps,
+# on the same layout. The neighbours close at the same clock, so each core
+# port budget keeps its share of the period. An unset GRADE stops the
+# session.
+set grade [expr {[info exists ::GRADE] ? $::GRADE : $::env(GRADE)}]
+
+#       grade  period  op   res  desc
+set grades {
+        1060 {  943    615  425  380 }
+        1150 {  869    567  392  351 }
+}
+lassign [dict get $grades $grade] period op_budget res_budget desc_budget
+
+# ----------------------------------------------------------------------------
 # Clocks
 # ----------------------------------------------------------------------------
-create_clock -name core_clk -period 943   [get_ports core_clk]
+create_clock -name core_clk -period $period [get_ports core_clk]
 create_clock -name apb_clk  -period 10000 [get_ports apb_clk]
 set_clock_uncertainty -setup 28 [get_clocks {core_clk apb_clk}]
 set_clock_uncertainty -hold  8  [get_clocks {core_clk apb_clk}]
@@ -42,8 +58,8 @@ set_timing_derate -late  1.10 -cell_delay -cell_check [get_lib_cells */fakeram_2
 # request until the acknowledge is seen, and each level passes two-flop
 # synchronizers, so a bound of one core period on every crossing keeps the
 # data ahead of its control. Hold does not apply across unrelated clocks.
-set_max_delay 943 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
-set_max_delay 943 -ignore_clock_latency -from [get_clocks apb_clk]  -to [get_clocks core_clk]
+set_max_delay $period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
+set_max_delay $period -ignore_clock_latency -from [get_clocks apb_clk]  -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
 set_false_path -hold -from [get_clocks apb_clk]  -to [get_clocks core_clk]
 
@@ -52,8 +68,8 @@ set_false_path -hold -from [get_clocks apb_clk]  -to [get_clocks core_clk]
 # period of the faster clock (the APB side within half of its own), so that
 # the reset takes two or three edges of its clock. The first stage samples
 # an asynchronous pin, so there is no hold to keep.
-set_max_delay 943  -ignore_clock_latency -from [get_ports core_rst_n]
-set_max_delay 5000 -ignore_clock_latency -from [get_ports apb_rst_n]
+set_max_delay $period -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay 5000    -ignore_clock_latency -from [get_ports apb_rst_n]
 set_false_path -hold -from [get_ports {core_rst_n apb_rst_n}]
 
 # ----------------------------------------------------------------------------
@@ -66,22 +82,22 @@ set apb  [at_mean_arrival apb_clk]
 
 # Operand ingress, south
 set ingress [get_ports {op_tdata* op_tvalid op_tlast op_tdest}]
-set_input_delay  {*}$core -max 615 $ingress
+set_input_delay  {*}$core -max $op_budget $ingress
 set_input_delay  {*}$core -min 0   $ingress
-set_output_delay {*}$core -max 615 [get_ports op_tready]
+set_output_delay {*}$core -max $op_budget [get_ports op_tready]
 set_output_delay {*}$core -min 0   [get_ports op_tready]
 
 # Result egress, east
 set egress [get_ports {res_tdata* res_tvalid res_tlast}]
-set_output_delay {*}$core -max 425 $egress
+set_output_delay {*}$core -max $res_budget $egress
 set_output_delay {*}$core -min 0   $egress
-set_input_delay  {*}$core -max 425 [get_ports res_tready]
+set_input_delay  {*}$core -max $res_budget [get_ports res_tready]
 set_input_delay  {*}$core -min 0   [get_ports res_tready]
 
 # Descriptors, west
-set_input_delay  {*}$core -max 380 [get_ports {desc_data* desc_valid}]
+set_input_delay  {*}$core -max $desc_budget [get_ports {desc_data* desc_valid}]
 set_input_delay  {*}$core -min 0   [get_ports {desc_data* desc_valid}]
-set_output_delay {*}$core -max 380 [get_ports desc_ready]
+set_output_delay {*}$core -max $desc_budget [get_ports desc_ready]
 set_output_delay {*}$core -min 0   [get_ports desc_ready]
 
 # APB, west

@@ -4,6 +4,14 @@
 # Units are ps and fF, as in the slow-corner Liberty.
 
 # ----------------------------------------------------------------------------
+# Speed grade
+# ----------------------------------------------------------------------------
+# GRADE selects the part, whose core period bounds the crossings below:
+# 943 ps for 1060 and 869 ps for 1150. An unset GRADE stops the session.
+set grade [expr {[info exists ::GRADE] ? $::GRADE : $::env(GRADE)}]
+set period [dict get {1060 943 1150 869} $grade]
+
+# ----------------------------------------------------------------------------
 # Clocks
 # ----------------------------------------------------------------------------
 create_clock -name core_clk -period 10000 [get_ports core_clk]
@@ -47,9 +55,9 @@ set_timing_derate -late  1.10 -cell_delay -cell_check [get_lib_cells */fakeram_2
 # synchronizers are plain flops, so the functional crossings stay and keep
 # their functional bound.
 # APB requests into the core, held stable over a two-flop synchronizer
-set_max_delay 943 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
+set_max_delay $period -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
 # Core acknowledges and read data into the APB side, held stable likewise
-set_max_delay 943 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
+set_max_delay $period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
 # No hold between the two clocks, which the tester runs unrelated
 set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
 # No hold from the core side either, for the same reason

@@ -1,19 +1,15 @@
 # ----------------------------------------------------------------------------
 # band.toml : sign-off configuration of the band partition
 # ----------------------------------------------------------------------------
-include = ["signoff/band.limits.toml", "signoff/band_common.toml"]
+include = ["signoff/band.limits.toml", "signoff/band_grade_1060.toml", "signoff/band_common.toml",
+           "signoff/band_bench.toml"]
 design  = "designs/band.json"
 
-[files]
-synth = "build/band/synth.v"
-def   = "build/band/final.def"
-gds   = "build/band/final.gds"
+# Build folder of the layouts, which -D build=FOLDER moves
+[vars]
+build = "build"
 
-# A band-level bench that checks every band output in every cycle. Its
-# reset_in_flight run cuts a start tag or a weight load with a core reset one
-# edge long, which no top-level run can show at the top's ports.
-[[extra_bench]]
-top       = "tb_mxu_band"
-files     = ["model/mxu_model_pkg.sv", "tests/tb_mxu_band.sv"]
-timescale = "1ns/1ps"
-plusargs  = ["+test=tiles +seed=1", "+test=reset_in_flight +seed=1", "+test=tiles +seed=2"]
+[files]
+synth = "$build/band/synth.v"
+def   = "$build/band/final.def"
+gds   = "$build/band/final.gds"

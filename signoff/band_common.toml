@@ -3,17 +3,6 @@
 # ----------------------------------------------------------------------------
 
 # ----------------------------------------------------------------------------
-# Modes
-# ----------------------------------------------------------------------------
-[[mode]]
-name = "func"
-sdc  = ["constraints/band_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/band_shift.sdc"]
-
-# ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
 [[macro]]
@@ -30,36 +19,8 @@ stage  = "layout"
 reason = "scan flops are swapped and stitched by the layout flow"
 
 # ----------------------------------------------------------------------------
-# Port budgets, derived from the top floorplan
+# Port budgets in shift mode, drivers and loads
 # ----------------------------------------------------------------------------
-# Each band input is captured on its first edge and each output comes from a
-# register, so a budget splits one register-to-register path between the band
-# and its neighbour (Block specification, section 8).
-[[timing.port]]
-name      = ["col_in_*", "scan_in*", "scan_en", "test_mode"]
-modes     = ["func"]
-input_ns  = [0.0, 0.47]
-
-[[timing.port]]
-name      = ["col_out_*", "scan_out*"]
-modes     = ["func"]
-output_ns = [0.0, 0.47]
-
-[[timing.port]]
-name      = ["ctl_*"]
-modes     = ["func"]
-input_ns  = [0.0, 0.55]
-
-[[timing.port]]
-name      = ["core_rst"]
-modes     = ["func"]
-input_ns  = [0.0, 0.60]
-
-[[timing.port]]
-name      = ["sum_*"]
-modes     = ["func"]
-output_ns = [0.0, 0.70]
-
 [[timing.port]]
 name      = ["*"]
 modes     = ["shift"]

@@ -1,19 +1,23 @@
 # ----------------------------------------------------------------------------
 # top.toml : sign-off configuration of the top level
 # ----------------------------------------------------------------------------
-include = ["signoff/top.limits.toml", "signoff/top_power.toml", "signoff/top_common.toml"]
+include = ["signoff/top.limits.toml", "signoff/top_grade_1060.toml", "signoff/top_power.toml", "signoff/top_common.toml"]
 design  = "design.json"
 
+# Build folder of the layouts, which -D build=FOLDER moves
+[vars]
+build = "build"
+
 [files]
-synth = "build/top/synth.v"
-def   = "build/top/final.def"
-gds   = "build/top/final.gds"
+synth = "$build/top/synth.v"
+def   = "$build/top/final.def"
+gds   = "$build/top/final.gds"
 
 # ----------------------------------------------------------------------------
 # Hardened band
 # ----------------------------------------------------------------------------
 [[macro]]
 name = "mxu_band"
-lef  = "build/band/mxu_band.lef"
-gds  = "build/band/final.gds"
-lib  = { slow = "build/band/mxu_band_slow.lib", typical = "build/band/mxu_band_typical.lib", fast = "build/band/mxu_band_fast.lib" }
+lef  = "$build/band/mxu_band.lef"
+gds  = "$build/band/final.gds"
+lib  = { slow = "$build/band/mxu_band_slow.lib", typical = "$build/band/mxu_band_typical.lib", fast = "$build/band/mxu_band_fast.lib" }

@@ -3,17 +3,6 @@
 # ----------------------------------------------------------------------------
 
 # ----------------------------------------------------------------------------
-# Modes
-# ----------------------------------------------------------------------------
-[[mode]]
-name = "func"
-sdc  = ["constraints/top_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/top_shift.sdc"]
-
-# ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
 [[macro]]

@@ -1,31 +1,35 @@
 # ----------------------------------------------------------------------------
 # top_eco.toml : sign-off of the top with the weight write hold-off
 # ----------------------------------------------------------------------------
-include = ["signoff/top.limits.toml", "signoff/top_power.toml", "signoff/top_common.toml"]
+include = ["signoff/top.limits.toml", "signoff/top_grade_1060.toml", "signoff/top_power.toml", "signoff/top_common.toml"]
 name    = "top-eco"
 design  = "designs/top_eco.json"
 
+# Build folder of the layouts, which -D build=FOLDER moves
+[vars]
+build = "build"
+
 [files]
-synth = "build/eco/top/synth.v"
-def   = "build/eco/top/final.def"
-gds   = "build/eco/top/final.gds"
+synth = "$build/eco/top/synth.v"
+def   = "$build/eco/top/final.def"
+gds   = "$build/eco/top/final.gds"
 
 # ----------------------------------------------------------------------------
 # Changed band
 # ----------------------------------------------------------------------------
 [[macro]]
 name   = "mxu_band"
-lef    = "build/eco/band/mxu_band.lef"
-gds    = "build/eco/band/final.gds"
-lib    = { slow = "build/eco/band/mxu_band_slow.lib", typical = "build/eco/band/mxu_band_typical.lib", fast = "build/eco/band/mxu_band_fast.lib" }
-report = "build/signoff/band-eco/report.json"
+lef    = "$build/eco/band/mxu_band.lef"
+gds    = "$build/eco/band/final.gds"
+lib    = { slow = "$build/eco/band/mxu_band_slow.lib", typical = "$build/eco/band/mxu_band_typical.lib", fast = "$build/eco/band/mxu_band_fast.lib" }
+report = "$build/signoff/band-eco/report.json"
 
 # ----------------------------------------------------------------------------
 # Frozen design
 # ----------------------------------------------------------------------------
 # The change only adds cells, so nothing frozen is excepted.
 [frozen]
-start  = "build/top/final.def"
+start  = "$build/top/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 
 # ----------------------------------------------------------------------------

@@ -1,0 +1,101 @@
+{
+  "top": "lahn_mxu",
+  "files": [
+    "rtl/mxu_pkg.sv",
+    "rtl/lahn_mxu.sv",
+    "rtl/mxu_apb_regs.sv",
+    "rtl/mxu_band.sv",
+    "rtl/mxu_band_ctrl.sv",
+    "rtl/mxu_bank_roles.sv",
+    "rtl/mxu_bitbrick.sv",
+    "rtl/mxu_clock_gate.sv",
+    "rtl/mxu_delay_line.sv",
+    "rtl/mxu_drain.sv",
+    "rtl/mxu_egress.sv",
+    "rtl/mxu_fusion_tree.sv",
+    "rtl/mxu_ingress.sv",
+    "rtl/mxu_input_buffer.sv",
+    "rtl/mxu_pe.sv",
+    "rtl/mxu_psum_bank.sv",
+    "rtl/mxu_reset_sync.sv",
+    "rtl/mxu_sram_256x128.sv",
+    "rtl/mxu_sync.sv",
+    "rtl/mxu_tile_planner.sv",
+    "rtl/mxu_unpacker.sv",
+    "rtl/mxu_weight_buffer.sv",
+    "rtl/mxu_weight_loader.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.869,
+      "target_ns": 0.869
+    },
+    {
+      "port": "apb_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "apb_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "tb_lahn_mxu",
+    "files": [
+      "model/mxu_model_pkg.sv",
+      "tb/mxu_tb_pkg.sv",
+      "tb/tb_lahn_mxu.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=backpressure",
+      "+test=stream_order",
+      "+test=order_break",
+      "+test=refused",
+      "+test=short_tiles",
+      "+test=split_k",
+      "+test=random +seed=1",
+      "+test=random +seeds=53125392,1890429096,131,21,25,34,38,55,33,62,85,92",
+      "+test=test_mode"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/mxu_model_pkg.sv",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_128x64",
+    "mxu_band"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/top_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_int2_macs_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,37 @@
+# band_1150: limits of the 1.15 GHz speed grade of the band
+#
+# The grade runs core_clk at 1.15 GHz on the same layout as the 1.06 GHz
+# part. Power grows with the clock by at most 943/869, so a band that keeps
+# 0.5% at 1.06 GHz drops at most 0.543% here: the band's share of the 3%
+# per rail is 0.55% and the top keeps 2.45%. Macro powers are the
+# specification's 1.06 GHz figures scaled by the clock, rounded up.
+
+kind = "block"
+kit  = "asap7"
+cells = 48000                          # ceiling: twice the estimate of 24,000
+
+[limits]
+ir_drop_pct = 0.55                     # the band's share of the 3% per rail
+
+[routing]
+top_layer = "M6"
+
+[power]
+macro_mw.fakeram7_128x64 = 3.26        # 3 mW at 1.06 GHz
+
+[[timing.clock]]
+name           = ["core_clk"]
+modes          = ["func"]
+period_ns      = 0.869                 # 1.15 GHz
+uncertainty_ns = [0.008, 0.028]
+
+[[timing.clock]]
+name           = ["*"]
+modes          = ["shift"]
+period_ns      = 10.0                  # scan shift at 100 MHz
+uncertainty_ns = [0.008, 0.028]
+
+# Outline fixed at RTL freeze: die 144.504 x 73.44 um
+[[goal]]
+figure = "die_area_um2"
+max    = 10612.4
