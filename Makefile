@@ -15,9 +15,17 @@ FLOW_HOME ?= /opt/orfs/flow
 ASAP7     := $(FLOW_HOME)/platforms/asap7
 export FLOW_HOME
 
+# One layout serves both speed grades, 1060 (943 ps) and 1150 (869 ps). It
+# is synthesized and closed at the faster one. The grade file changes only
+# with the grade, so the stamps below redo the stages when it does.
+FLOW_GRADE ?= 1150
+GRADES     := 1060 1150
+grade_file := $(BUILD)/flow_grade
+$(shell mkdir -p $(BUILD) && { echo $(FLOW_GRADE) | cmp -s - $(grade_file) || echo $(FLOW_GRADE) > $(grade_file); })
+
 .PHONY: all FORCE readme-picture
-.PHONY: synth-band floorplan-band gpl-band place-band cts-band route-band gds-band views-band equiv-band early-band congestion-band
-.PHONY: synth-top floorplan-top gpl-top place-top cts-top route-top gds-top early-top congestion-top
+.PHONY: synth-band floorplan-band gpl-band place-band cts-band route-band repair-band gds-band views-band equiv-band early-band congestion-band
+.PHONY: synth-top floorplan-top gpl-top place-top cts-top route-top repair-top gds-top early-top congestion-top
 .PHONY: signoff signoff-band signoff-top
 
 all: gds-top
@@ -73,19 +81,21 @@ endef
 # ----------------------------------------------------------------------------
 define level_rules
 $(1)_dir   := $(BUILD)/$(1)
-$(1)_env   := FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) THREADS=$(THREADS)
+$(1)_env   := FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) THREADS=$(THREADS) GRADE=$(FLOW_GRADE)
 
 # Synthesis
-$(BUILD)/$(1)/synth.stamp: $$(sort $(wildcard rtl/*.sv) $$($(1)_rtl)) $(SYNTH_SCRIPT) constraints/$(1)_func.sdc $$($(1)_libs) FORCE
+$(BUILD)/$(1)/synth.stamp: $$(sort $(wildcard rtl/*.sv) $$($(1)_rtl)) $(SYNTH_SCRIPT) constraints/$(1)_func.sdc \
+    $(grade_file) $$($(1)_libs) FORCE
 	$$(stamp)
 $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.stamp
 	$$(call timed,$(1),synth,SYNTH_TOP=$$($(1)_module) SYNTH_RTL="$$($(1)_rtl)" SYNTH_LIBRARY=rtl \
 	  SYNTH_SDC=constraints/$(1)_func.sdc SYNTH_OUT=$(BUILD)/$(1) SYNTH_VIEWS="$$($(1)_libs)" \
-	  SYNTH_BLACKBOXES="$$($(1)_boxes)" THREADS=$(THREADS) $(SYNTHESIS) $(SYNTH_SCRIPT))
+	  SYNTH_BLACKBOXES="$$($(1)_boxes)" THREADS=$(THREADS) GRADE=$(FLOW_GRADE) $(SYNTHESIS) $(SYNTH_SCRIPT))
+	@$(LOG_CHECK) $(BUILD)/$(1)/synth.log
 
 # Floorplan, scan swap
 $(BUILD)/$(1)/floorplan.stamp: $(BUILD)/$(1)/synth.v $(flow_common) flow/lib/floorplan.tcl flow/lib/scan.tcl \
-    flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl constraints/$(1)_func.sdc $$($(1)_blocks) FORCE
+    flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl constraints/$(1)_func.sdc $(grade_file) $$($(1)_blocks) FORCE
 	$$(stamp)
 $(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/floorplan.stamp
 	$$(call timed,$(1),floorplan,$$($(1)_env) $(LAYOUT) flow/lib/floorplan.tcl)
@@ -93,7 +103,7 @@ $(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/floorplan.stamp
 
 # Global placement, scan stitch, gate
 $(BUILD)/$(1)/gpl.stamp: $(BUILD)/$(1)/floorplan.odb $(flow_common) flow/lib/gpl.tcl flow/lib/scan.tcl \
-    flow/lib/checks.tcl flow/$(1)/setup.tcl constraints/$(1)_func.sdc FORCE
+    flow/lib/checks.tcl flow/$(1)/setup.tcl constraints/$(1)_func.sdc $(grade_file) FORCE
 	$$(stamp)
 $(BUILD)/$(1)/gpl.odb: $(BUILD)/$(1)/gpl.stamp
 	$$(call timed,$(1),gpl,$$($(1)_env) $(LAYOUT) flow/lib/gpl.tcl)
@@ -101,7 +111,7 @@ $(BUILD)/$(1)/gpl.odb: $(BUILD)/$(1)/gpl.stamp
 
 # Spares, repair, detailed placement
 $(BUILD)/$(1)/place.stamp: $(BUILD)/$(1)/gpl.odb $(flow_common) flow/lib/place.tcl flow/lib/spares.tcl \
-    flow/$(1)/setup.tcl constraints/$(1)_func.sdc FORCE
+    flow/$(1)/setup.tcl constraints/$(1)_func.sdc $(grade_file) FORCE
 	$$(stamp)
 $(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/place.stamp
 	$$(call timed,$(1),place,$$($(1)_env) $(LAYOUT) flow/lib/place.tcl)
@@ -109,7 +119,8 @@ $(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/place.stamp
 
 # Clock trees, repair at the slow and fast corners
 $(BUILD)/$(1)/cts.stamp: $(BUILD)/$(1)/place.odb $(flow_common) flow/lib/cts.tcl flow/lib/clocks.tcl \
-    flow/lib/checks.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl constraints/$(1)_func.sdc $$($(1)_clock_inputs) FORCE
+    flow/lib/checks.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl constraints/$(1)_func.sdc $(grade_file) \
+    tools/tools.mk $$($(1)_clock_inputs) FORCE
 	$$(stamp)
 $(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.stamp
 	$$(call timed,$(1),cts,$$($(1)_env) $(LAYOUT) flow/lib/cts.tcl)
@@ -117,11 +128,28 @@ $(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.stamp
 
 # Global and detailed routing, fill
 $(BUILD)/$(1)/route.stamp: $(BUILD)/$(1)/cts.odb $(flow_common) flow/lib/route.tcl flow/lib/clocks.tcl \
-    flow/$(1)/setup.tcl flow/$(1)/route.tcl constraints/$(1)_func.sdc tools/tools.mk FORCE
+    flow/$(1)/setup.tcl flow/$(1)/route.tcl constraints/$(1)_func.sdc $(grade_file) tools/tools.mk FORCE
 	$$(stamp)
-$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/route.stamp
+$(BUILD)/$(1)/routed.odb: $(BUILD)/$(1)/route.stamp
 	$$(call timed,$(1),route,$$($(1)_env) $(LAYOUT) flow/lib/route.tcl)
 	@$(LOG_CHECK) $(BUILD)/$(1)/route.log
+
+# Parasitics of the routed wires, extracted as sign-off extracts them
+$(BUILD)/$(1)/routed.spef: $(BUILD)/$(1)/routed.odb flow/lib/procs.tcl flow/lib/extract.tcl
+	$$(call timed,$(1),extract_routed,$$($(1)_env) EXTRACT_STAGE=routed $(EXTRACTION) flow/lib/extract.tcl)
+
+# Timing repair on those parasitics, rerouting what it changes, then the
+# final database's parasitics and reports
+$(BUILD)/$(1)/repair.stamp: $(BUILD)/$(1)/routed.odb $(BUILD)/$(1)/routed.spef $(flow_common) flow/lib/repair.tcl \
+    flow/lib/report.tcl flow/lib/extract.tcl flow/lib/clocks.tcl flow/$(1)/setup.tcl flow/$(1)/route.tcl \
+    constraints/$(1)_func.sdc $(grade_file) tools/tools.mk FORCE
+	$$(stamp)
+$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/repair.stamp
+	$$(call timed,$(1),repair,$$($(1)_env) $(LAYOUT) flow/lib/repair.tcl)
+	@$(LOG_CHECK) $(BUILD)/$(1)/repair.log
+	$$(call timed,$(1),extract_final,$$($(1)_env) EXTRACT_STAGE=final $(EXTRACTION) flow/lib/extract.tcl)
+	$$(call timed,$(1),report,$$($(1)_env) $(LAYOUT) flow/lib/report.tcl)
+	@$(LOG_CHECK) $(BUILD)/$(1)/report.log
 
 # GDS with the cells as instances
 $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb flow/lib/gds.py $$($(1)_layouts)
@@ -145,7 +173,8 @@ floorplan-$(1): $(BUILD)/$(1)/floorplan.odb
 gpl-$(1):       $(BUILD)/$(1)/gpl.odb
 place-$(1):     $(BUILD)/$(1)/place.odb $(BUILD)/$(1)/place.png
 cts-$(1):       $(BUILD)/$(1)/cts.odb
-route-$(1):     $(BUILD)/$(1)/final.odb
+route-$(1):     $(BUILD)/$(1)/routed.odb
+repair-$(1):    $(BUILD)/$(1)/final.odb
 gds-$(1):       $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/final.png
 congestion-$(1): $(BUILD)/$(1)/congestion.png
 
@@ -171,7 +200,7 @@ band_views := $(BUILD)/band/mxu_band.lef \
               $(foreach corner,slow typical fast,$(BUILD)/band/mxu_band_$(corner).lib)
 
 $(BUILD)/band/views.stamp: $(BUILD)/band/final.odb $(flow_common) flow/lib/views.tcl flow/lib/clocks.tcl \
-    constraints/band_func.sdc FORCE
+    constraints/band_func.sdc $(grade_file) FORCE
 	$(stamp)
 $(BUILD)/band/mxu_band.lef: $(BUILD)/band/views.stamp
 	$(call timed,band,views_lef,$(band_env) VIEW_CORNER=lef $(LAYOUT) flow/lib/views.tcl)
@@ -185,15 +214,36 @@ views-band: $(band_views)
 # ----------------------------------------------------------------------------
 # Flat timing of the top with the bands' routed netlists and parasitics
 # ----------------------------------------------------------------------------
-# One session for each mode and corner, on the parasitics that sign-off
-# extracted at both levels, with the top's hand-off constraints of that mode
-# and corner, whose port delays count from sign-off's reference registers.
-# The functional sessions also report the clock arrival at each level.
+# One timer session for each grade, mode and corner, in the timer of
+# sign-off, on the routed netlists and the parasitics that sign-off
+# extracted at both levels, with the top's hand-off constraints of that
+# grade, mode and corner, whose port delays count from sign-off's reference
+# registers. The functional sessions also report the clock arrival at each
+# level. Flat timing sees the bands' own paths besides the top's, so it may
+# read worse than the top's sign-off of its grade. Neither its worst slack
+# nor that of the top's own paths may lie more than half a ps above it.
 .PHONY: flat-timing
 flat_corners := SS TT FF
 scene_SS     := slow
 scene_TT     := typical
 scene_FF     := fast
+
+# Timer sessions side by side
+TIMER_SESSIONS ?= 6
+
+# Sign-off runs of each design, level and grade
+run_base_band_1060     := band
+run_base_top_1060      := top
+run_base_band_1150     := band_1150
+run_base_top_1150      := top_1150
+run_revision_band_1060 := band-eco
+run_revision_top_1060  := top-eco
+run_revision_band_1150 := band_1150-eco
+run_revision_top_1150  := top_1150-eco
+
+# The band's parasitics do not change with the grade. Both grades take
+# those of the band's run at 1060, as the hand-off folder does.
+flat_band_run = $(run_$(1)_band_1060)
 
 # Sign-off's outputs are read here, never made: a missing file, or one older
 # than the layout that it belongs to, stops the rule that needs it.
@@ -204,40 +254,60 @@ $(BUILD)/signoff/$(1)/parasitics/%.spef: $(2)/final.odb
 $(BUILD)/signoff/$(1)/timing/%/effective.sdc: $(2)/final.odb
 	@echo "$$@ is missing or older than $(2)/final.odb: sign-off of this layout writes it"; exit 1
 endef
-$(eval $(call signoff_outputs,band,$(BUILD)/band))
-$(eval $(call signoff_outputs,top,$(BUILD)/top))
-$(eval $(call signoff_outputs,band-eco,$(ECO)/band))
-$(eval $(call signoff_outputs,top-eco,$(ECO)/top))
+$(foreach grade,$(GRADES), \
+  $(eval $(call signoff_outputs,$(run_base_band_$(grade)),$(BUILD)/band)) \
+  $(eval $(call signoff_outputs,$(run_base_top_$(grade)),$(BUILD)/top)))
 
-# Inputs of the sessions: $(call flat_inputs,build,band run,top run)
-flat_inputs = $(1)/band/final.odb $(1)/top/final.odb \
-  $(foreach run,$(2) $(3),$(foreach corner,$(flat_corners),$(BUILD)/signoff/$(run)/parasitics/$(corner).spef)) \
-  $(foreach mode,func shift,$(foreach corner,$(flat_corners),$(1)/top/handoff_$(mode)_$(corner).sdc))
+# Top's sign-off report of each grade: $(call signoff_reports,design)
+signoff_reports = $(foreach grade,$(GRADES),--signoff $(grade)=$(BUILD)/signoff/$(run_$(1)_top_$(grade))/report.json)
 
-# One session: $(call flat_session,build,band run,top run,mode,corner)
-define flat_session
-	$(call timed,$(patsubst $(BUILD)/%,%,$(1)/top),flat_$(4)_$(scene_$(5)),FLOW_LEVEL=top FLOW_BUILD=$(1)/top \
-	  THREADS=$(THREADS) FLAT_MODE=$(4) FLOW_CORNER=$(5) FLAT_BAND_SPEF=$(BUILD)/signoff/$(2)/parasitics/$(5).spef \
-	  FLAT_TOP_SPEF=$(BUILD)/signoff/$(3)/parasitics/$(5).spef $(LAYOUT) flow/lib/flat.tcl)
+# Inputs of the sessions: $(call flat_inputs,design,build)
+flat_inputs = $(2)/band/final.odb $(2)/top/final.odb \
+  $(foreach corner,$(flat_corners),$(BUILD)/signoff/$(call flat_band_run,$(1))/parasitics/$(corner).spef) \
+  $(foreach grade,$(GRADES), \
+    $(foreach corner,$(flat_corners),$(BUILD)/signoff/$(run_$(1)_top_$(grade))/parasitics/$(corner).spef) \
+    $(foreach mode,func shift,$(foreach corner,$(flat_corners),$(2)/top/handoff_$(grade)_$(mode)_$(corner).sdc)))
+
+# Runs a command once for each grade, mode and corner, at most
+# TIMER_SESSIONS of them side by side, each with its log and time. The
+# command reads the shell variables grade, run (the top's sign-off run of
+# the grade), mode, corner and scene:
+# $(call timer_sessions,folder,session,design,command)
+define timer_sessions
+	@pids=""; status=0; \
+	for pair in $(foreach grade,$(GRADES),$(grade)=$(run_$(3)_top_$(grade))); do \
+	  grade=$${pair%%=*}; run=$${pair#*=}; \
+	  for mode in func shift; do for corner in $(flat_corners); do \
+	    case $$corner in SS) scene=slow;; TT) scene=typical;; FF) scene=fast;; esac; \
+	    name=$(1)/$(2)_$${grade}_$${mode}_$$scene; \
+	    ( start=$$(date +%s); \
+	      $(4) > $$name.log 2>&1 || { tail -30 $$name.log; exit 1; }; \
+	      $(LOG_CHECK) $$name.log || exit 1; \
+	      echo "$(patsubst $(BUILD)/%,%,$(1)) $(2)_$${grade}_$${mode}_$$scene $$(( $$(date +%s) - start )) s" \
+	        | tee $$name.seconds \
+	    ) & pids="$$pids $$!"; \
+	    set -- $$pids; \
+	    if [ $$# -ge $(TIMER_SESSIONS) ]; then wait $$1 || status=1; shift; pids="$$*"; fi; \
+	  done; done; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; exit $$status
 endef
 
-# All sessions of one build and their reports: $(call flat_sessions,build,band run,top run)
+# All sessions of one design, the clock arrivals and the slack against
+# sign-off: $(call flat_sessions,design,build)
 define flat_sessions
-	$(call flat_session,$(1),$(2),$(3),func,SS)
-	$(call flat_session,$(1),$(2),$(3),func,TT)
-	$(call flat_session,$(1),$(2),$(3),func,FF)
-	$(call flat_session,$(1),$(2),$(3),shift,SS)
-	$(call flat_session,$(1),$(2),$(3),shift,TT)
-	$(call flat_session,$(1),$(2),$(3),shift,FF)
-	@printf '%-6s ' mode; head -1 $(1)/top/flat_slack_func_slow.rpt
-	@for mode in func shift; do for scene in slow typical fast; do \
-	  printf '%-6s ' $$mode; tail -n 1 $(1)/top/flat_slack_$${mode}_$$scene.rpt; done; done
-	@head -1 $(1)/top/flat_clock_slow.rpt
-	@for scene in slow typical fast; do tail -n +2 $(1)/top/flat_clock_$$scene.rpt; done
+	$(call timer_sessions,$(2)/top,flat,$(1),FLOW_BUILD=$(2)/top GRADE=$$grade FLAT_MODE=$$mode FLOW_CORNER=$$corner \
+	  FLAT_BAND_SPEF=$(BUILD)/signoff/$(call flat_band_run,$(1))/parasitics/$$corner.spef \
+	  FLAT_TOP_SPEF=$(BUILD)/signoff/$$run/parasitics/$$corner.spef $(TIMER) flow/lib/flat.tcl)
+	@head -1 $(2)/top/flat_clock_$(firstword $(GRADES))_slow.rpt
+	@for grade in $(GRADES); do for scene in slow typical fast; do \
+	  tail -n +2 $(2)/top/flat_clock_$${grade}_$$scene.rpt; done; done
+	@echo
+	python3 flow/handoff/timing.py flat --build $(2) $(call signoff_reports,$(1)) --out $(2)/top/flat_timing.rpt
 endef
 
-flat-timing: $(call flat_inputs,$(BUILD),band,top)
-	$(call flat_sessions,$(BUILD),band,top)
+flat-timing: $(call flat_inputs,base,$(BUILD))
+	$(call flat_sessions,base,$(BUILD))
 
 # ----------------------------------------------------------------------------
 # Equivalence of the band's last CI netlist with its RTL
@@ -248,23 +318,29 @@ equiv-band: $(BUILD)/band/gpl.odb
 # ----------------------------------------------------------------------------
 # Sign-off of both levels, frozen design and revision
 # ----------------------------------------------------------------------------
-# The band's run comes first: the top's levels check reads its verdict. The
-# top runs even where the band fails, and each run writes its figures to
-# runs/signoff.csv. The own checks follow: flat timing across the levels,
+# The band's runs come first, one for each grade: the top's levels check
+# reads the verdict of the band's run at its grade. The top runs even where
+# the band fails, and each run writes its figures to runs/signoff.csv. The own checks follow: flat timing across the levels,
 # the worst paths of each level, the floorplan, utilization and SLVT rules
 # on the routed DEFs, the scan shift through every routed chain and the
 # four-state reset simulation. The revision's runs and checks follow the
 # same order, with the proofs of its netlists against the revised RTL.
-# SIGNOFF_FLAGS=--release applies the release bars to the four runs, which
+# SIGNOFF_FLAGS=--release applies the release bars to the eight runs, which
 # then compare their figures with runs/signoff.csv in place of writing it.
 signoff: signoff-base signoff-eco
+
+# Sign-off configurations of each level, the released grade first
+band_configs     := band band_1150
+top_configs      := top top_1150
+band_eco_configs := band_eco band_1150_eco
+top_eco_configs  := top_eco top_1150_eco
 
 .PHONY: signoff-base check-feeds
 signoff-base: gds-band gds-top views-band
 	@status=0; \
-	signoff run signoff/band.toml $(SIGNOFF_FLAGS) || status=1; \
+	for config in $(band_configs); do signoff run signoff/$$config.toml $(SIGNOFF_FLAGS) || status=1; done; \
 	$(MAKE) --no-print-directory check-feeds || status=1; \
-	signoff run signoff/top.toml $(SIGNOFF_FLAGS) || status=1; \
+	for config in $(top_configs); do signoff run signoff/$$config.toml $(SIGNOFF_FLAGS) || status=1; done; \
 	$(MAKE) --no-print-directory flat-timing || status=1; \
 	$(MAKE) --no-print-directory worst-paths || status=1; \
 	$(MAKE) --no-print-directory -f checks/checks.mk CHECK_STAGE=final check-floorplan || status=1; \
@@ -276,8 +352,8 @@ signoff-base: gds-band gds-top views-band
 
 signoff-eco: eco-band eco-top views-eco-band
 	@status=0; \
-	signoff run signoff/band_eco.toml $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/top_eco.toml $(SIGNOFF_FLAGS) || status=1; \
+	for config in $(band_eco_configs); do signoff run signoff/$$config.toml $(SIGNOFF_FLAGS) || status=1; done; \
+	for config in $(top_eco_configs); do signoff run signoff/$$config.toml $(SIGNOFF_FLAGS) || status=1; done; \
 	$(MAKE) --no-print-directory equiv-eco || status=1; \
 	$(MAKE) --no-print-directory flat-timing-eco || status=1; \
 	$(MAKE) --no-print-directory worst-paths-eco || status=1; \
@@ -323,12 +399,15 @@ eco-sources: $(ECO)/src/rtl/lahn_mxu.sv
 # Revised RTL synthesized on its own, the reference of the equivalence and
 # sign-off checks
 define eco_synth
-$(ECO)/$(1)/synth.stamp: $(ECO)/src.stamp $(ECO)/src/rtl/lahn_mxu.sv $(SYNTH_SCRIPT) constraints/$(1)_func.sdc $$(eco_$(1)_libs) FORCE
+$(ECO)/$(1)/synth.stamp: $(ECO)/src.stamp $(ECO)/src/rtl/lahn_mxu.sv $(SYNTH_SCRIPT) constraints/$(1)_func.sdc \
+    $(grade_file) $$(eco_$(1)_libs) FORCE
 	$$(stamp)
 $(ECO)/$(1)/synth.v: $(ECO)/$(1)/synth.stamp
 	$$(call timed,eco/$(1),synth,SYNTH_TOP=$$($(1)_module) SYNTH_RTL="$$(addprefix $(ECO)/src/,$$($(1)_rtl))" \
 	  SYNTH_LIBRARY=$(ECO)/src/rtl SYNTH_SDC=constraints/$(1)_func.sdc SYNTH_OUT=$(ECO)/$(1) \
-	  SYNTH_VIEWS="$$(eco_$(1)_libs)" SYNTH_BLACKBOXES="$$($(1)_boxes)" THREADS=$(THREADS) $(SYNTHESIS) $(SYNTH_SCRIPT))
+	  SYNTH_VIEWS="$$(eco_$(1)_libs)" SYNTH_BLACKBOXES="$$($(1)_boxes)" THREADS=$(THREADS) GRADE=$(FLOW_GRADE) \
+	  $(SYNTHESIS) $(SYNTH_SCRIPT))
+	@$(LOG_CHECK) $(ECO)/$(1)/synth.log
 endef
 eco_band_libs := $(band_libs)
 eco_top_libs  := $(ASAP7)/lib/NLDM/fakeram_256x128.lib $(ECO)/band/mxu_band_slow.lib
@@ -337,24 +416,26 @@ $(eval $(call eco_synth,top))
 
 # The change on the routed database, its GDS and picture
 define eco_level
-$(ECO)/$(1)/eco.stamp: $(BUILD)/$(1)/final.odb $(flow_common) flow/lib/eco.tcl flow/lib/eco_edit.tcl \
+$(ECO)/$(1)/eco.stamp: $(BUILD)/$(1)/final.odb $(flow_common) flow/lib/eco.tcl flow/lib/eco_edit.tcl flow/lib/extract.tcl \
     flow/lib/clocks.tcl flow/$(1)/setup.tcl flow/$(1)/route.tcl flow/$(1)/eco.tcl constraints/$(1)_func.sdc \
-    $$(eco_$(1)_inputs) FORCE
+    $(grade_file) $$(eco_$(1)_inputs) FORCE
 	$$(stamp)
 $(ECO)/$(1)/final.odb: $(ECO)/$(1)/eco.stamp
 	$$(call timed,eco/$(1),eco,FLOW_LEVEL=$(1) FLOW_BUILD=$(ECO)/$(1) FLOW_BASE=$(BUILD)/$(1) \
-	  THREADS=$(THREADS) $(LAYOUT) flow/lib/eco.tcl)
+	  THREADS=$(THREADS) GRADE=$(FLOW_GRADE) $(LAYOUT) flow/lib/eco.tcl)
 	@$(LOG_CHECK) $(ECO)/$(1)/eco.log
+	$$(call timed,eco/$(1),extract_final,FLOW_LEVEL=$(1) FLOW_BUILD=$(ECO)/$(1) THREADS=$(THREADS) \
+	  EXTRACT_STAGE=final $(EXTRACTION) flow/lib/extract.tcl)
 $(ECO)/$(1)/final.gds: $(ECO)/$(1)/final.odb flow/lib/gds.py $$(eco_$(1)_layouts)
 	$$(call timed,eco/$(1),gds,klayout -zz -r flow/lib/gds.py -rd lyt=$(ASAP7)/KLayout/asap7.lyt \
 	  -rd def=$(ECO)/$(1)/final.def -rd out=$$@ \
 	  -rd lefs="$(kit_lefs) $$(foreach master,$$($(1)_macros),$(ASAP7)/lef/$$(master).lef) $$(eco_$(1)_lefs)" \
 	  -rd layouts="$$(eco_$(1)_layouts) $(kit_layouts)")
 $(ECO)/$(1)/final_marked.png: $(ECO)/$(1)/final.odb flow/lib/picture.tcl
-	$$(call timed,eco/$(1),picture_marked,FLOW_LEVEL=$(1) FLOW_BUILD=$(ECO)/$(1) THREADS=$(THREADS) \
+	$$(call timed,eco/$(1),picture_marked,FLOW_LEVEL=$(1) FLOW_BUILD=$(ECO)/$(1) THREADS=$(THREADS) GRADE=$(FLOW_GRADE) \
 	  FLOW_STAGE=final FLOW_MARK="eco_* zero_q*" QT_QPA_PLATFORM=offscreen $(PICTURE_GUI) flow/lib/picture.tcl)
 $(ECO)/$(1)/final.png: $(ECO)/$(1)/final.odb flow/lib/picture.tcl
-	$$(call timed,eco/$(1),picture_final,FLOW_LEVEL=$(1) FLOW_BUILD=$(ECO)/$(1) THREADS=$(THREADS) \
+	$$(call timed,eco/$(1),picture_final,FLOW_LEVEL=$(1) FLOW_BUILD=$(ECO)/$(1) THREADS=$(THREADS) GRADE=$(FLOW_GRADE) \
 	  FLOW_STAGE=final QT_QPA_PLATFORM=offscreen $(PICTURE) flow/lib/picture.tcl)
 eco-$(1): $(ECO)/$(1)/final.gds $(ECO)/$(1)/final.png $(ECO)/$(1)/synth.v
 endef
@@ -377,17 +458,24 @@ $(ECO)/top/points.tcl: $(BUILD)/top/final.odb flow/eco/netsig.py flow/top/eco.po
 # Views of the changed band
 eco_band_views := $(ECO)/band/mxu_band.lef $(foreach corner,slow typical fast,$(ECO)/band/mxu_band_$(corner).lib)
 $(ECO)/band/views.stamp: $(ECO)/band/final.odb $(flow_common) flow/lib/views.tcl flow/lib/clocks.tcl \
-    constraints/band_func.sdc FORCE
+    constraints/band_func.sdc $(grade_file) FORCE
 	$(stamp)
 $(ECO)/band/mxu_band.lef: $(ECO)/band/views.stamp
-	$(call timed,eco/band,views_lef,FLOW_LEVEL=band FLOW_BUILD=$(ECO)/band THREADS=$(THREADS) VIEW_CORNER=lef $(LAYOUT) flow/lib/views.tcl)
+	$(call timed,eco/band,views_lef,FLOW_LEVEL=band FLOW_BUILD=$(ECO)/band THREADS=$(THREADS) GRADE=$(FLOW_GRADE) \
+	  VIEW_CORNER=lef $(LAYOUT) flow/lib/views.tcl)
 $(ECO)/band/mxu_band_%.lib: $(ECO)/band/views.stamp
-	$(call timed,eco/band,views_$*,FLOW_LEVEL=band FLOW_BUILD=$(ECO)/band THREADS=$(THREADS) VIEW_CORNER=$* $(LAYOUT) flow/lib/views.tcl)
+	$(call timed,eco/band,views_$*,FLOW_LEVEL=band FLOW_BUILD=$(ECO)/band THREADS=$(THREADS) GRADE=$(FLOW_GRADE) \
+	  VIEW_CORNER=$* $(LAYOUT) flow/lib/views.tcl)
 views-eco-band: $(eco_band_views)
 
-# Flat timing of the changed top with the changed bands
-flat-timing-eco: $(call flat_inputs,$(ECO),band-eco,top-eco)
-	$(call flat_sessions,$(ECO),band-eco,top-eco)
+# Flat timing of the changed top with the changed bands. The checks of
+# sign-off's outputs of the revision stand here, where ECO is set.
+$(foreach grade,$(GRADES), \
+  $(eval $(call signoff_outputs,$(run_revision_band_$(grade)),$(ECO)/band)) \
+  $(eval $(call signoff_outputs,$(run_revision_top_$(grade)),$(ECO)/top)))
+
+flat-timing-eco: $(call flat_inputs,revision,$(ECO))
+	$(call flat_sessions,revision,$(ECO))
 
 # Each changed level proved equal to its revised RTL. The top has two clocks
 # and asynchronous resets, which the proof starts from.
@@ -420,7 +508,7 @@ equiv-eco-top: $(ECO)/top/final.odb $(ECO)/top/synth.v
 define paths_rule
 $(BUILD)/%/paths_$(1)_$(2).tsv: FORCE
 	@test -f $(BUILD)/$$*/final.odb || { echo "paths: no $(BUILD)/$$*/final.odb, make signoff writes it"; exit 1; }
-	$$(call timed,$$*,paths_$(1)_$(2),FLOW_LEVEL=$$(notdir $$*) FLOW_BUILD=$(BUILD)/$$* THREADS=$(THREADS) \
+	$$(call timed,$$*,paths_$(1)_$(2),FLOW_LEVEL=$$(notdir $$*) FLOW_BUILD=$(BUILD)/$$* THREADS=$(THREADS) GRADE=$(FLOW_GRADE) \
 	  PATHS_MODE=$(1) FLOW_CORNER=$(3) PATHS_CHECK=$(4) PATHS_COUNT=$(5) $(LAYOUT) flow/lib/paths.tcl)
 	@$(LOG_CHECK) $(BUILD)/$$*/paths_$(1)_$(2).log
 endef
@@ -443,65 +531,67 @@ worst-paths-eco: $(call paths_files,$(ECO))
 # (build/handoff/revision): both levels' GDS, abstract LEF, netlists and
 # routed databases, the parasitics that sign-off extracted at each level, the
 # top's Liberty model of each corner, each corner in its own session, and the
-# top's constraints of each mode and corner with the port delays resolved.
-# The revision adds the proofs of its two changes. The folder is then timed
-# flat from its own files at each mode and corner, compared with sign-off,
-# which it must equal within half a ps, and listed in a manifest with its
-# commit and sign-off runs.
-.PHONY: handoff handoff-base handoff-revision
-handoff: handoff-base handoff-revision
+# top's constraints of each grade, mode and corner with the port delays
+# resolved. The LEF and Liberty models serve both grades. The revision adds
+# the proofs of its two changes. The folder is then timed flat from its own
+# files at each grade, mode and corner, compared with the top's sign-off of
+# that grade and with flat timing of its build, which it must equal within
+# half a ps, and listed in a manifest with its commit and sign-off runs.
+.PHONY: handoff handoff-base handoff-revision bundles
+handoff: handoff-base handoff-revision bundles
 
-handoff_base_runs       := band top
-handoff_revision_runs   := band-eco top-eco
 handoff_revision_proofs := $(ECO)/band/equiv.log $(ECO)/band/final.v $(ECO)/top/equiv.log $(ECO)/top/final.v
 
-# Constraints of one mode and corner, written by the timer on sign-off's
-# parasitics of that corner: $(call handoff_sdc,build,top run,mode,corner)
+# Constraints of one grade, mode and corner, written by the layout tool on
+# the parasitics of that corner from the top's sign-off run of that grade:
+# $(call handoff_sdc,design,build,grade,mode,corner)
 define handoff_sdc
-$(1)/top/handoff_$(3)_$(4).sdc: $(1)/top/final.odb $(1)/band/mxu_band.lef $(1)/band/mxu_band_$(scene_$(4)).lib \
-    $(BUILD)/signoff/$(2)/parasitics/$(4).spef $(BUILD)/signoff/$(2)/timing/$(3)/$(4)/effective.sdc \
-    $(flow_common) flow/lib/clocks.tcl flow/lib/handoff_sdc.tcl constraints/top_$(3).sdc
-	$$(call timed,$(patsubst $(BUILD)/%,%,$(1)/top),handoff_sdc_$(3)_$(4),FLOW_LEVEL=top FLOW_BUILD=$(1)/top \
-	  FLOW_CORNER=$(4) THREADS=$(THREADS) HANDOFF_MODE=$(3) HANDOFF_SPEF=$(BUILD)/signoff/$(2)/parasitics/$(4).spef \
-	  HANDOFF_SIGNOFF_SDC=$(BUILD)/signoff/$(2)/timing/$(3)/$(4)/effective.sdc HANDOFF_SDC=$$@ \
-	  HANDOFF_REPORT=$(1)/top/handoff_sdc_$(3)_$(4).rpt $(LAYOUT) flow/lib/handoff_sdc.tcl)
-	@$(LOG_CHECK) $(1)/top/handoff_sdc_$(3)_$(4).log
+$(2)/top/handoff_$(3)_$(4)_$(5).sdc: $(2)/top/final.odb $(2)/band/mxu_band.lef $(2)/band/mxu_band_$(scene_$(5)).lib \
+    $(BUILD)/signoff/$(run_$(1)_top_$(3))/parasitics/$(5).spef \
+    $(BUILD)/signoff/$(run_$(1)_top_$(3))/timing/$(4)/$(5)/effective.sdc \
+    $(flow_common) flow/lib/clocks.tcl flow/lib/handoff_sdc.tcl constraints/top_$(4).sdc
+	$$(call timed,$(patsubst $(BUILD)/%,%,$(2)/top),handoff_sdc_$(3)_$(4)_$(5),FLOW_LEVEL=top FLOW_BUILD=$(2)/top \
+	  GRADE=$(3) FLOW_CORNER=$(5) THREADS=$(THREADS) HANDOFF_MODE=$(4) \
+	  HANDOFF_SPEF=$(BUILD)/signoff/$(run_$(1)_top_$(3))/parasitics/$(5).spef \
+	  HANDOFF_SIGNOFF_SDC=$(BUILD)/signoff/$(run_$(1)_top_$(3))/timing/$(4)/$(5)/effective.sdc HANDOFF_SDC=$$@ \
+	  HANDOFF_REPORT=$(2)/top/handoff_sdc_$(3)_$(4)_$(5).rpt $(LAYOUT) flow/lib/handoff_sdc.tcl)
+	@$(LOG_CHECK) $(2)/top/handoff_sdc_$(3)_$(4)_$(5).log
 endef
-$(foreach mode,func shift,$(foreach corner,$(flat_corners), \
-  $(eval $(call handoff_sdc,$(BUILD),top,$(mode),$(corner))) \
-  $(eval $(call handoff_sdc,$(ECO),top-eco,$(mode),$(corner)))))
+$(foreach grade,$(GRADES),$(foreach mode,func shift,$(foreach corner,$(flat_corners), \
+  $(eval $(call handoff_sdc,base,$(BUILD),$(grade),$(mode),$(corner))) \
+  $(eval $(call handoff_sdc,revision,$(ECO),$(grade),$(mode),$(corner))))))
 
-# Flat sessions on a hand-off folder, in the timer of sign-off, the six
-# modes and corners side by side: $(call handoff_checks,name,build)
-define handoff_checks
-	@pids=""; for mode in func shift; do for corner in SS TT FF; do \
-	  case $$corner in SS) scene=slow;; TT) scene=typical;; FF) scene=fast;; esac; \
-	  name=$(2)/top/handoff_check_$${mode}_$$scene; \
-	  ( start=$$(date +%s); \
-	    HANDOFF_DIR=$(BUILD)/handoff/$(1) HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_REPORT=$$name.rpt \
-	      $(TIMER) flow/lib/handoff_check.tcl > $$name.log 2>&1 || { tail -30 $$name.log; exit 1; }; \
-	    $(LOG_CHECK) $$name.log || exit 1; \
-	    echo "$(patsubst $(BUILD)/%,%,$(2)/top) handoff_check_$${mode}_$$scene $$(( $$(date +%s) - start )) s" | tee $$name.seconds \
-	  ) & pids="$$pids $$!"; \
-	done; done; \
-	status=0; for pid in $$pids; do wait $$pid || status=1; done; exit $$status
+# Parasitics of the folder, the first of each list being the one copied:
+# $(call handoff_band_spefs,design), $(call handoff_top_spefs,design)
+handoff_band_spefs = $(foreach corner,$(flat_corners),$(BUILD)/signoff/$(call flat_band_run,$(1))/parasitics/$(corner).spef)
+handoff_top_spefs  = $(foreach grade,$(GRADES), \
+  $(foreach corner,$(flat_corners),$(BUILD)/signoff/$(run_$(1)_top_$(grade))/parasitics/$(corner).spef))
+
+# Stops where parasitics files that must be equal differ, the date of
+# extraction left out: $(call same_spefs,files)
+define same_spefs
+	@for file in $(wordlist 2,$(words $(1)),$(1)); do \
+	  diff -q -I '^\*DATE ' $(firstword $(1)) $$file > /dev/null || \
+	  { echo "handoff: $$file differs from $(firstword $(1))"; exit 1; }; done
 endef
 
 # The folder holds one parasitics file for each level, which serves every
-# corner: ASAP7 has one set of extraction rules, and sign-off's files of
-# the three corners are the same. The rule stops where they differ.
+# corner and both grades: ASAP7 has one set of extraction rules, the layout
+# is the same at both grades, and sign-off's files differ only in their
+# date. The rule stops where they differ otherwise. The read-back runs in
+# the timer of sign-off.
 define handoff_rules
 $(2)/top/lahn_mxu.lef: $(2)/top/final.odb flow/lib/views.tcl
 	$$(call timed,$(patsubst $(BUILD)/%,%,$(2)/top),views_lef,FLOW_LEVEL=top FLOW_BUILD=$(2)/top THREADS=$(THREADS) \
-	  VIEW_CORNER=lef $(LAYOUT) flow/lib/views.tcl)
+	  GRADE=$(FLOW_GRADE) VIEW_CORNER=lef $(LAYOUT) flow/lib/views.tcl)
 $(2)/top/lahn_mxu_%.lib: $(2)/top/final.odb flow/lib/views.tcl
 	$$(call timed,$(patsubst $(BUILD)/%,%,$(2)/top),views_$$*,FLOW_LEVEL=top FLOW_BUILD=$(2)/top THREADS=$(THREADS) \
-	  VIEW_CORNER=$$* $(LAYOUT) flow/lib/views.tcl)
+	  GRADE=$(FLOW_GRADE) VIEW_CORNER=$$* $(LAYOUT) flow/lib/views.tcl)
 
 handoff-$(1): $(2)/top/final.gds $(2)/top/lahn_mxu.lef $(foreach corner,slow typical fast,$(2)/top/lahn_mxu_$(corner).lib) \
-    $(2)/band/final.gds $(2)/band/mxu_band.lef \
-    $(foreach run,$(handoff_$(1)_runs),$(foreach corner,$(flat_corners),$(BUILD)/signoff/$(run)/parasitics/$(corner).spef)) \
-    $(foreach mode,func shift,$(foreach corner,$(flat_corners),$(2)/top/handoff_$(mode)_$(corner).sdc))
+    $(2)/band/final.gds $(2)/band/mxu_band.lef $(call handoff_band_spefs,$(1)) $(call handoff_top_spefs,$(1)) \
+    $(foreach grade,$(GRADES),$(foreach mode,func shift,$(foreach corner,$(flat_corners), \
+      $(2)/top/handoff_$(grade)_$(mode)_$(corner).sdc)))
 	@rm -rf $(BUILD)/handoff/$(1)
 	@mkdir -p $(BUILD)/handoff/$(1)
 	cp $(2)/top/final.gds $(BUILD)/handoff/$(1)/lahn_mxu.gds
@@ -511,22 +601,31 @@ handoff-$(1): $(2)/top/final.gds $(2)/top/lahn_mxu.lef $(foreach corner,slow typ
 	cp $(2)/band/final.v $(BUILD)/handoff/$(1)/mxu_band.v
 	cp $(2)/top/final.odb $(BUILD)/handoff/$(1)/lahn_mxu.odb
 	cp $(2)/band/final.odb $(BUILD)/handoff/$(1)/mxu_band.odb
-	@for run in $(handoff_$(1)_runs); do for corner in $(filter-out SS,$(flat_corners)); do \
-	  cmp -s $(BUILD)/signoff/$$$$run/parasitics/SS.spef $(BUILD)/signoff/$$$$run/parasitics/$$$$corner.spef || \
-	  { echo "handoff: $(BUILD)/signoff/$$$$run/parasitics/$$$$corner.spef differs from SS.spef"; exit 1; }; done; done
-	cp $(BUILD)/signoff/$(lastword $(handoff_$(1)_runs))/parasitics/SS.spef $(BUILD)/handoff/$(1)/lahn_mxu.spef
-	cp $(BUILD)/signoff/$(firstword $(handoff_$(1)_runs))/parasitics/SS.spef $(BUILD)/handoff/$(1)/mxu_band.spef
-	@for mode in func shift; do for corner in $(flat_corners); do \
-	  cp $(2)/top/handoff_$$$${mode}_$$$$corner.sdc $(BUILD)/handoff/$(1)/top_$$$${mode}_$$$$corner.sdc || exit 1; done; done
+	$$(call same_spefs,$(call handoff_band_spefs,$(1)))
+	$$(call same_spefs,$(call handoff_top_spefs,$(1)))
+	cp $(firstword $(call handoff_top_spefs,$(1))) $(BUILD)/handoff/$(1)/lahn_mxu.spef
+	cp $(firstword $(call handoff_band_spefs,$(1))) $(BUILD)/handoff/$(1)/mxu_band.spef
+	@for grade in $(GRADES); do for mode in func shift; do for corner in $(flat_corners); do \
+	  cp $(2)/top/handoff_$$$${grade}_$$$${mode}_$$$$corner.sdc $(BUILD)/handoff/$(1)/top_$$$${grade}_$$$${mode}_$$$$corner.sdc \
+	  || exit 1; done; done; done
 	$(if $(handoff_$(1)_proofs),$(EQUIV_SUMMARY) $(BUILD)/handoff/$(1)/equivalence.txt $(handoff_$(1)_proofs))
-	$$(call handoff_checks,$(1),$(2))
-	python3 flow/handoff/timing.py --name $(1) --build $(2) \
-	  --signoff $(BUILD)/signoff/$(lastword $(handoff_$(1)_runs))/report.json --out $(BUILD)/handoff/$(1)/timing.rpt
+	$$(call timer_sessions,$(2)/top,handoff_check,$(1),HANDOFF_DIR=$(BUILD)/handoff/$(1) GRADE=$$$$grade \
+	  HANDOFF_MODE=$$$$mode HANDOFF_CORNER=$$$$corner HANDOFF_REPORT=$$$$name.rpt $(TIMER) flow/lib/handoff_check.tcl)
+	python3 flow/handoff/timing.py handoff --name $(1) --build $(2) $(call signoff_reports,$(1)) \
+	  --out $(BUILD)/handoff/$(1)/timing.rpt
 	python3 flow/handoff/manifest.py --name $(1) --folder $(BUILD)/handoff/$(1) --signoff $(BUILD)/signoff \
-	  --runs $(join $(handoff_$(1)_runs),$(addprefix =$(2)/,band top))
+	  --runs $(foreach grade,$(GRADES),$(grade):$(run_$(1)_band_$(grade))=$(2)/band $(grade):$(run_$(1)_top_$(grade))=$(2)/top)
 endef
 $(eval $(call handoff_rules,base,$(BUILD)))
 $(eval $(call handoff_rules,revision,$(ECO)))
+
+# The top's share of each band port bundle, read flat on the base folder at
+# the slow corner, against the band's budgets of both grades in its
+# constraints. The session fails where a budget lies under the share.
+bundles:
+	@test -f $(BUILD)/handoff/base/manifest.txt || { echo "bundles: no $(BUILD)/handoff/base, make handoff-base writes it"; exit 1; }
+	$(call timed,top,bundles,HANDOFF_DIR=$(BUILD)/handoff/base GRADE=1150 HANDOFF_MODE=func HANDOFF_CORNER=SS \
+	  THREADS=$(THREADS) BUNDLES_REPORT=$(BUILD)/top/bundles.rpt $(TIMER) flow/lib/bundles.tcl)
 
 # ----------------------------------------------------------------------------
 # README picture

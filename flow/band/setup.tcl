@@ -67,6 +67,11 @@ set clock_slew    50
 set setup_margin  10
 set hold_margin   15
 
+# Repair on routed wires only where setup misses the margin or hold falls
+# under 10 ps, which sign-off reads 1 ps higher in the band
+set repair_setup_margin 10
+set repair_hold_margin  10
+
 # ----------------------------------------------------------------------------
 # Spares
 # ----------------------------------------------------------------------------

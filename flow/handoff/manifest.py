@@ -11,6 +11,8 @@ import subprocess
 import sys
 
 MANIFEST = "manifest.txt"
+MODES = ("func", "shift")
+CORNERS = ("SS", "TT", "FF")
 
 
 def git(*args):
@@ -33,16 +35,20 @@ def commit_lines():
 
 
 def signoff_line(folder, run):
-    name, level = run.split("=")
+    grade, separator, rest = run.partition(":")
+    name, equals, level = rest.partition("=")
+    if not separator or not equals:
+        raise ValueError(f"--runs {run}: not GRADE:NAME=LEVEL")
     path = os.path.join(folder, name, "report.json")
     layout = os.path.join(level, "final.def")
+    head = f"{'sign-off':<10} {grade:<5} {name:<14}"
     if not os.path.exists(path):
-        return f"{'sign-off':<10} {name:<10} no report at {path}, so this level is not signed off"
+        return f"{head} no report at {path}, so this level is not signed off at this grade"
     with open(path) as handle:
         verdict = json.load(handle).get("verdict")
     if verdict is None:
-        return f"{'sign-off':<10} {name:<10} {path} holds no verdict, so this level is not signed off"
-    line = f"{'sign-off':<10} {name:<10} SIGNOFF {verdict} in {path}"
+        return f"{head} {path} holds no verdict, so this level is not signed off at this grade"
+    line = f"{head} SIGNOFF {verdict} in {path}"
     if verdict != "PASS":
         line += ", which is not SIGNOFF PASS"
     if os.path.getmtime(path) < os.path.getmtime(layout):
@@ -64,7 +70,7 @@ def main():
     parser.add_argument("--folder", required=True, help="hand-off folder")
     parser.add_argument("--signoff", required=True, help="folder of the sign-off runs")
     parser.add_argument("--runs", nargs="+", required=True,
-                        help="NAME=LEVEL: a sign-off configuration and the build folder of its level")
+                        help="GRADE:NAME=LEVEL: a grade, its sign-off run and the build folder of its level")
     args = parser.parse_args()
 
     files = sorted(name for name in os.listdir(args.folder)
@@ -73,8 +79,16 @@ def main():
         raise RuntimeError(f"{args.folder} is empty")
     width = max(len(name) for name in files)
 
+    # Constraints of every grade that the runs name
+    grades = sorted({run.partition(":")[0] for run in args.runs})
+    missing = [f"top_{grade}_{mode}_{corner}.sdc" for grade in grades for mode in MODES for corner in CORNERS
+               if f"top_{grade}_{mode}_{corner}.sdc" not in files]
+    if missing:
+        raise RuntimeError(f"{args.folder} lacks {', '.join(missing)}")
+
     lines = [f"Hand-off of lahn_mxu, {args.name}", ""]
     lines += commit_lines()
+    lines.append(f"{'grades':<10} {' '.join(grades)}, constraints in top_GRADE_MODE_CORNER.sdc")
     lines += [signoff_line(args.signoff, name) for name in args.runs]
     lines += ["", f"{'file':<{width}} {'bytes':>12}  sha256"]
     for name in files:

@@ -12,30 +12,24 @@
 # parasitics; OpenSTA reads that path as sign-off does.
 
 set folder   $::env(HANDOFF_DIR)
+set grade    $::env(GRADE)
 set mode     $::env(HANDOFF_MODE)
 set corner   $::env(HANDOFF_CORNER)
 source flow/lib/clocks.tcl
 source flow/lib/flat_read.tcl
 
 # ----------------------------------------------------------------------------
-# Libraries, netlists, parasitics and constraints of the corner
+# Libraries, netlists, parasitics and constraints of the grade and corner
 # ----------------------------------------------------------------------------
 set scene [dict get {SS slow TT typical FF fast} $corner]
 read_flat $corner $scene $folder/mxu_band.v $folder/lahn_mxu.v $folder/mxu_band.spef $folder/lahn_mxu.spef
 
-read_sdc $folder/top_${mode}_$corner.sdc
+read_sdc $folder/top_${grade}_${mode}_$corner.sdc
 
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
-# Slack to the thousandth of a ps, since the comparison with sign-off allows
-# half a ps
-set out [open $::env(HANDOFF_REPORT) w]
-puts $out [format "%-8s %10s %10s %10s %10s" corner setup_wns setup_tns hold_wns hold_tns]
-puts $out [format "%-8s %10.3f %10.3f %10.3f %10.3f" $scene \
-    [worst_slack -max] [total_negative_slack -max] [worst_slack -min] [total_negative_slack -min]]
-close $out
-puts [read_file $::env(HANDOFF_REPORT)]
+write_flat_slack $::env(HANDOFF_REPORT) $scene
 
 report_checks -path_delay max -format full_clock -digits 2
 report_checks -path_delay min -format full_clock -digits 2

@@ -2,6 +2,20 @@
 # procs.tcl : stage input, output and reports
 # ----------------------------------------------------------------------------
 
+# Technology, cells, macros and hardened blocks of the level
+proc read_kit_lefs {} {
+    read_lef $::platform/lef/asap7_tech_1x_201209.lef
+    foreach vt {R L SL} {
+        read_lef $::platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+    }
+    foreach master $::macro_masters {
+        read_lef $::platform/lef/$master.lef
+    }
+    foreach view $::block_lefs {
+        read_lef $view
+    }
+}
+
 proc read_stage {name} {
     read_db $::build/$name.odb
 }

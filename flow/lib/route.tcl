@@ -58,8 +58,7 @@ check_placement
 
 # The database and DEF go out before extraction, which drops the router's
 # patches.
-write_stage final
-if {[llength [info procs after_final]]} { after_final }
+write_stage routed
 
 # ----------------------------------------------------------------------------
 # Routed timing and clocks

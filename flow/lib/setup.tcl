@@ -15,16 +15,7 @@ source flow/$level/setup.tcl
 # ----------------------------------------------------------------------------
 # Kit
 # ----------------------------------------------------------------------------
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {R L SL} {
-    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-foreach master $macro_masters {
-    read_lef $platform/lef/$master.lef
-}
-foreach view $block_lefs {
-    read_lef $view
-}
+read_kit_lefs
 
 # One corner a session, SS unless FLOW_CORNER names TT or FF. A stage that
 # repairs sets corners to {SS FF} before it sources this file. Scenes take

@@ -16,10 +16,10 @@ if {$view_corner eq "lef"} {
 } else {
     # Without port drivers, so the clock port's driver stays out of every arc
     set ::timing_view 1
+    read_spef $build/final.spef
     set ::clock_tree_built 1
     read_constraints
     set_propagated_clock [all_clocks]
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
     write_timing_model -library_name ${top_module}_$view_corner -cell_name $top_module \
         $build/${top_module}_$view_corner.lib
 

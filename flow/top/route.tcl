@@ -8,14 +8,6 @@ set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47e-1
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47e-1
 
 # ----------------------------------------------------------------------------
-# Hold repair
-# ----------------------------------------------------------------------------
-# Hold repair on global-routed and routed wires brings the ends that miss
-# the margin up to it and pads no others. Padded, the op_tdata and cycle
-# counter paths took hold buffers that cost them 12 to 17 ps of setup.
-set hold_padding 0
-
-# ----------------------------------------------------------------------------
 # Trunk to the bands on the routed clock
 # ----------------------------------------------------------------------------
 # The routed register tree came out 44 ps faster than its estimate at the

@@ -96,6 +96,17 @@ set trunk_step       15
 set setup_margin     10
 set hold_margin      10
 
+# Hold repair after the tree, on global-routed and on routed wires brings
+# the ends that miss the margin up to it and pads no others. Padded, the
+# op_tdata and cycle counter paths took hold buffers that cost them 12 to
+# 17 ps of setup, and at 869 ps the tree's padding left op_tdata 6 ps short.
+set hold_padding 0
+
+# Repair on routed wires aims 5 ps above the margins, because sign-off's
+# extraction read the top's worst setup and hold 5 ps below this tool's.
+set repair_setup_margin 15
+set repair_hold_margin  15
+
 # The band clock pins are due before the top's registers by the band's
 # insertion delay, as each corner's timing view session reports it from an
 # ideal edge at the pin. Flat timing across both levels read the insertion
