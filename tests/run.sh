@@ -30,6 +30,14 @@ function_lane() {
   step function top-function  signoff run signoff/top.toml  --only lock,design,bench,coverage,mutants
 }
 
+# Speed grade 1150: its descriptions current, its lock, design and benches
+# at 869 ps
+grade_lane() {
+  step grade grade-designs  python3 designs/grade.py --check
+  step grade band-1150-function signoff run signoff/band_1150.toml --only lock,design,bench --out build/signoff/band_1150-ci
+  step grade top-1150-function  signoff run signoff/top_1150.toml  --only lock,design,bench --out build/signoff/top_1150-ci
+}
+
 # Revision: the ECO patches on a copy of the sources, its function, and the
 # runs with the internal probes, each seen to fail without its change
 revision_lane() {
@@ -47,9 +55,11 @@ layout_lane() {
   step layout band-global-place make gpl-band
   step layout band-equivalence  make equiv-band
   step layout band-early signoff run signoff/band.toml --early build/band/gpl.def --out build/signoff/band-early
+  step layout band-1150-early signoff run signoff/band_1150.toml --early build/band/gpl.def --out build/signoff/band_1150-early
   step layout band-views    make views-band
   step layout top-synthesis make synth-top
   step layout top-early     signoff run signoff/top.toml --early build/top/synth.v --out build/signoff/top-early
+  step layout top-1150-early signoff run signoff/top_1150.toml --early build/top/synth.v --out build/signoff/top_1150-early
   step layout floorplan-rules make -f checks/checks.mk CHECK_LEVELS=band CHECK_STAGE=gpl check-floorplan
   step layout utilization     make -f checks/checks.mk CHECK_STAGE=gpl check-utilization
   step layout slvt-share      make -f checks/checks.mk check-slvt-band
@@ -58,15 +68,17 @@ layout_lane() {
 
 step sources revision-sources make eco-sources
 function_lane &
+grade_lane &
 revision_lane &
 probe_lane &
 layout_lane &
 wait
 
-cat build/ci/sources.lane build/ci/function.lane build/ci/revision.lane build/ci/probes.lane build/ci/layout.lane
+cat build/ci/sources.lane build/ci/function.lane build/ci/grade.lane build/ci/revision.lane build/ci/probes.lane \
+  build/ci/layout.lane
 passed=$(cat build/ci/*.lane | grep -c '^PASS')
 failed=$(cat build/ci/*.lane | grep -c '^FAIL')
-expected=16
+expected=21
 if [ $((passed + failed)) -ne $expected ]; then
   echo "FAIL  lanes  ($((passed + failed)) of $expected steps reported)"
   failed=$((failed + 1))
