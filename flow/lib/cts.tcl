@@ -38,14 +38,7 @@ foreach port $case_ports { unset_case_analysis [get_ports $port] }
 repair_design
 foreach port $case_ports { set_case_analysis 0 [get_ports $port] }
 repair_timing -setup -setup_margin $setup_margin
-
-# A level may turn off the padding of ends that already meet the hold
-# margin. The options for it are the layout tool's own (tools/tools.mk).
-set hold_options {}
-if {[info exists hold_padding] && !$hold_padding} {
-    set hold_options $::env(LAYOUT_HOLD_EXACT)
-}
-repair_timing -hold -hold_margin $hold_margin -setup_margin 0 {*}$hold_options
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0 {*}[hold_options]
 detailed_placement
 check_placement
 

@@ -25,6 +25,16 @@ proc read_constraints {{mode func}} {
     source $::platform/setRC.tcl
 }
 
+# Hold repair options. A level may turn off the padding of ends that already
+# meet the hold margin; the options for it are the layout tool's own
+# (tools/tools.mk).
+proc hold_options {} {
+    if {[info exists ::hold_padding] && !$::hold_padding} {
+        return $::env(LAYOUT_HOLD_EXACT)
+    }
+    return {}
+}
+
 proc write_stage {name} {
     write_db      $::build/$name.odb.tmp
     write_def     $::build/$name.def

@@ -18,11 +18,7 @@ set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 source flow/$level/route.tcl
-
-set hold_options {}
-if {[info exists hold_padding] && !$hold_padding} {
-    set hold_options $::env(LAYOUT_HOLD_EXACT)
-}
+set hold_options [hold_options]
 
 # ----------------------------------------------------------------------------
 # Routed timing

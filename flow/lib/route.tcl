@@ -13,13 +13,7 @@ set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 source flow/$level/route.tcl
-
-# A level may turn off the padding of ends that already meet the hold
-# margin. The options for it are the layout tool's own (tools/tools.mk).
-set hold_options {}
-if {[info exists hold_padding] && !$hold_padding} {
-    set hold_options $::env(LAYOUT_HOLD_EXACT)
-}
+set hold_options [hold_options]
 
 # ----------------------------------------------------------------------------
 # Global route
