@@ -2,64 +2,128 @@ name,figure,value
 band,bench_cycles,11442
 band,bench_int2_macs_per_cycle,1024
 band,bench_int8_macs_per_cycle,64
-band,cell_area_um2,3843.39
+band,cell_area_um2,3845.04
 band,core_area_um2,9820.15
 band,die_area_um2,10281
 band,excepted_endpoints,0
 band,exceptions,4
-band,hold_slack_ns,0.011895
+band,hold_slack_ns,0.012155
 band,period_ns,0.943
-band,power_mw,35.9929
-band,setup_slack_ns,0.052281
-band,synth_cells,22102
+band,power_mw,35.9814
+band,setup_slack_ns,0.071279
+band,synth_cells,22310
 band,timed_endpoints,20852
-band,wire_length_um,168996
+band,wire_length_um,166849
 band-eco,bench_cycles,11379
 band-eco,bench_int2_macs_per_cycle,1024
 band-eco,bench_int8_macs_per_cycle,64
-band-eco,cell_area_um2,3848.3
+band-eco,cell_area_um2,3849.95
 band-eco,core_area_um2,9820.15
 band-eco,die_area_um2,10281
 band-eco,eco_cells,76
 band-eco,excepted_endpoints,0
 band-eco,exceptions,4
-band-eco,hold_slack_ns,0.011867
+band-eco,hold_slack_ns,0.012228
 band-eco,period_ns,0.943
-band-eco,power_mw,36.0254
-band-eco,setup_slack_ns,0.052281
-band-eco,synth_cells,21999
+band-eco,power_mw,36.0143
+band-eco,setup_slack_ns,0.071617
+band-eco,synth_cells,22258
 band-eco,timed_endpoints,20860
-band-eco,wire_length_um,169795
+band-eco,wire_length_um,167699
+band_1150,bench_cycles,11565
+band_1150,bench_int2_macs_per_cycle,1024
+band_1150,bench_int8_macs_per_cycle,64
+band_1150,cell_area_um2,3845.04
+band_1150,core_area_um2,9820.15
+band_1150,die_area_um2,10281
+band_1150,excepted_endpoints,0
+band_1150,exceptions,4
+band_1150,hold_slack_ns,0.012155
+band_1150,period_ns,0.869
+band_1150,power_mw,38.972
+band_1150,setup_slack_ns,0.031579
+band_1150,synth_cells,22310
+band_1150,timed_endpoints,20852
+band_1150,wire_length_um,166849
+band_1150-eco,bench_cycles,11507
+band_1150-eco,bench_int2_macs_per_cycle,1024
+band_1150-eco,bench_int8_macs_per_cycle,64
+band_1150-eco,cell_area_um2,3849.95
+band_1150-eco,core_area_um2,9820.15
+band_1150-eco,die_area_um2,10281
+band_1150-eco,eco_cells,76
+band_1150-eco,excepted_endpoints,0
+band_1150-eco,exceptions,4
+band_1150-eco,hold_slack_ns,0.012228
+band_1150-eco,period_ns,0.869
+band_1150-eco,power_mw,39.0054
+band_1150-eco,setup_slack_ns,0.031244
+band_1150-eco,synth_cells,22258
+band_1150-eco,timed_endpoints,20860
+band_1150-eco,wire_length_um,167699
 top,bench_cycles,11442
 top,bench_int2_macs_per_cycle,1024
 top,bench_int8_macs_per_cycle,64
-top,cell_area_um2,6912.44
+top,cell_area_um2,6898.67
 top,core_area_um2,67615.1
 top,die_area_um2,68863.9
 top,excepted_endpoints,193
 top,exceptions,16
-top,hold_slack_ns,0.008891
+top,hold_slack_ns,0.014993
 top,max_delays_ns,5.943
 top,period_ns,0.943
-top,power_mw,231.187
-top,setup_slack_ns,0.03483
-top,synth_cells,29542
+top,power_mw,231.317
+top,setup_slack_ns,0.038308
+top,synth_cells,29823
 top,timed_endpoints,45630
-top,wire_length_um,469954
+top,wire_length_um,463267
 top-eco,bench_cycles,11379
 top-eco,bench_int2_macs_per_cycle,1024
 top-eco,bench_int8_macs_per_cycle,64
-top-eco,cell_area_um2,6914.64
+top-eco,cell_area_um2,6900.87
 top-eco,core_area_um2,67615.1
 top-eco,die_area_um2,68863.9
 top-eco,eco_cells,18
 top-eco,excepted_endpoints,193
 top-eco,exceptions,16
-top-eco,hold_slack_ns,0.008891
+top-eco,hold_slack_ns,0.014993
 top-eco,max_delays_ns,5.943
 top-eco,period_ns,0.943
-top-eco,power_mw,231.342
-top-eco,setup_slack_ns,0.034905
-top-eco,synth_cells,29787
+top-eco,power_mw,231.474
+top-eco,setup_slack_ns,0.038369
+top-eco,synth_cells,29771
 top-eco,timed_endpoints,45630
-top-eco,wire_length_um,470127
+top-eco,wire_length_um,463416
+top_1150,bench_cycles,11565
+top_1150,bench_int2_macs_per_cycle,1024
+top_1150,bench_int8_macs_per_cycle,64
+top_1150,cell_area_um2,6898.67
+top_1150,core_area_um2,67615.1
+top_1150,die_area_um2,68863.9
+top_1150,excepted_endpoints,193
+top_1150,exceptions,16
+top_1150,hold_slack_ns,0.014993
+top_1150,max_delays_ns,5.869
+top_1150,period_ns,0.869
+top_1150,power_mw,250.64
+top_1150,setup_slack_ns,0.012308
+top_1150,synth_cells,29823
+top_1150,timed_endpoints,45630
+top_1150,wire_length_um,463267
+top_1150-eco,bench_cycles,11507
+top_1150-eco,bench_int2_macs_per_cycle,1024
+top_1150-eco,bench_int8_macs_per_cycle,64
+top_1150-eco,cell_area_um2,6900.87
+top_1150-eco,core_area_um2,67615.1
+top_1150-eco,die_area_um2,68863.9
+top_1150-eco,eco_cells,18
+top_1150-eco,excepted_endpoints,193
+top_1150-eco,exceptions,16
+top_1150-eco,hold_slack_ns,0.014993
+top_1150-eco,max_delays_ns,5.869
+top_1150-eco,period_ns,0.869
+top_1150-eco,power_mw,250.798
+top_1150-eco,setup_slack_ns,0.012369
+top_1150-eco,synth_cells,29771
+top_1150-eco,timed_endpoints,45630
+top_1150-eco,wire_length_um,463416

@@ -16,8 +16,11 @@ gds   = "$build/top/final.gds"
 # ----------------------------------------------------------------------------
 # Hardened band
 # ----------------------------------------------------------------------------
+# The bands' power comes from the band's own run at this grade, named here,
+# since the band has a run at each grade.
 [[macro]]
-name = "mxu_band"
-lef  = "$build/band/mxu_band.lef"
-gds  = "$build/band/final.gds"
-lib  = { slow = "$build/band/mxu_band_slow.lib", typical = "$build/band/mxu_band_typical.lib", fast = "$build/band/mxu_band_fast.lib" }
+name   = "mxu_band"
+lef    = "$build/band/mxu_band.lef"
+gds    = "$build/band/final.gds"
+lib    = { slow = "$build/band/mxu_band_slow.lib", typical = "$build/band/mxu_band_typical.lib", fast = "$build/band/mxu_band_fast.lib" }
+report = "$build/signoff/band/report.json"
