@@ -10,7 +10,9 @@ specification. Findings 14 and 17 to 20 came from a second reading of the
 plan, finding 15 from the testbench's workload run, and finding 16 from the
 test-mode run of the testbench. Findings 21 to 26 are weaknesses of the
 verification, the hand-off views and the top's layout that the records of
-release 1.1 listed. Each row says whether it is closed.
+release 1.1 listed. Findings 27 to 29 came from a reading of the plan of the
+1.15 GHz speed grade, and findings 30 and 31 from its closure. Each row says
+whether it is closed.
 
 The findings are listed below with the run or check that covers each. Run
 names in code type are testbench runs.
@@ -154,3 +156,29 @@ names in code type are testbench runs.
      - moderate
      - The top's route stage lifts only the ends that miss the hold margin and pads none (``hold_padding 0``). The band keeps its setting and its layout.
      - top-route-10 (run record top-10) and the top's sign-off in the release run
+   * - 27
+     - On one layout the band must keep 0.5% of drop at 1.06 GHz, and its power grows by at most 943/869 = 1.087 at 1.15 GHz, so it reads at most 0.543% there. The planned band share of 0.6% at the grade could never be used, and cut the top's to 2.4%.
+     - serious
+     - The grade's shares are 0.55% for the band and 2.45% for the top. The 1.06 GHz band limit binds the shared layout, so every closure step that adds power is held to it. The top's analysis at the grade takes the bands' power from the band's own run at 869 ps (``signoff/top_1150.toml``).
+     - Sign-off's static drop of band and top at both grades, base and revision, in the release run (release-4), and the band's drop at 943 ps after each closure step (run records grade-1 and grade-5)
+   * - 28
+     - The band's own port budgets were left at their 943 ps values. The ``sum_`` outputs' 700 ps would leave the band 869 - 28 - 700 = 141 ps at the grade, and scaling the budgets by the neighbours' share would take time from the top's wires, which do not get faster with the clock.
+     - serious
+     - The budgets at 869 ps are the routed top's measured share of each bundle, 10 ps added, and the rest of the period less the uncertainty goes to the band (Block specification, section 8.4). ``sum_`` gets 604 ps and the band 237 ps.
+     - The band_1150 sign-off with the derived budgets, flat timing at the grade in both modes, and ``make bundles``, which fails where a budget of either grade lies under the routed top's share
+   * - 29
+     - The plan gave 302, 477 and 518 ps left inside the block at 869 ps for the op\_, res\_ and desc\_ ports, without the 28 ps setup uncertainty, and lost 26 ps on every port. Keeping each neighbour's share loses 26, 41 and 45 ps, and a desc\_ path at +42 ps at 943 ps would miss by 3 ps.
+     - moderate
+     - 274, 449 and 490 ps are left inside at 869 ps against 300, 490 and 535 ps at 943 ps, and the egress and descriptor port paths join the closure list (Integration notes, section 2).
+     - The top_1150 sign-off's port budget and slack checks, and the worst paths per interface at 869 ps in the release record (release-4)
+   * - 30
+     - The layout tool's extraction gives vias no resistance. At 869 ps it read the top's worst setup and hold 3 to 10 ps above sign-off's, so a top that the flow closed at +2.3 ps missed sign-off by 0.5 ps (grade-4).
+     - moderate
+     - Routed stages are extracted in OpenROAD from their DEF with the kit's cut resistances, and the layout tool's repair, reports and the band's timing views read that SPEF. A repair stage on the routed database closes the last misses on it.
+     - The top's final report against its sign-off at 869 ps: +12.4 against +12.3 ps setup and +15.0 against +15.0 ps hold (grade-5)
+   * - 31
+     - The band's scan ports kept the column budget of 470 ps in functional mode, where the scan inputs' setup check stays, but the top's 250 ps port budget and its wires up the west channel take 639 ps to band 3's scan_in and 507 ps from its scan_out.
+     - minor
+     - The scan ports take 650 and 518 ps at both grades. The band used at most 163 and 282 ps of its side, so no layout changed for it.
+     - ``make bundles`` on the release hand-off, and the band's sign-off at both grades
+

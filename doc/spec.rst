@@ -340,7 +340,10 @@ sections 3 to 6.
 
 core_clk runs at 1.06 GHz (943 ps) with an uncertainty of 28 ps for setup and
 8 ps for hold. Setup is met at the SS corner (0.63 V, 100 C) and hold also at
-the fast corner. apb_clk runs at 100 MHz and is asynchronous to core_clk. There
+the fast corner. The 1150 speed grade runs core_clk at 1.15 GHz (869 ps) with
+the same uncertainties on the same layout, so each level is closed at 869 ps
+and signed off at both periods. The constraints take the grade from the
+variable GRADE (1060 or 1150). apb_clk runs at 100 MHz and is asynchronous to core_clk. There
 are no generated or divided clocks. Signals cross between the domains only
 inside mxu_apb_regs, through two-flop synchronizers.
 
@@ -567,20 +570,37 @@ comes from a register. Each budget therefore splits one register-to-register
 path between the band and its neighbour in the top floorplan, counted from the
 mean clock arrival. The minimum delay of every budget is 0.
 
-The budgets follow from the top floorplan as listed below (functional mode, in
-ps). In shift mode every port has 5,000 ps.
+The top's wires do not get faster with the clock. At 869 ps each budget is
+therefore the routed top's measured share of its bundle, 10 ps added, and the
+band keeps the rest of the period less the 28 ps setup uncertainty. The share
+was read flat on the hand-off files of release 1.2 at the slow corner
+(``flow/lib/bundles.tcl``). At 943 ps the budgets of the top floorplan stay,
+except for the scan ports, whose column budget lay under the top's share.
 
-==============================  =========  ======  ===============================================
-Ports                           Direction  Budget  Derivation
-==============================  =========  ======  ===============================================
-``col_in_*``                    in         470     943 - 28 - 25 (channel) split equally, 445 each
-``col_out_*``                   out        470     the same path, seen from the band below
-``ctl_*``                       in         550     the band keeps 365 for its west input registers
-``core_rst``                    in         600     about 350 um of wire from the synchronizer to band 3
-``sum_*``                       out        700     band 3's sums reach the drain undelayed, about 330 um
-``scan_in*``, ``scan_en``,      in / out   470     the column budget
-``test_mode``, ``scan_out*``
-==============================  =========  ======  ===============================================
+The budgets are listed below (functional mode, in ps). In shift mode every port
+has 5,000 ps.
+
+==============================  =========  ======  ======  ======  ============================================
+Ports                           Direction  943 ps  869 ps  Share   Derivation at 869 ps
+==============================  =========  ======  ======  ======  ============================================
+``col_in_*``                    in         470     449     439     band 0 reads the top's skew and load registers
+``col_out_*``                   out        470     421     220     the channel takes under 1 ps, (869 - 28 + 1) / 2
+``ctl_*``                       in         550     553     543     band 0's commands cross the west channel
+``core_rst``                    in         600     544     534     the synchronizer's wire to band 3
+``sum_*``                       out        700     604     594     band 1's sums to the drain
+``scan_in*``                    in         650     650     639     the top's 250 ps port budget and band 3's wire
+``scan_out*``                   out        518     518     507     band 3's chain to the top's port
+``scan_en``, ``test_mode``      in         470     449             held by case analysis, the column budget
+==============================  =========  ======  ======  ======  ============================================
+
+The share is the data arrival at an input pin after the band's mean clock
+arrival, or for an output the time from the pin to the capturing register,
+its setup time and the capture clock's lead over the band's mean arrival. At
+943 ps the band keeps 445 ps on a column path, 365 ps behind ctl\_, 315 ps
+behind core_rst and 215 ps ahead of sum\_. At 869 ps it keeps 392 and 420,
+288, 297 and 237 ps, against the 254, 310, 170, 165 and 157 ps that the
+routed band of release 1.2 used. ``make bundles`` measures the share on the
+hand-off files again and fails where a budget of either grade lies under it.
 
 9 Power grid and IR drop
 ========================
@@ -748,6 +768,17 @@ op_tdest go straight into port registers, and op_tready comes straight from a
 register. A registered op_tready lets one more beat arrive in the cycle after
 the block decides to stop, so the ingress has a two-entry skid buffer. The
 descriptor and result ports are registered the same way.
+
+At the 1150 grade every neighbour closes at 869 ps and keeps its share of the
+period. The port budgets and the time left inside are given below (ps).
+
+=============  ======================  ======================
+Interface      Budget, 943 / 869 ps    Inside, 943 / 869 ps
+=============  ======================  ======================
+op\_           615 / 567               300 / 274
+res\_          425 / 392               490 / 449
+desc\_         380 / 351               535 / 490
+=============  ======================  ======================
 
 13.2 Read-to-write latency
 --------------------------

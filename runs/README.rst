@@ -87,6 +87,18 @@ handoff-9            964ab95 top   hand-off       +34.6  0      +8.9  --       -
 signoff-10           f02656b all   full sign-off  +34.8  0      +8.9  0        0   6912   SIGNOFF PASS all four, figures of signoff-9
 handoff-10           0bcf7df top   hand-off       +34.8  0      +8.9  --       --  --     PASS, read back in OpenSTA, equal to sign-off
 release-3            0bcf7df all   full sign-off  +34.8  0      +8.9  0        0   6912   SIGNOFF PASS all four, release bars, 44 min, `release-3`_
+band-grade-1         8c3ef46 band  slack at 869   +42.1  0      +13.9 --       --  3851   released flow at 869 ps, uncommitted, `grade-1`_
+band-ir-1            8c3ef46 band  power, ir      --     --     --    --       --  3851   drop 0.475 % at 943 ps, 36.0 mW, `grade-1`_
+top-grade-1          8c3ef46 top   slack at 869   -8.7   -57.7  +1.7  --       --  6850   FAIL op_tdata hold buffers, `grade-1`_
+top-grade-2          8c3ef46 top   slack at 869   +5.1   0      +4.8  --       --  6841   repair stage, flow read +10.0, `grade-2`_
+top-grade-3          8c3ef46 top   slack at 869   +9.4   0      +11.7 --       --  6852   repair margins 15 ps, `grade-3`_
+band-grade-4         8c3ef46 band  slack at 869   +31.6  0      +12.2 --       --  3844   budgets from the routed top, `grade-4`_
+top-grade-4          8c3ef46 top   slack at 869   -0.5   --     +5.3  --       --  6954   FAIL, flow read +2.3: extraction, `grade-4`_
+band-grade-5         8c3ef46 band  slack at 869   +31.6  0      +12.2 --       --  3844   layout of grade-4, views on new SPEF, `grade-5`_
+band-ir-5            8c3ef46 band  power, ir      --     --     --    --       --  3844   drop 0.382 % at 943 ps, 36.0 mW, `grade-5`_
+top-grade-5          8c3ef46 top   slack at 869   +12.3  0      +15.0 --       --  6897   OpenROAD extraction, flow read +12.4, `grade-5`_
+band-eco-grade-5     8c3ef46 band  slack at 869   +31.2  0      +12.2 --       --  --     revision on grade-5, `grade-5`_
+top-eco-grade-5      8c3ef46 top   slack at 869   +12.4  0      +15.0 --       --  --     revision on grade-5, `grade-5`_
 ==================== ======= ===== ============== ====== ====== ===== ======== === ====== ==========================================
 
 .. _band-route-1: band-route-1.rst
@@ -111,6 +123,11 @@ release-3            0bcf7df all   full sign-off  +34.8  0      +8.9  0        0
 .. _top-10: top-10.rst
 .. _signoff-9: signoff-9.rst
 .. _release-3: release-3.rst
+.. _grade-1: grade-1.rst
+.. _grade-2: grade-2.rst
+.. _grade-3: grade-3.rst
+.. _grade-4: grade-4.rst
+.. _grade-5: grade-5.rst
 
 make-signoff-1 is ``make signoff`` on a clean clone at commit 720c36b: both
 levels rebuilt from the RTL, both sign-off runs (SIGNOFF PASS for the band and
@@ -150,6 +167,21 @@ commit 0bcf7df, the commit of release 1.2, followed by ``make handoff``.
 Its databases, GDS and read-backs equal those of signoff-10 and handoff-10
 byte for byte.
 
+band-grade-1 to top-grade-5 are the trials that closed both levels at
+869 ps for the 1150 grade, each built from the working tree ahead of commit
+c972cd1 in a folder of its own and signed off there with ``-D build`` and
+``--only`` (`grade-1`_ to `grade-5`_). grade-5's flow is the one that
+c972cd1 commits, and its layouts equal signoff-11's byte for byte.
+
+signoff-11 is ``make signoff THREADS=6`` in an empty working build at commit
+14f441a, the first run of the eight configurations: SIGNOFF PASS for band,
+band_1150, top, top_1150, band-eco, band_1150-eco, top-eco and
+top_1150-eco, with every own script passing, in 93 minutes. Its top run at
+943 ps took the bands' power from the band's run at 869 ps, since
+``signoff/top.toml`` named no band report and the band now has two runs, so
+the top was signed off again with the report named (signoff-11b), and that
+run's figures are the record.
+
 The revision's rows are the two ECOs made on the routed databases of
 band-signoff-6 and top-signoff-6 (``make eco-band eco-top``), and their
 sign-off runs with ``signoff/band_eco.toml`` and ``signoff/top_eco.toml``.
@@ -161,7 +193,8 @@ sign-off runs with ``signoff/band_eco.toml`` and ``signoff/top_eco.toml``.
 --------
 
 The band is signed off (band-signoff-5, band-signoff-6 on the frozen RTL,
-band-signoff-8 on the 46% core of release 1.1, `band-7`_, and release-3).
+band-signoff-8 on the 46% core of release 1.1, `band-7`_, release-3, and at
+both grades on the layout closed at 869 ps, signoff-11 and release-4).
 
 2.2 Top
 -------
@@ -169,7 +202,9 @@ band-signoff-8 on the 46% core of release 1.1, `band-7`_, and release-3).
 The top is signed off (top-signoff-6 on the frozen RTL, top-signoff-7 after
 the reset synchronizers were changed for release 1.0, and top-signoff-8 on
 the outline of release 1.1, `top-9`_, and release-3 with the route stage's
-unpadded hold repair, `top-10`_). The static drop, open since
+unpadded hold repair, `top-10`_, and at both grades on the layout closed at
+869 ps with the repair stage, `grade-5`_, signoff-11b and release-4). The
+static drop, open since
 top-signoff-3, was cured by matching the M8 and M9 mesh to the chip's feeds
 and by M7 straps that straddle each band's centre line (see `top-5`_). The
 feed list follows the die, and ``make check-feeds`` holds the sign-off's copy
@@ -179,13 +214,14 @@ to the routed top's.
 ----------------------------
 
 ``make flat-timing`` times the top with the bands' routed netlists and
-parasitics, in the functional and the shift mode, with the hand-off
-constraints of each corner, whose port budgets count from sign-off's
-reference registers. In release-3 it gave 34.6 ps of setup at the slow
-corner and 8.9 ps of hold at the fast one in the functional mode, and 710.4
-ps and 8.9 ps in the shift mode, against the top's own sign-off at 34.8 ps
-and 8.9 ps. Its worst paths are those of the top's sign-off (`release-3`_,
-section 3).
+parasitics in OpenSTA, at both grades, in the functional and the shift
+mode, with the hand-off constraints of each grade and corner, whose port
+budgets count from sign-off's reference registers. In signoff-11 it gave
+12.3 ps of setup at 869 ps and 38.3 ps at 943 ps at the slow corner, and
+14.1 ps of hold at the fast corner, against the top's own sign-off at 12.3,
+38.3 and 15.0 ps. Flat hold is 0.9 ps below the top's because it sees the
+bands' own paths, and over the top's paths alone it equals sign-off at
+every grade, mode and corner.
 
 2.4 Revision
 ------------
@@ -193,7 +229,8 @@ section 3).
 The revision with both ECOs is signed off at both levels (band-eco-signoff-1
 and top-eco-signoff-1 on the frozen RTL, band-eco-signoff-2 and
 top-eco-signoff-2 on the top of top-signoff-7, band-eco-signoff-3 and
-top-eco-signoff-3 on the layouts of release 1.1, `eco-2`_, and release-3),
+top-eco-signoff-3 on the layouts of release 1.1, `eco-2`_, release-3, and
+at both grades on the layouts closed at 869 ps, signoff-11 and release-4),
 and nothing is open. Its flat timing read the base's figures within 0.1 ps
 (top-eco-timing-2 and top-eco-timing-3). The top's spares beside the ingress
 ready register were not used, since gates there put the late load start on
