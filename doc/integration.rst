@@ -12,6 +12,11 @@ The block routes signals on M1 to M7 and carries its power mesh on M8 and M9.
 Ingress pins are on the south edge, egress pins on the east edge, and
 descriptor, APB, clock, reset and test pins on the west edge.
 
+The block comes in two speed grades on one layout: 1060 runs core_clk at
+1.06 GHz (943 ps) and 1150 at 1.15 GHz (869 ps). Each level and each revision
+is closed at 869 ps and signed off at both periods, so the grades differ only
+in their constraints.
+
 The hand-off holds the views of the base design and of the revision with both
 ECOs. ``make handoff`` writes them to build/handoff/base and
 build/handoff/revision, and section 1.1 lists what each folder contains. The
@@ -44,36 +49,41 @@ mxu_band.spef             top's file holds the nets of the top alone, and the
                           u_band_3 (``read_spef -path``).
 lahn_mxu.odb,             routed databases, for a later change on the layout
 mxu_band.odb
-top_func_SS.sdc,          constraints of the functional and scan shift modes,
-top_func_TT.sdc,          one file for each corner, for timing with the
-top_func_FF.sdc,          netlists and parasitics
-top_shift_SS.sdc,
-top_shift_TT.sdc,
-top_shift_FF.sdc
+top_GRADE_MODE_CORNER     constraints of each grade (1060, 1150), mode (func,
+.sdc                      shift) and corner (SS, TT, FF), twelve files, for
+                          timing with the netlists and parasitics
 equivalence.txt           summary lines of the proof of each ECO against the
                           revised RTL (revision only)
-timing.rpt                worst slack of the folder read back flat at each mode
-                          and corner, against the sign-off of the top
+timing.rpt                worst slack of the folder read back flat at each
+                          grade, mode and corner, against the sign-off of the
+                          top at that grade
 manifest.txt              size and SHA-256 of every file, the commit that the
                           folder was built from and the verdicts of its
                           sign-off runs
 ========================  ======================================================
 
-A timing session reads the files of one corner only, as listed in the table
-below. The flat netlists take the kit's standard-cell Liberty of that corner.
-ASAP7 has one set of extraction rules, so sign-off's parasitics are the same
-at every corner and one file for each level serves all three.
+A timing session reads the files of one grade and one corner only, as listed
+in the table below. The flat netlists take the kit's standard-cell Liberty of
+that corner. The block models and the parasitics serve both grades, since the
+layout is the same. ASAP7 has one set of extraction rules, so sign-off's
+parasitics are the same at every corner and one file for each level serves
+all three.
 
-=======  ==================  ====================  ===================  ==============
-Corner   Kit Liberty         Block model           Constraints          Parasitics
-=======  ==================  ====================  ===================  ==============
-slow     asap7sc7p5t_*_SS_*  lahn_mxu_slow.lib     top_func_SS.sdc,     lahn_mxu.spef,
-                                                   top_shift_SS.sdc     mxu_band.spef
-typical  asap7sc7p5t_*_TT_*  lahn_mxu_typical.lib  top_func_TT.sdc,     lahn_mxu.spef,
-                                                   top_shift_TT.sdc     mxu_band.spef
-fast     asap7sc7p5t_*_FF_*  lahn_mxu_fast.lib     top_func_FF.sdc,     lahn_mxu.spef,
-                                                   top_shift_FF.sdc     mxu_band.spef
-=======  ==================  ====================  ===================  ==============
+=======  ==================  ====================  =======================  ==============
+Corner   Kit Liberty         Block model           Constraints, grade G     Parasitics
+=======  ==================  ====================  =======================  ==============
+slow     asap7sc7p5t_*_SS_*  lahn_mxu_slow.lib     top_G_func_SS.sdc,       lahn_mxu.spef,
+                                                   top_G_shift_SS.sdc       mxu_band.spef
+typical  asap7sc7p5t_*_TT_*  lahn_mxu_typical.lib  top_G_func_TT.sdc,       lahn_mxu.spef,
+                                                   top_G_shift_TT.sdc       mxu_band.spef
+fast     asap7sc7p5t_*_FF_*  lahn_mxu_fast.lib     top_G_func_FF.sdc,       lahn_mxu.spef,
+                                                   top_G_shift_FF.sdc       mxu_band.spef
+=======  ==================  ====================  =======================  ==============
+
+An integrator who times the 1.06 GHz part reads top_1060_*.sdc, and one who
+times the 1.15 GHz part reads top_1150_*.sdc. The Liberty models hold no
+period or budget, so the chip's own constraints set the grade when the block
+is timed by its models.
 
 Each Liberty model is written in a session with its corner alone, from the
 constraints without their port drivers. The constraints are written by the
@@ -172,22 +182,28 @@ lies at x = 166.374 um. The block's supply pins are its M9 straps (section 5).
 
 The chip must meet the port budgets below. A delay is the part of the core_clk
 or apb_clk period spent outside the block, counted from the mean clock arrival
-at the block's port registers in functional mode.
+at the block's port registers in functional mode. Every neighbour closes at
+the grade's clock, so each core_clk budget keeps its share of the period at
+1.15 GHz, rounded up. The input and output delays of a port are equal.
 
-===================  ====================================  ========  ===========  ============  =====
-Interface            Ports                                 Clock     Input delay  Output delay  Edge
-===================  ====================================  ========  ===========  ============  =====
-operand ingress      op_tdata, op_tvalid, op_tlast,        core_clk  615 ps       615 ps        south
+===================  ====================================  ========  ==========  ==========  =====
+Interface            Ports                                 Clock     1060 grade  1150 grade  Edge
+===================  ====================================  ========  ==========  ==========  =====
+operand ingress      op_tdata, op_tvalid, op_tlast,        core_clk  615 ps      567 ps      south
                      op_tdest, op_tready
-result egress        res_tdata, res_tvalid, res_tlast,     core_clk  425 ps       425 ps        east
+result egress        res_tdata, res_tvalid, res_tlast,     core_clk  425 ps      392 ps      east
                      res_tready
-descriptors          desc_data, desc_valid, desc_ready     core_clk  380 ps       380 ps        west
-APB                  apb_paddr, apb_psel, apb_penable,     apb_clk   5 ns         5 ns          west
+descriptors          desc_data, desc_valid, desc_ready     core_clk  380 ps      351 ps      west
+APB                  apb_paddr, apb_psel, apb_penable,     apb_clk   5 ns        5 ns        west
                      apb_pwrite, apb_pwdata, apb_prdata,
                      apb_pready, apb_pslverr
-test                 test_mode, scan_en, scan_in,          shift     5 ns         5 ns          west
+test                 test_mode, scan_en, scan_in,          shift     5 ns        5 ns        west
                      scan_out
-===================  ====================================  ========  ===========  ============  =====
+===================  ====================================  ========  ==========  ==========  =====
+
+Inside the block the ingress keeps 300 ps at 943 ps and 274 ps at 869 ps, the
+egress 490 and 449 ps, and the descriptors 535 and 490 ps, each after the
+28 ps setup uncertainty.
 
 The block's constraints assume that every input is driven by BUFx4_ASAP7_75t_R
 and that every output drives 10 fF. Every port of the ingress, egress and
@@ -198,8 +214,10 @@ sections 1 to 9.
 3 Clocks
 ========
 
-The block takes core_clk at 1.06 GHz and apb_clk at 100 MHz, with no phase
-relation between them. It generates and divides no clock. Its only crossings
+The block takes core_clk at 1.06 GHz in the 1060 grade and at 1.15 GHz in the
+1150 grade, and apb_clk at 100 MHz in both, with no phase relation between
+them. The crossings between the two clocks are bounded by one core_clk period
+of the grade. It generates and divides no clock. Its only crossings
 are synchronized inside the APB register block, so the chip treats the two
 clocks as asynchronous. In shift mode both clocks run at 100 MHz.
 
@@ -243,7 +261,8 @@ less for each rail (VDD and VSS). The block's M9 straps are laid for the
 pattern in the table below, and the block's IR analysis models each connection
 as a 10 um square footprint at these places. The block keeps its static IR
 drop within 3% per rail from these connections, shared as 0.5% inside each
-band and 2.5% in the top. The drop of the chip's grid above the connections is
+band and 2.5% in the top at 1.06 GHz, and as 0.55% and 2.45% at 1.15 GHz,
+where power grows with the clock by at most 943/869. The drop of the chip's grid above the connections is
 outside this budget.
 
 The connection pattern is given by the following table, in um from the
@@ -258,7 +277,8 @@ VSS     13.187          5.705           35.0   5.571, 10.025
 VDD     30.687          23.205          35.0   23.071, 27.525
 ======  ==============  ==============  =====  ===========================
 
-The SRAM macros draw 96 mW in the analysis. At most 25% of each level's cells
+The SRAM macros draw 96 mW in the analysis at 1.06 GHz and 104.3 mW at
+1.15 GHz. At most 25% of each level's cells
 are SLVT, to keep within the chip's leakage budget.
 
 6 Scan

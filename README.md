@@ -186,51 +186,66 @@ The test command, which CI runs, is
 It runs the function checks of both levels (`signoff run --only
 lock,design,bench,coverage,mutants`), the same for the revised top after
 `make eco-sources` has applied the ECO patches to a copy of the sources, the
-revision's probe runs (`checks/eco_probes.sh`, and `--selftest`, in which
-each run fails on a copy that lacks its change), the band through global
-placement, the equivalence of that netlist with the RTL, `signoff run
---early` on the band's placed DEF and the top's netlist, and the project's
-own floorplan, utilization and SLVT rules, and closes with a line 'N passed,
-N failed'.
+1150 grade's lock, design and bench checks at 869 ps with a check that its
+design descriptions are current (`designs/grade.py --check`), the revision's
+probe runs (`checks/eco_probes.sh`, and `--selftest`, in which each run fails
+on a copy that lacks its change), the band through global placement, the
+equivalence of that netlist with the RTL, `signoff run --early` at both grades
+on the band's placed DEF and the top's netlist, and the project's own
+floorplan, utilization and SLVT rules, and closes with a line 'N passed, N
+failed'.
+
+One layout of each level serves both speed grades. `FLOW_GRADE` (1150 by
+default) is the grade that synthesis and every layout stage close at, and
+each stage passes it to the constraints as `GRADE`. The stages (`make
+synth-band`, `place-band`, `route-band`, `repair-band`, `gds-band`,
+`views-band` and the same for the top) each keep their database in
+`build/LEVEL/` and are redone only when the content of their inputs changes.
+The repair stage repairs the last setup and hold misses on the routed
+database, on parasitics that OpenROAD extracts from the routed DEF as
+sign-off does, and routes again the nets that it changed. `make
+congestion-LEVEL` draws the first global route's use of each layer from its
+guides (`build/LEVEL/congestion.png` and `.rpt`).
 
 `make signoff` rebuilds both levels from the RTL to GDS, runs the full
-sign-off of the band, checks that the top's drop analysis is fed at the
-routed top's own connection points (`make check-feeds`), runs the full
-sign-off of the top, then flat timing across the levels,
-the five worst setup and hold paths of each level (`make worst-paths`) and
-the own rules on the routed DEFs, then two more own scripts:
-`checks/scan_shift.sh`, which shifts a pattern through every chain of the
-routed netlists (it passes on the band's 6 chains and the top's 37, and fails
-on a chain broken with `--break N`), and `tools/four_state.sh`, a four-state
-simulation that checks no control output is unknown after either reset (it
-passes, and fails with `--break`). The stages (`make synth-band`,
-`place-band`, `route-band`, `gds-band`, `views-band` and the same for the top)
-each keep their database in `build/LEVEL/` and are redone only when the
-content of their inputs changes. `make congestion-LEVEL` draws the first
-global route's use of each layer from its guides (`build/LEVEL/congestion.png`
-and `.rpt`). Each sign-off run writes its figures to
-`runs/signoff.csv`. `make signoff SIGNOFF_FLAGS=--release` runs the four
-sign-offs with the release bars instead, under which no item may be open and
-every figure must lie within 2% of that record.
+sign-off of the band at both grades (`signoff/band.toml` at 943 ps,
+`signoff/band_1150.toml` at 869 ps), checks that the top's drop analysis is
+fed at the routed top's own connection points (`make check-feeds`), runs the
+full sign-off of the top at both grades, then flat timing across the levels
+at both grades in OpenSTA, which fails if it reads kinder than the top's
+sign-off, the five worst setup and hold paths of each level at 869 ps (`make
+worst-paths`) and the own rules on the routed DEFs, then two more own
+scripts: `checks/scan_shift.sh`, which shifts a pattern through every chain
+of the routed netlists (it passes on the band's 6 chains and the top's 37,
+and fails on a chain broken with `--break N`), and `tools/four_state.sh`, a
+four-state simulation that checks no control output is unknown after either
+reset (it passes, and fails with `--break`). Each sign-off run writes its
+figures to `runs/signoff.csv`. `make signoff SIGNOFF_FLAGS=--release` runs
+the eight sign-offs with the release bars instead, under which no item may
+be open and every figure must lie within 2% of that record.
 
 The revision with both ECOs is built from the frozen databases:
 `make eco-band eco-top` runs each level's change (`flow/band/eco.tcl`,
 `flow/top/eco.tcl`) on its routed database into `build/eco/LEVEL/`,
 `make equiv-eco` proves each changed netlist equal to the revised RTL, and
 `make signoff` goes on after the frozen design with the revision's sign-off
-(`signoff/band_eco.toml`, `signoff/top_eco.toml`) and the same own scripts
-on the changed databases.
+at both grades (`signoff/band_eco.toml`, `top_eco.toml`, `band_1150_eco.toml`,
+`top_1150_eco.toml`) and the same own scripts on the changed databases.
 
 `make handoff` writes the block's hand-off views for the frozen design and
 for the revision to `build/handoff/base/` and `build/handoff/revision/`: both
 levels' GDS, abstract LEF, netlists, parasitics and routed databases, a
 Liberty model of the top for each corner (each written in a session of its
-own, from constraints without port drivers), the constraints of each mode as
-written by the timer with the port delays resolved, the summary of each ECO's
-equivalence proof, a flat read-back of the folder's timing in OpenSTA, which
-must equal the top's sign-off within 0.5 ps at each mode and corner, and a
-manifest (Integration notes, section 1.1). `tools/mutant_proof.sh NAME`
-proves a mutant of `tools/mutants/` equal to the RTL from reset, or fails.
+own, from constraints without port drivers), the constraints of each grade,
+mode and corner as written by the timer with the port delays resolved, the
+summary of each ECO's equivalence proof, a flat read-back of the folder's
+timing in OpenSTA, whose figure over the top's own paths must equal the
+top's sign-off of that grade within 0.5 ps at each mode and corner, and a
+manifest (Integration notes, section 1.1). It ends with `make bundles`, which
+measures the routed top's share of each band port bundle on the base folder
+and fails where a band budget of either grade lies under it (Block
+specification, section 8.4). `tools/mutant_proof.sh NAME` proves a mutant of
+`tests/mutants/` equal to the RTL from reset, or fails.
 
 The project needs the sign-off command `signoff`, which judges every level,
 and the synthesis, layout, simulation and equivalence tools listed with their
@@ -244,9 +259,10 @@ machine.
 |---|---|
 | `rtl/`, `sim/` | SystemVerilog RTL, one module per file, and the macro simulation models |
 | `model/`, `tb/` | reference model and self-checking top-level testbench |
-| `constraints/` | SDC by level and mode |
+| `constraints/` | SDC by level and mode, each with the settings of both speed grades |
 | `flow/` | Tcl layout flow: `lib/` by stage, `band/` and `top/` by block |
 | `checks/` | the project's own floorplan, utilization and SLVT rules, scan shift and revision probe runs |
+| `tests/` | CI's test command, the band-level bench and the mutant proofs' patches and wrappers |
 | `eco/` | the two ECOs' RTL and bench changes, as patches to the frozen sources |
 | `signoff/`, `design.json`, `designs/` | sign-off configurations and design descriptions |
 | `doc/` | specification, interface specification, design review, integration notes |
