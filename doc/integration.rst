@@ -92,55 +92,60 @@ sign-off's parasitics, so they need no script beyond SDC. Every port delay
 counts from the clock arrival at a named register clock pin
 (``-reference_pin``), the register that sign-off picks nearest the mean
 arrival of its clock at that corner. The files of one mode differ only in
-these registers, which the table below lists for both modes. The revision
-picks the same registers except at the typical corner, where its core_clk
-reference is ``g_command_delay[2].u_delay.data_q[2][2]$_DFF_P_``.
+these registers, which the table below lists for both modes and both
+grades, since the layout and its clock arrivals are the same. The revision
+picks the same registers except at the slow corner, where its core_clk
+reference is ``u_egress.entry_data[8][176]$_DFFE_PP_``.
 
-=======  ==============================================  ==============================================
-Corner   core_clk reference register                     apb_clk reference register
-=======  ==============================================  ==============================================
-slow     ``u_egress.entry_data[6][103]$_DFFE_PP_``       ``u_apb_regs.pready_q$_DFFE_PP_``
-typical  ``u_input_buffer.u_bank_2.rdata[20]$_DFF_P_``   ``u_apb_regs.u_rdata_sync.q[4]$_DFF_P_``
-fast     ``u_input_buffer.u_bank_2.rdata[17]$_DFF_P_``   ``u_apb_regs.u_rdata_sync.meta[26]$_DFF_P_``
-=======  ==============================================  ==============================================
+=======  ================================================  ==============================================
+Corner   core_clk reference register                       apb_clk reference register
+=======  ================================================  ==============================================
+slow     ``u_egress.entry_data[14][179]$_DFFE_PP_``        ``u_apb_regs.u_rdata_sync.q[30]$_DFF_P_``
+typical  ``u_egress.entry_data[11][64]$_DFFE_PP_``         ``u_apb_regs.u_rdata_sync.q[12]$_DFF_P_``
+fast     ``u_unpacker.g_skew[7].operand_q[2][3]$_DFF_P_``  ``u_apb_regs.scratch[6]$_DFFE_PP_``
+=======  ================================================  ==============================================
 
-``make handoff`` reads each folder back in one OpenSTA session for each mode
-and corner, from its netlists, parasitics and constraints and the kit's
-Liberty, and writes the worst slack to timing.rpt. OpenSTA is the timer
-that sign-off runs. The rule fails if any figure differs from the sign-off
-of the top by more than 0.5 ps, and also if sign-off's parasitics or
-constraints as read are missing or older than the layout. The table below
-gives the figures in ps of the release run of release 1.2 (release-3).
+``make handoff`` reads each folder back in one OpenSTA session for each
+grade, mode and corner, from its netlists, parasitics and constraints and
+the kit's Liberty, and writes the worst slack to timing.rpt, over all paths
+and over the top's paths (those that start at the top's registers or ports,
+or leave a band through its pins). OpenSTA is the timer that sign-off runs.
+The rule fails if the top's figure differs from the top's sign-off of the
+grade by more than 0.5 ps, or either figure from flat timing, and also if
+sign-off's parasitics or constraints as read are missing or older than the
+layout. The table below gives the base's figures in ps, which the release
+run of release 1.3 (release-4) read; the revision's lie within 0.1 ps of
+them.
 
-========  =====  =======  =============  =============  ============  ============
-Variant   Mode   Corner   Setup,         Setup,         Hold,         Hold,
-                          hand-off       sign-off       hand-off      sign-off
-========  =====  =======  =============  =============  ============  ============
-base      func   slow     34.830         34.830         28.727        28.727
-base      func   typical  106.373        106.373        19.775        19.775
-base      func   fast     143.764        143.764        8.891         8.891
-base      shift  slow     710.432        710.432        28.727        28.727
-base      shift  typical  790.225        790.225        19.775        19.775
-base      shift  fast     834.138        834.138        8.891         8.891
-revision  func   slow     34.905         34.905         28.728        28.728
-revision  func   typical  106.414        106.414        19.761        19.761
-revision  func   fast     143.804        143.804        8.891         8.891
-revision  shift  slow     710.432        710.432        28.728        28.728
-revision  shift  typical  790.225        790.225        19.761        19.761
-revision  shift  fast     834.138        834.138        8.891         8.891
-========  =====  =======  =============  =============  ============  ============
+=====  =====  =======  ==========  ==========  ==========  ==========
+Grade  Mode   Corner   Setup,      Setup,      Hold,       Hold,
+                       hand-off    sign-off    hand-off    sign-off
+=====  =====  =======  ==========  ==========  ==========  ==========
+1060   func   slow     38.308      38.308      34.983      35.489
+1060   func   typical  118.401     118.401     23.336      23.336
+1060   func   fast     158.987     158.987     14.993      14.993
+1060   shift  slow     760.396     760.396     34.983      35.489
+1060   shift  typical  822.281     822.281     23.336      23.336
+1060   shift  fast     857.212     857.212     14.993      14.993
+1150   func   slow     12.308      12.308      34.983      35.489
+1150   func   typical  92.400      92.400      23.336      23.336
+1150   func   fast     132.987     132.987     14.993      14.993
+1150   shift  slow     686.396     686.396     34.983      35.489
+1150   shift  typical  748.281     748.281     23.336      23.336
+1150   shift  fast     783.211     783.211     14.993      14.993
+=====  =====  =======  ==========  ==========  ==========  ==========
 
-Every figure equals sign-off's to 0.001 ps. The worst setup path is
-op_tvalid into u_ingress.head_last at the slow and fast corners, and the
-worst hold paths are op_tdata into the ingress's skid registers at the
-typical corner and between two stages of the drain's alignment registers
-for band 2 at the fast corner. In shift mode the setup figure is the APB command
-synchronizer's bounded crossing. The layout tool's timer, which flat timing
-(``make flat-timing``) runs, reads the typical hold path 0.7 ps lower on
-the same files, because it gives the AO32x1 cell ahead of the skid register
-a lower output slew (8.24 against 9.56 ps), and it counts output budgets
-from the reference register on the pessimistic side, so it reads some
-output ports with less slack than sign-off.
+Every setup figure and every hold figure at the typical and fast corners
+equals sign-off's to 0.001 ps. The slow corner's hold reads 0.506 ps below
+sign-off's in both grades and modes (0.507 ps in the revision), just over
+the rule's 0.5 ps, so ``make handoff`` fails there. The path is band 1's
+sum_data[17] register into the drain's alignment register. Sign-off times
+it through the band's slow timing view, whose clock-to-output arc comes out
+0.6 ps slower than the band's routed netlist in the flat session. The
+integrator who times flat therefore sees the smaller figure, which is the
+one to use. Over all paths the fast corner's hold reads 14.121 ps, below the
+top's 14.993 ps, from a path inside a band that the top's sign-off does not
+see and the band's own sign-off does (+12.2 ps at both grades).
 
 The SRAM macros have a typical timing view only, which every corner reads.
 Every setup or hold figure of a path that starts or ends at an SRAM pin is
@@ -339,9 +344,10 @@ The sign-off status of each level is kept in the README.
 =================
 
 Release 1.0 is the first release of the block, release 1.1 recovers the
-band's area, and release 1.2 recovers the top's setup margin and makes the
-hand-off read back as sign-off. The table below lists the three with the
-earlier sign-off points that they build on.
+band's area, release 1.2 recovers the top's setup margin and makes the
+hand-off read back as sign-off, and release 1.3 adds the 1.15 GHz grade on
+one layout. The table below lists the four with the earlier sign-off points
+that they build on.
 
 =========  =========  ===========================================================
 Release    Commit     Contents
@@ -366,4 +372,11 @@ Release    Commit     Contents
                       and a band-level bench; RTL, outline, pins and ECO
                       patches as in 1.1, base and revision signed off under
                       the release bars
+1.3        02f3e9b    1150 grade (core_clk at 869 ps) on one layout of each
+                      level and revision, closed at 869 ps and signed off at
+                      943 and 869 ps, band port budgets derived from the
+                      routed top, hand-off constraints of both grades
+                      (sections 1.1 and 2), RTL and testbench as in 1.2,
+                      all eight configurations signed off under the
+                      release bars
 =========  =========  ===========================================================

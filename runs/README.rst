@@ -99,6 +99,11 @@ band-ir-5            8c3ef46 band  power, ir      --     --     --    --       -
 top-grade-5          8c3ef46 top   slack at 869   +12.3  0      +15.0 --       --  6897   OpenROAD extraction, flow read +12.4, `grade-5`_
 band-eco-grade-5     8c3ef46 band  slack at 869   +31.2  0      +12.2 --       --  --     revision on grade-5, `grade-5`_
 top-eco-grade-5      8c3ef46 top   slack at 869   +12.4  0      +15.0 --       --  --     revision on grade-5, `grade-5`_
+signoff-11           14f441a all   full sign-off  +12.3  0      +12.2 0        0   6899   SIGNOFF PASS all eight, 93 min, top at 943 ps on wrong band power
+signoff-11b          51d879b top   full sign-off  +38.3  0      +15.0 0        0   6899   SIGNOFF PASS, band power of its grade, 1.878 %
+handoff-11           5627e40 top   hand-off       --     --     --    --       --  --     FAIL stale flat reports after a refactor, read-backs written
+release-4            02f3e9b all   full sign-off  +12.3  0      +12.2 0        0   6899   SIGNOFF PASS all eight, release bars, 89 min, `release-4`_
+handoff-12           02f3e9b top   hand-off       +12.3  0      +14.1 --       --  --     FAIL slow hold 0.506 ps off; bundles FAIL col_in, `release-4`_
 ==================== ======= ===== ============== ====== ====== ===== ======== === ====== ==========================================
 
 .. _band-route-1: band-route-1.rst
@@ -128,6 +133,7 @@ top-eco-grade-5      8c3ef46 top   slack at 869   +12.4  0      +15.0 --       -
 .. _grade-3: grade-3.rst
 .. _grade-4: grade-4.rst
 .. _grade-5: grade-5.rst
+.. _release-4: release-4.rst
 
 make-signoff-1 is ``make signoff`` on a clean clone at commit 720c36b: both
 levels rebuilt from the RTL, both sign-off runs (SIGNOFF PASS for the band and
@@ -181,6 +187,21 @@ top_1150-eco, with every own script passing, in 93 minutes. Its top run at
 ``signoff/top.toml`` named no band report and the band now has two runs, so
 the top was signed off again with the report named (signoff-11b), and that
 run's figures are the record.
+
+handoff-11 is ``make handoff`` in the working build after signoff-11b, with
+make's ``-o`` on the routed databases and views. A refactor of the flow's
+hold options after signoff-11 changed an input of the hand-off constraints,
+which were written again, so the comparison stopped on flat reports older
+than them. The read-backs that it wrote equal sign-off, and release-4's
+hand-off stands for the release.
+
+release-4 is ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone at
+commit 02f3e9b, the commit of release 1.3, followed by ``make handoff``
+(handoff-12). Its databases, GDS and views equal signoff-11's byte for
+byte, and its SPEFs do but for the date line. handoff-12 read the slow
+corner's hold 0.506 ps below sign-off, over its 0.5 ps rule, and the
+bundles session found band 0's col_in budget under the new top's share
+(`release-4`_, section 4).
 
 The revision's rows are the two ECOs made on the routed databases of
 band-signoff-6 and top-signoff-6 (``make eco-band eco-top``), and their

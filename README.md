@@ -14,72 +14,96 @@ are reached over APB.
 
 <img src="doc/top_layout.png" alt="Routed top: four bands above the six banks" width="160">
 
-The routed top of release 1.2, with the four band abstracts above the bank
-row (commit 0bcf7df, `make gds-top`, scaled by `make readme-picture`).
+The routed top of release 1.3, with the four band abstracts above the bank
+row (commit 02f3e9b, `make gds-top`, scaled by `make readme-picture`).
 
 <img src="doc/band_layout.png" alt="Routed band: PE columns between the west and east psum banks" width="400">
 
-The routed band of releases 1.1 and 1.2, with its mirrored west banks and
-its east banks at the edges and the PE columns between them (commit 0bcf7df,
-`make gds-band`, scaled by `make readme-picture`).
+The routed band of release 1.3, with its mirrored west banks and its east
+banks at the edges and the PE columns between them (commit 02f3e9b, `make
+gds-band`, scaled by `make readme-picture`).
 
 ## Status
 
-Release 1.2 is commit 0bcf7df. On a clean clone of that commit, `make
-signoff SIGNOFF_FLAGS=--release` rebuilt both levels and both revisions to
-GDS and gave SIGNOFF PASS under the release bars for band, top, band-eco and
-top-eco, with every own script passing, and `make handoff` followed and
-passed (release-3 in `runs/`, 44 minutes on six threads). CI passed at that
-commit on a clean clone with an empty HOME (16 passed, 0 failed). Release
-1.1 is rebuilt from commit 863abb7 and release 1.0 from fb20300, with the
-same make targets.
+Release 1.3 is commit 02f3e9b. It adds the 1.15 GHz speed grade (1150, core_clk
+at 869 ps) to the 1.06 GHz part (1060, 943 ps) on one layout of each level and
+revision, closed at 869 ps. On a clean clone of that commit, `make signoff
+SIGNOFF_FLAGS=--release` rebuilt both levels and both revisions to GDS and gave
+SIGNOFF PASS under the release bars for all eight configurations: band, top,
+band-eco and top-eco at 943 ps, and band_1150, top_1150, band_1150-eco and
+top_1150-eco at 869 ps, with every own script of `make signoff` passing, in
+89 minutes on six threads (release-4 in `runs/`). `make handoff` followed on
+the same databases. Its read-back equals sign-off to 0.001 ps at every
+grade, mode and corner but the slow corner's hold, which it reads 0.506 ps
+below sign-off, just over its 0.5 ps rule, so the hand-off check fails
+there (see the open items). CI passed at that commit on a clean clone with
+an empty HOME (21 passed, 0 failed, in 9 minutes). Release 1.2 is rebuilt
+from commit 0bcf7df, release 1.1 from 863abb7 and release 1.0 from fb20300,
+with the same make targets.
 
-Release 1.2 keeps release 1.1's RTL, outlines, pins, grid, limits and ECO
-patches. Against release 1.1 (release-2):
+Release 1.3 keeps release 1.2's RTL, testbench, outlines, pins, macro
+placement, power grid and ECO patches. Against release 1.2 (release-3), at
+each grade:
 
-| Figure | Release 1.1 (release-2) | Release 1.2 (release-3) |
-|---|---|---|
-| Setup, band / top (sign-off, SS) | +52.3 / +16.0 ps | +52.3 / +34.8 ps |
-| Hold, band / top (sign-off, FF) | +11.9 / +13.4 ps | +11.9 / +8.9 ps |
-| Flat timing, functional setup / hold | +12.9 / +12.8 ps | +34.6 / +8.9 ps |
-| Flat timing, shift setup / hold | +711.0 / +12.8 ps | +710.4 / +8.9 ps |
-| Hand-off read-back against sign-off | up to 6.0 ps setup, 3.8 ps hold | equal to 0.001 ps, 24 of 24 figures |
-| Top hold buffers | 3,460 | 1,985 |
-| Top wire length | 471,647 um | 469,954 um |
-| Mutants, band / top | 30 of 30, 18 of 20 / 28 of 30, 18 of 20 | the same; band 20 of 20 with the band bench outside a release; top survivors 13 and 98 proved equal |
-| Random bench seeds passing | 194 of 200 (simulator), 187 of 200 (Verilator) | 200 of 200 and the 46 failed seeds, both simulators (finding 21, on the 1.2 testbench) |
+| Figure | Release 1.2 at 943 ps | Release 1.3 at 943 ps | Release 1.3 at 869 ps |
+|---|---|---|---|
+| Setup, band / top (sign-off, SS) | +52.3 / +34.8 ps | +71.3 / +38.3 ps | +31.6 / +12.3 ps |
+| Hold, band / top (sign-off, FF) | +11.9 / +8.9 ps | +12.2 / +15.0 ps | +12.2 / +15.0 ps |
+| Flat timing, functional setup / hold | +34.6 / +8.9 ps | +38.3 / +14.1 ps | +12.3 / +14.1 ps |
+| Static drop, band / top | 0.485% / 1.878% | 0.382% / 1.878% | 0.414% / 2.034% |
+| Power, band / top | 36.0 / 231.2 mW | 36.0 / 231.3 mW | 39.0 / 250.6 mW |
+| SLVT share, band / top | 9.4% / 7.7% | 7.7% / 9.2% | the same layout |
+| Cells placed, band / top | 26,359 / 49,029 | 26,302 / 49,326 | the same layout |
+| Hold buffers, band / top | 1,718 / 1,985 | 1,575 / 2,068 | the same layout |
+| Wire length, band / top | 168,996 / 469,954 um | 166,849 / 463,267 um | the same layout |
 
-Closed in release 1.2, each with its record:
+Release 1.2's layouts, closed at 943 ps, would miss 869 ps by about 22 ps in
+the band and 39 ps in the top. Closed in release 1.3, each with its record:
 
-- The bench's `random` run checks the access window after a final core
-  reset (pslverr inside it, the count after it) and runs the seeds that
-  failed before as fixed runs (`doc/design_review.rst`, finding 21).
-- A band-level bench (`tests/tb_mxu_band.sv`) checks every band output each
-  cycle and cuts a start tag or row-1 weight word with a one-edge core
-  reset; it catches band survivors 90 and 94 (finding 22).
-- Top survivors 13 and 98 are proved equal to the RTL from reset by the
-  equivalence checker (`tools/mutant_proof.sh`, `runs/release-3.rst`,
-  section 5, finding 23).
-- Hand-off constraints are written per mode and corner from sign-off's
-  reference registers and parasitics, and the read-back runs in OpenSTA,
-  the timer of sign-off, which gives sign-off's figures to 0.001 ps. The
-  layout tool's timer had read typical hold 0.707 ps low from one cell's
-  output slew (`runs/release-3.rst`, section 4, findings 24 and 25,
-  Integration notes, section 1.1).
-- The top's route stage repairs hold without padding ends that meet the
-  margin; top setup is back to +34.8 ps from +16.0 ps, above release 1.0's
-  +26.1 ps (finding 26, `runs/top-10.rst`).
+- Both levels are synthesized and closed at 869 ps (`FLOW_GRADE`). The band
+  closed with the released flow (`runs/grade-1.rst`). The top needed a
+  repair stage on the routed database and an extraction that counts via
+  resistance as sign-off does, after which the flow's final report reads
+  sign-off's slack within 0.3 ps (`runs/grade-2.rst` to `grade-5.rst`,
+  finding 30 of the design review).
+- One constraint source per mode serves both grades through `GRADE`. The
+  band's port budgets at 869 ps are the routed top's measured share of each
+  bundle on release 1.2's top with 10 ps added (Block specification,
+  section 8.4, findings 28 and 31), and `make bundles` fails where a budget
+  lies under that share (it does for col_in on release 1.3's top, below).
+- The grade's drop shares (band 0.55%, top 2.45%) hold with the bands' power
+  taken from the band's own run at each grade (finding 27). The band's drop
+  at 943 ps fell from 0.485% to 0.382% through the closure.
+- Flat timing runs in OpenSTA, the sign-off timer, at both grades, and is
+  held to read no kinder than the top's sign-off. The hand-off holds the
+  constraints of both grades and reads each back against its grade's
+  sign-off (Integration notes, section 1.1).
+- The mutant proofs' patches and wrappers moved from `tools/` to
+  `tests/mutants/`, and every proof gave release-3's verdict again.
 
-Open at release 1.2, each with its figure and cause:
+Open at release 1.3, each with its figure and cause:
 
+- `make bundles` fails on release 1.3's top: band 0's col_in pins are
+  reached from the top's skew and load registers 537 ps after the band's
+  mean clock arrival, over the col_in budget of 449 ps at 869 ps and
+  470 ps at 943 ps, which were derived on release 1.2's top (439 ps). The
+  paths meet whole in the top's sign-off and flat timing, because the band
+  uses 248 ps of its side, but the split must be derived again (548 ps)
+  and the band signed off on it (`runs/release-4.rst`, section 4).
+- The hand-off read-back misses its 0.5 ps rule at 4 of the 24 figures of
+  each folder: the slow corner's hold reads 34.983 ps against sign-off's
+  35.489 ps (0.506 ps; revision 0.507 ps) in both grades and modes. The
+  path runs from band 1's sum_data[17] register into the drain, and the
+  band's slow timing view, by which sign-off times it, gives its
+  clock-to-output 0.6 ps slower than the band's netlist does flat. The flat
+  figure is the lower one (Integration notes, section 1.1,
+  `runs/release-4.rst`, section 4).
 - Top survivors 20 and 100 stay survivors, within the sign-off bars. 20
   enables input pair 1 on idle cycles, which changes only the bank's enable
   and operands that reach band 0 with their valid low. 100 drops a term of
   the weight loader's start that is never needed, since read_request is
   never high when a load can start; the equivalence checker gave no answer
-  in 7 to 9 minutes (`runs/release-3.rst`, section 5).
-- Flat timing runs in the layout tool's timer and reads typical hold 0.7 ps
-  below sign-off (19.1 against 19.8 ps).
+  again after the move (6 to 7.5 minutes) (`runs/release-4.rst`, section 5).
 - A sender that does not restart after a core reset shifts every later
   segment and stops the ingress until the next core reset, because the block
   does not realign on op_tlast (Interface specification, section 9.1).
@@ -88,78 +112,101 @@ Open at release 1.2, each with its figure and cause:
   (Integration notes, section 8).
 - Timing figures of paths through the SRAM macros rest on their typical-only
   views and are estimates.
+- The top's op_tdata ports are the grade's limit: they need hold buffers at
+  the fast corner and keep +12.3 ps of setup at 869 ps, because their budget
+  counts from the mean clock arrival with no reconvergence credit
+  (`runs/grade-1.rst`).
 
 ## Targets and results
 
 Each figure names the run that made it and the commit it was made from. The
-runs are recorded in `runs/`. release-3 is the clean-clone run at commit
-0bcf7df, under the release bars, and its figures equal those of the working
-build's run signoff-10 of the same layout sources, and those of signoff-9
-(commit 964ab95), which the bars compare them with.
+runs are recorded in `runs/`. release-4 is the clean-clone run at commit
+02f3e9b, under the release bars. Its figures equal those of the working build's
+run signoff-11 (commit 14f441a, top at 943 ps rerun as signoff-11b), which
+the bars compare them with.
+
+The 1.06 GHz part (grade 1060) meets the targets below.
 
 | Target | Limit | Band | Top | Run, commit |
 |---|---|---|---|---|
-| core_clk setup, SS 0.63 V 100 C | 943 ps, 28 ps uncertainty, 5% OCV | +52.3 ps | +34.8 ps | release-3 (0bcf7df) |
-| core_clk hold, FF | 8 ps uncertainty | +11.9 ps | +8.9 ps | release-3 (0bcf7df) |
-| Flat timing across the levels | as above | | func: +34.6 ps setup SS, +8.9 ps hold FF; shift: +710.4 ps setup SS, +8.9 ps hold FF | `make flat-timing` in release-3 |
-| apb_clk | 10 ns | n/a | met | release-3 |
-| Scan shift | 10 ns, both clocks | +4.68 ns setup | +0.71 ns setup | release-3 |
-| Port budgets | op 615 ps, res 425 ps, desc 380 ps, APB 5 ns | derived, Block specification 8.4 | met (sdc, slack) | release-3 |
-| Static IR drop | band 0.5%, top 2.5% of the 3% | 0.485% | 1.878% | release-3 |
-| Outline | die area at most 10,612.4 and 71,259.7 um2 | 10,281.0 um2 | 68,863.9 um2 | sign-off goal die_area_um2, release-3 |
-| SLVT share | at most 25% of cells | 9.4% | 7.7% | `checks/slvt.py` on the routed DEFs, release-3 |
-| Band utilization | 46% (45.1% to 46.9%) | 45.9% | n/a | `checks/utilization.tcl`, release-3 |
-| Aspect | band 2:1 wide, top 1:2.6 tall, within 5% | 2.02:1 | 1:2.49 | `checks/floorplan.tcl`, release-3 |
-| Channels | at most 12 um | n/a | 10.66 um | `checks/floorplan.tcl`, release-3 |
-| Scan chains | at most about 1,000 flip-flops | 6 of 793 | 12 of 797, APB 110 | `checks/floorplan.tcl`, release-3 |
-| Scan shift simulation | every chain shifts | 6 of 6 pass | 37 of 37 pass | `checks/scan_shift.sh`, release-3 |
-| Routing layers | band M1 to M6, top M1 to M7 | M2 to M6 | M2 to M7 | sign-off routing, release-3 |
-| INT2 MACs per cycle | 1,024 | 1,024 | 1,024 | bench `workload` in sign-off, release-3 |
-| INT8 MACs per cycle | 64 | 64 | 64 | bench `workload` in sign-off, release-3 |
-| Cells | about 24,000 a band; the top's own logic planned at its first synthesis, 28,777 (mission estimate 14,000) | 22,102 | 29,542 own, 117,887 in all | sign-off figures synth_cells and all_levels_cells, release-3 |
+| core_clk setup, SS 0.63 V 100 C | 943 ps, 28 ps uncertainty, 5% OCV | +71.3 ps | +38.3 ps | release-4 (02f3e9b) |
+| core_clk hold, FF | 8 ps uncertainty | +12.2 ps | +15.0 ps | release-4 (02f3e9b) |
+| Flat timing across the levels | as above | | func: +38.3 ps setup SS, +14.1 ps hold FF; shift: +760.4 ps setup SS, +14.1 ps hold FF | `make flat-timing` in release-4 |
+| apb_clk | 10 ns | n/a | met | release-4 |
+| Scan shift | 10 ns, both clocks | +4.71 ns setup | +0.76 ns setup (crossing bound) | release-4 |
+| Port budgets | op 615 ps, res 425 ps, desc 380 ps, APB 5 ns | derived, Block specification 8.4 | met (sdc, slack) | release-4 |
+| Static IR drop | band 0.5%, top 2.5% of the 3% | 0.382% | 1.878% | release-4 |
+| Power, typical workload | none | 36.0 mW | 231.3 mW | release-4 |
+| Outline | die area at most 10,612.4 and 71,259.7 um2 | 10,281.0 um2 | 68,863.9 um2 | sign-off goal die_area_um2, release-4 |
+| SLVT share | at most 25% of cells | 7.7% | 9.2% | `checks/slvt.py` on the routed DEFs, release-4 |
+| Band utilization | 46% (45.1% to 46.9%) | 45.9% | n/a | `checks/utilization.tcl`, release-4 |
+| Aspect | band 2:1 wide, top 1:2.6 tall, within 5% | 2.02:1 | 1:2.49 | `checks/floorplan.tcl`, release-4 |
+| Channels | at most 12 um | n/a | 10.66 um | `checks/floorplan.tcl`, release-4 |
+| Scan chains | at most about 1,000 flip-flops | 6 of 793 | 12 of 797, APB 110 | `checks/floorplan.tcl`, release-4 |
+| Scan shift simulation | every chain shifts | 6 of 6 pass | 37 of 37 pass | `checks/scan_shift.sh`, release-4 |
+| Routing layers | band M1 to M6, top M1 to M7 | M2 to M6 | M2 to M7 | sign-off routing, release-4 |
+| INT2 MACs per cycle | 1,024 | 1,024 | 1,024 | bench `workload` in sign-off, release-4 |
+| INT8 MACs per cycle | 64 | 64 | 64 | bench `workload` in sign-off, release-4 |
+| Cells | about 24,000 a band; the top's own logic planned at its first synthesis, 28,777 (mission estimate 14,000) | 22,310 | 29,823 own, 119,008 in all | sign-off figures synth_cells and all_levels_cells, release-4 |
+
+The 1.15 GHz part (grade 1150) is the same layout and meets the targets
+below. The targets not listed are those of the 1.06 GHz part, with the same
+figures.
+
+| Target | Limit | Band | Top | Run, commit |
+|---|---|---|---|---|
+| core_clk setup, SS 0.63 V 100 C | 869 ps, 28 ps uncertainty, 5% OCV | +31.6 ps | +12.3 ps | release-4 (02f3e9b) |
+| core_clk hold, FF | 8 ps uncertainty | +12.2 ps | +15.0 ps | release-4 (02f3e9b) |
+| Flat timing across the levels | as above | | func: +12.3 ps setup SS, +14.1 ps hold FF; shift: +686.4 ps setup SS, +14.1 ps hold FF | `make flat-timing` in release-4 |
+| Scan shift | 10 ns, both clocks | +4.71 ns setup | +0.69 ns setup (crossing bound) | release-4 |
+| Port budgets | op 567 ps, res 392 ps, desc 351 ps, APB 5 ns | derived at 869 ps, Block specification 8.4 | met (sdc, slack) | release-4 |
+| Static IR drop | band 0.55%, top 2.45% of the 3% | 0.414% | 2.034% | release-4 |
+| Power, typical workload at 869 ps | none | 39.0 mW | 250.6 mW | release-4 |
+| INT2 and INT8 MACs per cycle | 1,024 and 64 | 1,024 and 64 | 1,024 and 64 | bench `workload` at 869 ps, release-4 |
 
 <img src="doc/band_eco.png" alt="Changed band: the ECO cells marked in green along the read register" width="500">
 
-The changed band of release 1.2, with the 76 cells of its first-tile read
-change marked (commit 0bcf7df, `make eco-band`, marked and scaled by `make
+The changed band of release 1.3, with the 76 cells of its first-tile read
+change marked (commit 02f3e9b, `make eco-band`, marked and scaled by `make
 readme-picture`).
 
 <img src="doc/top_eco.png" alt="Changed top, west end of the strip: the ECO cells marked in green" width="500">
 
 The west end of the changed top's strip, between band 0 above and the first
 two input banks below, with the 18 cells of its weight write hold-off marked
-(commit 0bcf7df, `make eco-top`, marked, cut and scaled by `make
+(commit 02f3e9b, `make eco-top`, marked, cut and scaled by `make
 readme-picture`).
 
-The revision meets the same targets, as the table below gives. The frozen
-table of each revision's sign-off holds the macros, pins, outline, clock tree
-and placement of the frozen design, with the spares and flag flops that the
-band's change takes as its only exceptions.
+The revision meets the same targets at both grades, as the table below
+gives. The frozen table of each revision's sign-off holds the macros, pins,
+outline, clock tree and placement of the frozen design, with the spares and
+flag flops that the band's change takes as its only exceptions.
 
 | Target | Limit | Band | Top | Run, commit |
 |---|---|---|---|---|
-| core_clk setup, SS | as above | +52.3 ps | +34.9 ps | release-3 (0bcf7df) |
-| core_clk hold, FF | as above | +11.9 ps | +8.9 ps | release-3 (0bcf7df) |
-| Flat timing across the levels | as above | | func: +34.7 ps setup SS, +8.9 ps hold FF; shift: +710.4 ps, +8.9 ps | `make flat-timing-eco` in release-3 |
-| Static IR drop | band 0.5%, top 2.5% | 0.485% | 1.880% | release-3 |
-| Cells added or moved | at most 300 a level | 76, 16 of them spares | 18 | sign-off figure eco_cells, release-3 |
-| Macros, pins, grid, clock tree | frozen | unchanged | unchanged | sign-off check frozen, release-3 |
-| Equivalence with the revised RTL | proved | equivalent | equivalent | `make equiv-eco` in release-3 |
-| Scan shift simulation | every chain shifts | 6 of 6 pass | 37 of 37 pass | `checks/scan_shift.sh` on `build/eco`, release-3 |
-| SLVT share, utilization | 25%, 45.1% to 46.9% | 9.4%, 45.9% | 7.7% | `checks/` rules on `build/eco`, release-3 |
-| Revision runs with probes | pass, and fail without the change | stale_bank passes, fails without the band's change | weight_hold passes, fails without the top's change | `checks/eco_probes.sh` in CI at 0bcf7df |
-| Power, typical workload | none | 36.0 mW | 231.3 mW | release-3 |
+| core_clk setup, SS, 943 ps | as above | +71.6 ps | +38.4 ps | release-4 (02f3e9b) |
+| core_clk setup, SS, 869 ps | as above | +31.2 ps | +12.4 ps | release-4 (02f3e9b) |
+| core_clk hold, FF | as above | +12.2 ps | +15.0 ps | release-4 (02f3e9b) |
+| Flat timing across the levels | as above | | func: +38.4 ps at 943 ps and +12.4 ps at 869 ps setup SS, +14.1 ps hold FF; shift: +760.4 and +686.4 ps, +14.1 ps | `make flat-timing-eco` in release-4 |
+| Static IR drop, 943 / 869 ps | band 0.5% / 0.55%, top 2.5% / 2.45% | 0.382% / 0.414% | 1.879% / 2.035% | release-4 |
+| Cells added or moved | at most 300 a level | 76, 16 of them spares | 18 | sign-off figure eco_cells, release-4 |
+| Macros, pins, grid, clock tree | frozen | unchanged | unchanged | sign-off check frozen, release-4 |
+| Equivalence with the revised RTL | proved | equivalent | equivalent | `make equiv-eco` in release-4 |
+| Scan shift simulation | every chain shifts | 6 of 6 pass | 37 of 37 pass | `checks/scan_shift.sh` on `build/eco`, release-4 |
+| SLVT share, utilization | 25%, 45.1% to 46.9% | 7.7%, 46.0% | 9.2% | `checks/` rules on `build/eco`, release-4 |
+| Revision runs with probes | pass, and fail without the change | stale_bank passes, fails without the band's change | weight_hold passes, fails without the top's change | `checks/eco_probes.sh` in CI at 02f3e9b |
+| Power, typical workload, 943 / 869 ps | none | 36.0 / 39.0 mW | 231.5 / 250.8 mW | release-4 |
 
 The port budgets, derates, uncertainty, drivers and loads are held to the
 specification's limits by sign-off's sdc check. The static drop is analysed
 with the chip's feeds on M9 at 35 um per rail, centred on the die of releases
-1.1 and 1.2, each a 10 um square footprint (`signoff/top_power.toml`, Integration
+1.1 to 1.3, each a 10 um square footprint (`signoff/top_power.toml`, Integration
 notes, section 5). Paths that touch the SRAM macros rest on their
 typical-only timing views, so those figures are estimates.
 
 The throughput figures are the block's own MACS and CYCLES counters read over
 APB: the MACs of each precision's tiles over the cycles from each tile's first
-streamed step to its last.
+streamed step to its last. They count cycles, so both grades give the same.
 
 Each layer of the `workload` run (commit 40c822f) is listed below with its sustained rate, the
 MACs over the cycles from its first operand beat to its last result beat. The
