@@ -57,8 +57,10 @@ each grade:
 | Hold buffers, band / top | 1,718 / 1,985 | 1,575 / 2,068 | the same layout |
 | Wire length, band / top | 168,996 / 469,954 um | 166,849 / 463,267 um | the same layout |
 
-Release 1.2's layouts, closed at 943 ps, would miss 869 ps by about 22 ps in
-the band and 39 ps in the top. Closed in release 1.3, each with its record:
+Release 1.2's layouts, closed at 943 ps, miss 869 ps by about 22 ps inside
+the band, and at 869 ps their top read +8.8 ps and their revised top
+-4.6 ps (`--only timing`, `runs/release-4.rst`, section 2). Closed in release
+1.3, each with its record:
 
 - Both levels are synthesized and closed at 869 ps (`FLOW_GRADE`). The band
   closed with the released flow (`runs/grade-1.rst`). The top needed a
