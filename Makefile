@@ -49,6 +49,10 @@ top_macros  := fakeram_256x128
 top_lefs    := $(BUILD)/band/mxu_band.lef
 top_blocks  := $(BUILD)/band/mxu_band.lef $(BUILD)/band/mxu_band_slow.lib
 
+# The top's layout stages read the band's views held to its port budgets.
+band_budget_views :=
+top_budget_views  := $(foreach corner,slow fast,$(BUILD)/band/mxu_band_$(corner)_budget.lib)
+
 # The top's trunk to the band clock pins allows for the band's insertion delay.
 band_clock_inputs :=
 top_clock_inputs  := $(foreach corner,slow fast,$(BUILD)/band/mxu_band_$(corner)_clock.rpt)
@@ -103,7 +107,7 @@ $(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/floorplan.stamp
 
 # Global placement, scan stitch, gate
 $(BUILD)/$(1)/gpl.stamp: $(BUILD)/$(1)/floorplan.odb $(flow_common) flow/lib/gpl.tcl flow/lib/scan.tcl \
-    flow/lib/checks.tcl flow/$(1)/setup.tcl constraints/$(1)_func.sdc $(grade_file) FORCE
+    flow/lib/checks.tcl flow/$(1)/setup.tcl constraints/$(1)_func.sdc $(grade_file) $$($(1)_budget_views) FORCE
 	$$(stamp)
 $(BUILD)/$(1)/gpl.odb: $(BUILD)/$(1)/gpl.stamp
 	$$(call timed,$(1),gpl,$$($(1)_env) $(LAYOUT) flow/lib/gpl.tcl)
@@ -111,7 +115,7 @@ $(BUILD)/$(1)/gpl.odb: $(BUILD)/$(1)/gpl.stamp
 
 # Spares, repair, detailed placement
 $(BUILD)/$(1)/place.stamp: $(BUILD)/$(1)/gpl.odb $(flow_common) flow/lib/place.tcl flow/lib/spares.tcl \
-    flow/$(1)/setup.tcl constraints/$(1)_func.sdc $(grade_file) FORCE
+    flow/$(1)/setup.tcl constraints/$(1)_func.sdc $(grade_file) $$($(1)_budget_views) FORCE
 	$$(stamp)
 $(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/place.stamp
 	$$(call timed,$(1),place,$$($(1)_env) $(LAYOUT) flow/lib/place.tcl)
@@ -120,7 +124,7 @@ $(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/place.stamp
 # Clock trees, repair at the slow and fast corners
 $(BUILD)/$(1)/cts.stamp: $(BUILD)/$(1)/place.odb $(flow_common) flow/lib/cts.tcl flow/lib/clocks.tcl \
     flow/lib/checks.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl constraints/$(1)_func.sdc $(grade_file) \
-    tools/tools.mk $$($(1)_clock_inputs) FORCE
+    tools/tools.mk $$($(1)_clock_inputs) $$($(1)_budget_views) FORCE
 	$$(stamp)
 $(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.stamp
 	$$(call timed,$(1),cts,$$($(1)_env) $(LAYOUT) flow/lib/cts.tcl)
@@ -128,7 +132,8 @@ $(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.stamp
 
 # Global and detailed routing, fill
 $(BUILD)/$(1)/route.stamp: $(BUILD)/$(1)/cts.odb $(flow_common) flow/lib/route.tcl flow/lib/clocks.tcl \
-    flow/$(1)/setup.tcl flow/$(1)/route.tcl constraints/$(1)_func.sdc $(grade_file) tools/tools.mk FORCE
+    flow/$(1)/setup.tcl flow/$(1)/route.tcl constraints/$(1)_func.sdc $(grade_file) tools/tools.mk \
+    $$($(1)_budget_views) FORCE
 	$$(stamp)
 $(BUILD)/$(1)/routed.odb: $(BUILD)/$(1)/route.stamp
 	$$(call timed,$(1),route,$$($(1)_env) $(LAYOUT) flow/lib/route.tcl)
@@ -142,7 +147,7 @@ $(BUILD)/$(1)/routed.spef: $(BUILD)/$(1)/routed.odb flow/lib/procs.tcl flow/lib/
 # final database's parasitics and reports
 $(BUILD)/$(1)/repair.stamp: $(BUILD)/$(1)/routed.odb $(BUILD)/$(1)/routed.spef $(flow_common) flow/lib/repair.tcl \
     flow/lib/report.tcl flow/lib/extract.tcl flow/lib/clocks.tcl flow/$(1)/setup.tcl flow/$(1)/route.tcl \
-    constraints/$(1)_func.sdc $(grade_file) tools/tools.mk FORCE
+    constraints/$(1)_func.sdc $(grade_file) tools/tools.mk $$($(1)_budget_views) FORCE
 	$$(stamp)
 $(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/repair.stamp
 	$$(call timed,$(1),repair,$$($(1)_env) $(LAYOUT) flow/lib/repair.tcl)
@@ -211,6 +216,21 @@ $(BUILD)/band/mxu_band_%_clock.rpt: $(BUILD)/band/mxu_band_%.lib
 
 views-band: $(band_views)
 
+# Views held to the band's port budgets, for the top's layout stages only:
+# setup floors at the slow corner, hold floors at the fast one.
+# $(call budget_views,band build)
+budget_inputs := flow/lib/budget_view.py constraints/band_func.sdc constraints/top_func.sdc $(grade_file)
+define budget_views
+$(1)/mxu_band_slow_budget.lib: $(1)/mxu_band_slow.lib $(budget_inputs)
+	python3 flow/lib/budget_view.py --lib $$< --clock-report $(1)/mxu_band_slow_clock.rpt --scene slow \
+	  --check setup --grade $(FLOW_GRADE) --out $$@ > $(1)/budget_view_slow.log || { cat $(1)/budget_view_slow.log; exit 1; }
+$(1)/mxu_band_fast_budget.lib: $(1)/mxu_band_fast.lib $(budget_inputs)
+	python3 flow/lib/budget_view.py --lib $$< --clock-report $(1)/mxu_band_fast_clock.rpt --scene fast \
+	  --check hold --grade $(FLOW_GRADE) --out $$@ > $(1)/budget_view_fast.log || { cat $(1)/budget_view_fast.log; exit 1; }
+endef
+$(eval $(call budget_views,$(BUILD)/band))
+$(eval $(call budget_views,$(BUILD)/eco/band))
+
 # ----------------------------------------------------------------------------
 # Flat timing of the top with the bands' routed netlists and parasitics
 # ----------------------------------------------------------------------------
@@ -268,17 +288,20 @@ flat_inputs = $(2)/band/final.odb $(2)/top/final.odb \
     $(foreach corner,$(flat_corners),$(BUILD)/signoff/$(run_$(1)_top_$(grade))/parasitics/$(corner).spef) \
     $(foreach mode,func shift,$(foreach corner,$(flat_corners),$(2)/top/handoff_$(grade)_$(mode)_$(corner).sdc)))
 
-# Runs a command once for each grade, mode and corner, at most
+# Runs a command once for each grade and each mode and corner, at most
 # TIMER_SESSIONS of them side by side, each with its log and time. The
 # command reads the shell variables grade, run (the top's sign-off run of
-# the grade), mode, corner and scene:
-# $(call timer_sessions,folder,session,design,command)
+# the grade), mode, corner, scene and check (max at the slow corner, min at
+# the others). The sessions are every mode at every corner unless given:
+# $(call timer_sessions,folder,session,design,command[,mode/corner list])
+flat_sessions_list := $(foreach mode,func shift,$(foreach corner,$(flat_corners),$(mode)/$(corner)))
 define timer_sessions
 	@pids=""; status=0; \
 	for pair in $(foreach grade,$(GRADES),$(grade)=$(run_$(3)_top_$(grade))); do \
 	  grade=$${pair%%=*}; run=$${pair#*=}; \
-	  for mode in func shift; do for corner in $(flat_corners); do \
-	    case $$corner in SS) scene=slow;; TT) scene=typical;; FF) scene=fast;; esac; \
+	  for session in $(or $(5),$(flat_sessions_list)); do \
+	    mode=$${session%/*}; corner=$${session#*/}; \
+	    case $$corner in SS) scene=slow; check=max;; TT) scene=typical; check=min;; FF) scene=fast; check=min;; esac; \
 	    name=$(1)/$(2)_$${grade}_$${mode}_$$scene; \
 	    ( start=$$(date +%s); \
 	      $(4) > $$name.log 2>&1 || { tail -30 $$name.log; exit 1; }; \
@@ -288,7 +311,7 @@ define timer_sessions
 	    ) & pids="$$pids $$!"; \
 	    set -- $$pids; \
 	    if [ $$# -ge $(TIMER_SESSIONS) ]; then wait $$1 || status=1; shift; pids="$$*"; fi; \
-	  done; done; \
+	  done; \
 	done; \
 	for pid in $$pids; do wait $$pid || status=1; done; exit $$status
 endef
@@ -342,6 +365,7 @@ signoff-base: gds-band gds-top views-band
 	$(MAKE) --no-print-directory check-feeds || status=1; \
 	for config in $(top_configs); do signoff run signoff/$$config.toml $(SIGNOFF_FLAGS) || status=1; done; \
 	$(MAKE) --no-print-directory flat-timing || status=1; \
+	$(MAKE) --no-print-directory bundles-base || status=1; \
 	$(MAKE) --no-print-directory worst-paths || status=1; \
 	$(MAKE) --no-print-directory -f checks/checks.mk CHECK_STAGE=final check-floorplan || status=1; \
 	$(MAKE) --no-print-directory -f checks/checks.mk CHECK_STAGE=final check-utilization || status=1; \
@@ -356,6 +380,7 @@ signoff-eco: eco-band eco-top views-eco-band
 	for config in $(top_eco_configs); do signoff run signoff/$$config.toml $(SIGNOFF_FLAGS) || status=1; done; \
 	$(MAKE) --no-print-directory equiv-eco || status=1; \
 	$(MAKE) --no-print-directory flat-timing-eco || status=1; \
+	$(MAKE) --no-print-directory bundles-revision || status=1; \
 	$(MAKE) --no-print-directory worst-paths-eco || status=1; \
 	$(MAKE) --no-print-directory -f checks/checks.mk CHECK_BUILD=$(ECO) CHECK_STAGE=final check-floorplan || status=1; \
 	$(MAKE) --no-print-directory -f checks/checks.mk CHECK_BUILD=$(ECO) CHECK_STAGE=final check-utilization || status=1; \
@@ -443,7 +468,7 @@ eco_band_inputs  :=
 eco_band_lefs    :=
 eco_band_layouts :=
 eco_top_inputs   := $(ECO)/top/points.tcl $(foreach corner,slow typical fast,$(ECO)/band/mxu_band_$(corner).lib) \
-                    $(ECO)/band/mxu_band.lef
+                    $(foreach corner,slow fast,$(ECO)/band/mxu_band_$(corner)_budget.lib) $(ECO)/band/mxu_band.lef
 eco_top_lefs     := $(ECO)/band/mxu_band.lef
 eco_top_layouts  := $(ECO)/band/final.gds
 $(eval $(call eco_level,band))
@@ -619,13 +644,50 @@ endef
 $(eval $(call handoff_rules,base,$(BUILD)))
 $(eval $(call handoff_rules,revision,$(ECO)))
 
-# The top's share of each band port bundle, read flat on the base folder at
-# the slow corner, against the band's budgets of both grades in its
-# constraints. The session fails where a budget lies under the share.
+# ----------------------------------------------------------------------------
+# Band port bundles
+# ----------------------------------------------------------------------------
+# The top's share of each band port bundle, timed flat at each grade and
+# mode: the latest arrivals at the slow corner against the band's max
+# budgets, with a 10 ps margin, and the earliest at the fast corner against
+# its min budgets. A session fails where a budget is not met. make signoff
+# runs them on the routed build after each top's sign-off, and make handoff
+# on both hand-off folders.
+.PHONY: bundles-base bundles-revision
+bundle_sessions_list := func/SS func/FF shift/SS shift/FF
+
+# $(call bundle_sessions,design,folder,files), where files sets BUNDLES_BAND_NETLIST, BUNDLES_TOP_NETLIST,
+# BUNDLES_BAND_SPEF, BUNDLES_TOP_SPEF and BUNDLES_CONSTRAINTS for the session's grade, mode and corner
+define bundle_sessions
+	$(call timer_sessions,$(2),bundles,$(1),GRADE=$$grade BUNDLES_MODE=$$mode BUNDLES_CHECK=$$check THREADS=$(THREADS) \
+	  $(3) BUNDLES_REPORT=$$name.rpt $(TIMER) flow/lib/bundles.tcl,$(bundle_sessions_list))
+	@for grade in $(GRADES); do for session in func_slow func_fast shift_slow shift_fast; do \
+	  echo "$(2)/bundles_$${grade}_$$session"; grep -E '^[a-z_]+ +(in|out) +band ' $(2)/bundles_$${grade}_$$session.rpt; \
+	  done; done
+endef
+
+# Files of a routed build, as flat timing reads them: $(call bundle_build,design,build)
+bundle_build = BUNDLES_BAND_NETLIST=$(2)/band/final.v BUNDLES_TOP_NETLIST=$(2)/top/final.v \
+  BUNDLES_BAND_SPEF=$(BUILD)/signoff/$(call flat_band_run,$(1))/parasitics/$$corner.spef \
+  BUNDLES_TOP_SPEF=$(BUILD)/signoff/$$run/parasitics/$$corner.spef \
+  BUNDLES_CONSTRAINTS=$(2)/top/handoff_$${grade}_$${mode}_$$corner.sdc
+
+# Files of a hand-off folder: $(call bundle_folder,folder)
+bundle_folder = BUNDLES_BAND_NETLIST=$(1)/mxu_band.v BUNDLES_TOP_NETLIST=$(1)/lahn_mxu.v \
+  BUNDLES_BAND_SPEF=$(1)/mxu_band.spef BUNDLES_TOP_SPEF=$(1)/lahn_mxu.spef \
+  BUNDLES_CONSTRAINTS=$(1)/top_$${grade}_$${mode}_$$corner.sdc
+
+bundles-base: $(call flat_inputs,base,$(BUILD))
+	$(call bundle_sessions,base,$(BUILD)/top,$(call bundle_build,base,$(BUILD)))
+
+bundles-revision: $(call flat_inputs,revision,$(ECO))
+	$(call bundle_sessions,revision,$(ECO)/top,$(call bundle_build,revision,$(ECO)))
+
 bundles:
-	@test -f $(BUILD)/handoff/base/manifest.txt || { echo "bundles: no $(BUILD)/handoff/base, make handoff-base writes it"; exit 1; }
-	$(call timed,top,bundles,HANDOFF_DIR=$(BUILD)/handoff/base GRADE=1150 HANDOFF_MODE=func HANDOFF_CORNER=SS \
-	  THREADS=$(THREADS) BUNDLES_REPORT=$(BUILD)/top/bundles.rpt $(TIMER) flow/lib/bundles.tcl)
+	@for design in base revision; do test -f $(BUILD)/handoff/$$design/manifest.txt || \
+	  { echo "bundles: no $(BUILD)/handoff/$$design, make handoff writes it"; exit 1; }; done
+	$(call bundle_sessions,base,$(BUILD)/handoff/base,$(call bundle_folder,$(BUILD)/handoff/base))
+	$(call bundle_sessions,revision,$(BUILD)/handoff/revision,$(call bundle_folder,$(BUILD)/handoff/revision))
 
 # ----------------------------------------------------------------------------
 # README picture

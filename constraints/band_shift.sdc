@@ -4,9 +4,24 @@
 # Units are ps and fF, as in the slow-corner Liberty.
 
 # ----------------------------------------------------------------------------
+# Speed grade
+# ----------------------------------------------------------------------------
+# Shift runs at 10 ns at both grades. The scan ports' budgets follow the
+# top's scan port budget of 5,000 ps and its wires to each band, as derived
+# in the Block specification, section 8.4. An unset GRADE stops the session.
+set grade [expr {[info exists ::GRADE] ? $::GRADE : $::env(GRADE)}]
+
+#       grade  period  scan_in  scan_out
+set grades {
+        1060 {  10000  5350     5210 }
+        1150 {  10000  5350     5210 }
+}
+lassign [dict get $grades $grade] period scan_in_budget scan_out_budget
+
+# ----------------------------------------------------------------------------
 # Clock
 # ----------------------------------------------------------------------------
-create_clock -name core_clk -period 10000 [get_ports core_clk]
+create_clock -name core_clk -period $period [get_ports core_clk]
 set_clock_uncertainty -setup 28 [get_clocks core_clk]
 set_clock_uncertainty -hold  8  [get_clocks core_clk]
 
@@ -35,7 +50,7 @@ set_timing_derate -late  1.10 -cell_delay -cell_check [get_lib_cells */fakeram7_
 # ----------------------------------------------------------------------------
 # Port budgets
 # ----------------------------------------------------------------------------
-# Half the shift period on each side of every port.
+# Half the shift period on each side of every port but the scan ports.
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 
@@ -44,3 +59,9 @@ set_input_delay  {*}$core -max 5000 $inputs
 set_input_delay  {*}$core -min 0    $inputs
 set_output_delay {*}$core -max 5000 [all_outputs]
 set_output_delay {*}$core -min 0    [all_outputs]
+
+# The top's scan ports take 5,000 ps, and its wires up the west channel
+# reach band 3's scan_in 335 ps after the band's mean clock and take 192 ps
+# after band 2's scan_out.
+set_input_delay  {*}$core -max $scan_in_budget  [get_ports scan_in*]
+set_output_delay {*}$core -max $scan_out_budget [get_ports scan_out*]

@@ -50,13 +50,15 @@ probe_lane() {
 
 # Band through global placement and equivalence with its RTL, constraints
 # before routing (the band's placed DEF, the top's netlist on the band's
-# timing views), and the floorplan, utilization and SLVT rules of our own
+# timing views), the views held to the band's budgets, and the floorplan,
+# utilization and SLVT rules of our own
 layout_lane() {
   step layout band-global-place make gpl-band
   step layout band-equivalence  make equiv-band
   step layout band-early signoff run signoff/band.toml --early build/band/gpl.def --out build/signoff/band-early
   step layout band-1150-early signoff run signoff/band_1150.toml --early build/band/gpl.def --out build/signoff/band_1150-early
   step layout band-views    make views-band
+  step layout band-budget-views make build/band/mxu_band_slow_budget.lib build/band/mxu_band_fast_budget.lib
   step layout top-synthesis make synth-top
   step layout top-early     signoff run signoff/top.toml --early build/top/synth.v --out build/signoff/top-early
   step layout top-1150-early signoff run signoff/top_1150.toml --early build/top/synth.v --out build/signoff/top_1150-early
@@ -78,7 +80,7 @@ cat build/ci/sources.lane build/ci/function.lane build/ci/grade.lane build/ci/re
   build/ci/layout.lane
 passed=$(cat build/ci/*.lane | grep -c '^PASS')
 failed=$(cat build/ci/*.lane | grep -c '^FAIL')
-expected=21
+expected=22
 if [ $((passed + failed)) -ne $expected ]; then
   echo "FAIL  lanes  ($((passed + failed)) of $expected steps reported)"
   failed=$((failed + 1))

@@ -2,6 +2,7 @@
 # gpl.tcl : global placement and scan stitch
 # ----------------------------------------------------------------------------
 
+set budget_views 1
 source flow/lib/setup.tcl
 source flow/lib/scan.tcl
 source flow/lib/checks.tcl

@@ -2,6 +2,7 @@
 # place.tcl : spares, repair and detailed placement
 # ----------------------------------------------------------------------------
 
+set budget_views 1
 source flow/lib/setup.tcl
 source flow/lib/spares.tcl
 source flow/lib/checks.tcl

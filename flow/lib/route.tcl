@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 
 set corners {SS FF}
+set budget_views 1
 source flow/lib/setup.tcl
 source flow/lib/clocks.tcl
 

@@ -11,6 +11,15 @@ set block_libs    [list SS [list $band_build/mxu_band_slow.lib] \
                         TT [list $band_build/mxu_band_typical.lib] \
                         FF [list $band_build/mxu_band_fast.lib]]
 
+# From global placement on, the layout stages time the bands through copies
+# of the views in which each band takes its whole budget on every bundle
+# (flow/lib/budget_view.py). A closure step then cannot spend the band's
+# share unseen. Sign-off, reports and the hand-off read the views as written.
+if {[info exists ::budget_views] && $::budget_views} {
+    dict set block_libs SS [list $band_build/mxu_band_slow_budget.lib]
+    dict set block_libs FF [list $band_build/mxu_band_fast_budget.lib]
+}
+
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
