@@ -232,6 +232,39 @@ $(eval $(call budget_views,$(BUILD)/band))
 $(eval $(call budget_views,$(BUILD)/eco/band))
 
 # ----------------------------------------------------------------------------
+# Band views against the band timed alone
+# ----------------------------------------------------------------------------
+# Each corner's view is compared with the band timed in OpenSTA with a
+# lumped load on each port, at points off the grids of both the view and
+# the dense tables, and the session fails above VIEW_ERROR_LIMIT (0.1 ps).
+# The dense tables, written again from the same band on 25 clock slews and
+# 20 loads, stand in build/band/dense for comparison only: the top reads the
+# layout tool's model, because the lumped port load of either view reads
+# the band's early arcs up to 1.2 ps slower than flat timing, and the dense
+# tables no longer offset that (runs/views-1.rst).
+.PHONY: views-band-dense views-band-error
+view_scripts := flow/lib/view_sweep.tcl flow/lib/view_liberty.py
+view_env      = FLOW_BUILD=$(BUILD)/band THREADS=$(THREADS) GRADE=$(FLOW_GRADE) VIEW_CORNER=$(1)
+
+$(BUILD)/band/dense/mxu_band_%.lib: $(BUILD)/band/mxu_band_%.lib flow/lib/view_tables.tcl $(view_scripts)
+	@mkdir -p $(@D)
+	cp $< $@
+	$(call timed,band/dense,view_tables_$*,$(call view_env,$*) VIEW_LIB=$@ $(TIMER) flow/lib/view_tables.tcl)
+
+views-band-dense: $(foreach corner,slow typical fast,$(BUILD)/band/dense/mxu_band_$(corner).lib)
+
+views-band-error: $(band_views) flow/lib/view_error.tcl $(view_scripts)
+	@status=0; for corner in slow typical fast; do \
+	  $(call view_env,$$corner) $(TIMER) flow/lib/view_error.tcl > $(BUILD)/band/view_error_$$corner.log 2>&1 || status=1; \
+	  sed -n '/^category/,/^worst/p;/^view_liberty: FAIL/p' $(BUILD)/band/view_error_$$corner.log; \
+	  if [ -f $(BUILD)/band/dense/mxu_band_$$corner.lib ]; then \
+	    $(call view_env,$$corner) VIEW_LIB=$(BUILD)/band/dense/mxu_band_$$corner.lib \
+	      VIEW_SWEEP=$(BUILD)/band/mxu_band_$${corner}_error.tsv $(TIMER) flow/lib/view_error.tcl \
+	      > $(BUILD)/band/dense/view_error_$$corner.log 2>&1 || status=1; \
+	    sed -n '/^category/,/^worst/p;/^view_liberty: FAIL/p' $(BUILD)/band/dense/view_error_$$corner.log; \
+	  fi; done; exit $$status
+
+# ----------------------------------------------------------------------------
 # Flat timing of the top with the bands' routed netlists and parasitics
 # ----------------------------------------------------------------------------
 # One timer session for each grade, mode and corner, in the timer of

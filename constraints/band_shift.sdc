@@ -60,8 +60,9 @@ set_input_delay  {*}$core -min 0    $inputs
 set_output_delay {*}$core -max 5000 [all_outputs]
 set_output_delay {*}$core -min 0    [all_outputs]
 
-# The top's scan ports take 5,000 ps, and its wires up the west channel
-# reach band 3's scan_in 335 ps after the band's mean clock and take 192 ps
-# after band 2's scan_out.
+# The top's scan ports take 5,000 ps. On release 1.3's top its wires up the
+# west channel reached band 3's scan_in 5,335 ps after the band's mean clock
+# and took 5,192 ps after band 2's scan_out. The budgets add 10 ps and round
+# up to 10 ps.
 set_input_delay  {*}$core -max $scan_in_budget  [get_ports scan_in*]
 set_output_delay {*}$core -max $scan_out_budget [get_ports scan_out*]
