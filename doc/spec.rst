@@ -570,37 +570,76 @@ comes from a register. Each budget therefore splits one register-to-register
 path between the band and its neighbour in the top floorplan, counted from the
 mean clock arrival. The minimum delay of every budget is 0.
 
-The top's wires do not get faster with the clock. At 869 ps each budget is
-therefore the routed top's measured share of its bundle, 10 ps added, and the
-band keeps the rest of the period less the 28 ps setup uncertainty. The share
-was read flat on the hand-off files of release 1.2 at the slow corner
-(``flow/lib/bundles.tcl``). At 943 ps the budgets of the top floorplan stay,
+The top's wires do not get faster with the clock. At 869 ps each budget was
+therefore derived as the routed top's measured share of its bundle on release
+1.2's top, 10 ps added, and the band keeps the rest of the period less the
+28 ps setup uncertainty. At 943 ps the budgets of the top floorplan stay,
 except for the scan ports, whose column budget lay under the top's share.
 
-The budgets are listed below (functional mode, in ps). In shift mode every port
-has 5,000 ps.
+The budgets are listed below (functional mode, in ps), with the top's share
+of release 1.3.1 at the slow corner (max) and at the fast corner (min), as
+``make bundles-base`` read them in signoff-12.
 
-==============================  =========  ======  ======  ======  ============================================
-Ports                           Direction  943 ps  869 ps  Share   Derivation at 869 ps
-==============================  =========  ======  ======  ======  ============================================
-``col_in_*``                    in         470     449     439     band 0 reads the top's skew and load registers
-``col_out_*``                   out        470     421     220     the channel takes under 1 ps, (869 - 28 + 1) / 2
-``ctl_*``                       in         550     553     543     band 0's commands cross the west channel
-``core_rst``                    in         600     544     534     the synchronizer's wire to band 3
-``sum_*``                       out        700     604     594     band 1's sums to the drain
-``scan_in*``                    in         650     650     639     the top's 250 ps port budget and band 3's wire
-``scan_out*``                   out        518     518     507     band 3's chain to the top's port
-``scan_en``, ``test_mode``      in         470     449             held by case analysis, the column budget
-==============================  =========  ======  ======  ======  ============================================
+==============================  =========  ======  ======  =====  =====  ============================================
+Ports                           Direction  943 ps  869 ps  Max    Min    Derivation at 869 ps
+==============================  =========  ======  ======  =====  =====  ============================================
+``col_in_*``                    in         470     449     338.0  23.0   band 0 reads the top's skew, load and bank read registers
+``col_out_*``                   out        470     421     223.4  28.6   the channel takes under 1 ps, (869 - 28 + 1) / 2
+``ctl_*``                       in         550     553     378.8  32.6   band 0's commands cross the west channel
+``core_rst``                    in         600     544     325.7  63.3   the synchronizer's wire to band 3
+``sum_*``                       out        700     604     329.1  27.1   band 1's sums to the drain
+``scan_in*``                    in         650     650     492.7  24.3   the top's 250 ps port budget and band 3's wire
+``scan_out*``                   out        518     518     421.7  62.6   band 3's chain to the top's port
+``scan_en``, ``test_mode``      in         470     449                   held by case analysis, the column budget
+==============================  =========  ======  ======  =====  =====  ============================================
 
-The share is the data arrival at an input pin after the band's mean clock
-arrival, or for an output the time from the pin to the capturing register,
-its setup time and the capture clock's lead over the band's mean arrival. At
-943 ps the band keeps 445 ps on a column path, 365 ps behind ctl\_, 315 ps
-behind core_rst and 215 ps ahead of sum\_. At 869 ps it keeps 392 and 420,
-288, 297 and 237 ps, against the 254, 310, 170, 165 and 157 ps that the
-routed band of release 1.2 used. ``make bundles`` measures the share on the
-hand-off files again and fails where a budget of either grade lies under it.
+The max share is the latest data arrival at an input pin after the band's
+mean clock arrival, or for an output the time from the pin to the capturing
+register, its setup time and the capture clock's lead over the band's mean
+arrival. The min share is the earliest arrival at an input pin after the
+mean clock, or for an output the hold slack left at the capturing register
+were the band to switch the pin 8 ps after its mean clock, the earliest that
+its own hold check allows. At 869 ps the band keeps 392 and 420 ps on its
+column paths, 288 ps behind ctl\_, 297 ps behind core_rst and 237 ps ahead
+of sum\_.
+
+A share is time after the band's mean clock, so it does not depend on the
+period, and the smaller budget of the two grades binds the top. The top's
+layout holds every bundle to it from global placement to the repair stage,
+and in the revision's change, by timing the bands through copies of the
+band's slow and fast views that ``flow/lib/budget_view.py`` bounds by the
+budgets. The slow copy raises each input's setup arc to the period less the
+uncertainty, the band's mean insertion delay and the budget, and each
+output's clock-to-output arc to the insertion delay plus the band's side,
+before the top's late derate. The fast copy raises each input's hold arc so
+that data must reach the pin after the band's mean clock, and lowers each
+output's clock-to-output arc, except col_out's, to that clock plus the 8 ps
+hold uncertainty. col_out feeds only the next band's col_in across the
+2.16 um channel, whose split both bands' own sign-offs hold. Wherever the
+band meets its budgets the copies are tighter than its own views, so no
+layout stage is kinder than sign-off. Sign-off, the flow's reports and the
+hand-off read the band's own views.
+
+Release 1.3's top was closed on the band's own views, which left band 0's
+col_in 150 ps of slack. Its placement put 15 of bank 0's read registers
+beside the bank, up to 192 um from their band pins, and the bundle took
+537 ps of the top against its 449 ps budget. Its sums met hold at the drain
+only through the band's clock-to-output, 17.6 ps short of their minimum
+budget. Release 1.3.1's top, closed on the bounded copies, takes 338.0 ps of
+col_in, and every bundle keeps at least 96 ps over its share at both
+grades (run records bundles-1 and split-1).
+
+In shift mode every band port has 5,000 ps but the scan ports, which follow
+the top's 5,000 ps scan port budget and its wire up the west channel:
+5,350 ps before scan_in and 5,210 ps after scan_out. These are the shares of
+release 1.3's top (5,335 and 5,192 ps), 10 ps added and rounded up. Release
+1.3.1's top takes 5,242.7 and 5,171.7 ps.
+
+``make bundles`` reads every bundle flat on both hand-off folders, and ``make
+signoff`` on the routed build after each top's sign-off, at both grades and
+modes: the latest arrival at the slow corner against each max budget, which
+must stand at least 10 ps over the share, and the earliest at the fast
+corner against each min budget.
 
 9 Power grid and IR drop
 ========================

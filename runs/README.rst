@@ -104,6 +104,12 @@ signoff-11b          51d879b top   full sign-off  +38.3  0      +15.0 0        0
 handoff-11           5627e40 top   hand-off       --     --     --    --       --  --     FAIL stale flat reports after a refactor, read-backs written
 release-4            02f3e9b all   full sign-off  +12.3  0      +12.2 0        0   6899   SIGNOFF PASS all eight, release bars, 89 min, `release-4`_
 handoff-12           02f3e9b top   hand-off       +12.3  0      +14.1 --       --  --     FAIL slow hold 0.506 ps off; bundles FAIL col_in, `release-4`_
+bundles-1            02f3e9b top   bundle trace   --     --     --    --       --  --     col_in 537.1 ps: bank 0 read registers by the bank, `bundles-1`_
+views-1              02f3e9b band  view error     --     --     --    --       --  --     lumped port load 1.19 ps; dense tables kinder, `views-1`_
+top-split-1          960e9ab top   slack at 869   +18.8  0      +15.1 --       --  6852   budget views, col_in 349.8 ps, sums -10.8 ps FF, `split-1`_
+top-split-2          960e9ab top   slack at 869   +24.0  0      +14.6 --       --  6894   FF bounds on col_out: 1,884 ends under margin, `split-1`_
+top-split-3          bae1c82 top   slack at 869   +20.5  0      +15.0 --       --  6896   every bundle fits at both corners, `split-1`_
+signoff-12           88586bf all   full sign-off  +29.9  0      +12.2 0        0   6896   SIGNOFF PASS all eight, bundles PASS, 98 min
 ==================== ======= ===== ============== ====== ====== ===== ======== === ====== ==========================================
 
 .. _band-route-1: band-route-1.rst
@@ -134,6 +140,9 @@ handoff-12           02f3e9b top   hand-off       +12.3  0      +14.1 --       -
 .. _grade-4: grade-4.rst
 .. _grade-5: grade-5.rst
 .. _release-4: release-4.rst
+.. _bundles-1: bundles-1.rst
+.. _views-1: views-1.rst
+.. _split-1: split-1.rst
 
 make-signoff-1 is ``make signoff`` on a clean clone at commit 720c36b: both
 levels rebuilt from the RTL, both sign-off runs (SIGNOFF PASS for the band and
@@ -202,6 +211,17 @@ byte, and its SPEFs do but for the date line. handoff-12 read the slow
 corner's hold 0.506 ps below sign-off, over its 0.5 ps rule, and the
 bundles session found band 0's col_in budget under the new top's share
 (`release-4`_, section 4).
+
+bundles-1 traced band 0's col_in share on the hand-off folders of releases
+1.2 and 1.3, and views-1 timed the band's views against the band and the
+top flat on release 1.3's hand-off. top-split-1 to top-split-3 are the top
+closed at commit 960e9ab with the bounded views, in trial builds, split-3's
+being the form committed as bae1c82.
+
+signoff-12 is ``make signoff THREADS=6`` in the working build at commit
+88586bf: SIGNOFF PASS for all eight configurations, with every own script
+passing, the bundle sessions on the base and the revision included, in
+98 minutes. The band's layout and views equal release-4's byte for byte.
 
 The revision's rows are the two ECOs made on the routed databases of
 band-signoff-6 and top-signoff-6 (``make eco-band eco-top``), and their

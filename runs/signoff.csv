@@ -64,66 +64,66 @@ band_1150-eco,wire_length_um,167699
 top,bench_cycles,11442
 top,bench_int2_macs_per_cycle,1024
 top,bench_int8_macs_per_cycle,64
-top,cell_area_um2,6898.67
+top,cell_area_um2,6897.59
 top,core_area_um2,67615.1
 top,die_area_um2,68863.9
 top,excepted_endpoints,193
 top,exceptions,16
-top,hold_slack_ns,0.014993
+top,hold_slack_ns,0.015035
 top,max_delays_ns,5.943
 top,period_ns,0.943
-top,power_mw,231.317
-top,setup_slack_ns,0.038308
+top,power_mw,231.164
+top,setup_slack_ns,0.055942
 top,synth_cells,29823
 top,timed_endpoints,45630
-top,wire_length_um,463267
+top,wire_length_um,456052
 top-eco,bench_cycles,11379
 top-eco,bench_int2_macs_per_cycle,1024
 top-eco,bench_int8_macs_per_cycle,64
-top-eco,cell_area_um2,6900.87
+top-eco,cell_area_um2,6899.8
 top-eco,core_area_um2,67615.1
 top-eco,die_area_um2,68863.9
 top-eco,eco_cells,18
 top-eco,excepted_endpoints,193
 top-eco,exceptions,16
-top-eco,hold_slack_ns,0.014993
+top-eco,hold_slack_ns,0.015035
 top-eco,max_delays_ns,5.943
 top-eco,period_ns,0.943
-top-eco,power_mw,231.474
-top-eco,setup_slack_ns,0.038369
+top-eco,power_mw,231.321
+top-eco,setup_slack_ns,0.056074
 top-eco,synth_cells,29771
 top-eco,timed_endpoints,45630
-top-eco,wire_length_um,463416
+top-eco,wire_length_um,456233
 top_1150,bench_cycles,11565
 top_1150,bench_int2_macs_per_cycle,1024
 top_1150,bench_int8_macs_per_cycle,64
-top_1150,cell_area_um2,6898.67
+top_1150,cell_area_um2,6897.59
 top_1150,core_area_um2,67615.1
 top_1150,die_area_um2,68863.9
 top_1150,excepted_endpoints,193
 top_1150,exceptions,16
-top_1150,hold_slack_ns,0.014993
+top_1150,hold_slack_ns,0.015035
 top_1150,max_delays_ns,5.869
 top_1150,period_ns,0.869
-top_1150,power_mw,250.64
-top_1150,setup_slack_ns,0.012308
+top_1150,power_mw,250.473
+top_1150,setup_slack_ns,0.029942
 top_1150,synth_cells,29823
 top_1150,timed_endpoints,45630
-top_1150,wire_length_um,463267
+top_1150,wire_length_um,456052
 top_1150-eco,bench_cycles,11507
 top_1150-eco,bench_int2_macs_per_cycle,1024
 top_1150-eco,bench_int8_macs_per_cycle,64
-top_1150-eco,cell_area_um2,6900.87
+top_1150-eco,cell_area_um2,6899.8
 top_1150-eco,core_area_um2,67615.1
 top_1150-eco,die_area_um2,68863.9
 top_1150-eco,eco_cells,18
 top_1150-eco,excepted_endpoints,193
 top_1150-eco,exceptions,16
-top_1150-eco,hold_slack_ns,0.014993
+top_1150-eco,hold_slack_ns,0.015035
 top_1150-eco,max_delays_ns,5.869
 top_1150-eco,period_ns,0.869
-top_1150-eco,power_mw,250.798
-top_1150-eco,setup_slack_ns,0.012369
+top_1150-eco,power_mw,250.632
+top_1150-eco,setup_slack_ns,0.030074
 top_1150-eco,synth_cells,29771
 top_1150-eco,timed_endpoints,45630
-top_1150-eco,wire_length_um,463416
+top_1150-eco,wire_length_um,456233

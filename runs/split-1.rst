@@ -2,9 +2,9 @@
 .. split-1.rst : top closed on views held to the band's budgets
 .. ----------------------------------------------------------------------------
 
-====================================================
+=====================================================
 Split 1 to 3: the top held to the band's port budgets
-====================================================
+=====================================================
 
 Run record `bundles-1`_ traced band 0's col_in share of 537.1 ps on release
 1.3's top to the top's own placement: 15 of bank 0's read registers stood
