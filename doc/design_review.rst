@@ -11,8 +11,9 @@ plan, finding 15 from the testbench's workload run, and finding 16 from the
 test-mode run of the testbench. Findings 21 to 26 are weaknesses of the
 verification, the hand-off views and the top's layout that the records of
 release 1.1 listed. Findings 27 to 29 came from a reading of the plan of the
-1.15 GHz speed grade, and findings 30 and 31 from its closure. Each row says
-whether it is closed.
+1.15 GHz speed grade, and findings 30 and 31 from its closure. Findings 32
+to 36 came from a reading of the plan of the hand-off closure of release
+1.3.1. Each row says whether it is closed.
 
 The findings are listed below with the run or check that covers each. Run
 names in code type are testbench runs.
@@ -181,4 +182,28 @@ names in code type are testbench runs.
      - minor
      - The scan ports take 650 and 518 ps at both grades. The band used at most 163 and 282 ps of its side, so no layout changed for it.
      - ``make bundles`` on the release hand-off, and the band's sign-off at both grades
-
+   * - 32
+     - A change of the band's budgets or views rebuilds both levels, because the band's functional constraints feed its synthesis, every layout stage and its views, and the top's flow reads those views. Release 1.3's band was rebuilt on budgets derived from release 1.2's top, and the top rebuilt on its views took 537 ps of col_in instead of 439 ps, so figures carried from the replaced layouts would not hold.
+     - serious
+     - Release 1.3.1 is a re-closure of both levels and both revisions, and every figure is measured again. A budget stands only when ``make bundles`` passes on the rebuilt top.
+     - The eight sign-off runs of the rebuilt layouts (signoff-12, release-5) and ``make bundles`` on both hand-off folders in the release run
+   * - 33
+     - Writing the band's slow view at one top's loads is circular, because the top is placed and repaired on that view and every new view gives new loads. A view change of up to 1 ps could make sign-off kinder than flat timing at the typical or fast corner, where 20 of the 24 read-back figures equalled flat timing to 0.001 ps.
+     - serious
+     - Dense tables were written and measured against the band timed alone: they meet 0.1 ps on the checks and on loads up to 4 fF, but the lumped port load of any view reads the band's early output arcs up to 1.2 ps slower than flat timing, which the model's own 0.55 ps writing error had partly offset, so dense tables made sign-off kinder and were not taken. The top's layout instead holds every band output to its minimum budget, which keeps its worst hold paths off those arcs. Open: the views miss the 0.1 ps aim above 4 fF.
+     - ``make views-band-error`` and the run record views-1, and the hand-off read-back of both folders at both grades, modes and corners, every figure equal to sign-off to 0.001 ps (handoff-13, release-5)
+   * - 34
+     - ``make bundles`` ran once, on the base folder at 869 ps in functional mode at the slow corner. The revised top is an ECO on the routed database that may add or move up to 300 cells, with its spares in the strip that holds the skew and load registers, and it ships unmeasured.
+     - serious
+     - The bundle sessions run on both folders at both grades and modes, and ``make signoff`` runs them on the routed build after each top's sign-off, the revision's included.
+     - ``make bundles-base`` and ``make bundles-revision`` inside ``make signoff`` (signoff-12, release-5), and ``make bundles`` on both hand-off folders
+   * - 35
+     - In shift mode the band gave its scan ports 5,000 ps, as the top gives its own, while the top's wires add to band 3's scan_in and after its scan_out, so no top could meet both splits. In functional mode ctl at 943 ps kept only 7 ps over its 543 ps share.
+     - moderate
+     - The band's shift budgets of its scan ports are the top's 5,000 ps port budget plus the measured wire, 10 ps added, and the top's layout stages hold every functional bundle to its budget at both grades, so that ctl keeps its margin.
+     - The band's shift sign-off on the derived scan budgets and ``make bundles`` in shift mode at both grades on both folders (release-5)
+   * - 36
+     - The band's col_in minimum budget of 0 ps assumes that no data reaches its pins before the band's mean clock arrival, and the band's worst hold is on those pins, but ``make bundles`` measured only the latest arrival at the slow corner.
+     - moderate
+     - The bundle sessions also read the earliest arrival at the fast corner against every minimum budget, outputs included. On release 1.3's top this found the sums 17.6 ps short: the top's hold on the sum paths relied on the band's clock-to-output. The top's layout stages now hold the minimum budgets as well.
+     - ``make bundles`` at the fast corner on both folders (release-5), and the session on release 1.3's top (run record split-1)

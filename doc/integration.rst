@@ -113,39 +113,38 @@ or leave a band through its pins). OpenSTA is the timer that sign-off runs.
 The rule fails if the top's figure differs from the top's sign-off of the
 grade by more than 0.5 ps, or either figure from flat timing, and also if
 sign-off's parasitics or constraints as read are missing or older than the
-layout. The table below gives the base's figures in ps, which the release
-run of release 1.3 (release-4) read; the revision's lie within 0.1 ps of
-them.
+layout. The table below gives the base's figures in ps, which the working
+build's hand-off of release 1.3.1 (handoff-13) read. The revision's lie
+within 0.2 ps of them, each equal to the revision's own sign-off.
 
 =====  =====  =======  ==========  ==========  ==========  ==========
 Grade  Mode   Corner   Setup,      Setup,      Hold,       Hold,
                        hand-off    sign-off    hand-off    sign-off
 =====  =====  =======  ==========  ==========  ==========  ==========
-1060   func   slow     38.308      38.308      34.983      35.489
-1060   func   typical  118.401     118.401     23.336      23.336
-1060   func   fast     158.987     158.987     14.993      14.993
-1060   shift  slow     760.396     760.396     34.983      35.489
-1060   shift  typical  822.281     822.281     23.336      23.336
-1060   shift  fast     857.212     857.212     14.993      14.993
-1150   func   slow     12.308      12.308      34.983      35.489
-1150   func   typical  92.400      92.400      23.336      23.336
-1150   func   fast     132.987     132.987     14.993      14.993
-1150   shift  slow     686.396     686.396     34.983      35.489
-1150   shift  typical  748.281     748.281     23.336      23.336
-1150   shift  fast     783.211     783.211     14.993      14.993
+1060   func   slow     55.942      55.942      30.861      30.861
+1060   func   typical  127.740     127.740     21.425      21.425
+1060   func   fast     160.560     160.560     15.035      15.035
+1060   shift  slow     721.471     721.471     30.861      30.861
+1060   shift  typical  795.851     795.851     21.425      21.425
+1060   shift  fast     838.048     838.048     15.035      15.035
+1150   func   slow     29.942      29.942      30.861      30.861
+1150   func   typical  101.740     101.740     21.425      21.425
+1150   func   fast     134.560     134.560     15.035      15.035
+1150   shift  slow     647.471     647.471     30.861      30.861
+1150   shift  typical  721.851     721.851     21.425      21.425
+1150   shift  fast     764.048     764.048     15.035      15.035
 =====  =====  =======  ==========  ==========  ==========  ==========
 
-Every setup figure and every hold figure at the typical and fast corners
-equals sign-off's to 0.001 ps. The slow corner's hold reads 0.506 ps below
-sign-off's in both grades and modes (0.507 ps in the revision), just over
-the rule's 0.5 ps, so ``make handoff`` fails there. The path is band 1's
-sum_data[17] register into the drain's alignment register. Sign-off times
-it through the band's slow timing view, whose clock-to-output arc comes out
-0.6 ps slower than the band's routed netlist in the flat session. The
-integrator who times flat therefore sees the smaller figure, which is the
-one to use. Over all paths the fast corner's hold reads 14.121 ps, below the
-top's 14.993 ps, from a path inside a band that the top's sign-off does not
-see and the band's own sign-off does (+12.2 ps at both grades).
+Every figure equals sign-off's to 0.001 ps. The band's timing views, by
+which sign-off times the top, read the band's output arcs up to 1.2 ps
+kinder than flat timing for hold, because a view loads each port with a
+lumped capacitance (run record views-1). The top's layout holds every band
+output to its minimum budget, so its worst hold paths do not run through
+those arcs, and the read-back equals sign-off. An integrator whose own
+paths start at a band's outputs should time them flat. Over all paths the
+fast corner's hold reads 14.120 ps, below the top's 15.035 ps, from a path
+inside a band that the top's sign-off does not see and the band's own
+sign-off does (+12.2 ps at both grades).
 
 The SRAM macros have a typical timing view only, which every corner reads.
 Every setup or hold figure of a path that starts or ends at an SRAM pin is
@@ -345,9 +344,9 @@ The sign-off status of each level is kept in the README.
 
 Release 1.0 is the first release of the block, release 1.1 recovers the
 band's area, release 1.2 recovers the top's setup margin and makes the
-hand-off read back as sign-off, and release 1.3 adds the 1.15 GHz grade on
-one layout. The table below lists the four with the earlier sign-off points
-that they build on.
+hand-off read back as sign-off, release 1.3 adds the 1.15 GHz grade on one
+layout, and release 1.3.1 makes its hand-off pass its own checks. The table
+below lists the five with the earlier sign-off points that they build on.
 
 =========  =========  ===========================================================
 Release    Commit     Contents
@@ -379,4 +378,13 @@ Release    Commit     Contents
                       (sections 1.1 and 2), RTL and testbench as in 1.2,
                       all eight configurations signed off under the
                       release bars
+1.3.1      5e9af52    top and both revisions closed again on the band's views
+                      held to its port budgets (band 0's col_in 338 ps of
+                      its 449 ps budget, sums held to their minimum budget),
+                      bundle checks at both corners, grades and modes on
+                      the base and the revision, band shift scan budgets
+                      from the top's wire, hand-off read-back equal to
+                      sign-off at every figure (section 1.1); RTL, band
+                      layout, outline, pins and ECO patches as in 1.3, all
+                      eight configurations signed off under the release bars
 =========  =========  ===========================================================

@@ -110,6 +110,7 @@ top-split-1          960e9ab top   slack at 869   +18.8  0      +15.1 --       -
 top-split-2          960e9ab top   slack at 869   +24.0  0      +14.6 --       --  6894   FF bounds on col_out: 1,884 ends under margin, `split-1`_
 top-split-3          bae1c82 top   slack at 869   +20.5  0      +15.0 --       --  6896   every bundle fits at both corners, `split-1`_
 signoff-12           88586bf all   full sign-off  +29.9  0      +12.2 0        0   6896   SIGNOFF PASS all eight, bundles PASS, 98 min
+handoff-13           5e9af52 top   hand-off       +29.9  0      +14.1 --       --  --     PASS, read-back equal to sign-off, bundles PASS
 ==================== ======= ===== ============== ====== ====== ===== ======== === ====== ==========================================
 
 .. _band-route-1: band-route-1.rst
@@ -222,6 +223,11 @@ signoff-12 is ``make signoff THREADS=6`` in the working build at commit
 88586bf: SIGNOFF PASS for all eight configurations, with every own script
 passing, the bundle sessions on the base and the revision included, in
 98 minutes. The band's layout and views equal release-4's byte for byte.
+
+handoff-13 is ``make handoff`` in the working build after signoff-12, with
+three timer sessions side by side beside the release run. Its read-back
+equals sign-off to 0.001 ps at all 24 figures of both folders, and the
+bundle sessions passed on both folders.
 
 The revision's rows are the two ECOs made on the routed databases of
 band-signoff-6 and top-signoff-6 (``make eco-band eco-top``), and their
