@@ -113,9 +113,10 @@ or leave a band through its pins). OpenSTA is the timer that sign-off runs.
 The rule fails if the top's figure differs from the top's sign-off of the
 grade by more than 0.5 ps, or either figure from flat timing, and also if
 sign-off's parasitics or constraints as read are missing or older than the
-layout. The table below gives the base's figures in ps, which the working
-build's hand-off of release 1.3.1 (handoff-13) read. The revision's lie
-within 0.2 ps of them, each equal to the revision's own sign-off.
+layout. The table below gives the base's figures in ps, which the release
+run's hand-off of release 1.3.1 (handoff-14) and the working build's
+(handoff-13) read alike. The revision's lie within 0.2 ps of them, each
+equal to the revision's own sign-off.
 
 =====  =====  =======  ==========  ==========  ==========  ==========
 Grade  Mode   Corner   Setup,      Setup,      Hold,       Hold,

@@ -111,6 +111,8 @@ top-split-2          960e9ab top   slack at 869   +24.0  0      +14.6 --       -
 top-split-3          bae1c82 top   slack at 869   +20.5  0      +15.0 --       --  6896   every bundle fits at both corners, `split-1`_
 signoff-12           88586bf all   full sign-off  +29.9  0      +12.2 0        0   6896   SIGNOFF PASS all eight, bundles PASS, 98 min
 handoff-13           5e9af52 top   hand-off       +29.9  0      +14.1 --       --  --     PASS, read-back equal to sign-off, bundles PASS
+release-5            5e9af52 all   full sign-off  +29.9  0      +12.2 0        0   6896   SIGNOFF PASS all eight, release bars, 102 min, `release-5`_
+handoff-14           5e9af52 top   hand-off       +29.9  0      +14.1 --       --  --     PASS, read-back equal to sign-off, bundles PASS, `release-5`_
 ==================== ======= ===== ============== ====== ====== ===== ======== === ====== ==========================================
 
 .. _band-route-1: band-route-1.rst
@@ -141,6 +143,7 @@ handoff-13           5e9af52 top   hand-off       +29.9  0      +14.1 --       -
 .. _grade-4: grade-4.rst
 .. _grade-5: grade-5.rst
 .. _release-4: release-4.rst
+.. _release-5: release-5.rst
 .. _bundles-1: bundles-1.rst
 .. _views-1: views-1.rst
 .. _split-1: split-1.rst
@@ -229,6 +232,12 @@ three timer sessions side by side beside the release run. Its read-back
 equals sign-off to 0.001 ps at all 24 figures of both folders, and the
 bundle sessions passed on both folders.
 
+release-5 is ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone at
+commit 5e9af52, the commit of release 1.3.1, followed by ``make handoff``
+(handoff-14). Its databases, GDS and views equal signoff-12's byte for
+byte, and its SPEFs do but for the date line. handoff-14 passed on both
+folders, its read-back and bundle sessions included (`release-5`_).
+
 The revision's rows are the two ECOs made on the routed databases of
 band-signoff-6 and top-signoff-6 (``make eco-band eco-top``), and their
 sign-off runs with ``signoff/band_eco.toml`` and ``signoff/top_eco.toml``.
@@ -241,7 +250,8 @@ sign-off runs with ``signoff/band_eco.toml`` and ``signoff/top_eco.toml``.
 
 The band is signed off (band-signoff-5, band-signoff-6 on the frozen RTL,
 band-signoff-8 on the 46% core of release 1.1, `band-7`_, release-3, and at
-both grades on the layout closed at 869 ps, signoff-11 and release-4).
+both grades on the layout closed at 869 ps, signoff-11 and release-4, and
+again in signoff-12 and release-5).
 
 2.2 Top
 -------
@@ -250,7 +260,8 @@ The top is signed off (top-signoff-6 on the frozen RTL, top-signoff-7 after
 the reset synchronizers were changed for release 1.0, and top-signoff-8 on
 the outline of release 1.1, `top-9`_, and release-3 with the route stage's
 unpadded hold repair, `top-10`_, and at both grades on the layout closed at
-869 ps with the repair stage, `grade-5`_, signoff-11b and release-4). The
+869 ps with the repair stage, `grade-5`_, signoff-11b and release-4, and
+on the band's budgets, `split-1`_, signoff-12 and release-5). The
 static drop, open since
 top-signoff-3, was cured by matching the M8 and M9 mesh to the chip's feeds
 and by M7 straps that straddle each band's centre line (see `top-5`_). The
@@ -263,10 +274,10 @@ to the routed top's.
 ``make flat-timing`` times the top with the bands' routed netlists and
 parasitics in OpenSTA, at both grades, in the functional and the shift
 mode, with the hand-off constraints of each grade and corner, whose port
-budgets count from sign-off's reference registers. In signoff-11 it gave
-12.3 ps of setup at 869 ps and 38.3 ps at 943 ps at the slow corner, and
-14.1 ps of hold at the fast corner, against the top's own sign-off at 12.3,
-38.3 and 15.0 ps. Flat hold is 0.9 ps below the top's because it sees the
+budgets count from sign-off's reference registers. In signoff-12 it gave
+29.9 ps of setup at 869 ps and 55.9 ps at 943 ps at the slow corner, and
+14.1 ps of hold at the fast corner, against the top's own sign-off at 29.9,
+55.9 and 15.0 ps. Flat hold is 0.9 ps below the top's because it sees the
 bands' own paths, and over the top's paths alone it equals sign-off at
 every grade, mode and corner.
 
@@ -277,7 +288,8 @@ The revision with both ECOs is signed off at both levels (band-eco-signoff-1
 and top-eco-signoff-1 on the frozen RTL, band-eco-signoff-2 and
 top-eco-signoff-2 on the top of top-signoff-7, band-eco-signoff-3 and
 top-eco-signoff-3 on the layouts of release 1.1, `eco-2`_, release-3, and
-at both grades on the layouts closed at 869 ps, signoff-11 and release-4),
+at both grades on the layouts closed at 869 ps, signoff-11 and release-4,
+and on the top closed on the band's budgets, signoff-12 and release-5),
 and nothing is open. Its flat timing read the base's figures within 0.1 ps
 (top-eco-timing-2 and top-eco-timing-3). The top's spares beside the ingress
 ready register were not used, since gates there put the late load start on

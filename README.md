@@ -14,92 +14,87 @@ are reached over APB.
 
 <img src="doc/top_layout.png" alt="Routed top: four bands above the six banks" width="160">
 
-The routed top of release 1.3, with the four band abstracts above the bank
-row (commit 02f3e9b, `make gds-top`, scaled by `make readme-picture`).
+The routed top of release 1.3.1, with the four band abstracts above the bank
+row (commit 5e9af52, `make gds-top`, scaled by `make readme-picture`).
 
 <img src="doc/band_layout.png" alt="Routed band: PE columns between the west and east psum banks" width="400">
 
-The routed band of release 1.3, with its mirrored west banks and its east
-banks at the edges and the PE columns between them (commit 02f3e9b, `make
-gds-band`, scaled by `make readme-picture`).
+The routed band of releases 1.3 and 1.3.1, with its mirrored west banks and
+its east banks at the edges and the PE columns between them (commit
+5e9af52, `make gds-band`, scaled by `make readme-picture`).
 
 ## Status
 
-Release 1.3 is commit 02f3e9b. It adds the 1.15 GHz speed grade (1150, core_clk
-at 869 ps) to the 1.06 GHz part (1060, 943 ps) on one layout of each level and
-revision, closed at 869 ps. On a clean clone of that commit, `make signoff
-SIGNOFF_FLAGS=--release` rebuilt both levels and both revisions to GDS and gave
-SIGNOFF PASS under the release bars for all eight configurations: band, top,
-band-eco and top-eco at 943 ps, and band_1150, top_1150, band_1150-eco and
-top_1150-eco at 869 ps, with every own script of `make signoff` passing, in
-89 minutes on six threads (release-4 in `runs/`). `make handoff` followed on
-the same databases. Its read-back equals sign-off to 0.001 ps at every
-grade, mode and corner but the slow corner's hold, which it reads 0.506 ps
-below sign-off, just over its 0.5 ps rule, so the hand-off check fails
-there (see the open items). CI passed at that commit on a clean clone with
-an empty HOME (21 passed, 0 failed, in 9 minutes). Release 1.2 is rebuilt
-from commit 0bcf7df, release 1.1 from 863abb7 and release 1.0 from fb20300,
-with the same make targets.
+Release 1.3.1 is commit 5e9af52. It keeps release 1.3's RTL, testbench,
+outlines, pins, macro placement, power grid, band layout and ECO patches,
+and closes the top and both revisions again so that the hand-off passes its
+own checks. The top's layout stages now time the bands through copies of
+the band's views held to its port budgets (Block specification, section
+8.4), which brought band 0's col_in share from 537 to 338 ps against its
+449 ps budget, and hold every band output to its minimum budget, which moves
+the top's worst hold paths off the band's output arcs, where the views read
+kinder than flat timing (`runs/bundles-1.rst`, `split-1.rst`,
+`views-1.rst`). The bundle sessions read the latest and the earliest
+arrival of every bundle at both grades and modes, on the base and the
+revision, inside `make signoff` and `make handoff`, and the band's shift
+scan budgets follow the top's scan port budget and wire.
 
-Release 1.3 keeps release 1.2's RTL, testbench, outlines, pins, macro
-placement, power grid and ECO patches. Against release 1.2 (release-3), at
-each grade:
+On a clean clone of that commit, `make signoff SIGNOFF_FLAGS=--release`
+rebuilt both levels and both revisions to GDS and gave SIGNOFF PASS under
+the release bars for all eight configurations (band, top, band-eco and
+top-eco at 943 ps; band_1150, top_1150, band_1150-eco and top_1150-eco at
+869 ps), with every own script of `make signoff` passing, bundles included,
+in 102 minutes on six threads (release-5 in `runs/`). `make handoff`
+followed on the same databases and passed, with the read-back and `make
+bundles` on both folders. CI passed at that commit on a clean clone with an
+empty HOME (22 passed, 0 failed, in 22 minutes beside the release run). Release 1.3 is
+rebuilt from commit 02f3e9b, release 1.2 from 0bcf7df, release 1.1 from
+863abb7 and release 1.0 from fb20300, with the same make targets.
 
-| Figure | Release 1.2 at 943 ps | Release 1.3 at 943 ps | Release 1.3 at 869 ps |
-|---|---|---|---|
-| Setup, band / top (sign-off, SS) | +52.3 / +34.8 ps | +71.3 / +38.3 ps | +31.6 / +12.3 ps |
-| Hold, band / top (sign-off, FF) | +11.9 / +8.9 ps | +12.2 / +15.0 ps | +12.2 / +15.0 ps |
-| Flat timing, functional setup / hold | +34.6 / +8.9 ps | +38.3 / +14.1 ps | +12.3 / +14.1 ps |
-| Static drop, band / top | 0.485% / 1.878% | 0.382% / 1.878% | 0.414% / 2.034% |
-| Power, band / top | 36.0 / 231.2 mW | 36.0 / 231.3 mW | 39.0 / 250.6 mW |
-| SLVT share, band / top | 9.4% / 7.7% | 7.7% / 9.2% | the same layout |
-| Cells placed, band / top | 26,359 / 49,029 | 26,302 / 49,326 | the same layout |
-| Hold buffers, band / top | 1,718 / 1,985 | 1,575 / 2,068 | the same layout |
-| Wire length, band / top | 168,996 / 469,954 um | 166,849 / 463,267 um | the same layout |
+Against release 1.3 (release-4), at each grade:
 
-Release 1.2's layouts, closed at 943 ps, miss 869 ps by about 22 ps inside
-the band, and at 869 ps their top read +8.8 ps and their revised top
--4.6 ps (`--only timing`, `runs/release-4.rst`, section 2). Closed in release
-1.3, each with its record:
+| Figure | Release 1.3 at 943 ps | Release 1.3.1 at 943 ps | Release 1.3 at 869 ps | Release 1.3.1 at 869 ps |
+|---|---|---|---|---|
+| Setup, band / top (sign-off, SS) | +71.3 / +38.3 ps | +71.3 / +55.9 ps | +31.6 / +12.3 ps | +31.6 / +29.9 ps |
+| Hold, band / top (sign-off, FF) | +12.2 / +15.0 ps | +12.2 / +15.0 ps | +12.2 / +15.0 ps | +12.2 / +15.0 ps |
+| Flat timing, functional setup / hold | +38.3 / +14.1 ps | +55.9 / +14.1 ps | +12.3 / +14.1 ps | +29.9 / +14.1 ps |
+| Band 0's col_in share, budget 470 / 449 ps | 537.1 ps | 338.0 ps | 537.1 ps | 338.0 ps |
+| Sums at the fast corner, minimum budget 0 ps | -17.6 ps | +27.1 ps | -17.6 ps | +27.1 ps |
+| Hand-off read-back, largest difference to sign-off, base and revision | 0.506 / 0.507 ps | under 0.001 ps | 0.506 / 0.507 ps | under 0.001 ps |
+| Static drop, band / top | 0.382% / 1.878% | 0.382% / 1.877% | 0.414% / 2.034% | 0.414% / 2.034% |
+| Power, band / top | 36.0 / 231.3 mW | 36.0 / 231.2 mW | 39.0 / 250.6 mW | 39.0 / 250.5 mW |
+| SLVT share, band / top | 7.7% / 9.2% | 7.7% / 8.4% | the same layout | the same layout |
+| Cells placed, band / top | 26,302 / 49,326 | 26,302 / 48,867 | the same layout | the same layout |
+| Hold buffers, band / top | 1,575 / 2,068 | 1,575 / 2,808 | the same layout | the same layout |
+| Wire length, band / top | 166,849 / 463,267 um | 166,849 / 456,052 um | the same layout | the same layout |
 
-- Both levels are synthesized and closed at 869 ps (`FLOW_GRADE`). The band
-  closed with the released flow (`runs/grade-1.rst`). The top needed a
-  repair stage on the routed database and an extraction that counts via
-  resistance as sign-off does, after which the flow's final report reads
-  sign-off's slack within 0.3 ps (`runs/grade-2.rst` to `grade-5.rst`,
-  finding 30 of the design review).
-- One constraint source per mode serves both grades through `GRADE`. The
-  band's port budgets at 869 ps are the routed top's measured share of each
-  bundle on release 1.2's top with 10 ps added (Block specification,
-  section 8.4, findings 28 and 31), and `make bundles` fails where a budget
-  lies under that share (it does for col_in on release 1.3's top, below).
-- The grade's drop shares (band 0.55%, top 2.45%) hold with the bands' power
-  taken from the band's own run at each grade (finding 27). The band's drop
-  at 943 ps fell from 0.485% to 0.382% through the closure.
-- Flat timing runs in OpenSTA, the sign-off timer, at both grades, and is
-  held to read no kinder than the top's sign-off. The hand-off holds the
-  constraints of both grades and reads each back against its grade's
-  sign-off (Integration notes, section 1.1).
-- The mutant proofs' patches and wrappers moved from `tools/` to
-  `tests/mutants/`, and every proof gave release-3's verdict again.
+The band's layout and views are release 1.3's, byte for byte. The top
+gained 17.6 ps of setup at both grades, because its placement no longer
+spends the band's share on long read-register wires. It carries 740 more
+hold buffers, which hold the sums and the inputs of the bands to their
+minimum budgets, and its hold figure is unchanged.
 
-Open at release 1.3, each with its figure and cause:
+Closed at release 1.3.1 are the two hand-off checks that failed at release
+1.3: `make bundles`, which found band 0's col_in over its budget, and the
+read-back of the slow corner's hold, which read 0.506 ps under sign-off.
 
-- `make bundles` fails on release 1.3's top: band 0's col_in pins are
-  reached from the top's skew and load registers 537 ps after the band's
-  mean clock arrival, over the col_in budget of 449 ps at 869 ps and
-  470 ps at 943 ps, which were derived on release 1.2's top (439 ps). The
-  paths meet whole in the top's sign-off and flat timing, because the band
-  uses 248 ps of its side, but the split must be derived again (548 ps)
-  and the band signed off on it (`runs/release-4.rst`, section 4).
-- The hand-off read-back misses its 0.5 ps rule at 4 of the 24 figures of
-  each folder: the slow corner's hold reads 34.983 ps against sign-off's
-  35.489 ps (0.506 ps; revision 0.507 ps) in both grades and modes. The
-  path runs from band 1's sum_data[17] register into the drain, and the
-  band's slow timing view, by which sign-off times it, gives its
-  clock-to-output 0.6 ps slower than the band's netlist does flat. The flat
-  figure is the lower one (Integration notes, section 1.1,
-  `runs/release-4.rst`, section 4).
+Open at release 1.3.1, each with its figure and cause:
+
+- The band's timing views read its output arcs up to 1.2 ps kinder than
+  flat timing for hold, because a view loads each port with a lumped
+  capacitance where flat timing drives the band's and the top's wire
+  together. Dense tables remove the model's 0.55 ps writing error and its
+  interpolation error on the checks and on loads up to 4 fF, but not this
+  error, and miss the 0.1 ps aim above 4 fF (up to 3.4 ps at 83 fF), so the
+  flow keeps the layout tool's model. The read-back equals sign-off only
+  because the top's worst paths no longer run through band output arcs
+  (`runs/views-1.rst`).
+- The flow's own final report and worst-path list read the top's op_tready
+  at +20.1 ps, 23.5 ps under sign-off's +43.6 ps, because the layout tool
+  takes the port's output budget from another reference register than
+  sign-off does, with less reconvergence credit. The flow is the
+  pessimistic side, and sign-off's worst setup end is op_tdata[40] at
+  +29.9 ps (`runs/release-5.rst`, section 3).
 - Top survivors 20 and 100 stay survivors, within the sign-off bars. 20
   enables input pair 1 on idle cycles, which changes only the bank's enable
   and operands that reach band 0 with their valid low. 100 drops a term of
@@ -115,41 +110,42 @@ Open at release 1.3, each with its figure and cause:
 - Timing figures of paths through the SRAM macros rest on their typical-only
   views and are estimates.
 - The top's op_tdata ports are the grade's limit: they need hold buffers at
-  the fast corner and keep +12.3 ps of setup at 869 ps, because their budget
+  the fast corner and keep +29.9 ps of setup at 869 ps, because their budget
   counts from the mean clock arrival with no reconvergence credit
   (`runs/grade-1.rst`).
 
 ## Targets and results
 
 Each figure names the run that made it and the commit it was made from. The
-runs are recorded in `runs/`. release-4 is the clean-clone run at commit
-02f3e9b, under the release bars. Its figures equal those of the working build's
-run signoff-11 (commit 14f441a, top at 943 ps rerun as signoff-11b), which
-the bars compare them with.
+runs are recorded in `runs/`. release-5 is the clean-clone run at commit
+5e9af52, under the release bars, and its hand-off. Its figures equal those
+of the working build's run signoff-12 (commit 88586bf), which the bars
+compare them with.
 
 The 1.06 GHz part (grade 1060) meets the targets below.
 
 | Target | Limit | Band | Top | Run, commit |
 |---|---|---|---|---|
-| core_clk setup, SS 0.63 V 100 C | 943 ps, 28 ps uncertainty, 5% OCV | +71.3 ps | +38.3 ps | release-4 (02f3e9b) |
-| core_clk hold, FF | 8 ps uncertainty | +12.2 ps | +15.0 ps | release-4 (02f3e9b) |
-| Flat timing across the levels | as above | | func: +38.3 ps setup SS, +14.1 ps hold FF; shift: +760.4 ps setup SS, +14.1 ps hold FF | `make flat-timing` in release-4 |
-| apb_clk | 10 ns | n/a | met | release-4 |
-| Scan shift | 10 ns, both clocks | +4.71 ns setup | +0.76 ns setup (crossing bound) | release-4 |
-| Port budgets | op 615 ps, res 425 ps, desc 380 ps, APB 5 ns | derived, Block specification 8.4 | met (sdc, slack) | release-4 |
-| Static IR drop | band 0.5%, top 2.5% of the 3% | 0.382% | 1.878% | release-4 |
-| Power, typical workload | none | 36.0 mW | 231.3 mW | release-4 |
-| Outline | die area at most 10,612.4 and 71,259.7 um2 | 10,281.0 um2 | 68,863.9 um2 | sign-off goal die_area_um2, release-4 |
-| SLVT share | at most 25% of cells | 7.7% | 9.2% | `checks/slvt.py` on the routed DEFs, release-4 |
-| Band utilization | 46% (45.1% to 46.9%) | 45.9% | n/a | `checks/utilization.tcl`, release-4 |
-| Aspect | band 2:1 wide, top 1:2.6 tall, within 5% | 2.02:1 | 1:2.49 | `checks/floorplan.tcl`, release-4 |
-| Channels | at most 12 um | n/a | 10.66 um | `checks/floorplan.tcl`, release-4 |
-| Scan chains | at most about 1,000 flip-flops | 6 of 793 | 12 of 797, APB 110 | `checks/floorplan.tcl`, release-4 |
-| Scan shift simulation | every chain shifts | 6 of 6 pass | 37 of 37 pass | `checks/scan_shift.sh`, release-4 |
-| Routing layers | band M1 to M6, top M1 to M7 | M2 to M6 | M2 to M7 | sign-off routing, release-4 |
-| INT2 MACs per cycle | 1,024 | 1,024 | 1,024 | bench `workload` in sign-off, release-4 |
-| INT8 MACs per cycle | 64 | 64 | 64 | bench `workload` in sign-off, release-4 |
-| Cells | about 24,000 a band; the top's own logic planned at its first synthesis, 28,777 (mission estimate 14,000) | 22,310 | 29,823 own, 119,008 in all | sign-off figures synth_cells and all_levels_cells, release-4 |
+| core_clk setup, SS 0.63 V 100 C | 943 ps, 28 ps uncertainty, 5% OCV | +71.3 ps | +55.9 ps | release-5 (5e9af52) |
+| core_clk hold, FF | 8 ps uncertainty | +12.2 ps | +15.0 ps | release-5 (5e9af52) |
+| Flat timing across the levels | as above | | func: +55.9 ps setup SS, +14.1 ps hold FF; shift: +721.5 ps setup SS, +14.1 ps hold FF | `make flat-timing` in release-5 |
+| apb_clk | 10 ns | n/a | met | release-5 |
+| Scan shift | 10 ns, both clocks | +4.46 ns setup | +0.72 ns setup (crossing bound) | release-5 |
+| Port budgets | op 615 ps, res 425 ps, desc 380 ps, APB 5 ns | derived, Block specification 8.4 | met (sdc, slack) | release-5 |
+| Band port bundles | band budgets, 10 ps over the top's share, min budgets at FF | | every bundle fits, col_in 338.0 of 470 ps, least spare 96.1 ps in func and 38.1 ps in shift | `make bundles` in release-5 |
+| Static IR drop | band 0.5%, top 2.5% of the 3% | 0.382% | 1.877% | release-5 |
+| Power, typical workload | none | 36.0 mW | 231.2 mW | release-5 |
+| Outline | die area at most 10,612.4 and 71,259.7 um2 | 10,281.0 um2 | 68,863.9 um2 | sign-off goal die_area_um2, release-5 |
+| SLVT share | at most 25% of cells | 7.7% | 8.4% | `checks/slvt.py` on the routed DEFs, release-5 |
+| Band utilization | 46% (45.1% to 46.9%) | 45.9% | n/a | `checks/utilization.tcl`, release-5 |
+| Aspect | band 2:1 wide, top 1:2.6 tall, within 5% | 2.02:1 | 1:2.49 | `checks/floorplan.tcl`, release-5 |
+| Channels | at most 12 um | n/a | 10.66 um | `checks/floorplan.tcl`, release-5 |
+| Scan chains | at most about 1,000 flip-flops | 6 of 793 | 12 of 797, APB 110 | `checks/floorplan.tcl`, release-5 |
+| Scan shift simulation | every chain shifts | 6 of 6 pass | 37 of 37 pass | `checks/scan_shift.sh`, release-5 |
+| Routing layers | band M1 to M6, top M1 to M7 | M2 to M6 | M2 to M7 | sign-off routing, release-5 |
+| INT2 MACs per cycle | 1,024 | 1,024 | 1,024 | bench `workload` in sign-off, release-5 |
+| INT8 MACs per cycle | 64 | 64 | 64 | bench `workload` in sign-off, release-5 |
+| Cells | about 24,000 a band; the top's own logic planned at its first synthesis, 28,777 (mission estimate 14,000) | 22,310 | 29,823 own, 119,008 in all | sign-off figures synth_cells and all_levels_cells, release-5 |
 
 The 1.15 GHz part (grade 1150) is the same layout and meets the targets
 below. The targets not listed are those of the 1.06 GHz part, with the same
@@ -157,26 +153,27 @@ figures.
 
 | Target | Limit | Band | Top | Run, commit |
 |---|---|---|---|---|
-| core_clk setup, SS 0.63 V 100 C | 869 ps, 28 ps uncertainty, 5% OCV | +31.6 ps | +12.3 ps | release-4 (02f3e9b) |
-| core_clk hold, FF | 8 ps uncertainty | +12.2 ps | +15.0 ps | release-4 (02f3e9b) |
-| Flat timing across the levels | as above | | func: +12.3 ps setup SS, +14.1 ps hold FF; shift: +686.4 ps setup SS, +14.1 ps hold FF | `make flat-timing` in release-4 |
-| Scan shift | 10 ns, both clocks | +4.71 ns setup | +0.69 ns setup (crossing bound) | release-4 |
-| Port budgets | op 567 ps, res 392 ps, desc 351 ps, APB 5 ns | derived at 869 ps, Block specification 8.4 | met (sdc, slack) | release-4 |
-| Static IR drop | band 0.55%, top 2.45% of the 3% | 0.414% | 2.034% | release-4 |
-| Power, typical workload at 869 ps | none | 39.0 mW | 250.6 mW | release-4 |
-| INT2 and INT8 MACs per cycle | 1,024 and 64 | 1,024 and 64 | 1,024 and 64 | bench `workload` at 869 ps, release-4 |
+| core_clk setup, SS 0.63 V 100 C | 869 ps, 28 ps uncertainty, 5% OCV | +31.6 ps | +29.9 ps | release-5 (5e9af52) |
+| core_clk hold, FF | 8 ps uncertainty | +12.2 ps | +15.0 ps | release-5 (5e9af52) |
+| Flat timing across the levels | as above | | func: +29.9 ps setup SS, +14.1 ps hold FF; shift: +647.5 ps setup SS, +14.1 ps hold FF | `make flat-timing` in release-5 |
+| Scan shift | 10 ns, both clocks | +4.46 ns setup | +0.65 ns setup (crossing bound) | release-5 |
+| Port budgets | op 567 ps, res 392 ps, desc 351 ps, APB 5 ns | derived at 869 ps, Block specification 8.4 | met (sdc, slack) | release-5 |
+| Band port bundles | band budgets, 10 ps over the top's share, min budgets at FF | | every bundle fits, col_in 338.0 of 449 ps, least spare 96.1 ps in func and 38.1 ps in shift | `make bundles` in release-5 |
+| Static IR drop | band 0.55%, top 2.45% of the 3% | 0.414% | 2.034% | release-5 |
+| Power, typical workload at 869 ps | none | 39.0 mW | 250.5 mW | release-5 |
+| INT2 and INT8 MACs per cycle | 1,024 and 64 | 1,024 and 64 | 1,024 and 64 | bench `workload` at 869 ps, release-5 |
 
 <img src="doc/band_eco.png" alt="Changed band: the ECO cells marked in green along the read register" width="500">
 
-The changed band of release 1.3, with the 76 cells of its first-tile read
-change marked (commit 02f3e9b, `make eco-band`, marked and scaled by `make
-readme-picture`).
+The changed band of releases 1.3 and 1.3.1, with the 76 cells of its
+first-tile read change marked (commit 5e9af52, `make eco-band`, marked and
+scaled by `make readme-picture`).
 
 <img src="doc/top_eco.png" alt="Changed top, west end of the strip: the ECO cells marked in green" width="500">
 
 The west end of the changed top's strip, between band 0 above and the first
 two input banks below, with the 18 cells of its weight write hold-off marked
-(commit 02f3e9b, `make eco-top`, marked, cut and scaled by `make
+(commit 5e9af52, `make eco-top`, marked, cut and scaled by `make
 readme-picture`).
 
 The revision meets the same targets at both grades, as the table below
@@ -186,23 +183,24 @@ flag flops that the band's change takes as its only exceptions.
 
 | Target | Limit | Band | Top | Run, commit |
 |---|---|---|---|---|
-| core_clk setup, SS, 943 ps | as above | +71.6 ps | +38.4 ps | release-4 (02f3e9b) |
-| core_clk setup, SS, 869 ps | as above | +31.2 ps | +12.4 ps | release-4 (02f3e9b) |
-| core_clk hold, FF | as above | +12.2 ps | +15.0 ps | release-4 (02f3e9b) |
-| Flat timing across the levels | as above | | func: +38.4 ps at 943 ps and +12.4 ps at 869 ps setup SS, +14.1 ps hold FF; shift: +760.4 and +686.4 ps, +14.1 ps | `make flat-timing-eco` in release-4 |
-| Static IR drop, 943 / 869 ps | band 0.5% / 0.55%, top 2.5% / 2.45% | 0.382% / 0.414% | 1.879% / 2.035% | release-4 |
-| Cells added or moved | at most 300 a level | 76, 16 of them spares | 18 | sign-off figure eco_cells, release-4 |
-| Macros, pins, grid, clock tree | frozen | unchanged | unchanged | sign-off check frozen, release-4 |
-| Equivalence with the revised RTL | proved | equivalent | equivalent | `make equiv-eco` in release-4 |
-| Scan shift simulation | every chain shifts | 6 of 6 pass | 37 of 37 pass | `checks/scan_shift.sh` on `build/eco`, release-4 |
-| SLVT share, utilization | 25%, 45.1% to 46.9% | 7.7%, 46.0% | 9.2% | `checks/` rules on `build/eco`, release-4 |
-| Revision runs with probes | pass, and fail without the change | stale_bank passes, fails without the band's change | weight_hold passes, fails without the top's change | `checks/eco_probes.sh` in CI at 02f3e9b |
-| Power, typical workload, 943 / 869 ps | none | 36.0 / 39.0 mW | 231.5 / 250.8 mW | release-4 |
+| core_clk setup, SS, 943 ps | as above | +71.6 ps | +56.1 ps | release-5 (5e9af52) |
+| core_clk setup, SS, 869 ps | as above | +31.2 ps | +30.1 ps | release-5 (5e9af52) |
+| core_clk hold, FF | as above | +12.2 ps | +15.0 ps | release-5 (5e9af52) |
+| Flat timing across the levels | as above | | func: +56.1 ps at 943 ps and +30.1 ps at 869 ps setup SS, +14.1 ps hold FF; shift: +721.5 and +647.5 ps, +14.1 ps | `make flat-timing-eco` in release-5 |
+| Band port bundles | as above | | every bundle fits, col_in 337.9 ps | `make bundles-revision` in release-5 |
+| Static IR drop, 943 / 869 ps | band 0.5% / 0.55%, top 2.5% / 2.45% | 0.382% / 0.414% | 1.879% / 2.035% | release-5 |
+| Cells added or moved | at most 300 a level | 76, 16 of them spares | 18 | sign-off figure eco_cells, release-5 |
+| Macros, pins, grid, clock tree | frozen | unchanged | unchanged | sign-off check frozen, release-5 |
+| Equivalence with the revised RTL | proved | equivalent | equivalent | `make equiv-eco` in release-5 |
+| Scan shift simulation | every chain shifts | 6 of 6 pass | 37 of 37 pass | `checks/scan_shift.sh` on `build/eco`, release-5 |
+| SLVT share, utilization | 25%, 45.1% to 46.9% | 7.7%, 46.0% | 8.4% | `checks/` rules on `build/eco`, release-5 |
+| Revision runs with probes | pass, and fail without the change | stale_bank passes, fails without the band's change | weight_hold passes, fails without the top's change | `checks/eco_probes.sh` in CI at 5e9af52 |
+| Power, typical workload, 943 / 869 ps | none | 36.0 / 39.0 mW | 231.3 / 250.6 mW | release-5 |
 
 The port budgets, derates, uncertainty, drivers and loads are held to the
 specification's limits by sign-off's sdc check. The static drop is analysed
 with the chip's feeds on M9 at 35 um per rail, centred on the die of releases
-1.1 to 1.3, each a 10 um square footprint (`signoff/top_power.toml`, Integration
+1.1 to 1.3.1, each a 10 um square footprint (`signoff/top_power.toml`, Integration
 notes, section 5). Paths that touch the SRAM macros rest on their
 typical-only timing views, so those figures are estimates.
 
@@ -240,9 +238,9 @@ design descriptions are current (`designs/grade.py --check`), the revision's
 probe runs (`checks/eco_probes.sh`, and `--selftest`, in which each run fails
 on a copy that lacks its change), the band through global placement, the
 equivalence of that netlist with the RTL, `signoff run --early` at both grades
-on the band's placed DEF and the top's netlist, and the project's own
-floorplan, utilization and SLVT rules, and closes with a line 'N passed, N
-failed'.
+on the band's placed DEF and the top's netlist, the band's timing views and
+the copies held to its port budgets, and the project's own floorplan,
+utilization and SLVT rules, and closes with a line 'N passed, N failed'.
 
 One layout of each level serves both speed grades. `FLOW_GRADE` (1150 by
 default) is the grade that synthesis and every layout stage close at, and
@@ -252,9 +250,17 @@ synth-band`, `place-band`, `route-band`, `repair-band`, `gds-band`,
 `build/LEVEL/` and are redone only when the content of their inputs changes.
 The repair stage repairs the last setup and hold misses on the routed
 database, on parasitics that OpenROAD extracts from the routed DEF as
-sign-off does, and routes again the nets that it changed. `make
+sign-off does, and routes again the nets that it changed. From global
+placement on, the top's stages time the bands through copies of the band's
+slow and fast views held to its port budgets
+(`build/band/mxu_band_slow_budget.lib`, `_fast_budget.lib`, written by
+`flow/lib/budget_view.py`), so that no closure step can take the band's
+share of a bundle (Block specification, section 8.4). `make
 congestion-LEVEL` draws the first global route's use of each layer from its
-guides (`build/LEVEL/congestion.png` and `.rpt`).
+guides (`build/LEVEL/congestion.png` and `.rpt`). `make views-band-error`
+compares each corner's band view with the band timed alone at points off its
+grid and fails above 0.1 ps, and `make views-band-dense` writes the views
+again on dense tables for that comparison (`runs/views-1.rst`).
 
 `make signoff` rebuilds both levels from the RTL to GDS, runs the full
 sign-off of the band at both grades (`signoff/band.toml` at 943 ps,
@@ -262,7 +268,8 @@ sign-off of the band at both grades (`signoff/band.toml` at 943 ps,
 fed at the routed top's own connection points (`make check-feeds`), runs the
 full sign-off of the top at both grades, then flat timing across the levels
 at both grades in OpenSTA, which fails if it reads kinder than the top's
-sign-off, the five worst setup and hold paths of each level at 869 ps (`make
+sign-off, the top's share of every band port bundle (`make bundles-base`,
+below), the five worst setup and hold paths of each level at 869 ps (`make
 worst-paths`) and the own rules on the routed DEFs, then two more own
 scripts: `checks/scan_shift.sh`, which shifts a pattern through every chain
 of the routed netlists (it passes on the band's 6 chains and the top's 37,
@@ -279,7 +286,8 @@ The revision with both ECOs is built from the frozen databases:
 `make equiv-eco` proves each changed netlist equal to the revised RTL, and
 `make signoff` goes on after the frozen design with the revision's sign-off
 at both grades (`signoff/band_eco.toml`, `top_eco.toml`, `band_1150_eco.toml`,
-`top_1150_eco.toml`) and the same own scripts on the changed databases.
+`top_1150_eco.toml`) and the same own scripts on the changed databases,
+`make bundles-revision` included.
 
 `make handoff` writes the block's hand-off views for the frozen design and
 for the revision to `build/handoff/base/` and `build/handoff/revision/`: both
@@ -291,9 +299,11 @@ summary of each ECO's equivalence proof, a flat read-back of the folder's
 timing in OpenSTA, whose figure over the top's own paths must equal the
 top's sign-off of that grade within 0.5 ps at each mode and corner, and a
 manifest (Integration notes, section 1.1). It ends with `make bundles`, which
-measures the routed top's share of each band port bundle on the base folder
-and fails where a band budget of either grade lies under it (Block
-specification, section 8.4). `tools/mutant_proof.sh NAME` proves a mutant of
+times both folders flat at both grades and modes and fails where a band
+bundle's latest arrival at the slow corner stands less than 10 ps under its
+max budget, or its earliest arrival at the fast corner under its min budget
+(Block specification, section 8.4). `make bundles-base` and `make
+bundles-revision` run the same sessions on the routed build. `tools/mutant_proof.sh NAME` proves a mutant of
 `tests/mutants/` equal to the RTL from reset, or fails.
 
 The project needs the sign-off command `signoff`, which judges every level,
