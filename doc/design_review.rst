@@ -166,7 +166,7 @@ names in code type are testbench runs.
      - The band's own port budgets were left at their 943 ps values. The ``sum_`` outputs' 700 ps would leave the band 869 - 28 - 700 = 141 ps at the grade, and scaling the budgets by the neighbours' share would take time from the top's wires, which do not get faster with the clock.
      - serious
      - The budgets at 869 ps are the routed top's measured share of each bundle, 10 ps added, and the rest of the period less the uncertainty goes to the band (Block specification, section 8.4). ``sum_`` gets 604 ps and the band 237 ps.
-     - The band_1150 sign-off with the derived budgets, flat timing at the grade in both modes, and ``make bundles``, which fails where a budget of either grade lies under the routed top's share. Open: on release 1.3's top, band 0's col_in takes 537 ps, over its 449 ps budget, while the paths meet whole (release-4, section 4)
+     - The band_1150 sign-off with the derived budgets, flat timing at the grade in both modes, and ``make bundles``, which fails where a budget of either grade lies under the routed top's share. On release 1.3's top band 0's col_in took 537 ps, over its 449 ps budget, while the paths met whole (release-4, section 4). Closed in release 1.3.1, whose top's layout is held to the budgets and takes 338 ps (release-5, section 4)
    * - 29
      - The plan gave 302, 477 and 518 ps left inside the block at 869 ps for the op\_, res\_ and desc\_ ports, without the 28 ps setup uncertainty, and lost 26 ps on every port. Keeping each neighbour's share loses 26, 41 and 45 ps, and a desc\_ path at +42 ps at 943 ps would miss by 3 ps.
      - moderate
