@@ -18,3 +18,8 @@ EQUIV_SUMMARY := tools/equiv_summary.sh
 
 # Hold repair that lifts missed ends to the margin and pads none that meet it
 export LAYOUT_HOLD_EXACT := -hold_missed_only -hold_beyond 0
+
+# Held route of a metal-only change: no cell added for antennas or timing,
+# and the routed nets checked for opens
+export LAYOUT_ROUTE_WIRING_ONLY := -bridge_antennas -no_timing
+export LAYOUT_CHECK_OPENS       := check_wiring -verbose
