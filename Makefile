@@ -383,7 +383,7 @@ equiv-band: $(BUILD)/band/gpl.odb
 # same order, with the proofs of its netlists against the revised RTL.
 # SIGNOFF_FLAGS=--release applies the release bars to the eight runs, which
 # then compare their figures with runs/signoff.csv in place of writing it.
-signoff: signoff-base signoff-eco
+signoff: signoff-base signoff-eco signoff-eco3
 
 # Sign-off configurations of each level, the released grade first
 band_configs     := band band_1150
@@ -455,22 +455,22 @@ $(ECO)/src/rtl/lahn_mxu.sv: $(ECO)/src.stamp
 eco-sources: $(ECO)/src/rtl/lahn_mxu.sv
 
 # Revised RTL synthesized on its own, the reference of the equivalence and
-# sign-off checks
+# sign-off checks: $(call eco_synth,level,revision folder)
 define eco_synth
-$(ECO)/$(1)/synth.stamp: $(ECO)/src.stamp $(ECO)/src/rtl/lahn_mxu.sv $(SYNTH_SCRIPT) constraints/$(1)_func.sdc \
+$(2)/$(1)/synth.stamp: $(2)/src.stamp $(2)/src/rtl/lahn_mxu.sv $(SYNTH_SCRIPT) constraints/$(1)_func.sdc \
     $(grade_file) $$(eco_$(1)_libs) FORCE
 	$$(stamp)
-$(ECO)/$(1)/synth.v: $(ECO)/$(1)/synth.stamp
-	$$(call timed,eco/$(1),synth,SYNTH_TOP=$$($(1)_module) SYNTH_RTL="$$(addprefix $(ECO)/src/,$$($(1)_rtl))" \
-	  SYNTH_LIBRARY=$(ECO)/src/rtl SYNTH_SDC=constraints/$(1)_func.sdc SYNTH_OUT=$(ECO)/$(1) \
-	  SYNTH_VIEWS="$$(eco_$(1)_libs)" SYNTH_BLACKBOXES="$$($(1)_boxes)" THREADS=$(THREADS) GRADE=$(FLOW_GRADE) \
-	  $(SYNTHESIS) $(SYNTH_SCRIPT))
-	@$(LOG_CHECK) $(ECO)/$(1)/synth.log
+$(2)/$(1)/synth.v: $(2)/$(1)/synth.stamp
+	$$(call timed,$(patsubst $(BUILD)/%,%,$(2))/$(1),synth,SYNTH_TOP=$$($(1)_module) \
+	  SYNTH_RTL="$$(addprefix $(2)/src/,$$($(1)_rtl))" SYNTH_LIBRARY=$(2)/src/rtl SYNTH_SDC=constraints/$(1)_func.sdc \
+	  SYNTH_OUT=$(2)/$(1) SYNTH_VIEWS="$$(eco_$(1)_libs)" SYNTH_BLACKBOXES="$$($(1)_boxes)" THREADS=$(THREADS) \
+	  GRADE=$(FLOW_GRADE) $(SYNTHESIS) $(SYNTH_SCRIPT))
+	@$(LOG_CHECK) $(2)/$(1)/synth.log
 endef
 eco_band_libs := $(band_libs)
 eco_top_libs  := $(ASAP7)/lib/NLDM/fakeram_256x128.lib $(ECO)/band/mxu_band_slow.lib
-$(eval $(call eco_synth,band))
-$(eval $(call eco_synth,top))
+$(eval $(call eco_synth,band,$(ECO)))
+$(eval $(call eco_synth,top,$(ECO)))
 
 # The change on the routed database, its GDS and picture
 define eco_level
@@ -549,6 +549,120 @@ equiv-eco-top: $(ECO)/top/final.odb $(ECO)/top/synth.v
 	  $(EQUIV_RUN) eco/top $(top_module) "$(addprefix $(ECO)/src/,$(top_rtl))" "$(eco_top_libs)" $(ECO)/top/final.v)
 
 # ----------------------------------------------------------------------------
+# Third change: the hold-off enable, metal only, on the revision's top
+# ----------------------------------------------------------------------------
+# ECO 3 takes spares of the revision's routed top and joins them by wires
+# and vias alone. Its sources are the revision's with the patches of
+# eco3_patches applied, and its band is the revision's, linked in. Only the
+# nets whose pins the change moves are routed again, on eco3_layers, with
+# every other net held as it stands, and their wiring is spliced into the
+# patched DEF, which keeps the fill.
+ECO3         := $(BUILD)/eco3
+eco3_patches := eco/weight_hold_enable.patch
+eco3_layers  := M2 M4
+eco3_env     := FLOW_LEVEL=top FLOW_BUILD=$(ECO3)/top THREADS=$(THREADS) GRADE=$(FLOW_GRADE) ECO_LAYERS="$(eco3_layers)"
+
+run_revision3_band_1060 := band-eco
+run_revision3_top_1060  := top-eco3
+run_revision3_band_1150 := band_1150-eco
+run_revision3_top_1150  := top_1150-eco3
+
+.PHONY: eco3-sources eco3-top equiv-eco3 flat-timing-eco3 bundles-revision3 worst-paths-eco3 signoff-eco3
+
+$(ECO3)/src.stamp: $(ECO)/src.stamp $(eco3_patches) FORCE
+	$(stamp)
+$(ECO3)/src/rtl/lahn_mxu.sv: $(ECO3)/src.stamp $(ECO)/src/rtl/lahn_mxu.sv
+	@rm -rf $(ECO3)/src
+	@cp -r $(ECO)/src $(ECO3)/src
+	@for patch in $(eco3_patches); do patch -s -d $(ECO3)/src -p1 < $$patch || exit 1; done
+	@echo "eco3 sources: $(eco3_patches) applied"
+
+eco3-sources: $(ECO3)/src/rtl/lahn_mxu.sv
+
+$(eval $(call eco_synth,top,$(ECO3)))
+
+$(ECO3)/band:
+	@mkdir -p $(ECO3)
+	ln -sfn ../eco/band $@
+
+# Spares, joined to the nets that simulation of the revision's netlist finds
+$(ECO3)/top/points.tcl: $(ECO)/top/final.odb flow/eco/netsig.py flow/top/eco3.points
+	@mkdir -p $(@D)
+	python3 flow/eco/netsig.py --netlist $(ECO)/top/final.v --points flow/top/eco3.points --tcl $@ --candidates \
+	  --liberty '$(ASAP7)/lib/NLDM/asap7sc7p5t_*_TT_nldm_2*.lib*'
+
+$(ECO3)/top/edit.stamp: $(ECO)/top/final.odb $(ECO3)/top/points.tcl $(flow_common) flow/lib/eco_metal.tcl \
+    flow/lib/eco_spare.tcl flow/lib/eco_edit.tcl flow/lib/clocks.tcl flow/top/setup.tcl flow/top/eco3.tcl \
+    $(ECO)/band/mxu_band.lef $(ECO)/band/mxu_band_slow.lib $(grade_file) FORCE | $(ECO3)/band
+	$(stamp)
+$(ECO3)/top/patched.def: $(ECO3)/top/edit.stamp
+	$(call timed,eco3/top,edit,$(eco3_env) FLOW_BASE=$(ECO)/top ECO_SCRIPT=eco3.tcl $(LAYOUT) flow/lib/eco_metal.tcl)
+	@$(LOG_CHECK) $(ECO3)/top/edit.log
+
+# Held route of the changed nets, then their wiring spliced into the
+# patched DEF, which must differ from the revision's only in those nets
+$(ECO3)/top/routed.def: $(ECO3)/top/patched.def flow/lib/eco_held_route.tcl flow/lib/procs.tcl flow/top/setup.tcl
+	$(call timed,eco3/top,held_route,$(eco3_env) ECO_THREADS=$(THREADS) ECO_DEF=$< ECO_NETS=$(ECO3)/top/eco_nets.txt \
+	  ECO_ROUTED_DEF=$@ $(LAYOUT) flow/lib/eco_held_route.tcl)
+	@$(LOG_CHECK) $(ECO3)/top/held_route.log
+$(ECO3)/top/final.def: $(ECO3)/top/routed.def flow/eco/splice_def.py
+	$(call timed,eco3/top,splice,python3 flow/eco/splice_def.py --start $(ECO)/top/final.def \
+	  --renamed $(ECO3)/top/eco_renamed.txt \
+	  $(ECO3)/top/patched.def $< $(ECO3)/top/eco_nets.txt $@)
+
+$(ECO3)/top/final.odb: $(ECO3)/top/final.def flow/lib/eco_metal_final.tcl flow/top/route.tcl
+	$(call timed,eco3/top,final,$(eco3_env) $(LAYOUT) flow/lib/eco_metal_final.tcl)
+	@$(LOG_CHECK) $(ECO3)/top/final.log
+	$(call timed,eco3/top,extract_final,FLOW_LEVEL=top FLOW_BUILD=$(ECO3)/top THREADS=$(THREADS) \
+	  EXTRACT_STAGE=final $(EXTRACTION) flow/lib/extract.tcl)
+$(ECO3)/top/final.gds: $(ECO3)/top/final.odb flow/lib/gds.py $(eco_top_layouts)
+	$(call timed,eco3/top,gds,klayout -zz -r flow/lib/gds.py -rd lyt=$(ASAP7)/KLayout/asap7.lyt \
+	  -rd def=$(ECO3)/top/final.def -rd out=$@ \
+	  -rd lefs="$(kit_lefs) $(foreach master,$(top_macros),$(ASAP7)/lef/$(master).lef) $(eco_top_lefs)" \
+	  -rd layouts="$(eco_top_layouts) $(kit_layouts)")
+$(ECO3)/top/final.png: $(ECO3)/top/final.odb flow/lib/picture.tcl
+	$(call timed,eco3/top,picture_final,$(eco3_env) FLOW_STAGE=final QT_QPA_PLATFORM=offscreen $(PICTURE) flow/lib/picture.tcl)
+$(ECO3)/top/final_marked.png: $(ECO3)/top/final.odb flow/lib/picture.tcl
+	$(call timed,eco3/top,picture_marked,$(eco3_env) FLOW_STAGE=final \
+	  FLOW_MARK="$$(cut -d: -f1 $(ECO3)/top/eco_cells.rpt)" FLOW_MARK_NETS=$(ECO3)/top/eco_nets.txt FLOW_AREA="0 60 60 210" \
+	  QT_QPA_PLATFORM=offscreen $(PICTURE_GUI) flow/lib/picture.tcl)
+
+eco3-top: $(ECO3)/top/final.gds $(ECO3)/top/final.png $(ECO3)/top/synth.v
+
+# The change proved equal to the RTL of both patches
+equiv-eco3: $(ECO3)/top/final.odb $(ECO3)/top/synth.v
+	$(call timed,eco3/top,equiv,EQUIV_LIBRARY=$(ECO3)/src/rtl EQUIV_HINTS=$(ECO3)/top/stages \
+	  EQUIV_CLOCKS="core_clk apb_clk" EQUIV_RESETS="core_rst_n=0 apb_rst_n=0" \
+	  $(EQUIV_RUN) eco3/top $(top_module) "$(addprefix $(ECO3)/src/,$(top_rtl))" "$(eco_top_libs)" $(ECO3)/top/final.v)
+
+$(foreach grade,$(GRADES),$(eval $(call signoff_outputs,$(run_revision3_top_$(grade)),$(ECO3)/top)))
+
+flat-timing-eco3: $(call flat_inputs,revision3,$(ECO3))
+	$(call flat_sessions,revision3,$(ECO3))
+
+bundles-revision3: $(call flat_inputs,revision3,$(ECO3))
+	$(call bundle_sessions,revision3,$(ECO3)/top,$(call bundle_build,revision3,$(ECO3)))
+
+worst-paths-eco3: $(foreach session,func_slow func_fast shift_fast,$(ECO3)/top/paths_$(session).tsv)
+	python3 flow/lib/paths.py --rst $(ECO3)/paths.rst $(ECO)/band $(ECO3)/top
+
+top_eco3_configs := top_eco3 top_1150_eco3
+
+signoff-eco3: eco3-top
+	@status=0; \
+	for config in $(top_eco3_configs); do signoff run signoff/$$config.toml $(SIGNOFF_FLAGS) || status=1; done; \
+	$(MAKE) --no-print-directory equiv-eco3 || status=1; \
+	$(MAKE) --no-print-directory flat-timing-eco3 || status=1; \
+	$(MAKE) --no-print-directory bundles-revision3 || status=1; \
+	$(MAKE) --no-print-directory worst-paths-eco3 || status=1; \
+	$(MAKE) --no-print-directory -f checks/checks.mk CHECK_BUILD=$(ECO3) CHECK_LEVELS=top CHECK_STAGE=final check-floorplan || status=1; \
+	$(MAKE) --no-print-directory -f checks/checks.mk CHECK_BUILD=$(ECO3) CHECK_LEVELS=top CHECK_STAGE=final check-utilization || status=1; \
+	$(MAKE) --no-print-directory -f checks/checks.mk CHECK_BUILD=$(ECO3) CHECK_LEVELS=top CHECK_STAGE=final check-slvt || status=1; \
+	SCAN_INPUTS=$(ECO3) checks/scan_shift.sh || status=1; \
+	FOUR_STATE_SOURCES=$(ECO3)/src $(FOUR_STATE) || status=1; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
 # Worst paths
 # ----------------------------------------------------------------------------
 # The five worst setup paths at the slow corner and hold paths at the fast
@@ -595,10 +709,11 @@ worst-paths-eco: $(call paths_files,$(ECO))
 # files at each grade, mode and corner, compared with the top's sign-off of
 # that grade and with flat timing of its build, which it must equal within
 # half a ps, and listed in a manifest with its commit and sign-off runs.
-.PHONY: handoff handoff-base handoff-revision bundles
-handoff: handoff-base handoff-revision bundles
+.PHONY: handoff handoff-base handoff-revision handoff-revision3 bundles
+handoff: handoff-base handoff-revision handoff-revision3 bundles
 
-handoff_revision_proofs := $(ECO)/band/equiv.log $(ECO)/band/final.v $(ECO)/top/equiv.log $(ECO)/top/final.v
+handoff_revision_proofs  := $(ECO)/band/equiv.log $(ECO)/band/final.v $(ECO)/top/equiv.log $(ECO)/top/final.v
+handoff_revision3_proofs := $(ECO)/band/equiv.log $(ECO)/band/final.v $(ECO3)/top/equiv.log $(ECO3)/top/final.v
 
 # Constraints of one grade, mode and corner, written by the layout tool on
 # the parasitics of that corner from the top's sign-off run of that grade:
@@ -617,7 +732,8 @@ $(2)/top/handoff_$(3)_$(4)_$(5).sdc: $(2)/top/final.odb $(2)/band/mxu_band.lef $
 endef
 $(foreach grade,$(GRADES),$(foreach mode,func shift,$(foreach corner,$(flat_corners), \
   $(eval $(call handoff_sdc,base,$(BUILD),$(grade),$(mode),$(corner))) \
-  $(eval $(call handoff_sdc,revision,$(ECO),$(grade),$(mode),$(corner))))))
+  $(eval $(call handoff_sdc,revision,$(ECO),$(grade),$(mode),$(corner))) \
+  $(eval $(call handoff_sdc,revision3,$(ECO3),$(grade),$(mode),$(corner))))))
 
 # Parasitics of the folder, the first of each list being the one copied:
 # $(call handoff_band_spefs,design), $(call handoff_top_spefs,design)
@@ -676,6 +792,7 @@ handoff-$(1): $(2)/top/final.gds $(2)/top/lahn_mxu.lef $(foreach corner,slow typ
 endef
 $(eval $(call handoff_rules,base,$(BUILD)))
 $(eval $(call handoff_rules,revision,$(ECO)))
+$(eval $(call handoff_rules,revision3,$(ECO3)))
 
 # ----------------------------------------------------------------------------
 # Band port bundles
@@ -717,10 +834,11 @@ bundles-revision: $(call flat_inputs,revision,$(ECO))
 	$(call bundle_sessions,revision,$(ECO)/top,$(call bundle_build,revision,$(ECO)))
 
 bundles:
-	@for design in base revision; do test -f $(BUILD)/handoff/$$design/manifest.txt || \
+	@for design in base revision revision3; do test -f $(BUILD)/handoff/$$design/manifest.txt || \
 	  { echo "bundles: no $(BUILD)/handoff/$$design, make handoff writes it"; exit 1; }; done
 	$(call bundle_sessions,base,$(BUILD)/handoff/base,$(call bundle_folder,$(BUILD)/handoff/base))
 	$(call bundle_sessions,revision,$(BUILD)/handoff/revision,$(call bundle_folder,$(BUILD)/handoff/revision))
+	$(call bundle_sessions,revision3,$(BUILD)/handoff/revision3,$(call bundle_folder,$(BUILD)/handoff/revision3))
 
 # ----------------------------------------------------------------------------
 # README picture

@@ -19,6 +19,7 @@ DESIGNS = {
     "designs/band.json":     "designs/band_{grade}.json",
     "designs/band_eco.json": "designs/band_{grade}_eco.json",
     "designs/top_eco.json":  "designs/top_{grade}_eco.json",
+    "designs/top_eco3.json": "designs/top_{grade}_eco3.json",
 }
 
 

@@ -34,9 +34,24 @@ foreach pattern $::env(FLOW_MARK) {
 }
 gui::set_display_controls "Nets/*" visible false
 gui::set_display_controls "Instances/Physical/*" visible false
+
+# Nets that FLOW_MARK_NETS lists (a file, one a line) are drawn in a second
+# colour over the cells, for a change made in metal alone.
+if {[info exists ::env(FLOW_MARK_NETS)]} {
+    set file [open $::env(FLOW_MARK_NETS)]
+    foreach name [split [string trim [read $file]] "\n"] {
+        select -type Net -name [string map {\\ {}} $name] -highlight 1
+    }
+    close $file
+}
+
+# FLOW_AREA (x0 y0 x1 y1, microns) takes part of the die, else the whole
 set block [ord::get_db_block]
 set die   [$block getDieArea]
 set units [$block getDbUnitsPerMicron]
-save_image -area [list 0 0 [expr {[$die xMax] / double($units)}] [expr {[$die yMax] / double($units)}]] \
-    -width 1000 $build/${stage}_marked.png
+set area  [list 0 0 [expr {[$die xMax] / double($units)}] [expr {[$die yMax] / double($units)}]]
+if {[info exists ::env(FLOW_AREA)]} {
+    set area $::env(FLOW_AREA)
+}
+save_image -area $area -width 1000 $build/${stage}_marked.png
 exit
