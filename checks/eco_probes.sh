@@ -5,14 +5,18 @@
 # Usage: checks/eco_probes.sh [--selftest]
 # The bench of sign-off stays at the ports, so the probes of the revision's
 # patches are bound in here only: the weight loader's denied reads, and
-# psum banks that hold stale sums after their fill. With --selftest, each
-# run must fail on a copy of the revised sources that lacks its change.
+# psum banks that hold stale sums after their fill. The sources with the
+# hold-off enable (ECO3_SOURCES, default build/eco3/src) run the weight
+# loads at both settings of CTRL.WEIGHT_HOLD. With --selftest, each run
+# must fail on a copy of the revised sources that lacks its change.
 
 set -u
 cd "$(dirname "$0")/.."
 
 sources=build/eco/src
 scratch=build/eco/probes
+enable_sources=${ECO3_SOURCES:-build/eco3/src}
+enable_scratch=build/eco3/probes
 jobs=${PROBE_JOBS:-4}
 cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 models="$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v $cells/asap7sc7p5t_AO_RVT_TT_201020.v
@@ -24,6 +28,13 @@ for file in "$sources/rtl/lahn_mxu.sv" "$sources/tb/probe_weight_load.sv" "$sour
             "$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v"; do
   if [ ! -s "$file" ]; then
     echo "FAIL  missing input $file (make eco-sources)"
+    exit 1
+  fi
+done
+for file in "$enable_sources/rtl/mxu_apb_regs.sv" "$enable_sources/tb/tb_lahn_mxu.sv" \
+            "$enable_sources/tb/probe_weight_load.sv"; do
+  if [ ! -s "$file" ]; then
+    echo "FAIL  missing input $file (make eco3-sources)"
     exit 1
   fi
 done
@@ -62,13 +73,39 @@ run() {
   return 1
 }
 
-mkdir -p "$scratch"
+# Loads with WEIGHT_HOLD at 0 run as in the base design, so this run
+# passes on BENCH PASS with denied reads, and the probe's own failure is
+# expected.
+run_unheld() {
+  obj=$1
+  name=$2
+  shift 2
+  log=$obj.$name.log
+  "$obj/bench" +verilator+seed+1 +verilator+error+limit+1000 "$@" +period_ns=0.943 > "$log" 2>&1
+  verdict=$(grep -E "^BENCH (PASS|FAIL)" "$log" | tail -1)
+  denied=$(grep "^PROBE weight loads:" "$log" | tail -1)
+  count=$(echo "$denied" | awk '{print $4}')
+  case $count in
+    ''|*[!0-9]*) count=0 ;;
+  esac
+  if [ "$verdict" = "BENCH PASS" ] && [ "$count" -gt 0 ]; then
+    echo "PASS  $name  ($denied, wanted some)"
+    return 0
+  fi
+  echo "FAIL  $name  (${verdict:-no bench verdict}, ${denied:-no probe count}, wanted denied reads, see $log)"
+  return 1
+}
+
+mkdir -p "$scratch" "$enable_scratch"
 status=0
 
 if [ "${1:-}" != "--selftest" ]; then
   build "$sources" "$scratch/revision" || exit 1
   run "$scratch/revision" weight_hold +test=weight_hold || status=1
   run "$scratch/revision" stale_bank +test=stale_bank +stale_banks || status=1
+  build "$enable_sources" "$enable_scratch/revision" || exit 1
+  run "$enable_scratch/revision" weight_hold_on +test=weight_hold +weight_hold=1 || status=1
+  run_unheld "$enable_scratch/revision" weight_hold_off +test=weight_hold +weight_hold=0 || status=1
   exit $status
 fi
 
@@ -91,5 +128,25 @@ if run "$scratch/no_top.obj" weight_hold +test=weight_hold; then
   status=1
 else
   echo "PASS  selftest: weight_hold fails without the top's change"
+fi
+
+# Self-test of the enable: its bench on the revision without it
+rm -rf "$enable_scratch/no_enable"
+mkdir -p "$enable_scratch/no_enable"
+cp -r "$enable_sources/." "$enable_scratch/no_enable"
+chmod -R u+w "$enable_scratch/no_enable"
+cp "$sources/rtl/lahn_mxu.sv" "$sources/rtl/mxu_apb_regs.sv" "$enable_scratch/no_enable/rtl/"
+build "$enable_scratch/no_enable" "$enable_scratch/no_enable.obj" || exit 1
+if run "$enable_scratch/no_enable.obj" weight_hold_on +test=weight_hold +weight_hold=1; then
+  echo "FAIL  selftest: weight_hold_on passed without the enable"
+  status=1
+else
+  echo "PASS  selftest: weight_hold_on fails without the enable"
+fi
+if run_unheld "$enable_scratch/no_enable.obj" weight_hold_off +test=weight_hold +weight_hold=0; then
+  echo "FAIL  selftest: weight_hold_off passed without the enable"
+  status=1
+else
+  echo "PASS  selftest: weight_hold_off fails without the enable"
 fi
 exit $status

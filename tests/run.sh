@@ -36,12 +36,15 @@ grade_lane() {
   step grade grade-designs  python3 designs/grade.py --check
   step grade band-1150-function signoff run signoff/band_1150.toml --only lock,design,bench --out build/signoff/band_1150-ci
   step grade top-1150-function  signoff run signoff/top_1150.toml  --only lock,design,bench --out build/signoff/top_1150-ci
+  step grade top-1150-eco3-function signoff run signoff/top_1150_eco3.toml --only lock,design,bench \
+    --out build/signoff/top_1150-eco3-ci
 }
 
-# Revision: the ECO patches on a copy of the sources, its function, and the
-# runs with the internal probes, each seen to fail without its change
+# Revisions: the ECO patches on a copy of the sources, their function, and
+# the runs with the internal probes, each seen to fail without its change
 revision_lane() {
   step revision revision-function signoff run signoff/top_eco.toml --only lock,design,bench,coverage,mutants
+  step revision revision3-function signoff run signoff/top_eco3.toml --only lock,design,bench,coverage,mutants
 }
 probe_lane() {
   step probes revision-probes   checks/eco_probes.sh
@@ -69,6 +72,7 @@ layout_lane() {
 }
 
 step sources revision-sources make eco-sources
+step sources revision3-sources make eco3-sources
 function_lane &
 grade_lane &
 revision_lane &
@@ -80,7 +84,7 @@ cat build/ci/sources.lane build/ci/function.lane build/ci/grade.lane build/ci/re
   build/ci/layout.lane
 passed=$(cat build/ci/*.lane | grep -c '^PASS')
 failed=$(cat build/ci/*.lane | grep -c '^FAIL')
-expected=22
+expected=25
 if [ $((passed + failed)) -ne $expected ]; then
   echo "FAIL  lanes  ($((passed + failed)) of $expected steps reported)"
   failed=$((failed + 1))
