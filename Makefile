@@ -845,11 +845,14 @@ bundles:
 # ----------------------------------------------------------------------------
 # The routed top's and band's pictures, scaled down for the README
 # (ImageMagick), and each changed level with its ECO cells marked, the top
-# cut to the west end of its strip, where the change lies.
-readme-picture: $(BUILD)/top/final.png $(BUILD)/band/final.png $(ECO)/band/final_marked.png $(ECO)/top/final_marked.png
+# cut to the west end of its strip, where the change lies, and ECO 3's
+# spares and rerouted nets in the west channel from the bank row up.
+readme-picture: $(BUILD)/top/final.png $(BUILD)/band/final.png $(ECO)/band/final_marked.png $(ECO)/top/final_marked.png \
+    $(ECO3)/top/final_marked.png
 	convert $(BUILD)/top/final.png -resize 200x doc/top_layout.png
 	convert $(BUILD)/band/final.png -resize 400x doc/band_layout.png
 	convert $(ECO)/band/final_marked.png -resize 500x doc/band_eco.png
 	convert $(ECO)/top/final_marked.png -crop 400x240+0+1750 +repage -resize 500x doc/top_eco.png
+	convert $(ECO3)/top/final_marked.png -resize 240x doc/top_eco3.png
 
 FORCE:

@@ -13,7 +13,8 @@ verification, the hand-off views and the top's layout that the records of
 release 1.1 listed. Findings 27 to 29 came from a reading of the plan of the
 1.15 GHz speed grade, and findings 30 and 31 from its closure. Findings 32
 to 36 came from a reading of the plan of the hand-off closure of release
-1.3.1. Each row says whether it is closed.
+1.3.1, and findings 37 to 41 from a reading of the plan of the metal-only
+change of release 1.4. Each row says whether it is closed.
 
 The findings are listed below with the run or check that covers each. Run
 names in code type are testbench runs.
@@ -207,3 +208,28 @@ names in code type are testbench runs.
      - moderate
      - The bundle sessions also read the earliest arrival at the fast corner against every minimum budget, outputs included. On release 1.3's top this found the sums 17.6 ps short: the top's hold on the sum paths relied on the band's clock-to-output. The top's layout stages now hold the minimum budgets as well.
      - ``make bundles`` at the fast corner on both folders (release-5), and the session on release 1.3's top (run record split-1)
+   * - 37
+     - The functional ECOs' route destroys the touched nets' wires and runs the detailed router over the whole database, which moves neighbouring wires and clock trunks and places the fill again, so a frozen table that holds the base layers and untouched routing layers fails, and a lower top layer on a routed database stops at old guides.
+     - serious
+     - ECO 3 holds every other net as special wiring with its own shapes, routes only the changed nets on M2 to M4, and splices their wiring into the patched DEF with the fill kept. The splice fails if any other net differs from the first revision's.
+     - The frozen check of top-eco3 and top_1150-eco3 (base layers, clock tree, V4 to the pad layer held; nets_rerouted 37, the changed nets) in signoff-13, and the run record eco3-1
+   * - 38
+     - The ECO edit procedures rename each spare that they take and remove a tie cell once none of its spares is left, which is a change of the base layers.
+     - moderate
+     - Spares keep their names and no tie cell is removed. The spare flop takes the name that the revised RTL's synthesis gives its register, since the equivalence proof gives no answer without it, and that rename is the frozen table's one exception, with its reason.
+     - The frozen check of both configurations with its except list, and the edit's own check that no instance is added, removed, moved or resized (eco3-1)
+   * - 39
+     - The kept weight_hold run never writes CTRL, and with a reset value of 0 its bound on the loads fails under base behaviour, while the bench has its twelve runs.
+     - moderate
+     - The weight_hold run writes the bit to 1 before its first beat, and the new cases go into existing runs. The Interface specification and the Integration notes state that the part runs as the base design after every reset until the bit is written.
+     - The revision's bench in the top-eco3 sign-off, and the probe runs at both settings with their self-test (``checks/eco_probes.sh``)
+   * - 40
+     - A core reset alone passes two clocked stages, so a pulse on core_rst_n with core_clk stopped never clears a bit that a gate on its D input resets.
+     - moderate
+     - The plan states that a core reset alone clears the bit at the second core_clk edge and the power-up reset at the first edge after the clock starts.
+     - ``core_reset`` and the power-up reset in ``weight_hold``, and the four-state reset simulation on the revision's sources (signoff-13)
+   * - 41
+     - Software that sets the bit and later writes CTRL = 0x1 to clear the counters turns the hold-off off silently.
+     - moderate
+     - The Interface specification states that every CTRL write carries WEIGHT_HOLD, so software reads CTRL, sets bit 0 and writes the value back.
+     - The counter clear with the bit set in ``refused``, which also checks that a plain write of 0x1 clears it

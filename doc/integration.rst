@@ -182,6 +182,34 @@ pitch of 27.37 um (27.75 um before). The test pins stand beside band 0, whose
 centre line is 1.08 um lower. The east edge, and with it the egress pins,
 lies at x = 166.374 um. The block's supply pins are its M9 straps (section 5).
 
+1.3 Revision with the third ECO
+-------------------------------
+
+The revision with the third ECO, from release 1.4, is the layout of the
+revision with the first ECO changed in metal only. Its outline, pins, cells,
+fill, clock tree and power grid are those of release 1.3.1's revision, so
+sections 1.2, 3, 5 and 6 hold for it unchanged. It adds CTRL.WEIGHT_HOLD,
+which turns the ingress hold-off of the first ECO on and off (section 7). Its
+views come in a hand-off folder of their own with the files of section 1.1.
+
+The masks that change against release 1.3.1's revision are listed below.
+Every other mask is reused.
+
+=====  ==========================================================================
+Mask   Change
+=====  ==========================================================================
+M1     enclosures of the new V1 vias on the pins of the joined cells
+V1     202 vias on the 37 changed nets, 192 before
+M2     21 um of wire on the changed nets, 37 um before
+V2     364 vias, 164 before
+M3     1,091 um of wire, 88 um before
+V3     444 vias, 12 before
+M4     109 um of wire, 10 um before
+=====  ==========================================================================
+
+Every other mask, the base layers with V0 and V4 to the pad layer, is the
+revision's of release 1.3.1.
+
 2 Ports and budgets
 ===================
 
@@ -319,14 +347,35 @@ To reach the stated INT2 rate on layers without input reuse, the neighbour must
 deliver one beat every cycle. The Specification, section 3.3, gives the limit.
 
 In the revision with the first ECO, op_tready can be low for up to eight
-cycles during each weight load (Interface specification, section 5.1).
+cycles during each weight load (Interface specification, section 5.1). In the
+revision with the third ECO this holds only while CTRL.WEIGHT_HOLD is 1. The
+bit is 0 after every core reset and power-up reset, and the ingress then takes
+weight beats as the base design does.
+
+Software that wants the hold-off on the revision with the third ECO takes the
+following steps after every core reset and power-up reset.
+
+1. Read CTRL until the access ends without apb_pslverr. The APB side then sees
+   the core's ready level high.
+2. Write CTRL with bit 1 set and bit 0 clear.
+
+If the write ends with apb_pslverr, a core reset came in between and the steps
+start again. The weight loads that start before the write are not held. An APB
+reset alone leaves the bit as it is.
+
+Every write of CTRL writes both bits, so a counter clear must keep bit 1. To
+clear the counters, software reads CTRL, sets bit 0 and writes the value back,
+which is safe because COUNT_CLEAR reads 0. A write of 0x1, as a driver of the
+base design makes, turns the hold-off off.
 
 8 Open items
 ============
 
 Both revisions are delivered, because neither change is approved yet. The DMA
 neighbour has not accepted the ingress hold-off of the first ECO, and the
-descriptor change behind the second ECO awaits the customer.
+descriptor change behind the second ECO awaits the customer. From release 1.4
+the revision with the third ECO lets software choose the hold-off, so that
+one set of base masks serves whichever way the neighbour decides.
 
 The first ECO differs from its change request in one point that the neighbour
 must accept. The change request holds weight writes from up to 16 cycles
@@ -346,46 +395,54 @@ The sign-off status of each level is kept in the README.
 Release 1.0 is the first release of the block, release 1.1 recovers the
 band's area, release 1.2 recovers the top's setup margin and makes the
 hand-off read back as sign-off, release 1.3 adds the 1.15 GHz grade on one
-layout, and release 1.3.1 makes its hand-off pass its own checks. The table
-below lists the five with the earlier sign-off points that they build on.
+layout, release 1.3.1 makes its hand-off pass its own checks, and release 1.4,
+in preparation, makes the hold-off of the first ECO switchable in metal only. The table below
+lists the six with the earlier sign-off points that they build on.
 
-=========  =========  ===========================================================
-Release    Commit     Contents
-=========  =========  ===========================================================
-           cb49e97    RTL freeze, both outlines frozen, band signed off
-           eec0179    top signed off on the frozen band
-           9b5c666    revision with both ECOs signed off at both levels
-1.0        fb20300    reset of one domain alone asserted on a clock edge (top
-                      relaid out, band unchanged), complete hand-off views with
-                      stand-alone constraints and a manifest, base and revision
-                      signed off under the release bars
-1.1        863abb7    band core derived again for 46% (die 144.234 x 71.28 um),
-                      top following it (die 166.374 x 413.91 um), feed pattern
-                      and pins moved (section 1.2), both ECOs made again on the
-                      new databases, RTL and testbench as in 1.0, base and
-                      revision signed off under the release bars
-1.2        0bcf7df    top's route-stage hold repair pads no end that meets the
-                      margin (top setup +34.8 ps), hand-off constraints for
-                      each mode and corner from sign-off's reference registers
-                      and parasitics, read back in OpenSTA (section 1.1),
-                      testbench checks of the access window after a core reset
-                      and a band-level bench; RTL, outline, pins and ECO
-                      patches as in 1.1, base and revision signed off under
-                      the release bars
-1.3        02f3e9b    1150 grade (core_clk at 869 ps) on one layout of each
-                      level and revision, closed at 869 ps and signed off at
-                      943 and 869 ps, band port budgets derived from the
-                      routed top, hand-off constraints of both grades
-                      (sections 1.1 and 2), RTL and testbench as in 1.2,
-                      all eight configurations signed off under the
-                      release bars
-1.3.1      5e9af52    top and both revisions closed again on the band's views
-                      held to its port budgets (band 0's col_in 338 ps of
-                      its 449 ps budget, sums held to their minimum budget),
-                      bundle checks at both corners, grades and modes on
-                      the base and the revision, band shift scan budgets
-                      from the top's wire, hand-off read-back equal to
-                      sign-off at every figure (section 1.1); RTL, band
-                      layout, outline, pins and ECO patches as in 1.3, all
-                      eight configurations signed off under the release bars
-=========  =========  ===========================================================
+=========  ==================  ===========================================================
+Release    Commit              Contents
+=========  ==================  ===========================================================
+           cb49e97             RTL freeze, both outlines frozen, band signed off
+           eec0179             top signed off on the frozen band
+           9b5c666             revision with both ECOs signed off at both levels
+1.0        fb20300             reset of one domain alone asserted on a clock edge (top
+                               relaid out, band unchanged), complete hand-off views with
+                               stand-alone constraints and a manifest, base and revision
+                               signed off under the release bars
+1.1        863abb7             band core derived again for 46% (die 144.234 x 71.28 um),
+                               top following it (die 166.374 x 413.91 um), feed pattern
+                               and pins moved (section 1.2), both ECOs made again on the
+                               new databases, RTL and testbench as in 1.0, base and
+                               revision signed off under the release bars
+1.2        0bcf7df             top's route-stage hold repair pads no end that meets the
+                               margin (top setup +34.8 ps), hand-off constraints for
+                               each mode and corner from sign-off's reference registers
+                               and parasitics, read back in OpenSTA (section 1.1),
+                               testbench checks of the access window after a core reset
+                               and a band-level bench; RTL, outline, pins and ECO
+                               patches as in 1.1, base and revision signed off under
+                               the release bars
+1.3        02f3e9b             1150 grade (core_clk at 869 ps) on one layout of each
+                               level and revision, closed at 869 ps and signed off at
+                               943 and 869 ps, band port budgets derived from the
+                               routed top, hand-off constraints of both grades
+                               (sections 1.1 and 2), RTL and testbench as in 1.2,
+                               all eight configurations signed off under the
+                               release bars
+1.3.1      5e9af52             top and both revisions closed again on the band's views
+                               held to its port budgets (band 0's col_in 338 ps of
+                               its 449 ps budget, sums held to their minimum budget),
+                               bundle checks at both corners, grades and modes on
+                               the base and the revision, band shift scan budgets
+                               from the top's wire, hand-off read-back equal to
+                               sign-off at every figure (section 1.1); RTL, band
+                               layout, outline, pins and ECO patches as in 1.3, all
+                               eight configurations signed off under the release bars
+1.4        not yet released    CTRL.WEIGHT_HOLD (bit 1) in the revision with the third
+                               ECO, the first revision's layout changed in metal only
+                               (section 1.3), no hold-off after a reset until software
+                               sets the bit (section 7); base RTL, bands, earlier
+                               revisions, outline and pins as in 1.3.1; its two new
+                               configurations signed off in the working build, the
+                               release run of all ten from a clean clone still to come
+=========  ==================  ===========================================================

@@ -246,6 +246,14 @@ skid entries are full, for at most eight cycles a load. STATUS.INGRESS_WAIT is
 set while the weight beat waits. The results are the same as in the base
 design.
 
+In the revision with the third ECO, CTRL.WEIGHT_HOLD (section 7) turns this
+hold on and off. At 0 the ingress takes weight beats as the base design does,
+and at 1 as the revision with the first ECO does. A write of the bit takes
+effect from the cycle after the one in which the core side performs it. A
+change during a load ends or starts the hold from that cycle, so a hold still
+lasts at most eight cycles a load. The results are the same in either
+setting and across a change.
+
 The ingress counts the beats of a segment against its descriptor. When
 op_tlast does not mark the counted last beat, ERROR.TLAST is set and the count
 wins: an early op_tlast is ignored, and a segment ends at its counted last beat
@@ -322,6 +330,8 @@ ignore writes.
 Register  Bit  Name           Meaning
 ========  ===  =============  ===========================================================
 CTRL      0    COUNT_CLEAR    write 1 to clear the six MACS and CYCLES counters, reads 0
+CTRL      1    WEIGHT_HOLD    read-write, reset 0, 1 holds weight beats during each
+                              weight load (section 5.1), revision with the third ECO only
 STATUS    0    BUSY           a descriptor, tile, fill or drain is in flight
 STATUS    1    DESC_FULL      the descriptor queue is full
 STATUS    2    INGRESS_WAIT   the ingress head beat waits for room
@@ -336,6 +346,16 @@ landed. A MACS counter adds the stated amount for every step streamed at its
 precision. A CYCLES counter adds, for every tile at its precision, the cycles
 from its first streamed step to its last, both included. The ratio of the two
 is the rate of streaming tiles. The counters are 32 bits and wrap.
+
+CTRL.WEIGHT_HOLD exists only in the revision with the third ECO, which is the
+layout of the revision with the first ECO changed in metal for release 1.4
+(sign-off configurations top-eco3 and top_1150-eco3). In the base design and
+in the revision without the third ECO, bit 1 of CTRL reads 0 and ignores
+writes, and the latter always holds weight beats as at 1.
+
+Every write of CTRL writes both bits. Software that clears the counters
+therefore reads CTRL, sets bit 0 and writes the value back, which keeps
+WEIGHT_HOLD. This is safe because COUNT_CLEAR reads 0.
 
 Writes to read-only registers are ignored and end without an error. An access
 to an offset not in the map, unaligned ones included, ends with apb_pslverr,
@@ -398,6 +418,15 @@ sender may hold valid high across the release. The first tile starts after the b
 psum banks have been filled, 128 cycles after the release. Core-side APB
 accesses end with apb_pslverr until the APB side sees the core's ready level
 high, at least 32 core cycles after the release.
+
+In the revision with the third ECO, a core reset alone clears CTRL.WEIGHT_HOLD
+at the second core_clk edge after core_rst_n falls, as it clears every
+core-side register. The power-up reset clears the bit at the first core_clk
+edge after the clock starts. After either reset the part therefore takes
+weight beats as the base design does until software writes the bit to 1
+again. Software can write it only once the APB side sees the core's ready
+level high, while beats are taken from the third cycle after the release, so
+the weight loads that start before the write are not held.
 
 The ingress keeps no record of a segment that the reset interrupted. If the
 sender sends the rest of that segment after the release, and the next
@@ -529,3 +558,9 @@ The second ECO forces the psum read data to zero at the column-0 read register
 for every step of a first K tile (section 3.1). It changes nothing at the
 ports or registers while the banks hold what the band controller wrote, and
 every result is the same as in the base design.
+
+The third ECO, in release 1.4, changes the first revision in metal only and
+makes its hold switchable by CTRL.WEIGHT_HOLD (section 7). At 1 the part
+takes weight beats as the revision with the first ECO does, and at 0, the
+value after a core reset or the power-up reset, as the base design does
+(sections 5.1 and 9.1).

@@ -794,6 +794,85 @@ the ingress ready register, 35 to 60 um from the loader's flip-flops and from
 the readers of blocked, and gates there would lengthen the pop path, so the
 top's change uses new cells.
 
+12.5 Hold-off enable (ECO 3, top, metal only)
+---------------------------------------------
+
+The hold-off of ECO 1 still awaits the DMA neighbour, and the revision's base
+layers are taken as released to the fab. ECO 3 makes the hold-off switchable
+by software in metal only, so that one set of base masks serves whichever way
+the neighbour decides. CTRL bit 1, WEIGHT_HOLD, is a core-side register with
+reset value 0, and the ingress holds weight beats only while it is 1. A CTRL
+write loads the bit from bit 1 of the write data, a core reset clears it, and
+CTRL reads it back at bit 1. Its behaviour at the ports and registers is given
+in the Interface specification, sections 5.1, 7 and 9.1. The change is proved
+equivalent to the revised RTL, which applies the patch of ECO 1 and then that
+of ECO 3.
+
+Only the top's first revision changes. ECO 3 starts from its routed and
+filled database of release 1.3.1, with the changed band of ECO 2 as its
+macro, and gives one layout signed off at both grades. The base top, the
+bands and both earlier revisions are not changed.
+
+Every cell, fill and tap cell keeps its master, place and orientation. The
+change takes its gates and its flip-flop from the spares beside the ingress
+ready register, which ECO 1 left unused, and connects them by wires and vias
+only. The power grid, the clock tree, the pins and every signal wire that the
+change does not need stay as they are. The route of ECO 1 and ECO 2 would not
+keep them, because its detailed router runs over the whole database, moves
+neighbouring wires and clock trunks, and places the fill again. ECO 3
+therefore makes every held net special with its own shapes, routes only the
+changed nets on the layers chosen for them, and splices their wiring into the
+patched database with its fill kept. The nets routed again must be exactly
+the changed nets. Each changed mask costs money at the fab, so the change uses
+as few routing layers as it can close on, and the frozen table of its
+sign-off holds the layers that it leaves alone. A spare keeps its name where
+it can, and one that must take an RTL register's name for the equivalence
+proof is listed in the frozen table's except list with its reason. No tie
+cell is removed, even where none of its spares is left.
+
+The stall of ECO 1 joins the wait of a weight beat at the head, which comes
+from the ingress flip-flops early in the cycle, with the loader's hold, which
+arrives last. Gates among the spares would lengthen the ingress pop path if
+they took the hold, so the bit gates the wait term, where the path has slack.
+A metal-only change adds no buffer, and the spares drive the new nets over
+unbuffered wires of up to about 100 um from the core-side register decode and
+the hold's gates. The paths through the bit are ordinary core_clk
+paths, timed at both grades with no exception, and its read-back joins the
+core-side read data path.
+
+The spare flip-flop that holds the bit already sits on a leaf of core_clk. It
+has no reset pin, so its reset is a gate on its D input from the core's
+synchronized reset, which stays asserted for at least two core_clk edges. It
+is not on a chain, so it joins the core chain of u_ingress.ready_q just ahead
+of that flip-flop by metal, and the shift-mode constraints and netlist of the
+hand-off follow.
+
+The figures of the change are listed below.
+
+==============================================  ==========================================
+Figure                                          Value
+==============================================  ==========================================
+Spares taken                                    14 of 80, one of them the SDFH flip-flop
+Masks changed                                   M1 (V1 enclosures only), V1, M2, V2, M3,
+                                                V3 and M4
+Nets routed again                               37: 14 new, 12 joined, 11 tie nets
+New wire on M2, M3 and M4                       21, 1,091 and 109 um
+Worst slack through the changed nets at 869 ps  setup +25.7 ps, hold +26.1 ps (layout
+                                                tool's report, run eco3-route-1)
+==============================================  ==========================================
+
+Only M1 to M4 and the vias between them change, although the change was
+planned on M2 and M3 alone. The command register's data bit reaches the
+spares on net _03654_, whose wiring in the first revision takes an M4
+segment, and no copy of that bit is wired lower, so routing the net again
+changes M4 whatever layers the new wire takes. Every V1 via on a cell pin
+adds its M1 enclosure, so M1 changes wherever a pin is joined.
+
+The read-back does not take the read data's next bit 1 to the spares and
+back, which left that bit's register 188 ps short at 869 ps. It takes one
+term of the last read select gate, which has 421 ps of slack, and holds it
+low while a CTRL read finds the bit set.
+
 13 Main sizes and margins
 =========================
 

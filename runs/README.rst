@@ -113,6 +113,11 @@ signoff-12           88586bf all   full sign-off  +29.9  0      +12.2 0        0
 handoff-13           5e9af52 top   hand-off       +29.9  0      +14.1 --       --  --     PASS, read-back equal to sign-off, bundles PASS
 release-5            5e9af52 all   full sign-off  +29.9  0      +12.2 0        0   6896   SIGNOFF PASS all eight, release bars, 102 min, `release-5`_
 handoff-14           5e9af52 top   hand-off       +29.9  0      +14.1 --       --  --     PASS, read-back equal to sign-off, bundles PASS, `release-5`_
+eco3-route-0         --      top   GDS            -188.5 -446.8 +29.1 0        0   6900   read-back on the whole next bit, `eco3-1`_
+eco3-trial-1         --      top   edit           --     --     --    --       --  --     M2 and M3 only: _03654_ wired on M4, `eco3-1`_
+eco3-route-1         61ea679 top   GDS            +10.5  0      +12.4 0        0   6900   14 spares, 37 nets on M2 to M4, `eco3-1`_
+signoff-13           5b3769d top   full sign-off  +30.1  0      +15.0 0        0   6900   SIGNOFF PASS top-eco3 and top_1150-eco3, `eco3-1`_
+ci-28                5b3769d all   CI             --     --     --    --       --  --     25 passed, 0 failed, 16 min beside signoff-13
 ==================== ======= ===== ============== ====== ====== ===== ======== === ====== ==========================================
 
 .. _band-route-1: band-route-1.rst
@@ -144,6 +149,7 @@ handoff-14           5e9af52 top   hand-off       +29.9  0      +14.1 --       -
 .. _grade-5: grade-5.rst
 .. _release-4: release-4.rst
 .. _release-5: release-5.rst
+.. _eco3-1: eco3-1.rst
 .. _bundles-1: bundles-1.rst
 .. _views-1: views-1.rst
 .. _split-1: split-1.rst
@@ -237,6 +243,15 @@ commit 5e9af52, the commit of release 1.3.1, followed by ``make handoff``
 (handoff-14). Its databases, GDS and views equal signoff-12's byte for
 byte, and its SPEFs do but for the date line. handoff-14 passed on both
 folders, its read-back and bundle sessions included (`release-5`_).
+
+eco3-route-0 to eco3-route-1 are ECO 3 on the first revision's routed top
+of the working build (``make eco3-top``), eco3-route-0 with a script that
+was changed before it was committed. signoff-13 is ``make signoff-eco3
+THREADS=6`` in the working build at commit 5b3769d: SIGNOFF PASS for both
+new configurations, with the proof, flat timing, bundles, worst paths,
+floorplan, utilization, SLVT, scan shift and four-state checks on
+``build/eco3``. The other eight configurations were not run again: their
+inputs are those of signoff-12 and release-5.
 
 The revision's rows are the two ECOs made on the routed databases of
 band-signoff-6 and top-signoff-6 (``make eco-band eco-top``), and their

@@ -94,6 +94,23 @@ top-eco,setup_slack_ns,0.056074
 top-eco,synth_cells,29771
 top-eco,timed_endpoints,45630
 top-eco,wire_length_um,456233
+top-eco3,bench_cycles,11527
+top-eco3,bench_int2_macs_per_cycle,1024
+top-eco3,bench_int8_macs_per_cycle,64
+top-eco3,cell_area_um2,6899.8
+top-eco3,core_area_um2,67615.1
+top-eco3,die_area_um2,68863.9
+top-eco3,eco_cells,1
+top-eco3,excepted_endpoints,193
+top-eco3,exceptions,16
+top-eco3,hold_slack_ns,0.015044
+top-eco3,max_delays_ns,5.943
+top-eco3,period_ns,0.943
+top-eco3,power_mw,231.261
+top-eco3,setup_slack_ns,0.05607
+top-eco3,synth_cells,29862
+top-eco3,timed_endpoints,45634
+top-eco3,wire_length_um,457320
 top_1150,bench_cycles,11565
 top_1150,bench_int2_macs_per_cycle,1024
 top_1150,bench_int8_macs_per_cycle,64
@@ -127,3 +144,20 @@ top_1150-eco,setup_slack_ns,0.030074
 top_1150-eco,synth_cells,29771
 top_1150-eco,timed_endpoints,45630
 top_1150-eco,wire_length_um,456233
+top_1150-eco3,bench_cycles,11657
+top_1150-eco3,bench_int2_macs_per_cycle,1024
+top_1150-eco3,bench_int8_macs_per_cycle,64
+top_1150-eco3,cell_area_um2,6899.8
+top_1150-eco3,core_area_um2,67615.1
+top_1150-eco3,die_area_um2,68863.9
+top_1150-eco3,eco_cells,1
+top_1150-eco3,excepted_endpoints,193
+top_1150-eco3,exceptions,16
+top_1150-eco3,hold_slack_ns,0.015044
+top_1150-eco3,max_delays_ns,5.869
+top_1150-eco3,period_ns,0.869
+top_1150-eco3,power_mw,250.567
+top_1150-eco3,setup_slack_ns,0.03007
+top_1150-eco3,synth_cells,29862
+top_1150-eco3,timed_endpoints,45634
+top_1150-eco3,wire_length_um,457320

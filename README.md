@@ -25,6 +25,35 @@ its east banks at the edges and the PE columns between them (commit
 
 ## Status
 
+Release 1.4, in preparation, adds CTRL bit 1, WEIGHT_HOLD, which switches
+the weight write hold-off of the first revision, as a third ECO on that
+revision's routed top in metal only (Block specification, section 12.5;
+Interface specification, sections 5.1, 7 and 9.1; `runs/eco3-1.rst`). It
+takes 14 spares beside the ingress ready register and routes only the 37
+nets whose pins change, on M2 to M4 with every other wire held, so every
+cell, fill and tap cell, the clock tree and the masks from V4 up stay as
+released. The sign-off configurations `top_eco3` and `top_1150_eco3` passed
+in the working build (signoff-13, commit 5b3769d), with the frozen check,
+the proof against the revised RTL and every own script on the new folder,
+and CI passed at that commit (ci-28, 25 passed, 0 failed, 16 minutes beside
+sign-off). Not yet made: the release run of all ten configurations from a
+clean clone and `make handoff` on it, so release 1.4 has no commit yet and
+release 1.3.1 below is the current release. Open for release 1.4:
+
+- The clean-clone release run and hand-off (`make signoff
+  SIGNOFF_FLAGS=--release`, `make handoff`) of all ten configurations.
+- The spare flop takes the name of its register in the revised RTL's
+  synthesis, `u_apb_regs.weight_hold_q$_SDFFE_PP0P_`, because the proof
+  gives no answer under its spare name in 1,172 s. The frozen table lists
+  it, and sign-off counts it as one cell added and one removed.
+- M1 and M4 change besides M2 and M3: V1 vias on pins add M1 enclosures,
+  and the only copy of the command data bit is wired on M4 in the first
+  revision.
+- The serve net lost 102 ps of setup to its new 68 um load (+25.7 ps left
+  at 869 ps in the flow's report).
+- The bench cannot tell the bit taking effect one cycle late, a mutant of
+  the bench's own that survives.
+
 Release 1.3.1 is commit 5e9af52. It keeps release 1.3's RTL, testbench,
 outlines, pins, macro placement, power grid, band layout and ECO patches,
 and closes the top and both revisions again so that the hand-off passes its
@@ -196,6 +225,38 @@ flag flops that the band's change takes as its only exceptions.
 | SLVT share, utilization | 25%, 45.1% to 46.9% | 7.7%, 46.0% | 8.4% | `checks/` rules on `build/eco`, release-5 |
 | Revision runs with probes | pass, and fail without the change | stale_bank passes, fails without the band's change | weight_hold passes, fails without the top's change | `checks/eco_probes.sh` in CI at 5e9af52 |
 | Power, typical workload, 943 / 869 ps | none | 36.0 / 39.0 mW | 231.3 / 250.6 mW | release-5 |
+
+<img src="doc/top_eco3.png" alt="Revision with the third ECO: the taken spares and the rerouted nets highlighted in the west channel" width="240">
+
+The west channel of the top with the third ECO, from the bank row (bottom)
+up past band 0, with its 14 taken spares and its 37 rerouted nets
+highlighted (commit 5b3769d, `make eco3-top`, marked and scaled by `make
+readme-picture`). The long wires run up to the core-side register decode at
+about 190 um.
+
+The revision with the third ECO (ECO 3, CTRL.WEIGHT_HOLD, release 1.4 in
+preparation) is the first revision's top changed in metal only, with the
+changed band of the second ECO as its macro. Its figures below come from the
+working build's sign-off signoff-13 at commit 5b3769d, against the first
+revision of release-5. The release run of all ten configurations from a
+clean clone has not been made.
+
+| Target | Limit | First revision (release-5) | With ECO 3 | Run, commit |
+|---|---|---|---|---|
+| core_clk setup, SS, 943 / 869 ps | as above | +56.1 / +30.1 ps | +56.1 / +30.1 ps | signoff-13 (5b3769d) |
+| core_clk hold, FF | as above | +15.0 ps | +15.0 ps | signoff-13 |
+| Flat timing, functional setup / hold | as above | +56.1 / +14.1 ps at 943 ps | +56.1 / +14.1 ps at 943 ps3 | `make flat-timing-eco3` in signoff-13 |
+| Band port bundles | as above | every bundle fits, col_in 337.9 ps | every bundle fits at both grades, modes and corners, col_in 337.9 ps | `make bundles-revision3` in signoff-13 |
+| Base layers, placement, clock tree, pins, V4 to the pad layer | frozen against the first revision | | unchanged, one exception: the spare flop renamed for the proof | sign-off check frozen, signoff-13 |
+| Cells added or moved | at most 300, none expected | 18 | 1 (the renamed flop counts as added and removed), 0 moved | sign-off figure eco_cells, signoff-13 |
+| Nets routed again | exactly the changed nets | | 37 of 37 | sign-off figure nets_rerouted, signoff-13 |
+| Masks changed | as few as the change closes on | | M1 (V1 enclosures), V1, M2, V2, M3, V3, M4 | `runs/eco3-1.rst` |
+| Equivalence with the revised RTL | proved | | equivalent (5 s) | `make equiv-eco3` in signoff-13 |
+| Scan shift simulation | every chain shifts | 37 of 37 | 37 of 37, the new flop on the chain of u_ingress.ready_q | `checks/scan_shift.sh` on `build/eco3`, signoff-13 |
+| Four-state reset simulation | no control output unknown | pass | pass | signoff-13 |
+| Static IR drop, 943 / 869 ps | top 2.5% / 2.45% | 1.879% / 2.035% | 1.879% / 2.035% | signoff-13 |
+| Power, typical workload, 943 / 869 ps | none | 231.3 / 250.6 mW | 231.3 / 250.6 mW | signoff-13 |
+| Revision runs with probes | pass at 1, denied reads at 0, both fail without ECO 3 | | pass | `checks/eco_probes.sh` in CI (ci-28) |
 
 The port budgets, derates, uncertainty, drivers and loads are held to the
 specification's limits by sign-off's sdc check. The static drop is analysed
