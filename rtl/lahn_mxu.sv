@@ -185,6 +185,7 @@ module lahn_mxu
   logic                 drain_step;
   logic                 drain_ok;
   logic                 tile_drained;
+  logic                 tile_sent;
   logic                 desc_full;
   logic                 err_refused;
   logic                 desc_done;
@@ -230,6 +231,7 @@ module lahn_mxu
     .drain_step             (drain_step),
     .drain_ok               (drain_ok),
     .tile_drained           (tile_drained),
+    .tile_sent              (tile_sent),
     .ctl_tile_start         (ctl_tile_start[0]),
     .ctl_first              (ctl_first[0]),
     .ctl_last               (ctl_last[0]),
@@ -473,7 +475,8 @@ module lahn_mxu
     .res_tvalid  (res_tvalid),
     .res_tlast   (res_tlast),
     .res_tready  (res_tready),
-    .egress_wait (egress_wait)
+    .egress_wait (egress_wait),
+    .tile_sent   (tile_sent)
   );
 
   // ==========================================================================

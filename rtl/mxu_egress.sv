@@ -14,7 +14,8 @@ module mxu_egress
   output logic                 res_tvalid,
   output logic                 res_tlast,
   input  logic                 res_tready,
-  output logic                 egress_wait
+  output logic                 egress_wait,
+  output logic                 tile_sent
 );
 
   localparam int POINTER_BITS = $clog2(EGRESS_DEPTH);
@@ -91,6 +92,7 @@ module mxu_egress
       valid_q     <= 1'b0;
       res_tlast   <= 1'b0;
       egress_wait <= 1'b0;
+      tile_sent   <= 1'b0;
     end else begin
       if (load) begin
         valid_q <= occupied;
@@ -99,6 +101,7 @@ module mxu_egress
         res_tlast <= entry_last[read_pointer];
       end
       egress_wait <= valid_q & ~res_tready;
+      tile_sent   <= valid_q & res_tready & res_tlast;
     end
   end
 

@@ -41,6 +41,7 @@ module mxu_tile_planner
   input  logic                 drain_step,
   output logic                 drain_ok,
   input  logic                 tile_drained,
+  input  logic                 tile_sent,
 
   // Band 0 commands
   output logic                 ctl_tile_start,
@@ -524,27 +525,34 @@ module mxu_tile_planner
   // ==========================================================================
   // Descriptor completion
   // ==========================================================================
-  // A drained output tile marks its descriptor done when it was the last one.
-  // A descriptor that leaves its sums is done at its last streamed step.
-  localparam int DONE_DEPTH = 4;
+  // Each output tile takes a mark at the issue of its last K tile, and a
+  // descriptor with LAST = 1 is done when the tile's last beat has left the
+  // result port. Between the two lie at most four tiles up to the drain's
+  // join register, 16 in the egress buffer, one in the port register and one
+  // in the transfer register, so 32 marks never fill. A descriptor that
+  // keeps its sums is done at its last streamed step.
+  localparam int DONE_DEPTH = 32;
+  localparam int DONE_BITS  = $clog2(DONE_DEPTH);
 
-  logic       done_mark [DONE_DEPTH];
-  logic [2:0] done_write;
-  logic [2:0] done_read;
-  logic       drained_done;
-  logic       final_pending;
+  logic                 done_mark [DONE_DEPTH];
+  logic [DONE_BITS:0]   done_write;
+  logic [DONE_BITS:0]   done_joined;
+  logic [DONE_BITS:0]   done_read;
+  logic                 sent_done;
+  logic                 final_pending;
 
   always_ff @(posedge clk) begin
     if (issue && tile_last) begin
-      done_mark[done_write[1:0]] <= desc_final;
+      done_mark[done_write[DONE_BITS-1:0]] <= desc_final;
     end
   end
 
-  assign drained_done = tile_drained & done_mark[done_read[1:0]];
+  assign sent_done = tile_sent & done_mark[done_read[DONE_BITS-1:0]];
 
   always_ff @(posedge clk) begin
     if (rst) begin
       done_write    <= '0;
+      done_joined   <= '0;
       done_read     <= '0;
       desc_done     <= 1'b0;
       final_pending <= 1'b0;
@@ -553,12 +561,19 @@ module mxu_tile_planner
         done_write <= done_write + 1'b1;
       end
       if (tile_drained) begin
+        done_joined <= done_joined + 1'b1;
+      end
+      if (tile_sent) begin
         done_read <= done_read + 1'b1;
       end
-      desc_done     <= drained_done | final_step | final_pending;
-      final_pending <= (final_step | final_pending) & drained_done;
+      desc_done     <= sent_done | final_step | final_pending;
+      final_pending <= (final_step | final_pending) & sent_done;
     end
   end
+
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    (issue && tile_last) |-> (done_write - done_read) != (DONE_BITS+1)'(DONE_DEPTH));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) tile_sent |-> (done_read != done_joined));
 
   logic commands_pending;
 
@@ -569,7 +584,7 @@ module mxu_tile_planner
     end
   end
 
-  assign busy = loading | active | port_valid | (used != '0) | ~roles_idle | (done_write != done_read)
+  assign busy = loading | active | port_valid | (used != '0) | ~roles_idle | (done_write != done_joined)
               | commands_pending;
 
 endmodule

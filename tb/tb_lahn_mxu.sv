@@ -1204,9 +1204,23 @@ module tb_lahn_mxu;
   endtask
 
   task automatic run_backpressure();
+    logic [31:0] done;
+
     // Every tile starts and ends an output tile
     stimulus.send_layer(INT8, 1, 1, 128, 1, 6);
     hold_ready(model.next_id - 1, 12, 200);
+
+    // DONE_COUNT waits for the last result beat at the port
+    wait_idle("before the held DONE_COUNT");
+    done       = model.done_count;
+    ready_hold = 3000;
+    stimulus.send_layer(INT8, 1, 1, 8, 1, 1);
+    for (int waited = 0; waited < 1000 && !(res_tvalid === 1'b1 && stimulus.op_queue.size() == 0 && !op_tvalid); waited++)
+      core_cycles(1);
+    core_cycles(400);
+    apb_expect(REG_DONE_COUNT, done, "DONE_COUNT with the layer's result beats held at the port");
+    ready_hold = 0;
+    wait_idle("DONE_COUNT after the held results");
 
     // Inside a chained layer
     stimulus.send_layer(INT2, 1, 1, 256, 2, 3);
