@@ -86,7 +86,19 @@ min    = 1024
 figure = "bench_int8_macs_per_cycle"
 min    = 64
 
-# Outline fixed at RTL freeze: die 168.642 x 422.55 um
+# Outline fixed at RTL freeze: die 168.642 x 422.55 um. The die takes exactly
+# that width and height, since the chip's floorplan, abutment, pins and
+# grid connections are planned on it.
 [[goal]]
 figure = "die_area_um2"
 max    = 71259.7
+
+[[goal]]
+figure = "die_width_um"
+min    = 168.641
+max    = 168.643
+
+[[goal]]
+figure = "die_height_um"
+min    = 422.549
+max    = 422.551

@@ -10,13 +10,14 @@ set block_libs    {SS {} TT {} FF {}}
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
-# Release 1.0's routed band held 3,853.7 um2 of cells, 10.9% over the
-# 3,474 um2 scan netlist. At 46% that needs 8,377.6 um2 of free core, or
-# 9,822.2 um2 with the four banks. The height stays a multiple of 2.16 um,
-# so that stacked bands keep to the top's rows and M4 tracks: 256 rows
-# (69.12 um) and 2,631 sites (142.074 um), 2.02:1 with the margin.
-set core_width   142.074
-set core_height   69.12
+# The die is the outline fixed at RTL freeze, 144.504 x 73.44 um. At RTL
+# freeze synthesis gave 3,127 um2 of cells beside the four banks
+# (1,445 um2), and the scan swap 347 um2 more. With 15% growth at 46%:
+# 3,474 x 1.15 / 0.46 = 8,685 um2 of free core, 10,130 um2 with the banks,
+# or 142.3 x 71.2 um at 2:1 (264 rows, 2,636 sites). Placement and repair
+# grew the cells by 11% in the event, so the band stands near 44.4%.
+set core_width   142.344
+set core_height   71.28
 set core_margin    1.08
 
 # ----------------------------------------------------------------------------

@@ -23,19 +23,19 @@ if {[info exists ::budget_views] && $::budget_views} {
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
-# Width: a band (144.234 um) between an 8 um west channel for the command
-# bundles and a 12 um east channel for the sums, 164.214 um (3,041 sites).
-# The six banks share it at a 27.37 um pitch, leaving a 10.65 um channel
-# west of each bank for its pins and read data registers. The west channel
-# is the narrower, because the sums keep the east one busier.
+# The die is the outline fixed at RTL freeze, 168.642 x 422.55 um.
+# Width: a band (144.504 um) between a 10 um west channel for the command
+# bundles and a 12 um east channel for the sums, 166.482 um (3,083 sites).
+# The six banks share it at a 27.75 um pitch, leaving an 11 um channel
+# west of each bank for its pins and read data registers.
 # Height: the bank row (84 um), a 34 um strip for ingress, unpackers, skew
-# registers and loader, four bands of 71.28 um with 2.16 um channels, and
-# 2.16 um above: 411.75 um (1,525 rows). The die is 1:2.49.
-set core_width   164.214
-set core_height  411.75
+# registers and loader, four bands of 73.44 um with 2.16 um channels, and
+# 2.16 um above: 420.39 um (1,557 rows).
+set core_width   166.482
+set core_height  420.39
 set core_margin    1.08
 
-set west_channel   8.0
+set west_channel  10.0
 set band_gap       2.16
 set strip_height  34.0
 
