@@ -19,7 +19,7 @@ set band_master [check_env CHECK_BAND_MASTER mxu_band]
 # ----------------------------------------------------------------------------
 # Rules per level
 # ----------------------------------------------------------------------------
-# Aspect is the long side over the short one, with a 10% tolerance.
+# Aspect is the long side over the short one, with a 5% tolerance.
 if {$level eq "band"} {
   set aspect_target 2.0
   set aspect_long   x

@@ -110,8 +110,8 @@ set_output_delay {*}$apb -min 0    $apb_out
 
 # Test, west
 # Scan data carries nothing in this mode. Band chains (scan_in[23:0]) run
-# to the band pins, which keep 470 ps of the band's own budget, so the top
-# ports take 250 ps and leave the rest to the wire up the west channel. The
+# on to the band pins, whose budget gives the top 650 ps, so the top ports
+# take 250 ps and leave the rest to the wire up the west channel. The
 # last scan port is the APB chain, all others are core_clk chains.
 set scan_last [expr {[llength [get_ports scan_in*]] - 1}]
 set core_scan_in {}

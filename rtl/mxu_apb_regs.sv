@@ -339,8 +339,9 @@ module mxu_apb_regs
     end
   end
 
-  // Ready falls with the asynchronous assertion of the core reset, so that
-  // the APB side sees it even when the core clock stops during the reset.
+  // Ready falls with the core reset, on a core_clk edge for a core reset
+  // alone and at once for the power-up reset. With core_clk stopped, a core
+  // reset alone does not act, and ready stays as it was.
   assign core_ready = ready_q & ~core_rst;
 
   // Four-phase handshake

@@ -49,8 +49,8 @@ reason = "scan flops are swapped and stitched by the layout flow"
 # Scan ports in functional mode
 # ----------------------------------------------------------------------------
 # Scan data carries nothing in this mode. The band chains run on to the band
-# pins, which keep 470 ps of the band's own budget, so the top's scan ports
-# take 250 ps (the APB chain's port keeps 5 ns on apb_clk).
+# pins, whose budget gives the top 650 ps, so the top's scan ports take
+# 250 ps (the APB chain's port keeps 5 ns on apb_clk).
 [[timing.port]]
 name      = ["scan_in*"]
 modes     = ["func"]
