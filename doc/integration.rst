@@ -253,6 +253,8 @@ them. The crossings between the two clocks are bounded by one core_clk period
 of the grade. It generates and divides no clock. Its only crossings
 are synchronized inside the APB register block, so the chip treats the two
 clocks as asynchronous. In shift mode both clocks run at 100 MHz.
+Core-side register accesses need core_clk at least three times as fast as
+apb_clk.
 
 The block builds its own trees. The chip balances its core_clk tree against
 the block's insertion delay, which the Liberty view gives at the clock pin.

@@ -135,6 +135,7 @@ A descriptor is refused when any of the following holds.
 * FIRST is 0, and there is no previous accepted descriptor since the core
   reset, or it had LAST = 1, or its PREC or M differ.
 * FIRST is 1 while the previous accepted descriptor had LAST = 0.
+* FIRST is 0, and NT is greater than 1.
 
 A refused descriptor sets ERROR.REFUSED and increments REFUSED_COUNT. It
 produces no tiles and no results, is not counted in DONE_COUNT, and does not
@@ -143,9 +144,7 @@ operand beats up to and including the beat with op_tlast, so the sender must
 still send that segment. The banks held by an earlier descriptor with LAST = 0
 stay held until a valid continuation arrives or a core reset.
 
-A continuing descriptor (FIRST = 0) continues one output tile and must have
-NT = 1. This is not checked, and with NT greater than 1 the sums of its later
-output tiles are undefined.
+A continuing descriptor (FIRST = 0) continues one output tile.
 
 In the revision with the second ECO, the first K tile of a descriptor with
 FIRST = 1 reads zero in place of its psum bank's words, so its sums start
@@ -157,6 +156,8 @@ design.
 
 Descriptors are queued and processed in the order of transfer. desc_ready is
 high while the queue has room, and STATUS.DESC_FULL is set while it is full.
+With no operand beat sent, the block takes five descriptors before desc_ready
+falls.
 The refusal rules are applied in queue order, so "previous accepted descriptor"
 means the last one before it in that order that was not refused.
 
@@ -193,7 +194,8 @@ skips refused descriptors, and restarts at pair 0 after a core reset.
 4.2 Input words
 ---------------
 
-Within a chunk, K tile j occupies words j x WPT to j x WPT + WPT - 1. Word w of
+Within a chunk, K tile j of the chunk (its position in the chunk, from 0)
+occupies words j x WPT to j x WPT + WPT - 1. Word w of
 a K tile holds steps w x SPW to w x SPW + SPW - 1. Step slot q of a word takes
 bits qS + S - 1 to qS. Within the slot, column c takes bits
 qS + cF + F - 1 to qS + cF, and element i of that field takes bits
@@ -271,7 +273,8 @@ following order.
   that read chunk i - 2, the previous chunk of the same pair.
 * The weight beats of tile t may not be sent before the last input beat of the
   chunk that tile t - 32 reads, so weights run at most 32 tile slots ahead of
-  their inputs.
+  their inputs. Tiles are counted across the accepted descriptors since the
+  core reset, as chunks are (section 4.1).
 
 Within these rules the sender may send inputs and weights as early as it likes.
 
@@ -332,7 +335,8 @@ Register  Bit  Name           Meaning
 CTRL      0    COUNT_CLEAR    write 1 to clear the six MACS and CYCLES counters, reads 0
 CTRL      1    WEIGHT_HOLD    read-write, reset 0, 1 holds weight beats during each
                               weight load (section 5.1), revision with the third ECO only
-STATUS    0    BUSY           a descriptor, tile, fill or drain is in flight
+STATUS    0    BUSY           a descriptor, tile, fill or drain is in flight. Sums held
+                              for a continuing descriptor do not set it.
 STATUS    1    DESC_FULL      the descriptor queue is full
 STATUS    2    INGRESS_WAIT   the ingress head beat waits for room
 STATUS    3    EGRESS_WAIT    res_tvalid is high and res_tready low
@@ -341,11 +345,11 @@ ERROR     1    TLAST          op_tlast disagreed with the beat count
 ========  ===  =============  ===========================================================
 
 DONE_COUNT counts a descriptor with LAST = 1 when its last result beat has been
-transferred, and one with LAST = 0 when the last write of its last tile has
-landed. A MACS counter adds the stated amount for every step streamed at its
-precision. A CYCLES counter adds, for every tile at its precision, the cycles
-from its first streamed step to its last, both included. The ratio of the two
-is the rate of streaming tiles. The counters are 32 bits and wrap.
+transferred, and one with LAST = 0 when its last tile has streamed its last
+step. A MACS counter adds the stated amount for every step streamed at its
+precision. A CYCLES counter adds one for every cycle in which a tile of its
+precision streams a step. The ratio of the two is the rate of streaming
+tiles. The counters are 32 bits and wrap.
 
 CTRL.WEIGHT_HOLD exists only in the revision with the third ECO, which is the
 layout of the revision with the first ECO changed in metal for release 1.4
@@ -372,14 +376,18 @@ raises a request with the address, write flag and write data held stable. The
 core side synchronizes it, performs the access, and raises an acknowledge with
 the read data held. The APB side synchronizes the acknowledge and completes the
 access with apb_pready, then drops the request, and the core side drops the
-acknowledge when it sees the request low. The number of wait states depends on
-the phase of the two clocks and on the previous access, and is normally two to
-four.
+acknowledge when it sees the request low. At the rated clocks an isolated
+core-side access takes five wait states at every apb_clk phase and at both
+grades, and one that follows another core-side access with no idle cycle takes
+six. Core-side register accesses need core_clk at least three times as fast as
+apb_clk.
 
 The core side also holds a ready level low from the second core_clk edge after
 core_rst_n falls until 32 core cycles after the release. The APB side synchronizes it.
-While it is low, a pending or new core-side access ends with apb_pslverr and
-the request is withdrawn. The core side acts on a request only after it has
+The APB side judges an access against the level at the first rising apb_clk
+edge of the access phase, and ends it with apb_pslverr if it sees the level
+low from then until the acknowledge. While it is low, a pending or new
+core-side access ends with apb_pslverr and the request is withdrawn. The core side acts on a request only after it has
 seen the request line low since its reset, so a request from before a core
 reset is never performed after it.
 
@@ -453,8 +461,10 @@ come straight from registers that take the reset one edge later. They change
 only on rising edges of apb_clk, and they are low after the third edge after
 apb_rst_n falls until the third edge after it rises. An access can therefore
 still complete at any of the first three edges. ID and SCRATCH return to their
-reset values. An access still pending at the third edge ends without a
-response. Whether a core-side write whose request had reached the core is
+reset values. An access still pending at the third edge gets no response
+during the reset. A master that is not itself reset and holds the access is
+answered after the release: a core-side access ends with apb_pslverr, and an
+access to ID or SCRATCH is performed then. Whether a core-side write whose request had reached the core is
 performed is free. The core, its registers and the operand, descriptor and
 result ports are not affected. Both reset pins low together is the power-up
 reset of section 9.1.
@@ -469,8 +479,9 @@ with apb_pslverr. Later core-side accesses complete through the handshake.
 -------------
 
 With test_mode at 1 the reset synchronizers are bypassed, and core_rst_n and
-apb_rst_n reset their domains directly. op_tready and desc_ready are high in
-the first core_clk cycle after core_rst_n rises. A core reset in test mode must
+apb_rst_n reset their domains directly. op_tready and desc_ready rise with
+core_rst_n, so a transfer can take place at the first rising core_clk edge
+after it. A core reset in test mode must
 be low across at least two rising edges of core_clk. The egress port registers
 take the reset one cycle earlier than the drain and the bands, so a pulse
 across a single edge can leave a stale result beat in front of the next layer's
@@ -478,6 +489,10 @@ results. In functional mode the synchronizer holds the units behind the ports
 in reset over at least two edges. There, a reset of one domain alone must be
 low across at least two rising edges of its clock, so that the synchronizer's
 first stage samples it low once outside its setup and hold window.
+
+test_mode 1 with scan_en 0 is the capture mode of scan test, in which both
+clocks run at 100 MHz. Core-side registers are not accessed there, since
+core-side accesses need the clock ratio of section 8.
 
 10 Contention
 =============

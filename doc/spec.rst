@@ -302,6 +302,9 @@ The planner starts a tile only when all of the following hold.
   shadow registers of all eight rows.
 
 Once started, a tile streams D steps on D consecutive cycles and never stalls.
+In the base design, and in the revision with the third ECO while
+WEIGHT_HOLD is 0, each weight beat that the ingress writes during a load
+delays that load by one cycle, and the next tile can start that much later.
 
 5 Drain and egress
 ==================
@@ -925,7 +928,10 @@ The tile-start tag reaches PE (7, 7) 14 cycles after PE (0, 0), by seven
 columns of skew and seven rows. The next weight load starts one cycle later
 and takes eight cycles, so the next tile can start 23 cycles after the current
 one. A tile of D steps streams for D cycles, so tiles follow each other every
-max(D, 23) cycles.
+max(D, 23) cycles. In the base design, and in the revision with the third
+ECO while WEIGHT_HOLD is 0, each weight beat that the ingress writes during
+a load delays that load by one cycle, and the next tile can start that much
+later.
 
 A continuation after an unchained tile reads word 0 of the bank that the
 previous tile wrote. Counting edges from the previous tile's first read, that
