@@ -36,6 +36,8 @@ BAD_INPUTS = [
      "input"),
     ("utilization too high", "utilization", "band", "band_utilization.def", "band_utilization_high.patch", None,
      "utilization"),
+    ("utilization far too low", "utilization", "band", "band_utilization.def", "band_utilization_low.patch", None,
+     "utilization"),
     ("SLVT-heavy netlist",   "slvt",        "band", "band_slvt.v",        "band_slvt_heavy.patch",       None,
      "SLVT share"),
     ("bank pins east",       "floorplan",   "top",  "top_floorplan.def",  "top_bank_flipped.patch",      None,

@@ -9,13 +9,22 @@ mkdir -p build/ci
 
 # Each lane runs its steps in order and writes one line a step to its
 # own list. Lanes run side by side, each sign-off run into its own folder.
+# A step that passes with a listed miss of our own rules (a MISS line in
+# its log) is reported as MISS with that line.
 step() {
   local lane=$1 name=$2
   shift 2
   local log=build/ci/$name.log
   local start=$SECONDS
   if "$@" >"$log" 2>&1; then
-    echo "PASS  $name  ($((SECONDS - start)) s)" >>"build/ci/$lane.lane"
+    if grep -q '^MISS ' "$log"; then
+      {
+        echo "MISS  $name  ($((SECONDS - start)) s), listed miss:"
+        grep '^MISS ' "$log" | sed 's/^/      /'
+      } >>"build/ci/$lane.lane"
+    else
+      echo "PASS  $name  ($((SECONDS - start)) s)" >>"build/ci/$lane.lane"
+    fi
   else
     {
       echo "FAIL  $name  ($((SECONDS - start)) s), last lines of $log:"
@@ -84,10 +93,12 @@ cat build/ci/sources.lane build/ci/function.lane build/ci/grade.lane build/ci/re
   build/ci/layout.lane
 passed=$(cat build/ci/*.lane | grep -c '^PASS')
 failed=$(cat build/ci/*.lane | grep -c '^FAIL')
+missed=$(cat build/ci/*.lane | grep -c '^MISS')
 expected=25
-if [ $((passed + failed)) -ne $expected ]; then
-  echo "FAIL  lanes  ($((passed + failed)) of $expected steps reported)"
+if [ $((passed + failed + missed)) -ne $expected ]; then
+  echo "FAIL  lanes  ($((passed + failed + missed)) of $expected steps reported)"
   failed=$((failed + 1))
 fi
+[ "$missed" -eq 0 ] || echo "$missed listed misses, not counted as passed"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
