@@ -35,8 +35,8 @@ report = "$build/signoff/band-eco/report.json"
 start  = "$build/eco/top/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "base_layers"]
 layers = ["V0", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
-except = ["spare_74", "u_apb_regs.weight_hold_q$_SDFFE_PP0P_"]
-reason = "the spare flop spare_74 holds WEIGHT_HOLD and takes that register's name in the revised RTL's synthesis, by which the equivalence proof pairs it; its master, place and clock leaf are unchanged"
+except = ["spare_129", "u_apb_regs.weight_hold_q$_SDFFE_PP0P_"]
+reason = "the spare flop spare_129 holds WEIGHT_HOLD and takes that register's name in the revised RTL's synthesis, by which the equivalence proof pairs it; its master, place and clock leaf are unchanged"
 
 # ----------------------------------------------------------------------------
 # Change budget

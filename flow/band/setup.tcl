@@ -77,10 +77,11 @@ set repair_hold_margin  10
 # Spares
 # ----------------------------------------------------------------------------
 # Beside the column-0 read register, for the read data forcing change
-set spare_anchor read_q*
-set spare_cells {
-    NAND2x1_ASAP7_75t_R 14  NOR2x1_ASAP7_75t_R  14  INVx1_ASAP7_75t_R   12
-    BUFx2_ASAP7_75t_R    8  AND2x2_ASAP7_75t_R  10  OR2x2_ASAP7_75t_R    8
-    XOR2x1_ASAP7_75t_R   6  AO22x1_ASAP7_75t_R   8  OAI21x1_ASAP7_75t_R  6
-    AOI21x1_ASAP7_75t_R  6  SDFHx1_ASAP7_75t_R   4
+set spare_clusters {
+    read_q* {
+        NAND2x1_ASAP7_75t_R 14  NOR2x1_ASAP7_75t_R  14  INVx1_ASAP7_75t_R   12
+        BUFx2_ASAP7_75t_R    8  AND2x2_ASAP7_75t_R  10  OR2x2_ASAP7_75t_R    8
+        XOR2x1_ASAP7_75t_R   6  AO22x1_ASAP7_75t_R   8  OAI21x1_ASAP7_75t_R  6
+        AOI21x1_ASAP7_75t_R  6  SDFHx1_ASAP7_75t_R   4
+    }
 }

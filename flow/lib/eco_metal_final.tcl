@@ -27,14 +27,23 @@ set nets [lsort [split [string trim [read_file $build/eco_nets.txt]] "\n"]]
 set out [open $build/eco_nets.rpt w]
 puts $out [format "%-24s %5s %9s %9s  %-40s %s" net pins setup_ps hold_ps setup_from setup_to]
 set paths [open $build/eco_paths.rpt w]
+# A net on paths of several groups gives a path for each: the worst counts.
+proc worst_of {paths} {
+    set worst {}
+    foreach path $paths {
+        if {$worst eq "" || [get_property $path slack] < [get_property $worst slack]} { set worst $path }
+    }
+    return $worst
+}
+
 foreach name $nets {
     set net [get_nets -quiet [string map {\\ {}} $name]]
     if {$net eq "" || [llength [get_pins -quiet -of_objects $net]] < 2} {
         puts $out [format "%-24s %5d %9s %9s" $name [llength [get_pins -quiet -of_objects $net]] - -]
         continue
     }
-    set late  [find_timing_paths -through $net -path_delay max -scene slow]
-    set early [find_timing_paths -through $net -path_delay min -scene fast]
+    set late  [worst_of [find_timing_paths -through $net -path_delay max -scene slow]]
+    set early [worst_of [find_timing_paths -through $net -path_delay min -scene fast]]
     set setup [expr {[llength $late]  ? [format %.1f [get_property $late slack]]  : "untimed"}]
     set hold  [expr {[llength $early] ? [format %.1f [get_property $early slack]] : "untimed"}]
     set from  [expr {[llength $late] ? [get_full_name [get_property $late startpoint]] : "-"}]

@@ -98,10 +98,23 @@ proc spare::gate {master role place pins} {
     return $out
 }
 
-# Place of the spare cluster
-proc spare::cluster {} {
-    eco::middle [lmap inst [[ord::get_db_block] getInsts] {
+# Place of the spare cluster nearest a place: the middle of the spares
+# within 20 um of the spare nearest it
+proc spare::cluster {place} {
+    lassign $place x y
+    set spares [lmap inst [[ord::get_db_block] getInsts] {
         expr {[regexp {^spare_\d+$} [$inst getName]] ? $inst : [continue]}
+    }]
+    if {![llength $spares]} { error "spare: no spares" }
+    set nearest [lindex [lsort -real -index 0 [lmap inst $spares {
+        lassign [centre $inst] sx sy
+        list [expr {abs($sx - $x) + abs($sy - $y)}] $inst
+    }]] 0 1]
+    lassign [centre $nearest] nx ny
+    set reach [dbu 20]
+    eco::middle [lmap inst $spares {
+        lassign [centre $inst] sx sy
+        expr {abs($sx - $nx) + abs($sy - $ny) <= $reach ? $inst : [continue]}
     }]
 }
 

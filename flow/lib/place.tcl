@@ -15,7 +15,12 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 # Spares
 # ----------------------------------------------------------------------------
-place_spares $spare_anchor $spare_cells core_clk
+set spare_first {}
+set spare_count 0
+foreach {anchor cells} $spare_clusters {
+    lappend spare_first $spare_count
+    incr spare_count [place_spares $anchor $cells core_clk $spare_count]
+}
 
 # ----------------------------------------------------------------------------
 # Ports and electrical repair
@@ -78,6 +83,9 @@ report_checks -path_delay max -group_path_count 20 -sort_by_slack -format end > 
 report_checks -path_delay max -path_group core_clk -group_path_count 5 -format full -fields {fanout cap slew} \
     > $build/place_paths.rpt
 report_cell_mix $build/place_cells.rpt
-report_spare_room $build/place_spares.rpt 10
+file delete -force $build/place_spares.rpt
+foreach first $spare_first last [concat [lrange $spare_first 1 end] 1000000] {
+    report_spare_room $build/place_spares.rpt 10 $first [expr {$last - 1}]
+}
 report_utilization $build/place_utilization.rpt
 write_stage place

@@ -5,8 +5,11 @@
 # Spares go in a cluster at the mean place of the anchor instances, with
 # their inputs tied low. Spare flops sit on the clock, so that they are
 # timed and join a leaf of the tree. Gates are dont_touch; flops stay
-# free, since a dont_touch flop stops the tree builder.
-proc place_spares {anchor cells clock} {
+# free, since a dont_touch flop stops the tree builder. A cluster's spares
+# are numbered from first on, which is a multiple of eight, so that each
+# tie cell serves spares of one cluster. The count placed is returned.
+proc place_spares {anchor cells clock {first 0}} {
+    if {$first % 8} { error "spares: cluster starts at $first, not a multiple of 8" }
     set block [ord::get_db_block]
     set xs {}
     set ys {}
@@ -27,14 +30,15 @@ proc place_spares {anchor cells clock} {
         set cell [[ord::get_db] findMaster $master]
         for {set index 0} {$index < $count} {incr index} {
             # One tie cell for every eight spares
-            if {$placed % 8 == 0} {
-                set tie [odb::dbInst_create $block $tie_master "spare_tie_[expr {$placed / 8}]"]
-                set tie_net [odb::dbNet_create $block "spare_low_[expr {$placed / 8}]"]
+            set number [expr {$first + $placed}]
+            if {$number % 8 == 0} {
+                set tie [odb::dbInst_create $block $tie_master "spare_tie_[expr {$number / 8}]"]
+                set tie_net [odb::dbNet_create $block "spare_low_[expr {$number / 8}]"]
                 [$tie findITerm L] connect $tie_net
                 $tie setLocation $x $y
                 $tie setPlacementStatus PLACED
             }
-            set inst [odb::dbInst_create $block $cell "spare_${placed}"]
+            set inst [odb::dbInst_create $block $cell "spare_${number}"]
             foreach term [$inst getITerms] {
                 set mterm [$term getMTerm]
                 if {[$mterm getIoType] ne "INPUT"} continue
@@ -51,16 +55,18 @@ proc place_spares {anchor cells clock} {
         }
     }
     global_connect
-    puts "spares: $placed cells at ([microns $x], [microns $y])"
+    puts "spares: $placed cells from spare_$first at ([microns $x], [microns $y])"
+    return [expr {($placed + 7) / 8 * 8}]
 }
 
-# Free area in a square window around the spares
-proc report_spare_room {file half} {
+# Free area in a square window around the spares of one cluster, those
+# numbered from first to last
+proc report_spare_room {file half {first 0} {last 1000000}} {
     set block [ord::get_db_block]
     set xs {}
     set ys {}
     foreach inst [$block getInsts] {
-        if {[string match spare_* [$inst getName]]} {
+        if {[regexp {^spare_(\d+)$} [$inst getName]  -> number] && $number >= $first && $number <= $last} {
             lassign [centre $inst] x y
             lappend xs $x
             lappend ys $y
@@ -81,7 +87,8 @@ proc report_spare_room {file half} {
         if {$w > 0 && $h > 0} { set used [expr {$used + double($w) * $h}] }
     }
     set window [expr {4.0 * $half * $half}]
-    set out [open $file w]
+    set out [open $file a]
+    puts $out [format "%-16s %8d" first_spare $first]
     puts $out [format "%-16s %8.1f" window_um [microns [expr {2 * $half}]]]
     puts $out [format "%-16s %8.1f" free_pct [expr {100.0 * (1 - $used / $window)}]]
     close $out

@@ -19,7 +19,12 @@
 
 source $build/points.tcl
 set block [ord::get_db_block]
-set here  [spare::cluster]
+
+# The register, its decode and its read-back take the spares beside the
+# command synchronizer. The ingress wait term is gated at the ingress's
+# spares, and a BUFx4f beside the register drives the enable across.
+set here    [spare::cluster [centre [eco::register "u_apb_regs.u_command_sync.q\[3\]"]]]
+set ingress [spare::cluster [centre [$block findInst eco_stalled]]]
 
 # ----------------------------------------------------------------------------
 # Register
@@ -64,7 +69,8 @@ eco::connect $flop D $next
 set stalled [$block findInst eco_stalled]
 set wait [eco::net_of [$block findInst eco_weight_wait] Y]
 if {[eco::net_of $stalled A1] ne $wait} { error "eco3: eco_stalled/A1 is not on the weight wait term" }
-set gated [spare::gate AND2x2_ASAP7_75t_R weight_wait_held $here [list A $wait B $enable]]
+set enable_far [spare::gate BUFx4f_ASAP7_75t_R weight_hold_enable_far $here [list A $enable]]
+set gated [spare::gate AND2x2_ASAP7_75t_R weight_wait_held $ingress [list A $wait B $enable_far]]
 eco::connect $stalled A1 $gated
 
 # ----------------------------------------------------------------------------

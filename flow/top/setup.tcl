@@ -128,11 +128,23 @@ set block_clock_report $band_build/mxu_band_%s_clock.rpt
 # ----------------------------------------------------------------------------
 # Spares
 # ----------------------------------------------------------------------------
-# Beside the ingress ready register, for the weight write hold-off change
-set spare_anchor u_ingress.ready_q*
-set spare_cells {
-    NAND2x1_ASAP7_75t_R 10  NOR2x1_ASAP7_75t_R  10  INVx1_ASAP7_75t_R   10
-    BUFx2_ASAP7_75t_R    6  AND2x2_ASAP7_75t_R   8  OR2x2_ASAP7_75t_R    6
-    XOR2x1_ASAP7_75t_R   8  AO22x1_ASAP7_75t_R   6  OAI21x1_ASAP7_75t_R  4
-    AOI21x1_ASAP7_75t_R  4  SDFHx1_ASAP7_75t_R   8
+# Beside the ingress ready register, for the weight write hold-off change,
+# and beside the command synchronizer of the register block, for changes to
+# the core-side registers, which decode the command there. The placer can
+# put the two far apart, and a register change wired to the ingress's
+# spares missed its read-back by 213 ps. The BUFx4f drive wires between
+# the clusters.
+set spare_clusters {
+    u_ingress.ready_q* {
+        NAND2x1_ASAP7_75t_R 10  NOR2x1_ASAP7_75t_R  10  INVx1_ASAP7_75t_R   10
+        BUFx2_ASAP7_75t_R    6  AND2x2_ASAP7_75t_R   8  OR2x2_ASAP7_75t_R    6
+        XOR2x1_ASAP7_75t_R   8  AO22x1_ASAP7_75t_R   6  OAI21x1_ASAP7_75t_R  4
+        AOI21x1_ASAP7_75t_R  4  SDFHx1_ASAP7_75t_R   8
+    }
+    u_apb_regs.u_command_sync.q* {
+        NAND2x1_ASAP7_75t_R  6  NOR2x1_ASAP7_75t_R   6  INVx1_ASAP7_75t_R    6
+        BUFx2_ASAP7_75t_R    4  BUFx4f_ASAP7_75t_R   2  AND2x2_ASAP7_75t_R   8
+        OR2x2_ASAP7_75t_R    4  XOR2x1_ASAP7_75t_R   2  AO22x1_ASAP7_75t_R   4
+        OAI21x1_ASAP7_75t_R  2  AOI21x1_ASAP7_75t_R  2  SDFHx1_ASAP7_75t_R   4
+    }
 }
