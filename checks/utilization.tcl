@@ -10,7 +10,7 @@ set block [check_read_design $name]
 
 # Windows of the Block specification, section 8.2: the scan netlist's
 # 3,474 um2 with 8.7 to 13.0% growth once routed, and with none to 13.0%
-# while placed, over the free core of 8,375.5 um2
+# while placed, over the 8,375.5 um2 of free core that 46% asks for
 set stage [check_env CHECK_STAGE final]
 set window [expr {$stage eq "final" ? {0.451 0.469} : {0.415 0.469}}]
 set low  [check_env CHECK_UTIL_MIN [lindex $window 0]]

@@ -461,27 +461,27 @@ so the core is about 9,700 um2, or about 140 x 70 um.
 
 The first synthesis gave 22,094 cells and 4,757 flip-flops in 3,127 um2 for
 the band, close to the estimate. The swap to scan flip-flops adds about
-347 um2, so the scan netlist holds 3,474 um2. The outline at RTL freeze
-planned 15% growth for the tree, repair and hold buffers, which gave a core of
-142.344 x 71.28 um. Release 1.0's routed band grew by only 10.9% and used
-44.3%, so release 1.1 derives the outline again from that layout.
+347 um2, so the scan netlist holds 3,474 um2. The outline fixed at RTL freeze
+plans 15% growth for the tree, repair and hold buffers, which gives a core of
+142.344 x 71.28 um and, with a 1.08 um margin, a die of 144.504 x 73.44 um
+(1.97:1). The height is a whole number of 2.16 um steps (264 rows), so that
+stacked bands keep their pins on the top's M4 tracks and rows. The rows'
+free core is 8,701.7 um2.
 
-Release 1.0's routed band holds 3,853.7 um2 of cells. At 46% these need
-8,377.6 um2 of free core, and 9,822.2 um2 with the banks. The band's height
-must be a whole number of 2.16 um steps (eight rows), so that stacked bands
-keep their pins on the top's M4 tracks and rows. At 256 rows (69.12 um) the
-width is 142.10 um, or 2,631 sites. The band core is therefore 142.074 x
-69.12 um, with a 1.08 um margin to a die of 144.234 x 71.28 um (2.02:1). The
-rows' free core is 8,375.5 um2.
+The routed band grows by about 11% over the scan netlist, not 15%, so it
+uses 44.3% of the free core, and 41.2% while placed. The 46% target is
+therefore missed by 1.7 points. The outline is the one that the chip's
+floorplan, abutment, pins and grid connections are planned on, and it is
+kept.
 
-The growth from the scan netlist to the routed band was 9.7% to 12.0% in the
-layouts up to RTL freeze, 10.9% in release 1.0 and 10.6% in release 1.1. The
-utilization rule takes that range with a tolerance of one point, 8.7% to
-13.0%, which over the free core of 8,375.5 um2 gives a window of
-3,474 x 1.087 / 8,375.5 = 45.1% to 3,474 x 1.13 / 8,375.5 = 46.9% for the
-routed band. While placed, the band may lie between the scan netlist alone
-(41.5%) and the same upper bound. Release 1.0's band, at 44.3%, lies outside
-this window, and release 1.1's band uses 45.9%.
+The utilization rule holds the routed band to the window of the 46% target:
+the scan netlist's 3,474 um2 with 8.7% to 13.0% growth (the range seen
+in the layouts, with a point of tolerance) over the 8,375.5 um2 of free core
+that 46% asks for, or 45.1% to 46.9%. While placed, the band may lie between
+the scan netlist alone (41.5%) and the same upper bound. The band of the
+frozen outline lies up to two points under the window, which the rule
+reports as a listed miss. It fails a band further under the window or above
+it.
 
 The west banks are mirrored, so their pins face east, and stacked against the
 west edge. The east banks are unmirrored, with their pins facing west, against
@@ -504,66 +504,49 @@ east   ``sum_`` (drained sums)
 8.3 Top
 -------
 
-The top is about 1:2.6 tall, about 166 um wide and 414 um high. From south to
-north it holds the six banks in one row, a strip of about 30 um, and the four
-bands stacked with band 0 at the bottom. The banks' pins face west, and every
-bank has a channel of at most 12 um on that side. The strip holds the ingress,
-unpackers, skew registers and weight loader, right below band 0's column pins.
-A west channel carries the ``ctl_`` bundles up to the bands, and an east channel
-carries the ``sum_`` buses down to the drain and egress at the south-east corner.
-Every channel is at most 12 um wide.
+The top is about 1:2.6 tall, 168.6 um wide and 422.6 um high. From south to
+north it holds the six banks in one row, a strip of 34 um, and the four bands
+stacked with band 0 at the bottom. The banks' pins face west, and every bank
+has an 11 um channel on that side for its pins and its 128 read data
+registers. The strip holds the ingress, unpackers, skew registers and weight
+loader, right below band 0's column pins. A 10 um west channel carries the
+``ctl_`` bundles up to the bands, and a 12 um east channel carries the
+``sum_`` buses down to the drain and egress at the south-east corner.
 
-Ingress pins are on the south edge, egress pins on the east edge near the
-drain, and descriptor, APB, clock, reset and test pins on the west edge.
+Ingress pins are on the south edge, spread over the bank channels, egress
+pins on the east edge near the drain, and descriptor, APB, clock, reset and
+test pins on the west edge.
 
 The first synthesis of the top's own logic gave 28,777 cells and 9,717
 flip-flops, twice the estimate of 14,000. Most of the difference is registers
 that the function needs: the 16-entry egress buffer (4,128 flip-flops), the
 port registers and skid buffer of the ingress, the read data registers at the
 six banks, the column skew registers and the drain's deskew registers. The
-planned size of the top's own logic was corrected to this count, and the
-outline at RTL freeze was a core of 166.48 x 420.39 um (about 1:2.5), one band
-wide plus a 10 um west channel and a 12 um east channel.
+planned size of the top's own logic was corrected to this count before RTL
+freeze.
 
-Release 1.1 derives the top from its smaller band. The height is the bank row
-(84 um), the strip (34 um), four band heights with 2.16 um channels between
-them and 2.16 um above the last, or 411.75 um (1,525 rows). At the frozen
-width the die would stand at 1:2.46, outside 5% of 1:2.6, so the top narrows.
-The congestion map of the frozen top's first global route shows the east
-channel busier than the west on M3, M5 and M7, because the ``sum_`` buses of
-all four bands run down it. The west channel therefore narrows from 10 to
-8 um and the east channel keeps 12 um. The core is 164.214 x 411.75 um
-(3,041 sites) and the die 166.374 x 413.91 um (1:2.49). The six banks stand at
-a pitch of 27.37 um, which leaves a 10.65 um channel west of each for its pins
-and its 128 read data registers.
+The width is one band (144.504 um) between the west and east channels, or
+166.482 um (3,083 sites), which the six banks share at a pitch of 27.75 um.
+The height is the bank row (84 um), the strip, four band heights with
+2.16 um channels between them and 2.16 um above the last, or 420.39 um
+(1,557 rows). With a 1.08 um margin the die is 168.642 x 422.55 um (1:2.51).
 
-The outlines were frozen with the RTL at commit cb49e97 and are derived again
-for release 1.1, as listed below (um). The locked die areas of the freeze
-remain ceilings. Later RTL changes need a reason from a report, a review or a
-failing test.
+The outlines fixed at RTL freeze (commit cb49e97) are listed below (um).
+They are the delivered outlines, and the locked limits hold each die's width
+and height to within 1 nm.
 
-=====  ===========  ====================  ====================
-Level  Release      Core                  Die
-=====  ===========  ====================  ====================
-band   1.0 frozen   142.344 x 71.28       144.504 x 73.44
-top    1.0 frozen   166.48 x 420.39       168.642 x 422.55
-band   1.1          142.074 x 69.12       144.234 x 71.28
-top    1.1          164.214 x 411.75      166.374 x 413.91
-=====  ===========  ====================  ====================
+=====  ====================  ====================  =======
+Level  Core                  Die                   Ratio
+=====  ====================  ====================  =======
+band   142.344 x 71.28       144.504 x 73.44       1.97:1
+top    166.482 x 420.39      168.642 x 422.55      1:2.51
+=====  ====================  ====================  =======
 
-The dies of release 1.1 are 2.02:1 (band) and 1:2.49 (top). The band's height
-is a whole number of 2.16 um steps for the utilization above, and the top's
-follows from four band heights, the bank row and the strip between them, so
-neither ratio is free. The floorplan rule holds each die within 5% of its
-planned ratio, which takes both outlines (1.2% and 4.3% from 2:1 and 1:2.6)
-and refuses a band or top that is laid out differently.
-
-The reset synchronizers were changed after the freeze, for release 1.0, from
-a review of the reset at the ports (section 7.2). The change adds one gate to
-each of the top's two synchronizers and left the frozen outlines unchanged.
-
-Floorplan, macro and pin placement, power grid and clock structure are scripts
-that find objects by query, and a check in CI holds the placed design to them.
+The band's height is a whole number of 2.16 um steps, and the top's follows
+from four band heights, the bank row and the strip between them, so neither
+ratio is free. The floorplan rule holds each die within 5% of its planned
+ratio, which takes both outlines (1.6% and 3.6% from 2:1 and 1:2.6) and
+refuses a band or top that is laid out differently.
 
 8.4 Band port budgets
 ---------------------
@@ -673,9 +656,7 @@ The static IR limit of 3% per rail is shared between the levels, because their
 drops add. The band gets 0.5% from its pins, and the top gets 2.5% from its
 feeds to the band pins and its own cells. The band's drop lies close to its
 share, worst at the clock buffer beside bank 3 at the north edge, where the
-banks' M5 straps at half pitch already feed the macros. The 3% smaller core of
-release 1.1 draws the same power over shorter straps, and its drop stayed
-under 0.5%, so the band's grid is unchanged from release 1.0.
+banks' M5 straps at half pitch already feed the macros.
 
 Macro power in the analysis is 3 mW per fakeram7_128x64 and 8 mW per
 fakeram_256x128. The macros alone draw 96 mW, which is 1.5 W/mm2 over the top
