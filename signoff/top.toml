@@ -1,7 +1,8 @@
 # ----------------------------------------------------------------------------
 # top.toml : sign-off configuration of the top level
 # ----------------------------------------------------------------------------
-include = ["signoff/top.limits.toml", "signoff/top_grade_1060.toml", "signoff/top_power.toml", "signoff/top_common.toml"]
+include = ["signoff/top.limits.toml", "signoff/top_grade_1060.toml", "signoff/top_power.toml", "signoff/top_common.toml",
+           "signoff/top_bench.toml"]
 design  = "design.json"
 
 # Build folder of the layouts, which -D build=FOLDER moves

@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 # The layout is the one that top.toml signs off at 1.06 GHz.
 include = ["signoff/top_1150.limits.toml", "signoff/top_grade_1150.toml", "signoff/top_power.toml",
-           "signoff/top_common.toml"]
+           "signoff/top_common.toml", "signoff/top_bench.toml"]
 design  = "designs/top_1150.json"
 
 # Build folder of the layouts, which -D build=FOLDER moves

@@ -1,7 +1,8 @@
 # ----------------------------------------------------------------------------
 # top_1150_eco.toml : changed top at the 1.15 GHz grade
 # ----------------------------------------------------------------------------
-include = ["signoff/top_1150.limits.toml", "signoff/top_grade_1150.toml", "signoff/top_power.toml", "signoff/top_common.toml"]
+include = ["signoff/top_1150.limits.toml", "signoff/top_grade_1150.toml", "signoff/top_power.toml", "signoff/top_common.toml",
+           "signoff/top_bench.toml"]
 name    = "top_1150-eco"
 design  = "designs/top_1150_eco.json"
 

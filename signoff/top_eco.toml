@@ -1,7 +1,8 @@
 # ----------------------------------------------------------------------------
 # top_eco.toml : sign-off of the top with the weight write hold-off
 # ----------------------------------------------------------------------------
-include = ["signoff/top.limits.toml", "signoff/top_grade_1060.toml", "signoff/top_power.toml", "signoff/top_common.toml"]
+include = ["signoff/top.limits.toml", "signoff/top_grade_1060.toml", "signoff/top_power.toml", "signoff/top_common.toml",
+           "signoff/top_bench.toml"]
 name    = "top-eco"
 design  = "designs/top_eco.json"
 
