@@ -852,7 +852,7 @@ readme-picture: $(BUILD)/top/final.png $(BUILD)/band/final.png $(ECO)/band/final
 	convert $(BUILD)/top/final.png -resize 200x doc/top_layout.png
 	convert $(BUILD)/band/final.png -resize 400x doc/band_layout.png
 	convert $(ECO)/band/final_marked.png -resize 500x doc/band_eco.png
-	convert $(ECO)/top/final_marked.png -crop 400x240+0+1750 +repage -resize 500x doc/top_eco.png
+	convert $(ECO)/top/final_marked.png -crop 400x300+0+1750 +repage -resize 500x doc/top_eco.png
 	convert $(ECO3)/top/final_marked.png -resize 240x doc/top_eco3.png
 
 FORCE:

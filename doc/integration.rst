@@ -6,8 +6,9 @@ lahn-mxu integration notes
 =======
 
 lahn_mxu is delivered as one hard block that contains four instances of the
-hardened band. Its die is 166.374 x 413.91 um in releases 1.1 and 1.2
-(168.642 x 422.55 um in release 1.0), and the band's die is 144.234 x 71.28 um.
+hardened band. Its die is 168.642 x 422.55 um and the band's 144.504 x
+73.44 um, the outlines fixed at RTL freeze, as in release 1.0 (releases 1.1
+to 1.3.1 had 166.374 x 413.91 um and 144.234 x 71.28 um).
 The block routes signals on M1 to M7 and carries its power mesh on M8 and M9.
 Ingress pins are on the south edge, egress pins on the east edge, and
 descriptor, APB, clock, reset and test pins on the west edge.
@@ -17,9 +18,10 @@ The block comes in two speed grades on one layout: 1060 runs core_clk at
 is closed at 869 ps and signed off at both periods, so the grades differ only
 in their constraints.
 
-The hand-off holds the views of the base design and of the revision with both
-ECOs. ``make handoff`` writes them to build/handoff/base and
-build/handoff/revision, and section 1.1 lists what each folder contains. The
+The hand-off holds the views of the base design, of the revision with both
+ECOs and of the revision with the third ECO. ``make handoff`` writes them to
+build/handoff/base, build/handoff/revision and build/handoff/revision3, and
+section 1.1 lists what each folder contains. The
 netlist, parasitics and layout come for both levels, since the four band
 instances are hard macros inside the block.
 
@@ -92,17 +94,17 @@ sign-off's parasitics, so they need no script beyond SDC. Every port delay
 counts from the clock arrival at a named register clock pin
 (``-reference_pin``), the register that sign-off picks nearest the mean
 arrival of its clock at that corner. The files of one mode differ only in
-these registers, which the table below lists for both modes and both
-grades, since the layout and its clock arrivals are the same. The revision
-picks the same registers except at the slow corner, where its core_clk
-reference is ``u_egress.entry_data[8][176]$_DFFE_PP_``.
+these registers, which the table below lists for the base design in both
+modes and both grades, since the layout and its clock arrivals are the same.
+The revisions pick other registers near the same mean arrival, which their
+own constraint files name.
 
 =======  ================================================  ==============================================
 Corner   core_clk reference register                       apb_clk reference register
 =======  ================================================  ==============================================
-slow     ``u_egress.entry_data[14][179]$_DFFE_PP_``        ``u_apb_regs.u_rdata_sync.q[30]$_DFF_P_``
-typical  ``u_egress.entry_data[11][64]$_DFFE_PP_``         ``u_apb_regs.u_rdata_sync.q[12]$_DFF_P_``
-fast     ``u_unpacker.g_skew[7].operand_q[2][3]$_DFF_P_``  ``u_apb_regs.scratch[6]$_DFFE_PP_``
+slow     ``u_egress.entry_data[0][83]$_DFFE_PP_``          ``u_apb_regs.prdata_q[9]$_DFFE_PP_``
+typical  ``u_egress.entry_data[6][20]$_DFFE_PP_``          ``u_apb_regs.u_rdata_sync.q[24]$_DFF_P_``
+fast     ``u_ingress.entry_data[0][88]$_DFFE_PP_``         ``u_apb_regs.u_rdata_sync.q[24]$_DFF_P_``
 =======  ================================================  ==============================================
 
 ``make handoff`` reads each folder back in one OpenSTA session for each
@@ -113,27 +115,26 @@ or leave a band through its pins). OpenSTA is the timer that sign-off runs.
 The rule fails if the top's figure differs from the top's sign-off of the
 grade by more than 0.5 ps, or either figure from flat timing, and also if
 sign-off's parasitics or constraints as read are missing or older than the
-layout. The table below gives the base's figures in ps, which the release
-run's hand-off of release 1.3.1 (handoff-14) and the working build's
-(handoff-13) read alike. The revision's lie within 0.2 ps of them, each
-equal to the revision's own sign-off.
+layout. The table below gives the base's figures over the top's paths in
+ps, as the hand-off of release 1.4 (handoff-15) read them. The revisions'
+figures each equal their own sign-off in the same way.
 
 =====  =====  =======  ==========  ==========  ==========  ==========
 Grade  Mode   Corner   Setup,      Setup,      Hold,       Hold,
                        hand-off    sign-off    hand-off    sign-off
 =====  =====  =======  ==========  ==========  ==========  ==========
-1060   func   slow     55.942      55.942      30.861      30.861
-1060   func   typical  127.740     127.740     21.425      21.425
-1060   func   fast     160.560     160.560     15.035      15.035
-1060   shift  slow     721.471     721.471     30.861      30.861
-1060   shift  typical  795.851     795.851     21.425      21.425
-1060   shift  fast     838.048     838.048     15.035      15.035
-1150   func   slow     29.942      29.942      30.861      30.861
-1150   func   typical  101.740     101.740     21.425      21.425
-1150   func   fast     134.560     134.560     15.035      15.035
-1150   shift  slow     647.471     647.471     30.861      30.861
-1150   shift  typical  721.851     721.851     21.425      21.425
-1150   shift  fast     764.048     764.048     15.035      15.035
+1060   func   slow     45.506      45.506      39.087      39.087
+1060   func   typical  118.070     118.070     24.169      24.169
+1060   func   fast     155.795     155.795     12.810      12.810
+1060   shift  slow     712.161     712.161     39.087      39.087
+1060   shift  typical  791.246     791.246     24.169      24.169
+1060   shift  fast     837.512     837.512     12.810      12.810
+1150   func   slow     15.926      15.926      39.087      39.087
+1150   func   typical  92.070      92.070      24.169      24.169
+1150   func   fast     129.795     129.795     12.810      12.810
+1150   shift  slow     638.161     638.161     39.087      39.087
+1150   shift  typical  717.246     717.246     24.169      24.169
+1150   shift  fast     763.512     763.512     12.810      12.810
 =====  =====  =======  ==========  ==========  ==========  ==========
 
 Every figure equals sign-off's to 0.001 ps. The band's timing views, by
@@ -143,9 +144,9 @@ lumped capacitance (run record views-1). The top's layout holds every band
 output to its minimum budget, so its worst hold paths do not run through
 those arcs, and the read-back equals sign-off. An integrator whose own
 paths start at a band's outputs should time them flat. Over all paths the
-fast corner's hold reads 14.120 ps, below the top's 15.035 ps, from a path
+fast corner's hold reads 12.031 ps, below the top's 12.810 ps, from a path
 inside a band that the top's sign-off does not see and the band's own
-sign-off does (+12.2 ps at both grades).
+sign-off does (+11.7 ps at both grades).
 
 The SRAM macros have a typical timing view only, which every corner reads.
 Every setup or hold figure of a path that starts or ends at an SRAM pin is
@@ -156,59 +157,58 @@ same 10% in the band's own constraints and timing views, but the top's
 constraints do not name them, so flat timing derates them by the OCV derate
 of 5% alone.
 
-1.2 Outline and pins of release 1.1
------------------------------------
+1.2 Outline and pins
+--------------------
 
-Release 1.1 makes the band 2.16 um lower and the top 2.27 um narrower and
-8.64 um lower than release 1.0, with the same RTL, function and pin list. The
-die's lower left corner stays the origin. The table below gives where the
-pins of each group lie in release 1.1 and how far they moved, in um along
-their edge, as read from the routed DEFs of both releases.
+The die's lower left corner is the origin. The table below gives where the
+pins of each group lie, in um along their edge, as read from the routed DEF.
+Every pin, supply pins included, stands where it stood in release 1.0, the
+layout of the outline fixed at RTL freeze. The last column gives how far
+each group moves against releases 1.1 to 1.3.1.
 
 =====================================  ======  ======  ====================  ==============
 Pins                                   Edge    Layer   Along edge            Moved
 =====================================  ======  ======  ====================  ==============
-op_tdata, op_tvalid, op_tlast,         south   M5      x 1.740 to 146.412    -0.19 to -2.11
+op_tdata, op_tvalid, op_tlast,         south   M5      x 1.932 to 148.524    +0.19 to +2.11
 op_tdest, op_tready
 res_tdata, res_tvalid, res_tlast,      east    M4, M6  y 85.584 to 118.608   none
 res_tready
 desc_*, apb_*, core_clk, core_rst_n,   west    M4, M6  y 88.400 to 115.792   none
 apb_clk, apb_rst_n
-test_mode, scan_en, scan_in, scan_out  west    M4      y 147.228 to 161.628  -1.10
+test_mode, scan_en, scan_in, scan_out  west    M4      y 148.332 to 162.732  +1.10
 =====================================  ======  ======  ====================  ==============
 
 The ingress pins are spread over the bank channels, which follow the bank
-pitch of 27.37 um (27.75 um before). The test pins stand beside band 0, whose
-centre line is 1.08 um lower. The east edge, and with it the egress pins,
-lies at x = 166.374 um. The block's supply pins are its M9 straps (section 5).
+pitch of 27.75 um. The test pins stand beside band 0. The east edge, and
+with it the egress pins, lies at x = 168.642 um. The block's supply pins are
+its M9 straps (section 5), under ten columns of the chip's connections.
 
 1.3 Revision with the third ECO
 -------------------------------
 
 The revision with the third ECO, from release 1.4, is the layout of the
 revision with the first ECO changed in metal only. Its outline, pins, cells,
-fill, clock tree and power grid are those of release 1.3.1's revision, so
+fill, clock tree and power grid are those of release 1.4's revision, so
 sections 1.2, 3, 5 and 6 hold for it unchanged. It adds CTRL.WEIGHT_HOLD,
 which turns the ingress hold-off of the first ECO on and off (section 7). Its
 views come in a hand-off folder of their own with the files of section 1.1.
 
-The masks that change against release 1.3.1's revision are listed below.
-Every other mask is reused.
+The masks that change against release 1.4's revision are listed below.
 
 =====  ==========================================================================
 Mask   Change
 =====  ==========================================================================
 M1     enclosures of the new V1 vias on the pins of the joined cells
-V1     202 vias on the 37 changed nets, 192 before
-M2     21 um of wire on the changed nets, 37 um before
-V2     364 vias, 164 before
-M3     1,091 um of wire, 88 um before
-V3     444 vias, 12 before
-M4     109 um of wire, 10 um before
+V1     168 vias on the 37 changed nets, 157 before
+M2     13.0 um of wire on the changed nets, 30.5 um before
+V2     197 vias, 125 before
+M3     311.0 um of wire, 61.5 um before
+V3     152 vias, 19 before
+M4     58.4 um of wire, 4.6 um before
 =====  ==========================================================================
 
 Every other mask, the base layers with V0 and V4 to the pad layer, is the
-revision's of release 1.3.1.
+revision's of release 1.4.
 
 2 Ports and budgets
 ===================
@@ -397,9 +397,11 @@ The sign-off status of each level is kept in the README.
 Release 1.0 is the first release of the block, release 1.1 recovers the
 band's area, release 1.2 recovers the top's setup margin and makes the
 hand-off read back as sign-off, release 1.3 adds the 1.15 GHz grade on one
-layout, release 1.3.1 makes its hand-off pass its own checks, and release 1.4,
-in preparation, makes the hold-off of the first ECO switchable in metal only. The table below
-lists the six with the earlier sign-off points that they build on.
+layout, release 1.3.1 makes its hand-off pass its own checks, and release
+1.4 counts DONE_COUNT at the result port, returns to the outlines fixed at
+RTL freeze and makes the hold-off of the first ECO switchable in metal only.
+The table below lists the six with the earlier sign-off points that they
+build on.
 
 =========  ==================  ===========================================================
 Release    Commit              Contents
@@ -440,11 +442,14 @@ Release    Commit              Contents
                                sign-off at every figure (section 1.1); RTL, band
                                layout, outline, pins and ECO patches as in 1.3, all
                                eight configurations signed off under the release bars
-1.4        not yet released    CTRL.WEIGHT_HOLD (bit 1) in the revision with the third
-                               ECO, the first revision's layout changed in metal only
-                               (section 1.3), no hold-off after a reset until software
-                               sets the bit (section 7); base RTL, bands, earlier
-                               revisions, outline and pins as in 1.3.1; its two new
-                               configurations signed off in the working build, the
-                               release run of all ten from a clean clone still to come
+1.4        8b47110             DONE_COUNT counts a LAST = 1 descriptor when its last
+                               result beat leaves the result port (RTL change in the
+                               base and both revisions); outlines, pins and feed
+                               pattern fixed at RTL freeze again (section 1.2), band
+                               utilization 44.3% against 46%; a second spare cluster
+                               at the register block; CTRL.WEIGHT_HOLD (bit 1) in the
+                               revision with the third ECO, the first revision's
+                               layout changed in metal only (section 1.3); every
+                               level and revision laid out again, all ten
+                               configurations signed off from a clean clone
 =========  ==================  ===========================================================

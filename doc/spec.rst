@@ -563,19 +563,19 @@ therefore derived as the routed top's measured share of its bundle on release
 except for the scan ports, whose column budget lay under the top's share.
 
 The budgets are listed below (functional mode, in ps), with the top's share
-of release 1.3.1 at the slow corner (max) and at the fast corner (min), as
-``make bundles-base`` read them in signoff-12.
+of release 1.4 at the slow corner (max) and at the fast corner (min), as
+``make bundles-base`` read them in release-6.
 
 ==============================  =========  ======  ======  =====  =====  ============================================
 Ports                           Direction  943 ps  869 ps  Max    Min    Derivation at 869 ps
 ==============================  =========  ======  ======  =====  =====  ============================================
-``col_in_*``                    in         470     449     338.0  23.0   band 0 reads the top's skew, load and bank read registers
-``col_out_*``                   out        470     421     223.4  28.6   the channel takes under 1 ps, (869 - 28 + 1) / 2
-``ctl_*``                       in         550     553     378.8  32.6   band 0's commands cross the west channel
-``core_rst``                    in         600     544     325.7  63.3   the synchronizer's wire to band 3
-``sum_*``                       out        700     604     329.1  27.1   band 1's sums to the drain
-``scan_in*``                    in         650     650     492.7  24.3   the top's 250 ps port budget and band 3's wire
-``scan_out*``                   out        518     518     421.7  62.6   band 3's chain to the top's port
+``col_in_*``                    in         470     449     319.0  33.0   band 0 reads the top's skew, load and bank read registers
+``col_out_*``                   out        470     421     234.7  32.5   the channel takes under 1 ps, (869 - 28 + 1) / 2
+``ctl_*``                       in         550     553     417.7  42.5   band 0's commands cross the west channel
+``core_rst``                    in         600     544     329.2  65.2   the synchronizer's wire to band 3
+``sum_*``                       out        700     604     417.9  52.1   band 1's sums to the drain
+``scan_in*``                    in         650     650     511.2  32.8   the top's 250 ps port budget and band 3's wire
+``scan_out*``                   out        518     518     440.9  87.3   band 3's chain to the top's port
 ``scan_en``, ``test_mode``      in         470     449                   held by case analysis, the column budget
 ==============================  =========  ======  ======  =====  =====  ============================================
 
@@ -611,15 +611,15 @@ col_in 150 ps of slack. Its placement put 15 of bank 0's read registers
 beside the bank, up to 192 um from their band pins, and the bundle took
 537 ps of the top against its 449 ps budget. Its sums met hold at the drain
 only through the band's clock-to-output, 17.6 ps short of their minimum
-budget. Release 1.3.1's top, closed on the bounded copies, takes 338.0 ps of
-col_in, and every bundle keeps at least 96 ps over its share at both
-grades (run records bundles-1 and split-1).
+budget. The top, closed on the bounded copies, takes 319.0 ps of col_in, and every
+bundle keeps at least 77 ps over its share at both grades (run records
+bundles-1, split-1 and release-6).
 
 In shift mode every band port has 5,000 ps but the scan ports, which follow
 the top's 5,000 ps scan port budget and its wire up the west channel:
 5,350 ps before scan_in and 5,210 ps after scan_out. These are the shares of
 release 1.3's top (5,335 and 5,192 ps), 10 ps added and rounded up. Release
-1.3.1's top takes 5,242.7 and 5,171.7 ps.
+1.4's top takes 5,261.2 and 5,190.9 ps.
 
 ``make bundles`` reads every bundle flat on both hand-off folders, and ``make
 signoff`` on the routed build after each top's sign-off, at both grades and
@@ -793,14 +793,15 @@ equivalent to the revised RTL, which applies the patch of ECO 1 and then that
 of ECO 3.
 
 Only the top's first revision changes. ECO 3 starts from its routed and
-filled database of release 1.3.1, with the changed band of ECO 2 as its
+filled database of release 1.4, with the changed band of ECO 2 as its
 macro, and gives one layout signed off at both grades. The base top, the
 bands and both earlier revisions are not changed.
 
 Every cell, fill and tap cell keeps its master, place and orientation. The
-change takes its gates and its flip-flop from the spares beside the ingress
-ready register, which ECO 1 left unused, and connects them by wires and vias
-only. The power grid, the clock tree, the pins and every signal wire that the
+change takes its flip-flop, decode and read-back gates from the spares beside
+the register block's command synchronizer, and the gate on the ingress's wait
+term from the spares beside the ingress ready register, which ECO 1 left
+unused, and connects them by wires and vias only. The power grid, the clock tree, the pins and every signal wire that the
 change does not need stay as they are. The route of ECO 1 and ECO 2 would not
 keep them, because its detailed router runs over the whole database, moves
 neighbouring wires and clock trunks, and places the fill again. ECO 3
@@ -818,17 +819,16 @@ The stall of ECO 1 joins the wait of a weight beat at the head, which comes
 from the ingress flip-flops early in the cycle, with the loader's hold, which
 arrives last. Gates among the spares would lengthen the ingress pop path if
 they took the hold, so the bit gates the wait term, where the path has slack.
-A metal-only change adds no buffer, and the spares drive the new nets over
-unbuffered wires of up to about 100 um from the core-side register decode and
-the hold's gates. The paths through the bit are ordinary core_clk
-paths, timed at both grades with no exception, and its read-back joins the
-core-side read data path.
+A metal-only change adds no cell, so a spare BUFx4f beside the register
+drives the enable over the 135 um to the ingress's spares. The paths through
+the bit are ordinary core_clk paths, timed at both grades with no exception,
+and its read-back joins the core-side read data path.
 
 The spare flip-flop that holds the bit already sits on a leaf of core_clk. It
 has no reset pin, so its reset is a gate on its D input from the core's
 synchronized reset, which stays asserted for at least two core_clk edges. It
-is not on a chain, so it joins the core chain of u_ingress.ready_q just ahead
-of that flip-flop by metal, and the shift-mode constraints and netlist of the
+is not on a chain, so it joins the core chain that runs through the command
+synchronizer, just ahead of its second stage u_command_sync.q[6], by metal, and the shift-mode constraints and netlist of the
 hand-off follow.
 
 The figures of the change are listed below.
@@ -836,13 +836,14 @@ The figures of the change are listed below.
 ==============================================  ==========================================
 Figure                                          Value
 ==============================================  ==========================================
-Spares taken                                    14 of 80, one of them the SDFH flip-flop
+Spares taken                                    15 of 130, the SDFH flip-flop and a BUFx4f
+                                                among them
 Masks changed                                   M1 (V1 enclosures only), V1, M2, V2, M3,
                                                 V3 and M4
-Nets routed again                               37: 14 new, 12 joined, 11 tie nets
-New wire on M2, M3 and M4                       21, 1,091 and 109 um
-Worst slack through the changed nets at 869 ps  setup +25.7 ps, hold +26.1 ps (layout
-                                                tool's report, run eco3-route-1)
+Nets routed again                               37: 16 new, 11 joined, 10 tie nets
+Wire of the changed nets on M2, M3 and M4       13.0, 311.0 and 58.4 um
+Worst slack through the changed nets at 869 ps  setup +11.8 ps, hold +25.1 ps (layout
+                                                tool's report, run eco3-route-2)
 ==============================================  ==========================================
 
 Only M1 to M4 and the vias between them change, although the change was
@@ -852,10 +853,9 @@ segment, and no copy of that bit is wired lower, so routing the net again
 changes M4 whatever layers the new wire takes. Every V1 via on a cell pin
 adds its M1 enclosure, so M1 changes wherever a pin is joined.
 
-The read-back does not take the read data's next bit 1 to the spares and
-back, which left that bit's register 188 ps short at 869 ps. It takes one
-term of the last read select gate, which has 421 ps of slack, and holds it
-low while a CTRL read finds the bit set.
+The read-back takes one term of the last read select gate of the read
+data's bit 1, and holds it low while a CTRL read finds the bit set. Its
+path keeps 270.6 ps of setup at 869 ps.
 
 13 Main sizes and margins
 =========================

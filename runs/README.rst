@@ -118,11 +118,21 @@ eco3-trial-1         --      top   edit           --     --     --    --       -
 eco3-route-1         61ea679 top   GDS            +10.5  0      +12.4 0        0   6900   14 spares, 37 nets on M2 to M4, `eco3-1`_
 signoff-13           5b3769d top   full sign-off  +30.1  0      +15.0 0        0   6900   SIGNOFF PASS top-eco3 and top_1150-eco3, `eco3-1`_
 ci-28                5b3769d all   CI             --     --     --    --       --  --     25 passed, 0 failed, 16 min beside signoff-13
+band-route-8         0b363c5 band  GDS            +32.2  0      +11.7 0        0   3856   frozen outline, 44.3% utilization, `release-6`_
+top-route-11         0b363c5 top   GDS            -2.4   -2.4   +15.1 0        0   --     frozen outline, op_tready in the flow, `release-6`_
+top-slack-11         0b363c5 top   slack at 869   +3.6   0      +15.1 --       --  --     op_tlast into the ingress, `release-6`_
+eco3-route-2a        0b363c5 top   slack at 869   -213.7 --     --    0        0   --     FAIL read-back, 20 slews, one cluster, `release-6`_
+top-route-12         c3e81f8 top   GDS            +15.0  0      +12.5 0        0   7007   second spare cluster, `release-6`_
+eco3-route-2         c3e81f8 top   GDS            +11.8  0      +11.0 0        0   7009   15 spares, 37 nets, slack +15.9 at 869, `release-6`_
+bench-2              d321ecd top   bench, gatesim --     --     --    --       --  --     PASS six top configurations, DONE_COUNT bench
+ci-29                d321ecd all   CI             --     --     --    --       --  --     24 passed, 0 failed, 1 listed miss, 18 min
+release-6            d321ecd all   full sign-off  +15.9  0      +11.7 0        0   7007   SIGNOFF PASS all ten, 137 min, `release-6`_
 ==================== ======= ===== ============== ====== ====== ===== ======== === ====== ==========================================
 
 .. _band-route-1: band-route-1.rst
 .. _band-1: band-1.rst
 .. _top-route-1: top-route-1.rst
+.. _release-6: release-6.rst
 .. _top-1: top-1.rst
 .. _top-route-2: top-route-2.rst
 .. _band-3: band-3.rst
@@ -253,6 +263,17 @@ floorplan, utilization, SLVT, scan shift and four-state checks on
 ``build/eco3``. The other eight configurations were not run again: their
 inputs are those of signoff-12 and release-5.
 
+band-route-8 to eco3-route-2 are the layouts of the outlines fixed at RTL
+freeze with the DONE_COUNT change, in the working build at eight threads,
+and the slack rows sign-off's slack and electrical groups on them. bench-2
+is ``signoff run --only lock,design,bench,gatesim`` of the six top
+configurations with the DONE_COUNT bench, in the working build. release-6 is
+``make signoff THREADS=8`` on a clean clone of commit d321ecd with an empty
+build folder and an empty HOME: SIGNOFF PASS for all ten configurations,
+every own script passing but the band's utilization, a listed miss. It
+wrote the record of ``runs/signoff.csv``, and its databases and GDS equal
+the working build's byte for byte.
+
 The revision's rows are the two ECOs made on the routed databases of
 band-signoff-6 and top-signoff-6 (``make eco-band eco-top``), and their
 sign-off runs with ``signoff/band_eco.toml`` and ``signoff/top_eco.toml``.
@@ -266,7 +287,9 @@ sign-off runs with ``signoff/band_eco.toml`` and ``signoff/top_eco.toml``.
 The band is signed off (band-signoff-5, band-signoff-6 on the frozen RTL,
 band-signoff-8 on the 46% core of release 1.1, `band-7`_, release-3, and at
 both grades on the layout closed at 869 ps, signoff-11 and release-4, and
-again in signoff-12 and release-5).
+again in signoff-12 and release-5, and in the outline fixed at RTL freeze,
+release-6). In that outline its utilization, 44.3%, lies under the window of
+its 46% target, a listed miss (`release-6`_).
 
 2.2 Top
 -------
@@ -276,7 +299,8 @@ the reset synchronizers were changed for release 1.0, and top-signoff-8 on
 the outline of release 1.1, `top-9`_, and release-3 with the route stage's
 unpadded hold repair, `top-10`_, and at both grades on the layout closed at
 869 ps with the repair stage, `grade-5`_, signoff-11b and release-4, and
-on the band's budgets, `split-1`_, signoff-12 and release-5). The
+on the band's budgets, `split-1`_, signoff-12 and release-5, and in the
+outline fixed at RTL freeze with the DONE_COUNT change, release-6). The
 static drop, open since
 top-signoff-3, was cured by matching the M8 and M9 mesh to the chip's feeds
 and by M7 straps that straddle each band's centre line (see `top-5`_). The
@@ -289,10 +313,10 @@ to the routed top's.
 ``make flat-timing`` times the top with the bands' routed netlists and
 parasitics in OpenSTA, at both grades, in the functional and the shift
 mode, with the hand-off constraints of each grade and corner, whose port
-budgets count from sign-off's reference registers. In signoff-12 it gave
-29.9 ps of setup at 869 ps and 55.9 ps at 943 ps at the slow corner, and
-14.1 ps of hold at the fast corner, against the top's own sign-off at 29.9,
-55.9 and 15.0 ps. Flat hold is 0.9 ps below the top's because it sees the
+budgets count from sign-off's reference registers. In release-6 it gave
+15.9 ps of setup at 869 ps and 45.5 ps at 943 ps at the slow corner, and
+12.0 ps of hold at the fast corner, against the top's own sign-off at 15.9,
+45.5 and 12.8 ps. Flat hold is 0.8 ps below the top's because it sees the
 bands' own paths, and over the top's paths alone it equals sign-off at
 every grade, mode and corner.
 
@@ -304,8 +328,11 @@ and top-eco-signoff-1 on the frozen RTL, band-eco-signoff-2 and
 top-eco-signoff-2 on the top of top-signoff-7, band-eco-signoff-3 and
 top-eco-signoff-3 on the layouts of release 1.1, `eco-2`_, release-3, and
 at both grades on the layouts closed at 869 ps, signoff-11 and release-4,
-and on the top closed on the band's budgets, signoff-12 and release-5),
-and nothing is open. Its flat timing read the base's figures within 0.1 ps
+on the top closed on the band's budgets, signoff-12 and release-5, and on
+the layouts of the outline fixed at RTL freeze, release-6), and nothing is
+open. The revision with the third ECO is signed off at both grades on the
+new first revision, release-6, with its flop, decode and read-back on the
+spares beside the command synchronizer (`release-6`_). Its flat timing read the base's figures within 0.1 ps
 (top-eco-timing-2 and top-eco-timing-3). The top's spares beside the ingress
 ready register were not used, since gates there put the late load start on
 the pop path (`eco-1`_, `eco-2`_).
