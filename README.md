@@ -45,8 +45,9 @@ level and revision again from it:
   made again on the new first revision in metal only, on those spares
   (Block specification, section 12.5).
 
-On a clean clone of commit d321ecd, whose build inputs 8b47110 keeps, with an empty build folder and an
-empty HOME, `make signoff THREADS=8` rebuilt both levels and all three
+On a clean clone of commit d321ecd, whose build inputs 8b47110 keeps, with
+an empty build folder and an empty HOME, `make signoff THREADS=8` rebuilt
+both levels and all three
 revisions to GDS and gave SIGNOFF PASS for all ten configurations (band,
 top, band-eco, top-eco and top-eco3 at 943 ps, and the same at 869 ps), with
 every own script of `make signoff` passing but the band's utilization, a
