@@ -127,6 +127,9 @@ eco3-route-2         c3e81f8 top   GDS            +11.8  0      +11.0 0        0
 bench-2              d321ecd top   bench, gatesim --     --     --    --       --  --     PASS six top configurations, DONE_COUNT bench
 ci-29                d321ecd all   CI             --     --     --    --       --  --     24 passed, 0 failed, 1 listed miss, 18 min
 release-6            d321ecd all   full sign-off  +15.9  0      +11.7 0        0   7007   SIGNOFF PASS all ten, 137 min, `release-6`_
+handoff-15           d321ecd top   hand-off       +15.9  0      +12.8 --       --  --     PASS three folders, read-back equal to sign-off
+release-7            8b47110 all   full sign-off  +15.9  0      +11.7 0        0   7007   SIGNOFF PASS all ten, release bars, 132 min
+ci-30                26f5ae9 all   CI             --     --     --    --       --  --     24 passed, 0 failed, 1 listed miss, 13 min
 ==================== ======= ===== ============== ====== ====== ===== ======== === ====== ==========================================
 
 .. _band-route-1: band-route-1.rst
@@ -273,6 +276,11 @@ build folder and an empty HOME: SIGNOFF PASS for all ten configurations,
 every own script passing but the band's utilization, a listed miss. It
 wrote the record of ``runs/signoff.csv``, and its databases and GDS equal
 the working build's byte for byte.
+handoff-15 is ``make handoff THREADS=8`` on the same clone. release-7 is
+``make signoff SIGNOFF_FLAGS=--release THREADS=8`` on a clean clone of
+commit 8b47110, the commit of release 1.4, which holds release-6's record:
+SIGNOFF PASS for all ten configurations under the release bars, with the
+same own scripts and databases (`release-6`_, section 4).
 
 The revision's rows are the two ECOs made on the routed databases of
 band-signoff-6 and top-signoff-6 (``make eco-band eco-top``), and their

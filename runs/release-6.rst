@@ -189,7 +189,14 @@ the shift-mode scan_out at 19.0 ps under its 5,210 ps budget.
 
 ``make signoff SIGNOFF_FLAGS=--release THREADS=8`` then ran on a clean clone
 of commit 8b47110, which adds this run's record of ``runs/signoff.csv`` to
-d321ecd and changes no input of the build (release-7).
+d321ecd and changes no input of the build (release-7). It gave SIGNOFF PASS
+for all ten configurations under the release bars, the record check
+included, and every own script passed with the same listed miss, in 132
+minutes, exit 0. Its databases and GDS equal release-6's byte for byte::
+
+    SIGNOFF PASS band: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS top_1150: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    SIGNOFF PASS top_1150-eco3: 30 passed; not applicable: lock, antenna, rebuilt, faults
 
 
 5. Not run or open

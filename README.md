@@ -55,9 +55,13 @@ listed miss, in 137 minutes (release-6 in `runs/`). Its figures are the
 record in `runs/signoff.csv`. `make handoff` followed on the same databases
 and passed on all three folders in 27 minutes, its read-back equal to
 sign-off at every figure and every bundle within its budgets (handoff-15).
-CI passed at d321ecd on a clean clone with an empty HOME (ci-29: 24 passed,
-0 failed, the utilization step a listed miss, in 18 minutes beside the
-release run).
+On a clean clone of 8b47110 itself, `make signoff SIGNOFF_FLAGS=--release
+THREADS=8` gave SIGNOFF PASS under the release bars for all ten
+configurations, every figure within 2% of that record, with the same own
+scripts passing and the same listed miss, in 132 minutes (release-7). Its
+databases and GDS equal release-6's byte for byte. CI passed on clean clones
+with an empty HOME at d321ecd (ci-29) and at 26f5ae9 (ci-30: 24 passed, 0
+failed, the utilization step a listed miss, in 13 minutes).
 
 Missed at release 1.4:
 
@@ -70,9 +74,6 @@ Missed at release 1.4:
 
 Open at release 1.4, each with its figure and cause:
 
-- The run under the release bars, `make signoff SIGNOFF_FLAGS=--release` on
-  a clean clone of 8b47110 (release-7), was under way when this was
-  written; the band, band_1150 and top runs had passed.
 - The spare flop of ECO 3 takes the name of its register in the revised
   RTL's synthesis, `u_apb_regs.weight_hold_q$_SDFFE_PP0P_`, because the
   equivalence proof gave no answer under its spare name in 1,172 s
@@ -138,7 +139,8 @@ lower, both above the 8 ps uncertainty.
 Each figure names the run that made it and the commit it was made from. The
 runs are recorded in `runs/`. release-6 is `make signoff THREADS=8` on a
 clean clone of commit d321ecd, whose figures are the record in
-`runs/signoff.csv`, and handoff-15 its hand-off.
+`runs/signoff.csv`, and handoff-15 its hand-off. release-7 ran the same
+sign-off under the release bars on 8b47110, with the same figures.
 
 The 1.06 GHz part (grade 1060) meets the targets below, but the band's
 utilization.
