@@ -383,7 +383,10 @@ equiv-band: $(BUILD)/band/gpl.odb
 # same order, with the proofs of its netlists against the revised RTL.
 # SIGNOFF_FLAGS=--release applies the release bars to the eight runs, which
 # then compare their figures with runs/signoff.csv in place of writing it.
+# A step that fails only on a miss of signoff/pending reports it as MISS
+# (checks/pending.py), and the run closes with the rows of that list.
 signoff: signoff-base signoff-eco signoff-eco3
+	@python3 checks/pending.py --summary
 
 # Sign-off configurations of each level, the released grade first
 band_configs     := band band_1150

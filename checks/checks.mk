@@ -47,8 +47,10 @@ check-floorplan-top:
 # ----------------------------------------------------------------------------
 # Band utilization
 # ----------------------------------------------------------------------------
+# A miss that signoff/pending lists under the key utilization, at the figure
+# that its row gives, is reported as MISS (checks/pending.py).
 check-utilization:
-	CHECK_LEVEL=band CHECK_STAGE=$(CHECK_STAGE) CHECK_DEF=$(call check_def,band) CHECK_LEF="$(CHECK_LEF_band)" \
+	$(CHECK_PYTHON) checks/pending.py utilization -- env CHECK_LEVEL=band CHECK_STAGE=$(CHECK_STAGE) CHECK_DEF=$(call check_def,band) CHECK_LEF="$(CHECK_LEF_band)" \
 	$(CHECK_LAYOUT) checks/utilization.tcl
 
 # ----------------------------------------------------------------------------

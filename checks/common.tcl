@@ -5,7 +5,6 @@
 set check_passed 0
 set check_failed 0
 set check_not_run 0
-set check_missed 0
 
 # Results
 proc check_line {status item measured limit} {
@@ -23,14 +22,6 @@ proc check_result {ok item measured limit} {
   }
 }
 
-# A listed miss: a target that the design is known not to meet, with its
-# reason. It is reported as MISS and does not fail the rule.
-proc check_miss {item measured limit reason} {
-  global check_missed
-  incr check_missed
-  check_line MISS $item $measured "$limit; listed miss: $reason"
-}
-
 # An item that can't be judged yet is a failure, unless the caller has
 # declared its stage as not reached (CHECK_NOT_REACHED holds stage names).
 proc check_not_run {stage item reason} {
@@ -46,8 +37,8 @@ proc check_not_run {stage item reason} {
 }
 
 proc check_finish {name} {
-  global check_passed check_failed check_not_run check_missed
-  puts "$name: $check_passed passed, $check_failed failed, $check_missed listed misses, $check_not_run not run"
+  global check_passed check_failed check_not_run
+  puts "$name: $check_passed passed, $check_failed failed, $check_not_run not run"
   exit [expr {$check_failed > 0 ? 1 : 0}]
 }
 

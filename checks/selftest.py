@@ -36,13 +36,54 @@ BAD_INPUTS = [
      "input"),
     ("utilization too high", "utilization", "band", "band_utilization.def", "band_utilization_high.patch", None,
      "utilization"),
-    ("utilization far too low", "utilization", "band", "band_utilization.def", "band_utilization_low.patch", None,
+    ("utilization too low",  "utilization", "band", "band_utilization.def", "band_utilization_low.patch", None,
      "utilization"),
     ("SLVT-heavy netlist",   "slvt",        "band", "band_slvt.v",        "band_slvt_heavy.patch",       None,
      "SLVT share"),
     ("bank pins east",       "floorplan",   "top",  "top_floorplan.def",  "top_bank_flipped.patch",      None,
      "orientation u_input_buffer/u_bank_5/u_sram"),
 ]
+
+# The pending list (checks/pending.py): a step that fails on its listed item
+# alone, at a figure that the row gives, is a listed miss; every other case
+# fails. Name, list, the step's result lines and exit, whether it may pass.
+PENDING_ROW = "utilization  44.3% routed, 41.2% placed: outline derived for 15% growth\n"
+PENDING_CLOSING = "utilization band: 2 passed, 1 failed, 0 not run"
+
+
+def rule_line(status, item, measured):
+    return f"{status:<8} {item:<30} {measured:<40} 45.1% to 46.9% at final"
+
+
+PENDING_CASES = [
+    ("listed miss at its figure", PENDING_ROW,
+     [rule_line("FAIL", "utilization", "44.3% (3855.7 um2 of cells)"), PENDING_CLOSING], 1, True),
+    ("miss not listed", "",
+     [rule_line("FAIL", "utilization", "44.3% (3855.7 um2 of cells)"), PENDING_CLOSING], 1, False),
+    ("listed step failing elsewhere", PENDING_ROW,
+     [rule_line("FAIL", "placed cells", "26326 cells, 4 unplaced"),
+      rule_line("FAIL", "utilization", "44.3% (3855.7 um2 of cells)"), PENDING_CLOSING], 1, False),
+    ("listed step that can't run", PENDING_ROW, ["Error: can't read build/band/final.def"], 1, False),
+    ("listed miss at another figure", PENDING_ROW,
+     [rule_line("FAIL", "utilization", "43.2% (3759.4 um2 of cells)"), PENDING_CLOSING], 1, False),
+    ("listed step that passes", PENDING_ROW,
+     [rule_line("PASS", "utilization", "45.5% (3960.0 um2 of cells)"),
+      "utilization band: 3 passed, 0 failed, 0 not run"], 0, False),
+    ("row without figure or cause", "utilization\n",
+     [rule_line("FAIL", "utilization", "44.3% (3855.7 um2 of cells)"), PENDING_CLOSING], 1, False),
+]
+
+
+def run_pending(scratch, name, listing, lines, code):
+    path = os.path.join(scratch, "pending_" + re.sub(r"\W+", "_", name))
+    with open(path, "w") as handle:
+        handle.write(listing)
+    step = [sys.executable, "-c", f"import sys; print({chr(10).join(lines)!r}); sys.exit({code})"]
+    done = subprocess.run([sys.executable, "checks/pending.py", "utilization", "--"] + step,
+                          env=dict(os.environ, PENDING_LIST=path), capture_output=True, text=True)
+    verdicts = [row for row in done.stdout.splitlines() if re.match(r"(MISS|FAIL) +(utilization|pending list)", row)]
+    return done.returncode, verdicts
+
 
 # The small top has no scan flops, so its chains are declared not reached.
 TOP_NOT_REACHED = "scan"
@@ -145,7 +186,16 @@ def main():
     failures += not ok
     print(f"{'PASS' if ok else 'FAIL'}  floorplan band, chains not stitched with scan declared not reached: exit {code}")
 
-    total = len(BAD_INPUTS) + len(controls) + 1
+    for name, listing, lines, code, may_pass in PENDING_CASES:
+        exit_code, verdicts = run_pending(scratch, name, listing, lines, code)
+        ok = exit_code != 0 if not may_pass else exit_code == 0 and any(row.startswith("MISS") for row in verdicts)
+        failures += not ok
+        expected = "listed miss, exit 0" if may_pass else "fails"
+        print(f"{'PASS' if ok else 'FAIL'}  pending list, {name}: exit {exit_code}, {expected} expected")
+        for row in verdicts:
+            print("      " + row[:150])
+
+    total = len(BAD_INPUTS) + len(controls) + 1 + len(PENDING_CASES)
     print(f"{total - failures} passed, {failures} failed")
     sys.exit(1 if failures else 0)
 

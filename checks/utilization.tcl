@@ -48,20 +48,11 @@ set free_area [expr {$core_area - $macro_area}]
 check_result [expr {$unplaced == 0 && $cells > 0}] "placed cells" "$cells cells, $unplaced unplaced" "all placed"
 check_result [expr {$free_area > 0}] "core less macros" \
   [format "%.1f um2 (core %.1f, macros %.1f)" $free_area $core_area $macro_area] "above 0"
-# The band in the outline fixed at RTL freeze lies under the window: that
-# outline was derived for 15% growth, and the cells grew by about 11%. A
-# band up to two points under the window is a listed miss. One further
-# under it, or above the window, fails.
-set floor_miss "outline fixed at RTL freeze, derived for 15% growth where the cells grow by 11%"
 if {$free_area > 0} {
   set ratio [expr {$cell_area / $free_area}]
-  set measured [format "%.1f%% (%.1f um2 of cells)" [expr {100 * $ratio}] $cell_area]
-  set window [format "%.1f%% to %.1f%% at %s, floorplan 46%%" [expr {100 * $low}] [expr {100 * $high}] $stage]
-  if {$ratio < $low && $ratio >= $low - 0.02} {
-    check_miss "utilization" $measured $window $floor_miss
-  } else {
-    check_result [expr {$ratio >= $low && $ratio <= $high}] "utilization" $measured $window
-  }
+  check_result [expr {$ratio >= $low && $ratio <= $high}] "utilization" \
+    [format "%.1f%% (%.1f um2 of cells)" [expr {100 * $ratio}] $cell_area] \
+    [format "%.1f%% to %.1f%% at %s, floorplan 46%%" [expr {100 * $low}] [expr {100 * $high}] $stage]
 }
 
 check_finish $name

@@ -9,8 +9,9 @@ mkdir -p build/ci
 
 # Each lane runs its steps in order and writes one line a step to its
 # own list. Lanes run side by side, each sign-off run into its own folder.
-# A step that passes with a listed miss of our own rules (a MISS line in
-# its log) is reported as MISS with that line.
+# A step that fails only on a miss that signoff/pending lists exits 0 with a
+# MISS line (checks/pending.py); it is reported as MISS with that line and
+# is not counted as passed.
 step() {
   local lane=$1 name=$2
   shift 2
@@ -99,6 +100,6 @@ if [ $((passed + failed + missed)) -ne $expected ]; then
   echo "FAIL  lanes  ($((passed + failed + missed)) of $expected steps reported)"
   failed=$((failed + 1))
 fi
-[ "$missed" -eq 0 ] || echo "$missed listed misses, not counted as passed"
+[ "$missed" -eq 0 ] || echo "$missed listed misses of signoff/pending, not counted as passed"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
