@@ -450,6 +450,7 @@ Release    Commit              Contents
                                at the register block; CTRL.WEIGHT_HOLD (bit 1) in the
                                revision with the third ECO, the first revision's
                                layout changed in metal only (section 1.3); every
-                               level and revision laid out again, all ten
-                               configurations signed off from a clean clone
+                               level and revision laid out again, SIGNOFF PASS
+                               for all ten configurations from a clean clone; not
+                               signed off, the band's utilization missed
 =========  ==================  ===========================================================

@@ -478,10 +478,10 @@ The utilization rule holds the routed band to the window of the 46% target:
 the scan netlist's 3,474 um2 with 8.7% to 13.0% growth (the range seen
 in the layouts, with a point of tolerance) over the 8,375.5 um2 of free core
 that 46% asks for, or 45.1% to 46.9%. While placed, the band may lie between
-the scan netlist alone (41.5%) and the same upper bound. The band of the
-frozen outline lies up to two points under the window, which the rule
-reports as a listed miss. It fails a band further under the window or above
-it.
+the scan netlist alone (41.5%) and the same upper bound. The rule fails
+every band outside its window, and so fails the band of the frozen outline.
+That miss stands on the project's pending list with its figure and cause,
+and the block is not signed off while it stands.
 
 The west banks are mirrored, so their pins face east, and stacked against the
 west edge. The east banks are unmirrored, with their pins facing west, against

@@ -130,6 +130,7 @@ release-6            d321ecd all   full sign-off  +15.9  0      +11.7 0        0
 handoff-15           d321ecd top   hand-off       +15.9  0      +12.8 --       --  --     PASS three folders, read-back equal to sign-off
 release-7            8b47110 all   full sign-off  +15.9  0      +11.7 0        0   7007   SIGNOFF PASS all ten, release bars, 132 min
 ci-30                26f5ae9 all   CI             --     --     --    --       --  --     24 passed, 0 failed, 1 listed miss, 13 min
+util-rule-1          2399bbe band  own rule       --     --     --    --       --  --     FAIL utilization 44.3% routed, 41.2% placed, `pending-1`_
 ==================== ======= ===== ============== ====== ====== ===== ======== === ====== ==========================================
 
 .. _band-route-1: band-route-1.rst
@@ -166,6 +167,7 @@ ci-30                26f5ae9 all   CI             --     --     --    --       -
 .. _bundles-1: bundles-1.rst
 .. _views-1: views-1.rst
 .. _split-1: split-1.rst
+.. _pending-1: pending-1.rst
 
 make-signoff-1 is ``make signoff`` on a clean clone at commit 720c36b: both
 levels rebuilt from the RTL, both sign-off runs (SIGNOFF PASS for the band and
@@ -281,6 +283,9 @@ handoff-15 is ``make handoff THREADS=8`` on the same clone. release-7 is
 commit 8b47110, the commit of release 1.4, which holds release-6's record:
 SIGNOFF PASS for all ten configurations under the release bars, with the
 same own scripts and databases (`release-6`_, section 4).
+util-rule-1 is ``checks/utilization.tcl`` alone, without the pending list,
+on the routed and placed band of the working build at commit 2399bbe, whose
+DEFs equal release-6's (`pending-1`_).
 
 The revision's rows are the two ECOs made on the routed databases of
 band-signoff-6 and top-signoff-6 (``make eco-band eco-top``), and their
@@ -292,12 +297,14 @@ sign-off runs with ``signoff/band_eco.toml`` and ``signoff/top_eco.toml``.
 2.1 Band
 --------
 
-The band is signed off (band-signoff-5, band-signoff-6 on the frozen RTL,
-band-signoff-8 on the 46% core of release 1.1, `band-7`_, release-3, and at
-both grades on the layout closed at 869 ps, signoff-11 and release-4, and
-again in signoff-12 and release-5, and in the outline fixed at RTL freeze,
-release-6). In that outline its utilization, 44.3%, lies under the window of
-its 46% target, a listed miss (`release-6`_).
+The band's sign-off gives SIGNOFF PASS (band-signoff-5, band-signoff-6 on
+the frozen RTL, band-signoff-8 on the 46% core of release 1.1, `band-7`_,
+release-3, and at both grades on the layout closed at 869 ps, signoff-11 and
+release-4, and again in signoff-12 and release-5, and in the outline fixed
+at RTL freeze, release-6). In that outline its utilization, 44.3%, lies
+under the window of its 46% target, so the design is not signed off. The
+utilization rule fails it, and ``signoff/pending`` lists the miss with its
+figure and cause (`release-6`_, `pending-1`_).
 
 2.2 Top
 -------

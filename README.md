@@ -25,6 +25,10 @@ gds-band`, scaled by `make readme-picture`).
 
 ## Status
 
+The design is not signed off: the band's utilization, 44.3%, misses its 46%
+target, and `signoff/pending` lists that miss. Every sign-off configuration
+gives SIGNOFF PASS, and every other script of the project passes.
+
 Release 1.4 is commit 8b47110. It changes the RTL once and lays out every
 level and revision again from it:
 
@@ -50,27 +54,30 @@ an empty build folder and an empty HOME, `make signoff THREADS=8` rebuilt
 both levels and all three
 revisions to GDS and gave SIGNOFF PASS for all ten configurations (band,
 top, band-eco, top-eco and top-eco3 at 943 ps, and the same at 869 ps), with
-every own script of `make signoff` passing but the band's utilization, a
-listed miss, in 137 minutes (release-6 in `runs/`). Its figures are the
+every own script of `make signoff` passing but the band's utilization, in
+137 minutes (release-6 in `runs/`). Its figures are the
 record in `runs/signoff.csv`. `make handoff` followed on the same databases
 and passed on all three folders in 27 minutes, its read-back equal to
 sign-off at every figure and every bundle within its budgets (handoff-15).
 On a clean clone of 8b47110 itself, `make signoff SIGNOFF_FLAGS=--release
 THREADS=8` gave SIGNOFF PASS under the release bars for all ten
 configurations, every figure within 2% of that record, with the same own
-scripts passing and the same listed miss, in 132 minutes (release-7). Its
+scripts passing and the same miss, in 132 minutes (release-7). Its
 databases and GDS equal release-6's byte for byte. CI passed on clean clones
-with an empty HOME at d321ecd (ci-29) and at 26f5ae9 (ci-30: 24 passed, 0
-failed, the utilization step a listed miss, in 13 minutes).
+with an empty HOME at d321ecd (ci-29) and at 26f5ae9 (ci-30).
 
-Missed at release 1.4:
+Not signed off at release 1.4, with the one row of `signoff/pending`:
 
-- The band's utilization is 44.3% routed (41.2% placed), against the 46%
-  target and its window of 45.1% to 46.9%. The outline fixed at RTL freeze
-  was derived for 15% growth from the scan netlist, and the cells grow by
-  11%. The outline is kept, because the chip's floorplan, abutment, pins and
-  grid connections are planned on it. `checks/utilization.tcl` reports it
-  as a listed miss (Block specification, section 8.2).
+- The band's utilization is 44.3% routed (44.4% in the revision, 41.2%
+  placed), against the 46% target and its window of 45.1% to 46.9% (41.5%
+  to 46.9% placed). The outline fixed at RTL freeze was derived for 15%
+  growth from the scan netlist, and the cells grow by 11%. The outline is
+  kept, because the chip's floorplan, abutment, pins and grid connections
+  are planned on it (Block specification, section 8.2).
+  `checks/utilization.tcl` fails every band outside its window, and so
+  fails this band. `make signoff` and CI report the step as a listed miss
+  only because `signoff/pending` names it at that figure
+  (`checks/pending.py`); the step fails again if the figure moves.
 
 Open at release 1.4, each with its figure and cause:
 
@@ -142,8 +149,8 @@ clean clone of commit d321ecd, whose figures are the record in
 `runs/signoff.csv`, and handoff-15 its hand-off. release-7 ran the same
 sign-off under the release bars on 8b47110, with the same figures.
 
-The 1.06 GHz part (grade 1060) meets the targets below, but the band's
-utilization.
+The 1.06 GHz part (grade 1060) meets every target below but the band's
+utilization, so the design is not signed off.
 
 | Target | Limit | Band | Top | Run, commit |
 |---|---|---|---|---|
@@ -157,7 +164,7 @@ utilization.
 | Power, typical workload | none | 36.1 mW | 232.0 mW | release-6 |
 | Outline fixed at RTL freeze | band 144.504 x 73.44 um, top 168.642 x 422.55 um, within 1 nm | 144.504 x 73.44 um | 168.642 x 422.55 um | sign-off goals die_width_um and die_height_um, release-6 |
 | SLVT share | at most 25% of cells | 7.6% | 9.0% | `checks/slvt.py` on the routed DEFs, release-6 |
-| Band utilization | 46% (45.1% to 46.9%) | 44.3%, missed (listed) | n/a | `checks/utilization.tcl`, release-6 |
+| Band utilization | 46% (45.1% to 46.9%) | 44.3%, missed: not signed off, in `signoff/pending` | n/a | `checks/utilization.tcl`, release-6 |
 | Aspect | band 2:1 wide, top 1:2.6 tall, within 5% | 1.97:1 | 1:2.51 | `checks/floorplan.tcl`, release-6 |
 | Channels | at most 12 um | n/a | 11.04 um | `checks/floorplan.tcl`, release-6 |
 | Scan chains | at most about 1,000 flip-flops | 6 of 793 | 12 of 800, APB 110 | `checks/floorplan.tcl`, release-6 |
@@ -169,7 +176,7 @@ utilization.
 
 The 1.15 GHz part (grade 1150) is the same layout and meets the targets
 below. The targets not listed are those of the 1.06 GHz part, with the same
-figures.
+figures, the band's utilization missed as there.
 
 | Target | Limit | Band | Top | Run, commit |
 |---|---|---|---|---|
@@ -216,7 +223,7 @@ flag flops that the band's change takes as its only exceptions.
 | Macros, pins, grid, clock tree | frozen | unchanged | unchanged | sign-off check frozen, release-6 |
 | Equivalence with the revised RTL | proved | equivalent (57 s) | equivalent (5 s) | `make equiv-eco` in release-6 |
 | Scan shift simulation | every chain shifts | 6 of 6 pass | 37 of 37 pass | `checks/scan_shift.sh` on `build/eco`, release-6 |
-| SLVT share, utilization | 25%, 45.1% to 46.9% | 7.6%, 44.4% (listed miss) | 9.0% | `checks/` rules on `build/eco`, release-6 |
+| SLVT share, utilization | 25%, 45.1% to 46.9% | 7.6%, 44.4%, missed (`signoff/pending`) | 9.0% | `checks/` rules on `build/eco`, release-6 |
 | Revision runs with probes | pass, and fail without the change | stale_bank passes, fails without the band's change | weight_hold passes, fails without the top's change | `checks/eco_probes.sh` in CI (ci-29) |
 | Power, typical workload, 943 / 869 ps | none | 36.1 / 39.1 mW | 232.1 / 251.5 mW | release-6 |
 
@@ -293,9 +300,11 @@ equivalence of that netlist with the RTL, `signoff run --early` at both grades
 on the band's placed DEF and the top's netlist, the band's timing views and
 the copies held to its port budgets, and the project's own floorplan,
 utilization and SLVT rules, and closes with a line 'N passed, N failed'. A
-step whose rule reports a listed miss, a target that the design is known not
-to meet, shows as MISS with the rule's line and is counted apart; the band's
-utilization is the one such step.
+step that fails only on a miss that `signoff/pending` lists under its key,
+at the figure that the row gives, shows as MISS with the rule's figure and
+the row, and is counted apart from the passed steps; the band's utilization
+is the one such step. `make signoff` reports such a step in the same way
+and closes with the rows of `signoff/pending`.
 
 One layout of each level serves both speed grades. `FLOW_GRADE` (1150 by
 default) is the grade that synthesis and every layout stage close at, and
@@ -382,10 +391,10 @@ machine.
 | `model/`, `tb/` | reference model and self-checking top-level testbench |
 | `constraints/` | SDC by level and mode, each with the settings of both speed grades |
 | `flow/` | Tcl layout flow: `lib/` by stage, `band/` and `top/` by block |
-| `checks/` | the project's own floorplan, utilization and SLVT rules, scan shift and revision probe runs |
+| `checks/` | the project's own floorplan, utilization and SLVT rules, the reader of the pending list, scan shift and revision probe runs |
 | `tests/` | CI's test command, the band-level and DONE_COUNT benches, the rules' bad inputs and the mutant proofs' patches |
 | `eco/` | the three ECOs' RTL and bench changes, as patches to the frozen sources |
-| `signoff/`, `design.json`, `designs/` | sign-off configurations and design descriptions |
+| `signoff/`, `design.json`, `designs/` | sign-off configurations, the pending list and design descriptions |
 | `doc/` | specification, interface specification, design review, integration notes |
 | `runs/` | run table and records |
 | `tools/` | tool commands, synthesis script, log excerpts and tool versions |
