@@ -131,6 +131,7 @@ handoff-15           d321ecd top   hand-off       +15.9  0      +12.8 --       -
 release-7            8b47110 all   full sign-off  +15.9  0      +11.7 0        0   7007   SIGNOFF PASS all ten, release bars, 132 min
 ci-30                26f5ae9 all   CI             --     --     --    --       --  --     24 passed, 0 failed, 1 listed miss, 13 min
 util-rule-1          2399bbe band  own rule       --     --     --    --       --  --     FAIL utilization 44.3% routed, 41.2% placed, `pending-1`_
+ci-32                6ba93b0 all   CI             --     --     --    --       --  --     24 passed, 0 failed, 1 listed miss of the list, 12 min
 ==================== ======= ===== ============== ====== ====== ===== ======== === ====== ==========================================
 
 .. _band-route-1: band-route-1.rst
@@ -285,7 +286,9 @@ SIGNOFF PASS for all ten configurations under the release bars, with the
 same own scripts and databases (`release-6`_, section 4).
 util-rule-1 is ``checks/utilization.tcl`` alone, without the pending list,
 on the routed and placed band of the working build at commit 2399bbe, whose
-DEFs equal release-6's (`pending-1`_).
+DEFs equal release-6's (`pending-1`_). ci-32 is CI on a clean clone of
+commit 6ba93b0 with an empty HOME, the utilization step reported as a
+listed miss because ``signoff/pending`` names it.
 
 The revision's rows are the two ECOs made on the routed databases of
 band-signoff-6 and top-signoff-6 (``make eco-band eco-top``), and their

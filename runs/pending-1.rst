@@ -74,3 +74,19 @@ MISS line) and six bad inputs, each seen to fail with exit 1: the miss not
 listed, the listed step failing on a second item, the listed step that
 can't run, the listed miss at another figure (43.2%), the listed step
 that passes, and a row without figure or cause.
+
+4. CI with the row
+==================
+
+ci-32 is ``.ci/run`` on a clean clone of commit 6ba93b0 with an empty build
+folder and an empty HOME, in 12 minutes. It closed with::
+
+    MISS  utilization  (1 s), listed miss:
+          MISS     utilization                    41.2% (3585.1 um2 of cells)              41.5% to 46.9% at gpl, floorplan 46%; listed in signoff/pending: [the row]
+    PASS  slvt-share  (0 s)
+    PASS  checks-selftest  (3 s)
+    1 listed misses of signoff/pending, not counted as passed
+    24 passed, 0 failed
+
+The utilization step's log holds the rule's own FAIL line at 41.2% before
+the MISS line; the rule self-test gave 26 passed, 0 failed.

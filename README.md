@@ -64,7 +64,9 @@ THREADS=8` gave SIGNOFF PASS under the release bars for all ten
 configurations, every figure within 2% of that record, with the same own
 scripts passing and the same miss, in 132 minutes (release-7). Its
 databases and GDS equal release-6's byte for byte. CI passed on clean clones
-with an empty HOME at d321ecd (ci-29) and at 26f5ae9 (ci-30).
+with an empty HOME at d321ecd (ci-29), at 26f5ae9 (ci-30) and at 6ba93b0
+(ci-32: 24 passed, 0 failed, the utilization step a listed miss of
+`signoff/pending`, in 12 minutes).
 
 Not signed off at release 1.4, with the one row of `signoff/pending`:
 
